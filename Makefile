@@ -1,0 +1,54 @@
+# Haven-XFB build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 4
+BUILD := build
+
+KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL := $(filter-out rtl/xfb.sv,$(sort $(wildcard rtl/*.sv))) rtl/xfb.sv
+SRAM_MODELS := $(sort $(wildcard rtl/models/*.v))
+TB := $(sort $(wildcard tb/*.sv))
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',').lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: all model sim ci signoff-rtl clean
+
+all: model sim
+
+# Reference model and bench vectors
+model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py
+
+# RTL simulation of every bench run
+$(BUILD)/sim/Vxfb_tb: $(RTL) $(SRAM_MODELS) $(TB)
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module xfb_tb -Mdir $(BUILD)/sim -o Vxfb_tb \
+	  $(SRAM_MODELS) $(KIT_SEQ) $(RTL) $(TB) > $(BUILD)/sim/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/sim/build.log; exit 1; }
+
+sim: $(BUILD)/sim/Vxfb_tb
+	@pass=0; fail=0; \
+	for run in $$($(PYTHON) -c "import json; [print(a.replace(' ', '@')) for a in json.load(open('design.json'))['bench']['plusargs']]"); do \
+	  args=$${run//@/ }; \
+	  echo "sim: running $$args"; \
+	  if $(BUILD)/sim/Vxfb_tb $$args +period_ns=1 > $(BUILD)/sim/$${run//[+@=]/_}.log 2>&1 \
+	     && tail -1 $(BUILD)/sim/$${run//[+@=]/_}.log | grep -qx 'BENCH PASS'; then \
+	    pass=$$((pass+1)); grep -h '^FIGURE' $(BUILD)/sim/$${run//[+@=]/_}.log || true; \
+	  else \
+	    fail=$$((fail+1)); echo "sim: FAIL $$args"; tail -5 $(BUILD)/sim/$${run//[+@=]/_}.log; \
+	  fi; \
+	done; \
+	echo "sim: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# Sign-off of the function checks on the RTL
+signoff-rtl:
+	signoff run signoff/xfb.toml --only lock,design,bench --out $(BUILD)/signoff/xfb.rtl
+	signoff run signoff/xfb_slice.toml --only lock,design,bench --out $(BUILD)/signoff/xfb_slice.rtl
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/sim

@@ -1,0 +1,32 @@
+# Haven-XFB slice partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# Planned size about 23,000 cells; the bar is twice that
+cells = 46000
+
+# 3% per rail at 1.25 times power-virus power is 2.4% at that power,
+# shared as 1.2% for the top and 1.2% for the slice
+[limits]
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power for analysis, at one access per cycle
+[power]
+macro_mw.fakeram_256x64 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
