@@ -30,9 +30,10 @@ Clocks and resets
      - in
      - Fabric reset, active low.
 
-Each reset is sampled by two plain flip-flops of its own clock before any
-logic uses it, on both edges. A reset therefore takes effect two cycles of
-its clock after the port falls, and ends two cycles after the port rises.
+Both the assertion and the release of each reset pass two plain flip-flops
+of its own clock before any logic uses them. A reset therefore takes effect
+two cycles of its clock after the port falls, and ends two cycles after the
+port rises.
 In ``scan_mode`` the synchronizers are bypassed.
 
 The minimum reset lengths are:
@@ -135,30 +136,37 @@ The geometry engine's primitive-order FIFO is sized for a vertex latency of
 meet that latency. It keeps two counts of cycles, both decremented by one in
 each cycle in which they are above 0:
 
-* ``w_busy``, the cycles that the W channel still needs for accepted work,
-  counted from the pipeline's latency ``L`` = 20 cycles (from an accepted
-  first beat to its first W beat when the unit is idle). When a primitive is
-  accepted, ``w_busy`` becomes ``max(w_busy, L) + N``, where ``N`` is the
-  number of W beats of that primitive. It is not decremented in a cycle in
-  which ``axi_wvalid`` is 1 and ``axi_wready`` is 0.
+* ``w_busy``, the cycles that the W channel still needs for accepted work.
+  When a primitive is accepted, ``w_busy`` becomes ``max(w_busy, L) + T``.
+  ``L`` is the pipeline's latency from an accepted first beat to the first
+  W beat when the unit is idle: 20 cycles, plus the input cycles between the
+  primitive's first beat and the last beat of the highest vertex that its
+  first W beat needs (records shorter than 8 dwords put several vertices in
+  one beat). ``T`` is the larger of ``N``, the command beats of the
+  primitive, and ``M + 5``, where ``M`` is the largest number of command
+  beats that one view gives and 5 is the time a slice needs to release its
+  primitive register and load the next primitive. ``w_busy`` is not
+  decremented in a cycle in which ``axi_wvalid`` is 1 and ``axi_wready`` is
+  0.
 * ``port_busy``, the store port cycles that the slices still owe. When a
-  primitive is accepted, ``port_busy`` grows by twice its number of beats,
-  one write and one read of each.
+  primitive is accepted, ``port_busy`` grows by twice its number of input
+  beats, one write and one read of each.
 
 A primitive is accepted at a boundary only while ``w_busy`` is at most 23 and
-``port_busy`` is at most 7. A discarded primitive (see overflow) adds
-nothing to either count.
+``port_busy`` is at most 7. A discarded primitive (see Overflow) is never
+broadcast to the slices and adds nothing to either count.
 
 Throughput
 ~~~~~~~~~~
 
-The W channel carries one beat per cycle when the number of enabled views
-times the record dwords per vertex, summed over the enabled buffers, is 32 or
-more, and the input is not the limit. Otherwise each slice's single-port
-vertex store limits the rate. A primitive of ``B`` input beats costs the view
-0 slice up to ``2B`` store cycles, so a primitive is accepted at most every
-``2B`` cycles and the W channel carries ``N`` beats in that time. For
-16-dword triangles into one buffer with a 16-dword record this gives:
+A primitive of ``B`` input beats costs each enabled view's slice up to
+``2B`` store cycles. The admission rule therefore accepts a primitive at most
+every ``max(T, 2B)`` cycles, and the W channel carries the primitive's beats
+in that time. It is one beat per cycle when ``N`` is at least ``2B`` and at
+least ``M + 5``, which for 16-dword vertices is the case when the number of
+enabled views times the record dwords per vertex, summed over the enabled
+buffers, is 32 or more. For 16-dword triangles into one buffer with a
+16-dword record this gives:
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +190,10 @@ vertex store limits the rate. A primitive of ``B`` input beats costs the view
 Latency
 ~~~~~~~
 
-Without backpressure on AXI, the first W beat that holds view 0's record of
-a vertex leaves within 24 cycles of the cycle in which the vertex's first
-beat was accepted.
+Without backpressure on AXI, the first W beat that holds the record of a
+vertex for the lowest enabled view, in the first enabled buffer, leaves
+within 24 cycles of the cycle in which the vertex's first beat was accepted.
+With view 0 enabled this is view 0's record.
 
 Position transform and viewport index
 -------------------------------------
@@ -228,14 +237,17 @@ checked for room:
 
 ``OFFSET[b] + views * VERTS * DWORDS[b] * 4 <= SIZE[b]``
 
+The sum is formed without wrapping, so an offset written above the size
+always overflows. Addresses are ``BASE[b] + OFFSET[b]`` modulo 2\ :sup:`40`.
+
 If every enabled buffer has room, each ``OFFSET[b]`` advances by that amount
 and both ``PRIM_NEEDED`` and ``PRIM_WRITTEN`` count the primitive. If any
 buffer lacks room, the primitive is discarded: nothing of it is written to any
 buffer, no offset changes, ``STATUS.OVERFLOW[b]`` is set for each buffer that
 lacked room, and only ``PRIM_NEEDED`` counts it. The next primitive is checked
-again in the same way, so a smaller later primitive never exists (the size of
-a primitive is fixed by the configuration) and every primitive after an
-overflow is discarded until software makes room.
+in the same way. Every primitive has the same size under one configuration,
+so every primitive after an overflow is discarded too until software makes
+room.
 
 With no view or no buffer enabled, a primitive is accepted, writes nothing,
 and counts in both counters.
@@ -277,7 +289,8 @@ AXI4 write master
    * - ``axi_wdata``
      - out
      - 256
-     - Byte lane ``i`` carries address ``32 * n + i``.
+     - In the beat for the 32-byte line at address ``32 * n``, byte lane
+       ``i`` carries address ``32 * n + i``.
    * - ``axi_wstrb``
      - out
      - 32
@@ -321,8 +334,8 @@ Bursts are formed as follows:
   next burst. The next burst can write the rest of that line with its own
   first beat.
 
-W beats follow AW order. A burst's W beats are never sent before its AW has
-been accepted. Up to 32 bursts can be outstanding (AW accepted, no B yet).
+W beats follow AW order. A burst's first W beat is sent no earlier than the
+cycle after its AW handshake. Up to 32 bursts can be outstanding (AW accepted, no B yet).
 A B response other than OKAY sets ``STATUS.BRESP`` and increments
 ``BRESP_COUNT``, and writing goes on.
 
@@ -488,8 +501,9 @@ the unit has gone idle it is where the next primitive will be written.
 
 The 64-bit counters are read in two accesses. A read of the low word
 captures the high word in the same core cycle, and a read of the high word
-returns that captured value. Read the low word first. A write of the low
-or high word sets only that half.
+returns that captured value. Each counter has its own capture register,
+which resets to 0. Read the low word first. A write of the low or high word
+sets only that half.
 
 Where requests meet
 -------------------
@@ -513,7 +527,9 @@ Where requests meet
    * - Two buffers' bursts ready in one cycle
      - Cannot happen. Bursts are formed in emission order.
    * - AW and W of one burst ready together
-     - AW is issued first or in the same cycle.
+     - AW is issued first. W follows in a later cycle.
+   * - Read of ``OFFSET[b]`` or ``STATUS`` in the cycle that changes it
+     - The value before or after the change. Either is correct.
    * - A slice's store write and primitive load in one cycle
      - The order inside the slice is free. It is not visible at the ports.
 

@@ -1,0 +1,194 @@
+Haven-XFB design review
+=======================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below is a fault that a case showed, with its fix and the
+test or run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``) and flow runs by their stage. A result of "not run yet" means
+that the run is planned and has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-1
+     - With every slice pin on the south edge, about 1,080 wires cross the
+       center's west edge inside an 18 um spine of about 792 usable tracks on
+       M2, M4 and M6. Global routing overflows.
+     - serious
+     - The inner slices carry the outer slices' broadcast, commands and read
+       buses as registered feedthroughs, with data pins on the side edges. The
+       spine shrinks to 10 um and carries 103 wires at most.
+     - Wire count of each center edge in the plan (30% of the side edges, 21%
+       of the spine). Global route of the top with no overflow.
+     - Count done. Route not run yet.
+   * - DR-2
+     - A 170 x 96 um center holds the 2 x 4 staging array and about 3,800
+       um\ :sup:`2` of logic at 99.6%. The plan reached 52% only by averaging
+       in the spine.
+     - serious
+     - Center about 215 x 120 um and spine 10 um, so the center is near 62%
+       and the top's region near 53%.
+     - Top floorplan and placement, with the utilization of the center and
+       the spine reported apart.
+     - not run yet
+   * - DR-3
+     - Four views, one buffer, 16-dword triangles offered every cycle.
+       Triangle k enters at cycle 6k but its view 0 leaves at about 24k + 17,
+       so the latency grows by 18 cycles a triangle.
+     - serious
+     - ``attr_ready`` is held low at a primitive boundary while the W backlog
+       would push the new primitive past 24 cycles.
+     - ``+test=latency`` (``latency_cycles`` over every vertex, sustained and
+       from idle)
+     - not run yet
+   * - DR-4
+     - Four views, two buffers. Buffer 0's burst over all views ends at cycle
+       41 and holds buffer 1's W until cycle 65, so the next view 0 leaves 35
+       cycles after its input (71 with four buffers).
+     - serious
+     - One burst a primitive only with one buffer enabled, otherwise one burst
+       a replica in emission order. Up to 32 bursts outstanding.
+     - ``+test=latency`` with four views and two or more buffers. The bench
+       checks in every run that W follows AW order.
+     - not run yet
+   * - DR-5
+     - One view, points, 4-dword record. The merge packs two one-beat bursts
+       into one beat, so the second burst never gets its beat and W hangs.
+     - serious
+     - Beats are joined only within one burst, and the last partial beat of
+       every burst is closed with its strobes.
+     - ``+test=buffers`` (4- and 12-dword records, odd primitive counts, an
+       overflow right after a partial beat)
+     - not run yet
+   * - DR-6
+     - With records formatted before the store, two views and B buffers cost
+       each slice 12B store cycles, so the latency is at least 16 + 6B (28
+       with two buffers).
+     - serious
+     - The store holds the transformed vertex copy, two rows a vertex. The
+       slice loads a primitive register before its turn and gathers at
+       emission.
+     - ``+test=throughput`` (``tri2_cycles``) and ``+test=latency`` with two
+       views
+     - not run yet
+   * - DR-7
+     - Two views, 12-dword record: each slice needs 12 store cycles a
+       triangle for 9 W beats, a rate of 0.75.
+     - moderate
+     - None in the store. A single-port store of vertex copies needs N of at
+       least 2B for full rate, and a formatted store breaks the latency
+       (DR-6). The plan states the rate of every case.
+     - ``+test=latency`` runs 12- and 4-dword records at two and four views.
+       Their rates against the plan's table.
+     - not run yet
+   * - DR-8
+     - Ten of 24 W beats have gone and eight B responses are owed when
+       ``rst_n`` falls. The master forgets them, and the next burst completes
+       the old one into the wrong buffer.
+     - serious
+     - ``rst_n`` is the ARESETn of the AXI4 port, and the L2 fabric resets
+       this port with it. The bench's AXI slave resets with it.
+     - ``+test=reset_core`` (core reset alone in mid-burst, no handshake
+       during the reset, exact traffic after it)
+     - not run yet
+   * - DR-9
+     - A layout or view-enable write while primitives are stored gives a
+       wrong AW length, WLAST in mid-data or stale records.
+     - serious
+     - Shaping registers can be written only while disabled and idle. Any
+       other write gets ERROR and changes nothing.
+     - ``+test=write_rule`` (writes to shaping registers in every pipeline
+       state)
+     - not run yet
+   * - DR-10
+     - The core loads read data and raises acknowledge, then ``rst_n`` clears
+       both after the fabric side has sampled the acknowledge. It returns 0
+       with OKAY.
+     - serious
+     - The held address, write data and read data have no reset. A reset
+       drops only its side's request or acknowledge, and the fabric side
+       answers ERROR only before the acknowledge.
+     - ``+test=reset_core`` and ``+test=reset_fabric`` (each reset in each
+       cycle of the handshake, reading a register that is never 0)
+     - not run yet
+   * - DR-11
+     - The top allowed 1.6% at the slice pins and the slice 0.8% inside. 1.3%
+       plus 0.4% passes both but gives 1.7% at a clock gate.
+     - serious
+     - 1.2% for the top and 1.2% for the slice. Clock cells 1.0% at the slice
+       pins and 0.6% inside. A script adds both levels at every clock cell.
+     - IR clock-cell script on the final runs of both levels
+     - not run yet
+   * - Minor
+     - A slice reset pipeline deeper than the top's could lose the first beat
+       after reset.
+     - minor
+     - ``attr_ready`` stays 0 for 4 cycles after the core reset ends, two
+       more than the slices' reset pipeline.
+     - ``+test=reset_both`` (an access in the first cycle after each reset)
+     - not run yet
+   * - DR-12
+     - The power virus enables four buffers with 16-dword records, so a
+       triangle takes 96 W beats and the slices run at a quarter of their
+       four-view rate. IR is signed off below the slices' real load.
+     - serious
+     - The workload runs four long draws of one 16-dword buffer each, buffers
+       0 to 3 in turn, at 24 cycles a triangle. Activity comes from the
+       steady part.
+     - ``+test=workload`` (prints its cycles a triangle), then the IR runs of
+       both levels
+     - not run yet
+   * - DR-13
+     - One view, 4-dword record, 16-dword triangles. The W backlog never
+       holds the input, the slice's input buffer fills, and a new vertex
+       waits about 16 store cycles, about 32 in all.
+     - serious
+     - A second count, ``port_busy``, of store cycles owed. A primitive is
+       admitted only while it is at most 7.
+     - ``+test=latency`` with one view and 4-dword records
+     - not run yet
+   * - DR-14
+     - ``rst_n`` falls just before a ``clk`` edge. An asynchronously asserted
+       reset reaches synchronous-reset flops in their setup window, the
+       handshake sequencer splits and a read returns corrupted data with
+       OKAY.
+     - serious
+     - Both edges of each reset pass two plain flops before any logic, with
+       the scan bypass kept. The minimum lengths include those cycles.
+     - Every run starts with both resets at their minimum length.
+       ``+test=reset_both``, the gate-level runs from random starts and the
+       clock-domain crossing check of ``signoff``
+     - not run yet
+   * - DR-15
+     - Four views, one buffer, two vertices in. Clearing the enable stops the
+       input at once, the third vertex never enters and the W burst never
+       ends. Idle never comes, so nothing can be written again.
+     - serious
+     - A disable takes effect at the next primitive boundary. ``CTRL.ENABLE``
+       is always writable and idle follows the last B response.
+     - ``+test=write_rule`` (a disable in mid-primitive)
+     - not run yet
+   * - DR-16
+     - A fixed W backlog threshold misses one target. At 8 beats four views
+       take 32 cycles a triangle, and at 24 the second triangle from idle
+       has a latency of 34.
+     - serious
+     - ``w_busy`` counts the cycles until W is free, max(``w_busy``, 20) + N
+       on acceptance, and admits at 23 or less.
+     - ``+test=throughput`` (``tri4_cycles``) and ``+test=latency``
+     - not run yet
+   * - DR-17
+     - A 64-bit counter at 0x00000000_FFFFFFFF is read low then high while it
+       counts, and reads 0x00000001_FFFFFFFF.
+     - moderate
+     - A low-word read captures the high word in the same core cycle, and
+       the high-word read returns the captured value.
+     - ``+test=counters`` (a preloaded counter read across the carry)
+     - not run yet

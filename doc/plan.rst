@@ -1,0 +1,1029 @@
+Haven-XFB design plan
+=====================
+
+Haven-XFB is the multiview stream-out unit of a GPU geometry engine. It takes
+vertex attribute beats from the geometry engine, makes one transformed copy of
+every vertex for each of up to four views, formats the copies into up to four
+stream-out buffers and writes them to memory over AXI4 in API order. It is
+built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as two
+hardened levels. The slice ``xfb_slice`` serves one view and is placed four
+times (``u_slice0`` to ``u_slice3``, where ``u_sliceN`` serves view N). The
+top ``xfb`` holds the input, the scheduler, the merge, the staging store, the
+AXI4 write master and the registers, and places the slices.
+
+What you see at the ports and registers is specified in the Haven-XFB
+interface specification. This plan gives the structure behind it and derives
+its sizes, budgets and margins. Figures marked (est.) are estimates. They rest
+on the plan's cell counts or on SRAM models with typical-only timing, and
+are replaced by measured figures at the first synthesis and at RTL freeze.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 45 22 12
+
+   * - Unit
+     - Level
+     - Job
+     - Main state
+     - Cells (est.)
+   * - ``xfb_attr_in``
+     - top
+     - Input register, sideband check, broadcast to the slices, credits
+     - two beats
+     - 1,500
+   * - ``xfb_sched``
+     - top
+     - Admission, overflow, write offsets, replica order, emit and AW
+       commands
+     - offsets, sizes, counters
+     - 3,500
+   * - ``xfb_merge``
+     - top
+     - Merge of the four read buses, joining and closing of beats, strobes
+     - a partial beat
+     - 3,500
+   * - ``xfb_stage``
+     - top
+     - Staging store, even and odd bank of each buffer, pointers, bank
+       conflicts
+     - 8 SRAMs of 64x256
+     - 2,000
+   * - ``xfb_axi_wr``
+     - top
+     - AW queue, W from staging or bypass, B tracking
+     - AW queue of 32
+     - 2,500
+   * - ``xfb_regs``
+     - top
+     - AHB-Lite slave on ``hclk``, handshake into the core domain, register
+       file
+     - configuration, status
+     - 4,000
+   * - ``xfb_slice_in``
+     - slice
+     - Input buffer of 8 beats, vertex assembly, broadcast feedthrough
+     - 8 beats
+     - 4,500
+   * - ``xfb_fma``
+     - slice
+     - FP32 fused multiply-add on x and the viewport index, four stages
+     -
+     - 4,000
+   * - ``xfb_vstore``
+     - slice
+     - Vertex store, store port arbitration, primitive register
+     - 4 SRAMs of 256x64, 48 dwords
+     - 5,000
+   * - ``xfb_gather``
+     - slice
+     - Gather crossbar of ``GATHER_DWORDS`` lanes, packing and alignment
+     -
+     - 6,000
+   * - ``xfb_slice_out``
+     - slice
+     - Emit sequencer, read-bus register, feedthrough of the outer read bus
+     -
+     - 1,500
+   * - ``xfb_slice_regs``
+     - slice
+     - View offset, viewport index, layouts, the ``cfg_`` port
+     -
+     - 2,000
+
+The slice comes to about 23,000 cells and the top to about 17,000 of its own.
+Every macro and special cell sits behind a wrapper: ``xfb_sram_256x64``,
+``xfb_sram_64x256``, ``xfb_clock_gate`` (an ASAP7 ICG with its test enable on
+``scan_en``), ``xfb_sync`` and ``xfb_reset_sync``.
+
+``GATHER_DWORDS`` sets the gather width. It is planned at 8 dwords a cycle,
+set at the first synthesis within 4 to 8, and never overridden at
+instantiation. At 4 the emission rate halves, and only four views keep the W
+channel at full rate.
+
+Pipeline and latency
+--------------------
+
+A vertex enters as one or two 256-bit beats. The top registers each beat at
+the north pins and broadcasts it to the slices. Each slice replaces clip-space
+x by x + offset * w in its multiply-add, writes the viewport index and stores
+the copy, one beat a row, in its vertex store. Before its turn a slice loads
+the primitive's vertices into its primitive register, and a row written while
+the register holds that primitive is captured there directly. The scheduler
+walks primitives, views and buffers in API order and sends each slice one
+command a beat. The slice gathers the beat from the primitive register and
+drives it on its read bus. The top merges the read buses, joins beats shared
+by two replicas of one burst, stages the beats and drives them on W.
+
+The table follows the first beat of a vertex for view 0 from the cycle in
+which it is accepted (cycle 0), with no wait anywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 10 20
+
+   * - Stage
+     - Cycles
+     - Valid in cycle
+   * - Attribute input register
+     - 1
+     - 1
+   * - Broadcast register (``in_`` at the slice port)
+     - 1
+     - 2
+   * - Slice input register
+     - 1
+     - 3
+   * - Multiply-add and viewport index, four stages
+     - 4
+     - 7
+   * - Store write, captured in the primitive register
+     - 1
+     - 8
+   * - Second beat of the vertex captured, ``stat_vcount`` at the slice port
+     - 1
+     - 9
+   * - Status register in the top
+     - 1
+     - 10
+   * - Scheduler issue (``cmd_`` at the slice port)
+     - 1
+     - 11
+   * - Slice command register
+     - 1
+     - 12
+   * - Gather, two stages
+     - 2
+     - 14
+   * - Read-bus register (``out_`` at the slice port)
+     - 1
+     - 15
+   * - Read-bus register in the top
+     - 1
+     - 16
+   * - Merge and joining, two stages
+     - 2
+     - 18
+   * - Staging bypass at the head of the W queue
+     - 1
+     - 19
+   * - W output register (``axi_wvalid``)
+     - 1
+     - 20
+
+The 20 cycles are the pipeline latency L of the interface specification. The
+admission rule lets a primitive in only while the W channel owes at most 23
+cycles, so its first view-0 beat leaves within 23 cycles and one cycle of the
+24-cycle target is spare. If you add a stage on this path during timing
+closure, L rises, and the admission limit in the interface specification must
+change with it.
+
+View 0 is always an inner slice. An outer slice's broadcast, status,
+commands and read bus each pass one feedthrough register in the inner slice.
+The scheduler issues an outer slice's commands two cycles earlier, so that
+the read-bus beats of all slices reach the merge in issue order.
+
+Store port and throughput
+-------------------------
+
+Each slice's vertex store has one port. A 16-dword vertex costs it two writes,
+and up to two reads when the primitive is loaded into the primitive register,
+whatever the number of buffers. A triangle of 16-dword vertices therefore
+costs each slice up to 12 store cycles. Emission runs from the primitive
+register and does not use the port, and input beats wait in the slice's input
+buffer for a free port cycle.
+
+For triangles of 16-dword vertices into one buffer with a 16-dword record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Store cycles a triangle, each slice
+     - W beats a triangle
+     - Cycles a triangle
+     - Store port busy
+     - W rate
+   * - 4
+     - 12
+     - 24
+     - 24
+     - 50%
+     - 1
+   * - 3
+     - 12
+     - 18
+     - 18
+     - 67%
+     - 1
+   * - 2
+     - 12
+     - 12
+     - 12
+     - 100%
+     - 1
+   * - 1
+     - 12
+     - 6
+     - 12
+     - 100%
+     - 1/2
+
+In general a primitive of B input beats and N W beats takes max(N, 2B)
+cycles, so the W rate is N / max(N, 2B). N counts whole beats, including the
+partial first and last beat of each burst. The W channel runs at full rate
+when N is at least 2B. With one buffer that means views x record dwords of at
+least 32 for 16-dword vertices and at least 16 for 8-dword vertices, with
+partial beats rounding N up. The rates for 16-dword triangles into one buffer,
+with the record alignment carried from primitive to primitive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record dwords
+     - 1 view
+     - 2 views
+     - 3 views
+     - 4 views
+   * - 4
+     - 2/12
+     - 3/12
+     - 5/12
+     - 6/12
+   * - 8
+     - 3/12
+     - 6/12
+     - 9/12
+     - 1
+   * - 12
+     - 5/12
+     - 9/12
+     - 1 (14 beats)
+     - 1 (18 beats)
+   * - 16
+     - 6/12
+     - 1
+     - 1
+     - 1
+
+Each entry is W beats per cycle. Two views with a 12-dword record give 9
+beats in 12 cycles (0.75), and four views reach full rate with a 12-dword
+record.
+
+Admission
+---------
+
+The input holds back the next primitive at a primitive boundary while the
+unit could not meet the 24-cycle latency. You find the exact rule in the
+interface specification (section Admission). It keeps two counts that fall by one each
+cycle: ``w_busy``, the cycles that W still owes to accepted work, set to
+max(``w_busy``, 20) + N when a primitive is accepted, and ``port_busy``, the
+store cycles still owed, which grows by 2B. A primitive is accepted only while
+``w_busy`` is at most 23 and ``port_busy`` is at most 7.
+
+``w_busy`` bounds the wait for W and so the latency. ``port_busy`` bounds
+the store backlog that a new primitive finds. A new primitive's first beat
+needs 7 cycles to reach the store (three registers and the multiply-add), so
+with at most 7 store cycles owed it finds the port free. The steady states
+below are counted with these two counts, 16-dword vertices and one buffer.
+
+Four views, 16-dword record (24 W beats, 12 store cycles a triangle). The
+first line starts from idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Triangle
+     - Accepted in cycle
+     - ``w_busy``
+     - ``port_busy``
+     - First view-0 W beat
+     - Latency
+   * - 1
+     - 0
+     - 0
+     - 0
+     - 20
+     - 20
+   * - 2
+     - 21
+     - 23
+     - 0
+     - 44
+     - 23
+   * - 3
+     - 45
+     - 23
+     - 0
+     - 68
+     - 23
+   * - 4
+     - 69
+     - 23
+     - 0
+     - 92
+     - 23
+
+Triangle 1 enters in cycles 0 to 5, and ``attr_ready`` then stays low at the
+boundary until cycle 21. W is busy from cycle 20 without a gap (triangle 1
+in cycles 20 to 43, triangle 2 from 44), so a triangle takes 24 cycles and
+the latency is 23. A fixed threshold on the W backlog cannot do both: at 8
+beats W idles for 8 cycles of every triangle (32 cycles a triangle), and at
+24 beats the second triangle from idle waits 34 cycles.
+
+Two views, 16-dword record (12 W beats, 12 store cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Triangle
+     - Accepted in cycle
+     - ``w_busy``
+     - ``port_busy``
+     - First view-0 W beat
+     - Latency
+   * - 1
+     - 0
+     - 0
+     - 0
+     - 20
+     - 20
+   * - 2
+     - 9
+     - 23
+     - 3
+     - 32
+     - 23
+   * - 3
+     - 21
+     - 23
+     - 3
+     - 44
+     - 23
+   * - 4
+     - 33
+     - 23
+     - 3
+     - 56
+     - 23
+
+W sets the pace at 12 cycles a triangle, and the store port is busy in every
+cycle. A slice loads the next primitive while the other view emits.
+
+One view, 16-dword record (6 W beats, 12 store cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Triangle
+     - Accepted in cycle
+     - ``w_busy``
+     - ``port_busy``
+     - First view-0 W beat
+     - Latency
+   * - 1
+     - 0
+     - 0
+     - 0
+     - 20
+     - 20
+   * - 2
+     - 6
+     - 20
+     - 6
+     - 26
+     - 20
+   * - 3
+     - 17
+     - 15
+     - 7
+     - 37
+     - 20
+   * - 4
+     - 29
+     - 14
+     - 7
+     - 49
+     - 20
+
+The store sets the pace at 12 cycles a triangle and W is busy half the time.
+
+One view with a 4-dword record (2 W beats, 12 store cycles) is the case in
+which the W backlog never holds the input back. ``port_busy`` then admits a
+triangle every 12 cycles, in cycles 0, 6, 17, 29 and so on, with ``w_busy``
+at 16, 11 and 10 when the later ones enter, and the latency stays at 20. A
+rule on the W backlog alone would let a triangle in every 6 cycles, fill the
+slice's input buffer, and give about 32 cycles.
+
+The counts assume two things of the datapath, which the RTL must provide:
+
+* A beat that two replicas of one burst share is emitted by both slices in
+  the same cycle, so that it costs W one cycle as ``w_busy`` counts it. A
+  bubble on W that ``w_busy`` does not see lets the latency grow from
+  primitive to primitive.
+* With one view the primitive register, not the store port, limits the
+  restart. From a slice's last command of one primitive to its first command
+  of the next, at its ports, the slice must take at most 5 cycles: two
+  reads of vertex 0, its status, and the scheduler's two registers. A count
+  of every cycle of the counts, the store port and the primitive register
+  gives a worst latency of 23 cycles with a 5-cycle restart, 25 with 6 and
+  27 with 7 (one view, 16-dword records).
+
+You can see these cases in the bench figures ``tri1_cycles``,
+``tri2_cycles``, ``tri4_cycles`` and ``latency_cycles``.
+
+Three cases are open, because the counts take L as 20 in every
+configuration:
+
+* When the first beat of a replica also holds vertex 1's record (records under
+  8 dwords), that beat waits for vertex 1, up to 2 cycles past L with 16-dword
+  vertices. With W owed 23 cycles the latency can then reach 25. A cycle count
+  gives 25 for four views and four buffers of 4-dword records, a case that the
+  bench's latency run includes.
+* With 8-dword vertices and a record of more than 12 dwords, vertex 2's record
+  starts 4 beats into the replica but its input only 2 cycles after vertex
+  0's, so at ``w_busy`` = 23 its latency is 25.
+* With 8-dword vertices in one view, or several buffers of short records in
+  one or two views, the counts admit a primitive more often than one
+  primitive register can emit and reload it, and the latency grows from
+  primitive to primitive.
+
+An L that follows the configuration (the cycles until the vertex that
+completes the first beat is loaded), a second primitive register in the
+slice, or a third count for the primitive register would close them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Vertex store
+     - ``fakeram_256x64``
+     - 4 a slice, 16 in all
+     - 16.72 x 42.0
+     - One row holds one beat across the four macros, 128 vertices of 16
+       dwords
+   * - Staging store
+     - ``fakeram7_64x256``
+     - 8 in the top
+     - 33.25 x 46.8
+     - Bank 0 holds the even beats and bank 1 the odd beats of buffer b
+
+Both macros are single-ported, with read data the cycle after a read. Their
+Liberty is typical only, so their timing carries a 10% derate and every figure
+that rests on it is an estimate. All their pins lie on one long edge on M4.
+They need about 50 ps of hold at every corner, stay in R0 or MY so that their
+pins face a logic channel, and have their clock pins on the register tree.
+For power they count 2 mW (256x64) and 4 mW (64x256) at one access a cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Uncertainty (setup, hold)
+     - Runs
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - both levels except the AHB-Lite slave
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+     - 75 ps, 8 ps
+     - the AHB-Lite slave and its half of the register handshake
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, both clocks at 10 ns on their own ports
+
+The registers live in the core domain and are reached from ``hclk`` through a
+four-phase request and acknowledge handshake. The crossings are:
+
+* the request and the acknowledge, each through ``xfb_sync``,
+* the held address, write flag and write data, and the read data and
+  response, which are stable while the request or acknowledge that qualifies
+  them is up. They are constrained with ``set_max_delay
+  -ignore_clock_latency`` of 1.0 ns, less than the two receiving cycles
+  before they are used, and have no hold check.
+* the core reset into the fabric domain, through ``xfb_reset_sync`` on
+  ``hclk``.
+
+The fabric reset needs no crossing. It acts on the core only by dropping the
+request, which the core sees through its synchronizer like any other.
+
+Wide register banks that share one enable are clocked through
+``xfb_clock_gate`` at both levels. The clock tree keeps each level's port
+registers within 30 ps of its mean arrival, puts the SRAM clock pins on the
+register tree and routes clock wires on M4 and above.
+
+Resets
+------
+
+Both the assertion and the release of each reset pass two plain flip-flops of
+its own clock (``xfb_reset_sync``) before any logic uses them. An asynchronous
+assertion would reach the D pins of synchronous-reset flops at any time,
+since ASAP7 scan flops have no asynchronous reset. ``scan_mode`` bypasses the
+synchronizers. The slices take their ``rst_n`` from two more flops in the top,
+and the input keeps ``attr_ready`` low for 4 cycles after the core reset ends
+so that the first beat finds every slice out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Reset
+     - Minimum length
+     - Why
+   * - ``rst_n``
+     - 16 cycles of ``clk`` and 4 of ``hclk``, with both clocks running
+     - Every flop of both levels holds its reset value 5 cycles after the
+       pin falls (3 for the synchronizer, counting one for the asynchronous
+       edge, and 2 for the slices' reset pipeline). Before the core leaves
+       reset the fabric side must also see it and drop a pending request:
+       3 ``hclk`` cycles through its synchronizer and 1 to drop, which is
+       10 ns at 400 MHz. 16 cycles of ``clk`` cover both with margin. The
+       ``hclk`` count keeps the rule right when ``hclk`` runs slower.
+   * - ``hresetn``
+     - 4 cycles of ``hclk``, with ``hclk`` running
+     - 3 cycles for the synchronizer and its edge, and 1 with every fabric
+       flop in reset. In those 10 ns the core also sees the dropped request
+       (about 3 cycles of ``clk``) and drops its acknowledge, so the fabric
+       side finds the handshake at rest when it leaves reset.
+
+What each reset alone clears, and what the ports do while it lasts, is
+specified in the interface specification. ``rst_n`` is also the ARESETn of
+the AXI4 interface, and the L2 fabric must reset this master's port with it.
+
+Register write rule
+-------------------
+
+Registers that shape a primitive (view and buffer enables, topology, vertex
+size, bases, sizes, offsets, layouts, maps, view offsets, viewport indices
+and the counters) can be written only while ``CTRL.ENABLE`` is 0 and
+``STATUS.IDLE`` is 1. Any other write to them gets an ERROR response and
+changes nothing. This keeps the slices and the scheduler on one view of every
+primitive in flight. ``CTRL.ENABLE`` can be written at any time. Clearing it
+takes effect at the next primitive boundary, so a started primitive is still
+accepted to its last beat and written, and ``STATUS.IDLE`` follows the last
+B response. A low-word read of a 64-bit counter captures its high word in the
+same core cycle, and the high-word read returns the captured value.
+
+Floorplan
+---------
+
+The block is long and narrow between the geometry engine (north) and the L2
+fabric (south). The slices sit in a row, two on each side of the top's
+center, with views 0 and 1 next to the center because a two-view draw uses
+them. The top's spine runs along the south edge under the slices. Channels
+between partitions are 5 um.
+
+::
+
+    north: attr_ pins, clk and rst_n at the center
+    +---------+---------+---------------------+---------+---------+
+    | slice 2 | slice 0 |     top center      | slice 1 | slice 3 |
+    |   R0    |   R0    |  8 staging SRAMs    |   MY    |   MY    |
+    | 117x110 | 117x110 |      215 x 120      | 117x110 | 117x110 |
+    |  ft ==> |   ==>   |                     |  <==    | <== ft  |
+    +---------+---------+                     +---------+---------+
+    | spine, 10 um: AHB slave and handshake at the west end,        |
+    | register bus, resets, scan and slice clocks                   |
+    +---------------------------------------------------------------+
+    south: axi_ at the center, ahb_, hclk, hresetn at the west end,
+           scan_ at the east end
+
+Outline and region sizes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes follow from 53% utilization, macros included, in each slice and in
+the top's own region (the center and the spine). The plan takes an average
+placed cell of 0.175 um\ :sup:`2` in the slice (est.). About three cells in
+ten there are scan flops (SDFHx1, 1.35 x 0.27 um, 0.365 um\ :sup:`2`) and
+the rest average about 0.094 um\ :sup:`2`. The top holds a larger share of
+flops (about 6,500 of its 17,000 cells, est.), so its cells average about
+0.197 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Arithmetic
+   * - Slice cells
+     - 23,000 x 0.175 = 4,025 um\ :sup:`2`
+   * - Slice macros
+     - 4 x 16.72 x 42.0 = 2,809 um\ :sup:`2`
+   * - Slice area at 53%
+     - (4,025 + 2,809) / 0.53 = 12,894 um\ :sup:`2`
+   * - Slice size
+     - 110 um tall (block less spine), 12,894 / 110 = 117.2, so 117 x 110 um
+       at 53.1%
+   * - Top cells
+     - 17,000 x 0.197 = 3,350 um\ :sup:`2`, plus about 450 um\ :sup:`2` of
+       hold buffers at the 2,112 data and control inputs of the staging
+       SRAMs (about two each) and of clock buffers, 3,800 um\ :sup:`2`
+   * - Top macros
+     - 8 x 33.25 x 46.8 = 12,449 um\ :sup:`2`
+   * - Top region at 53%
+     - (3,800 + 12,449) / 0.53 = 30,658 um\ :sup:`2`
+   * - Spine
+     - under the slices and their channels, 4 x 117 + 4 x 5 = 488 um long,
+       10 um wide, 4,880 um\ :sup:`2`
+   * - Center
+     - 30,658 - 4,880 = 25,778 um\ :sup:`2`, / 120 = 214.8, so 215 x 120 um
+   * - Block height
+     - slices, top region and channels come to about 84,400 um\ :sup:`2`,
+       which is 119 um tall at 6:1, so 120 um
+   * - Outline
+     - 4 x 117 + 4 x 5 + 215 = 703 um, so 703 x 120 um (84,360
+       um\ :sup:`2`, 5.9:1)
+
+About 200 um\ :sup:`2` of the top's cells sit in the spine (the AHB slave, its
+half of the handshake and repeaters). The center is then at
+(12,449 + 3,600) / 25,800 = 62% and the spine at 4%, which together give
+the region's 53%. The block as a whole is at 52%, because the channels hold
+no cells. All these sizes are estimates, fixed at RTL freeze from the
+measured cell areas.
+
+Center
+~~~~~~
+
+The staging SRAMs stand in a 2 x 4 array, 4 x 33.25 = 133 um wide and
+2 x 46.8 + 3 x 2 = 99.6 um tall with 2 um halos. Columns face each other in
+pairs across a logic channel, and the two banks of a buffer sit side by side
+across their channel. That leaves 82 um of width for logic columns and 20.4
+um of height for the north and south strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from the west edge (um)
+     - Contents
+   * - 0 to 14
+     - West port column: the top's registers on the ports of slices 0 and 2
+   * - 14 to 47.25
+     - SRAM column, MY (pins east): buffer 0 bank 0, buffer 1 bank 0
+   * - 47.25 to 67.25
+     - Channel of buffers 0 and 1: staging pin logic and hold buffers
+   * - 67.25 to 100.5
+     - SRAM column, R0 (pins west): buffer 0 bank 1, buffer 1 bank 1
+   * - 100.5 to 114.5
+     - Middle column: merge, scheduler
+   * - 114.5 to 147.75
+     - SRAM column, MY: buffer 2 bank 0, buffer 3 bank 0
+   * - 147.75 to 167.75
+     - Channel of buffers 2 and 3
+   * - 167.75 to 201
+     - SRAM column, R0: buffer 2 bank 1, buffer 3 bank 1
+   * - 201 to 215
+     - East port column: slices 1 and 3
+
+The input register and broadcast sit in the north strip (6 um) under the
+``attr_`` pins. The W path, the AW queue and the register file sit in the
+south strip (14.4 um) above the ``axi_`` pins, where the spine also passes.
+
+Slice
+~~~~~
+
+The slice is laid out for R0, with its center edge on the east. Slices 1 and
+3 are placed MY, which keeps their SRAMs in R0 or MY. The 2 x 2 vertex store
+block stands near the far edge, 2 x 16.72 + 12 = 45.4 um wide and
+2 x 42 + 2 = 86 um tall, with a 12 um logic channel between its columns that
+both face. The strip west of it holds the far-edge feedthrough registers. The
+bands above and below the block (12 um each) carry the feedthrough wires past
+it on M2, M4 and M6, and M6 carries them over it. The input buffer,
+multiply-add, gather and read-bus register fill the 60 um toward the center
+edge, with the multiply-add under the north bump row.
+
+A slice has its data pins on its two side edges. The center edge carries its
+own ``in_``, ``out_``, ``cmd_``, ``stat_`` and ``cfg_`` ports and the near
+feedthrough ports. The far edge carries the far feedthrough ports at the same
+heights, so that an outer slice's ports meet the inner slice's feedthrough
+straight across the channel. Pins go in the order in which the center takes
+them: the broadcast high on the edge, the read buses low. Scan, reset and
+clock pins are on the south edge, over the spine, and the power pins on M6.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+   * - ``attr_``, ``clk``, ``rst_n``
+     - 262
+     - north, centered
+   * - ``axi_``
+     - 345
+     - south, centered
+   * - ``ahb_``, ``hclk``, ``hresetn``
+     - 88
+     - south, west end
+   * - ``scan_``
+     - 42
+     - south, east end
+
+The slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only.
+
+Wires across the center
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The data pins of slices 0 and 1 face the center's west and east edges, and
+slices 2 and 3 reach the center only through them. Each side edge carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - Own ``in_`` (valid, data, vlast, plast) and ``in_credit``
+     - 260
+   * - Own ``cmd_``, ``stat_``, ``cfg_``
+     - 8 + 3 + 37 = 48
+   * - Own ``out_`` (valid, data, dword enables)
+     - 265
+   * - Outer slice's ``cmd_``, ``cfg_``, ``out_``, ``stat_``, credit, through
+       ``ft_near_``
+     - 8 + 37 + 265 + 3 + 1 = 314
+   * - Total beside the slice
+     - 887
+
+The spine crosses the center's west edge with the register handshake to the
+AHB slave (request, acknowledge, write flag, 10 address bits, 32 bits of write
+data, 32 of read data and a response, 78 wires), the core reset for the
+fabric side (1), the resets and clocks of slices 0 and 2 (4), and scan (the 8
+chains of slices 0 and 2 in and out, the ``hclk`` chain in and out,
+``scan_en`` and ``scan_mode``, 20 wires), 103 in all. Its east edge carries
+the resets and clocks of slices 1 and 3 (4) and scan toward the east-end pins
+(those 20 wires and the 3 center chains in and out, 26), 30 in all.
+
+Wires across a side edge run on the horizontal layers (M2, M4, M6) and wires
+across the north and south edges on the vertical ones (M3, M5, M7). The
+pitches are those of the technology LEF: M2 and M3 0.036 um, M4 and M5 0.048
+um, M6 and M7 0.064 um. The flow's global router takes 25% off each layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 16 20 10 10
+
+   * - Edge of the center
+     - Length (um)
+     - Wires
+     - Layers
+     - Tracks
+     - After 25%
+     - Use
+   * - West or east, beside the slice
+     - 110
+     - 887
+     - M4, M6
+     - 2,291 + 1,718 = 4,009
+     - 3,006
+     - 30%
+   * - West, spine
+     - 10
+     - 103
+     - M2, M4, M6
+     - 277 + 208 + 156 = 641
+     - 480
+     - 21%
+   * - East, spine
+     - 10
+     - 30
+     - M2, M4, M6
+     - 641
+     - 480
+     - 6%
+   * - North
+     - 215
+     - 262
+     - M3, M5, M7
+     - 5,972 + 4,479 + 3,359 = 13,810
+     - 10,357
+     - 3%
+   * - South
+     - 215
+     - 345
+     - M3, M5, M7
+     - 13,810
+     - 10,357
+     - 3%
+
+M2 beside the slices is left to the cells, and the figures stand before the
+power straps. Even if the straps took 30% of M6, the side edges would stay
+under 35%.
+
+Inside the center the binding cut is a north-to-south line through the outer
+SRAM columns. The 887 side-edge wires and the spine's 103 must cross it to
+reach the merge and the input register. The macros block M1 to M4, so the
+cut offers M2, M4 and M6 in the north and south strips (384 and 925 tracks)
+and M6 over the 99.6 um array (1,556 tracks). That is 2,865 tracks, 2,148
+after the router's 25%, and 990 wires use 46%.
+
+A slice carries 573 feedthrough wires from edge to edge: the broadcast (259),
+the outer slice's commands and configuration (45), and its read bus, status
+and credit (269). A cut through the vertex store block offers M2, M4 and M6
+in the two 12 um bands (1,541 tracks) and M6 over the 86 um block (1,343),
+2,884 tracks or 2,163 after 25%, so the feedthrough uses 26%.
+
+With the feedthroughs the spine carries 103 wires at most. Global routing of
+the top shows whether these counts hold.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every data port of the slice has a register behind it inside the slice, and a
+register in the top or in the neighbouring slice on the other side. The
+budgets count from the mean clock arrival at each level's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15
+
+   * - Part of the 1,000 ps period
+     - ps
+   * - Setup uncertainty
+     - 30
+   * - Inside the slice (``set_input_delay`` and ``set_output_delay`` of
+       650 ps)
+     - 320
+   * - Outside the slice
+     - 650
+
+A feedthrough bit crosses the whole slice, and its register may sit anywhere
+between the two edges, so one side of it can carry a wire across the full
+117 um. At the slow corner the plan counts about 60 ps of clock to output,
+190 ps for 117 um of buffered M4 (about 1.6 ps/um), 30 ps of setup and the 5%
+derate (est.). That is about 295 ps, so the slice keeps 320 ps. Between two
+slices the outside is the neighbour's 320 ps, a 5 um channel and up to 60 ps
+of skew between the two slices' port registers (each within 30 ps of its
+mean), 380 ps in all, which leaves 270 ps of the 650 spare. Toward the center,
+the top's port registers sit in its port columns within about 20 um of the
+channel, so most of the 650 ps is spare.
+
+The minimum delays are 0. Each slice closes hold inside against data that
+changes at the mean clock arrival, and the top closes hold across the channel
+with the slice's timing model.
+
+Power
+-----
+
+The power-virus workload is the bench run ``test=workload``: four views,
+16-dword vertices with random data and a 16-dword record, in four long draws
+that each enable one buffer, buffers 0 to 3 in turn. Each draw runs at 24
+cycles a triangle, the slices at their full four-view rate and W busy in
+every cycle, and every SRAM is used in one of the draws. With all four
+buffers enabled at once a triangle would take 96 W beats and the slices would
+run at a quarter of their four-view rate. Activity is taken over the steady
+part of the draws. The three gaps for reconfiguration, which needs the unit
+disabled and idle, are short against the draws.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Part
+     - Basis
+     - mW (est.)
+   * - Vertex store SRAMs
+     - 16 x 2 mW x 12 accesses in 24 cycles
+     - 16
+   * - Staging SRAMs
+     - one write and at most one read a cycle, 2 x 4 mW
+     - 8
+   * - Cells and clock tree
+     - 109,000 cells, about 1.4 uW each at 1 GHz with random data
+     - 156
+   * - Power-virus power
+     -
+     - 180
+
+That is about 2.1 W/mm\ :sup:`2` over 0.084 mm\ :sup:`2`. The IR analysis
+uses 1.25 x 180 = 225 mW, 357 mA at 0.63 V. The measured power of the
+workload run replaces these figures at the first placement.
+
+Supply enters from bumps at 45 um pitch in two rows at y = 37.5 um and
+82.5 um (the block's mid-height plus and minus 22.5 um), 15 bumps a row
+alternating VDD and VSS along each row and between the rows, about 15 of each
+rail. Each bump is a pad of about 20 um, fed at every M9 strap under it, and
+each VDD bump carries about 24 mA at 1.25 times the power-virus power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+   * - Top
+     - M9 and M8 dense power-only meshes from the bumps, M7 over the slices
+       onto their M6 pins, M5 and M6 straps and M1 and M2 rails in its own
+       region
+   * - Slice
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+
+The hot units sit under the bump rows. Static drop scales with current, so
+the 3% limit at 1.25 times the power-virus power is 2.4% at that power, and
+the 2% limit at clock buffers and gates is 1.6%. The two levels' drops add,
+so the limits are shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 0.63 V, power-virus power
+     - Top
+     - Slice
+     - Sum
+   * - Every cell (per rail)
+     - 1.2% (7.6 mV), bumps to the slice pins and its own cells
+     - 1.2% (7.6 mV), inside
+     - 2.4%
+   * - Clock buffers and clock gates
+     - 1.0% (6.3 mV) at the slice pins
+     - 0.6% (3.8 mV), inside
+     - 1.6%
+
+The top's own clock cells see only the top's drop and are held by its 1.2%.
+A project script adds the top's drop at the slice pins to the slice's own at
+every clock buffer and gate, from the voltage files of both runs.
+
+Test
+----
+
+Both levels have full scan with muxed scan flops, swapped in and stitched by
+location by the flow's own scripts. Every chain stays in one clock domain.
+The reset synchronizers and the first stage of every synchronizer stay off
+the chains, and the clock gates pass the clock while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops a chain (est.)
+   * - 0 to 15
+     - slices, 4 each (slice n has 4n to 4n+3)
+     - ``clk``
+     - about 1,700
+   * - 16 to 18
+     - top
+     - ``clk``
+     - about 2,150
+   * - 19
+     - top
+     - ``hclk``
+     - about 100
+
+A slice holds about 6,900 flops (est.): the input buffer (2,072), the
+primitive register (1,536), the multiply-add stages (1,036), the feedthrough
+registers (573), the gather and read-bus registers (795) and the rest. At
+100 MHz the longest chain shifts in about 22 us.
+
+The slices are tested in place. The top's bench drives the whole block, and
+the slice's sign-off configuration names the instance ``dut.u_slice0`` of that
+bench, so that the slice's function, coverage and mutants come from the top's
+runs and its power from the top's workload run. All four copies run in the
+four-view runs. In the top's netlist the slice chains run from
+``scan_in[4n+3:4n]`` to ``scan_out[4n+3:4n]``, and a project script shifts a
+pattern through every chain of the slice alone and of the top with the four
+slice netlists in place. The slice is timed alone against its port budgets,
+the top against the slice's timing model, and a project script times both
+levels flat. The slice's IR run feeds it at its M6 pins, and the top's run
+gives the drop at those pins.
+
+Beside ``signoff``, project scripts check the SLVT share at each level (28%
+or less), IR at clock buffers and gates, flat timing, skew and insertion
+delay, utilization and the floorplan rules, the scan shift, and a four-state
+Icarus run in which no control output is unknown after reset.
+
+At this revision nothing of this plan has been run. Every figure above is an
+estimate or a count from the plan, and the runs that measure them are listed
+in the design review.
