@@ -1,0 +1,307 @@
+// Record gather crossbar
+
+module xfb_gather #(
+  parameter int GATHER_DWORDS = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Registered command
+  input  logic              command_valid,
+  input  logic              command_first,
+  input  logic              command_done,
+  input  logic [1:0]        command_buffer,
+  input  logic [2:0]        command_align,
+
+  // Configuration
+  input  logic [1:0]        verts,
+  input  logic              vtx16,
+  input  logic [3:0][3:0]   layout_dwords_m1,
+  input  logic [3:0][63:0]  map,
+
+  // Primitive register
+  input  logic [5:0][255:0] primitive_row,
+  output logic              release_primitive,
+
+  // Gathered beat, zero while not valid
+  output logic              beat_valid,
+  output logic [255:0]      beat_data,
+  output logic [7:0]        beat_dwen
+);
+
+  localparam int LANES  = GATHER_DWORDS;
+  localparam int PASSES = (GATHER_DWORDS == 8) ? 1 : 2;
+
+  // Vertex and slot of replica dword d (0 to 15) for each record size. Vertex
+  // 3 stands for any vertex past the last one.
+  function automatic logic [15:0][15:0][5:0] division_table();
+    for (int d = 0; d < 16; d++) begin
+      for (int m = 0; m < 16; m++) begin
+        int quotient;
+        quotient = d / (m + 1);
+        division_table[d][m] = {2'(quotient > 3 ? 3 : quotient), 4'(d % (m + 1))};
+      end
+    end
+  endfunction
+
+  localparam logic [15:0][15:0][5:0] DIVISION = division_table();
+
+  // Quotient and remainder of 8 by the record size
+  function automatic logic [5:0] step_of(input logic [3:0] dwords_m1);
+    case (dwords_m1)
+      4'd0:    step_of = {2'd3, 4'd0};
+      4'd1:    step_of = {2'd3, 4'd0};
+      4'd2:    step_of = {2'd2, 4'd2};
+      4'd3:    step_of = {2'd2, 4'd0};
+      4'd4:    step_of = {2'd1, 4'd3};
+      4'd5:    step_of = {2'd1, 4'd2};
+      4'd6:    step_of = {2'd1, 4'd1};
+      4'd7:    step_of = {2'd1, 4'd0};
+      default: step_of = {2'd0, 4'd8};
+    endcase
+  endfunction
+
+  // Lane positions
+  logic [1:0]       held_buffer;
+  logic [3:0]       held_dwords_m1;
+  logic [1:0]       step_vertex;
+  logic [3:0]       step_slot;
+  logic [3:0]       step_wrapped;
+  logic [7:0][1:0]  position_vertex;
+  logic [7:0][3:0]  position_slot;
+
+  logic [3:0]       first_dwords_m1;
+  logic [5:0]       first_step;
+  logic [63:0]      map_selected;
+  logic [1:0]       vertex_limit;
+
+  logic [7:0][1:0]  current_vertex;
+  logic [7:0][3:0]  current_slot;
+  logic [7:0][1:0]  next_vertex;
+  logic [7:0][3:0]  next_slot;
+  logic [7:0][2:0]  select_row;
+  logic [7:0][2:0]  select_word;
+  logic [7:0]       select_keep;
+  logic [7:0]       select_enable;
+
+  assign first_dwords_m1 = layout_dwords_m1[command_buffer];
+  assign first_step      = step_of(first_dwords_m1);
+  assign map_selected    = map[command_first ? command_buffer : held_buffer];
+  assign vertex_limit    = (verts == 2'd0) ? 2'd1 : verts;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [3:0] offset;
+      logic [5:0] start;
+      logic [5:0] start_next;
+      logic       live;
+      logic [4:0] slot_sum;
+      logic [3:0] slot_wrapped;
+      logic       wrap;
+      logic [2:0] vertex_sum;
+      logic [3:0] dword;
+
+      // Place the first beat's lanes from the alignment
+      offset     = 4'(j) - {1'b0, command_align};
+      start      = DIVISION[offset[2:0]][first_dwords_m1];
+      start_next = DIVISION[offset + 4'd8][first_dwords_m1];
+      live       = !command_first || !offset[3];
+
+      // Advance later beats by eight dwords
+      slot_sum     = {1'b0, position_slot[j]} + {1'b0, step_slot};
+      slot_wrapped = position_slot[j] + step_wrapped;
+      wrap         = slot_sum > {1'b0, held_dwords_m1};
+      vertex_sum   = {1'b0, position_vertex[j]} + {1'b0, step_vertex} + {2'd0, wrap};
+
+      if (command_first) begin
+        current_vertex[j] = start[5:4];
+        current_slot[j]   = start[3:0];
+        next_vertex[j]    = start_next[5:4];
+        next_slot[j]      = start_next[3:0];
+      end else begin
+        current_vertex[j] = position_vertex[j];
+        current_slot[j]   = position_slot[j];
+        next_vertex[j]    = (vertex_sum > 3'd3) ? 2'd3 : vertex_sum[1:0];
+        next_slot[j]      = wrap ? slot_wrapped : slot_sum[3:0];
+      end
+
+      // Map the slot to a dword of the primitive register
+      dword            = map_selected[4 * current_slot[j] +: 4];
+      select_enable[j] = command_valid && live && (current_vertex[j] < vertex_limit);
+      select_keep[j]   = select_enable[j] && (vtx16 || !dword[3]);
+      select_row[j]    = vtx16 ? {current_vertex[j], dword[3]} : {1'b0, current_vertex[j]};
+      select_word[j]   = dword[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_valid) begin
+      position_vertex <= next_vertex;
+      position_slot   <= next_slot;
+      if (command_first) begin
+        held_buffer    <= command_buffer;
+        held_dwords_m1 <= first_dwords_m1;
+        step_vertex    <= first_step[5:4];
+        step_slot      <= first_step[3:0];
+        step_wrapped   <= first_step[3:0] - first_dwords_m1 - 4'd1;
+      end
+    end
+  end
+
+  // Lane selects and crossbar
+
+  logic                  lane_valid;
+  logic [LANES-1:0][2:0] lane_row;
+  logic [LANES-1:0][2:0] lane_word;
+  logic [LANES-1:0]      lane_keep;
+  logic [LANES-1:0]      lane_enable;
+  logic [LANES-1:0][31:0] lane_data;
+
+  // Select one of the 48 dwords with a one-hot AND-OR
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_data[i] = 32'd0;
+      for (int r = 0; r < 6; r++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (lane_keep[i] && (lane_row[i] == 3'(r)) && (lane_word[i] == 3'(w))) begin
+            lane_data[i] = lane_data[i] | primitive_row[r][32 * w +: 32];
+          end
+        end
+      end
+    end
+  end
+
+  logic [LANES-1:0][31:0] gathered_data;
+  logic [LANES-1:0]      gathered_enable;
+  logic                  gathered_load;
+  logic                  gathered_clk;
+
+  xfb_clock_gate u_gathered_gate (
+    .clk     (clk),
+    .enable  (gathered_load),
+    .scan_en (scan_en),
+    .gclk    (gathered_clk)
+  );
+
+  always_ff @(posedge gathered_clk) begin
+    gathered_data   <= lane_data;
+    gathered_enable <= lane_enable;
+  end
+
+  if (PASSES == 1) begin : g_single
+
+    logic gathered_valid;
+
+    // One pass a beat
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_valid     <= 1'b0;
+        gathered_valid <= 1'b0;
+      end else begin
+        lane_valid     <= command_valid;
+        gathered_valid <= lane_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_row    <= select_row;
+      lane_word   <= select_word;
+      lane_keep   <= select_keep;
+      lane_enable <= select_enable;
+    end
+
+    assign release_primitive = command_done;
+
+    // Reload after the last beat so that the register reads zero when idle
+    assign gathered_load = lane_valid || gathered_valid || !rst_n;
+
+    assign beat_valid = gathered_valid;
+    assign beat_data  = gathered_data;
+    assign beat_dwen  = gathered_enable;
+
+  end else begin : g_double
+
+    localparam int REST = 8 - LANES;
+
+    // Two passes a beat, the lanes below LANES first and the rest a cycle later
+    logic                 lane_second;
+    logic                 second_pending;
+    logic                 held_valid;
+    logic                 held_done;
+    logic [REST-1:0][2:0] held_row;
+    logic [REST-1:0][2:0] held_word;
+    logic [REST-1:0]      held_keep;
+    logic [REST-1:0]      held_enable;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_pending <= 1'b0;
+        held_valid     <= 1'b0;
+        held_done      <= 1'b0;
+        lane_valid     <= 1'b0;
+        lane_second    <= 1'b0;
+      end else begin
+        second_pending <= command_valid || command_done;
+        held_valid     <= command_valid;
+        held_done      <= command_done;
+        lane_valid     <= command_valid || (second_pending && held_valid);
+        lane_second    <= !(command_valid || command_done) && second_pending;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      held_row    <= select_row[7:LANES];
+      held_word   <= select_word[7:LANES];
+      held_keep   <= select_keep[7:LANES];
+      held_enable <= select_enable[7:LANES];
+    end
+
+    always_ff @(posedge clk) begin
+      if (command_valid || command_done) begin
+        lane_row    <= select_row[LANES-1:0];
+        lane_word   <= select_word[LANES-1:0];
+        lane_keep   <= select_keep[LANES-1:0];
+        lane_enable <= select_enable[LANES-1:0];
+      end else begin
+        lane_row    <= '0;
+        lane_word   <= '0;
+        lane_keep   <= '0;
+        lane_enable <= '0;
+        if (second_pending) begin
+          lane_row[REST-1:0]    <= held_row;
+          lane_word[REST-1:0]   <= held_word;
+          lane_keep[REST-1:0]   <= held_keep;
+          lane_enable[REST-1:0] <= held_enable;
+        end
+      end
+    end
+
+    assign release_primitive = second_pending && held_done;
+    assign gathered_load     = lane_valid && !lane_second;
+
+    // Join the held first pass with the second pass from the crossbar
+    logic second_valid;
+
+    assign second_valid = lane_valid && lane_second;
+
+    assign beat_valid = second_valid;
+
+    always_comb begin
+      beat_data = '0;
+      beat_dwen = '0;
+      if (second_valid) begin
+        for (int i = 0; i < LANES; i++) begin
+          beat_data[32 * i +: 32] = gathered_data[i];
+          beat_dwen[i]            = gathered_enable[i];
+        end
+        for (int i = 0; i < REST; i++) begin
+          beat_data[32 * (LANES + i) +: 32] = lane_data[i];
+          beat_dwen[LANES + i]              = lane_enable[i];
+        end
+      end
+    end
+
+  end
+
+endmodule

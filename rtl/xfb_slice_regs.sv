@@ -1,0 +1,141 @@
+// Slice configuration registers
+
+module xfb_slice_regs (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Configuration writes
+  input  logic              cfg_valid,
+  input  logic [3:0]        cfg_addr,
+  input  logic [31:0]       cfg_data,
+
+  // Outer slice configuration feedthrough
+  input  logic              ft_near_cfg_valid,
+  input  logic [3:0]        ft_near_cfg_addr,
+  input  logic [31:0]       ft_near_cfg_data,
+  output logic              ft_far_cfg_valid,
+  output logic [3:0]        ft_far_cfg_addr,
+  output logic [31:0]       ft_far_cfg_data,
+
+  // Register contents
+  output logic [31:0]       view_offset,
+  output logic              view_enable,
+  output logic [3:0]        viewport_index,
+  output logic              viewport_enable,
+  output logic [3:0]        viewport_dword,
+  output logic [1:0]        verts,
+  output logic              vtx16,
+  output logic [3:0][3:0]   layout_dwords_m1,
+  output logic [3:0][63:0]  map
+);
+
+  logic [13:0] write_enable;
+  logic [13:0] bank_enable;
+  logic [13:0] bank_clk;
+  logic [12:0] view_control;
+  logic        ft_enable;
+  logic        ft_clk;
+
+  // Decode write address
+  always_comb begin
+    for (int i = 0; i < 14; i++) begin
+      write_enable[i] = cfg_valid && (cfg_addr == 4'(i));
+    end
+  end
+
+  // Gate each register on its write
+  for (genvar i = 0; i < 14; i++) begin : g_bank
+    assign bank_enable[i] = write_enable[i] || !rst_n;
+
+    xfb_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (bank_enable[i]),
+      .scan_en (scan_en),
+      .gclk    (bank_clk[i])
+    );
+  end
+
+  // View offset
+  always_ff @(posedge bank_clk[0]) begin
+    if (!rst_n) begin
+      view_offset <= 32'd0;
+    end else begin
+      view_offset <= cfg_data;
+    end
+  end
+
+  // View control
+  always_ff @(posedge bank_clk[1]) begin
+    if (!rst_n) begin
+      view_control <= 13'd0;
+    end else begin
+      view_control <= {cfg_data[20], cfg_data[17:16], cfg_data[15:12], cfg_data[8], cfg_data[7:4], cfg_data[0]};
+    end
+  end
+
+  assign view_enable     = view_control[0];
+  assign viewport_index  = view_control[4:1];
+  assign viewport_enable = view_control[5];
+  assign viewport_dword  = view_control[9:6];
+  assign verts           = view_control[11:10];
+  assign vtx16           = view_control[12];
+
+  // Buffer layouts and maps
+  for (genvar b = 0; b < 4; b++) begin : g_buffer
+    logic [3:0]  layout;
+    logic [31:0] map_low;
+    logic [31:0] map_high;
+
+    always_ff @(posedge bank_clk[2 + 3 * b]) begin
+      if (!rst_n) begin
+        layout <= 4'd0;
+      end else begin
+        layout <= cfg_data[3:0];
+      end
+    end
+
+    always_ff @(posedge bank_clk[3 + 3 * b]) begin
+      if (!rst_n) begin
+        map_low <= 32'd0;
+      end else begin
+        map_low <= cfg_data;
+      end
+    end
+
+    always_ff @(posedge bank_clk[4 + 3 * b]) begin
+      if (!rst_n) begin
+        map_high <= 32'd0;
+      end else begin
+        map_high <= cfg_data;
+      end
+    end
+
+    assign layout_dwords_m1[b] = layout;
+    assign map[b]              = {map_high, map_low};
+  end
+
+  // Register the outer slice's writes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ft_far_cfg_valid <= 1'b0;
+    end else begin
+      ft_far_cfg_valid <= ft_near_cfg_valid;
+    end
+  end
+
+  assign ft_enable = ft_near_cfg_valid;
+
+  xfb_clock_gate u_ft_gate (
+    .clk     (clk),
+    .enable  (ft_enable),
+    .scan_en (scan_en),
+    .gclk    (ft_clk)
+  );
+
+  always_ff @(posedge ft_clk) begin
+    ft_far_cfg_addr <= ft_near_cfg_addr;
+    ft_far_cfg_data <= ft_near_cfg_data;
+  end
+
+endmodule
