@@ -1,0 +1,91 @@
+// Read bus merge
+
+module xfb_merge (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic [3:0][255:0]     slice_out_data,
+  input  logic [3:0][7:0]       slice_out_dwen,
+
+  input  logic                  slot_valid,
+  input  logic [1:0]            slot_buf,
+  input  logic                  slot_join,
+  input  logic                  slot_close,
+
+  output logic                  beat_valid,
+  output logic [1:0]            beat_buf,
+  output logic [255:0]          beat_data,
+
+  output logic                  idle
+);
+
+  // Mask and combine the read buses
+  logic [255:0] bus_or;
+
+  for (genvar d = 0; d < 8; d++) begin : g_dword
+    assign bus_or[32*d +: 32] = (slice_out_data[0][32*d +: 32] & {32{slice_out_dwen[0][d]}})
+                              | (slice_out_data[1][32*d +: 32] & {32{slice_out_dwen[1][d]}})
+                              | (slice_out_data[2][32*d +: 32] & {32{slice_out_dwen[2][d]}})
+                              | (slice_out_data[3][32*d +: 32] & {32{slice_out_dwen[3][d]}});
+  end
+
+  // Merge stage
+  logic         merge_valid;
+  logic [1:0]   merge_buf;
+  logic         merge_join;
+  logic         merge_close;
+  logic [255:0] merge_data;
+  logic         merge_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= slot_valid;
+    end
+    merge_buf   <= slot_buf;
+    merge_join  <= slot_join;
+    merge_close <= slot_close;
+  end
+
+  xfb_clock_gate u_merge_cg (
+    .clk     (clk),
+    .enable  (slot_valid),
+    .scan_en (scan_en),
+    .gclk    (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_data <= bus_or;
+  end
+
+  // Join stage
+  logic line_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= merge_valid && merge_close;
+    end
+    if (merge_valid) begin
+      beat_buf <= merge_buf;
+    end
+  end
+
+  xfb_clock_gate u_line_cg (
+    .clk     (clk),
+    .enable  (merge_valid),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  // Join a replica into the open line of the same burst
+  always_ff @(posedge line_clk) begin
+    beat_data <= merge_data | (merge_join ? beat_data : '0);
+  end
+
+  assign idle = !merge_valid && !beat_valid;
+
+endmodule

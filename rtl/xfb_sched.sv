@@ -1,0 +1,786 @@
+// Replica scheduler
+
+module xfb_sched (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [3:0]       cfg_view_en,
+  input  logic [3:0]       cfg_buf_en,
+  input  logic [1:0]       cfg_verts,
+  input  logic [3:0][39:0] cfg_base,
+  input  logic [3:0][31:0] cfg_size,
+  input  logic [3:0][3:0]  cfg_dwords_m1,
+
+  input  logic [3:0]       offset_we,
+  input  logic [31:0]      offset_wdata,
+  output logic [3:0][31:0] offset,
+
+  input  logic             prim_check,
+  output logic             prim_keep,
+  output logic [6:0]       prim_wbeats,
+  output logic [6:0]       prim_wbeats_max,
+  output logic             seq_stall,
+
+  output logic [3:0]       ev_overflow,
+  output logic             ev_prim_needed,
+  output logic             ev_prim_written,
+
+  output logic [3:0]       slice_cmd_valid,
+  output logic [3:0]       slice_cmd_first,
+  output logic [3:0]       slice_cmd_done,
+  output logic [3:0][1:0]  slice_cmd_buf,
+  output logic [3:0][2:0]  slice_cmd_align,
+  input  logic [3:0]       slice_stat_seq,
+  input  logic [3:0][1:0]  slice_stat_vcount,
+
+  output logic             slot_valid,
+  output logic [1:0]       slot_buf,
+  output logic             slot_join,
+  output logic             slot_close,
+
+  output logic             aw_req_valid,
+  output logic [39:0]      aw_req_addr,
+  output logic [4:0]       aw_req_beats,
+  output logic [2:0]       aw_req_last,
+  output logic [1:0]       aw_req_buf,
+  input  logic             aw_req_ready,
+
+  input  logic             w_done,
+  input  logic [1:0]       w_done_buf,
+
+  output logic             idle
+);
+
+  localparam int         SLOT_DELAY  = 7;
+  localparam logic [6:0] PRIM_CYCLES = 7'd6;
+  localparam logic [2:0] TURN_CYCLES = 3'd4;
+  localparam logic [6:0] SOLO_CYCLES = 7'd6;
+
+  // Derive record sizes from the configuration
+  logic [1:0]      verts;
+  logic [2:0]      view_count;
+  logic [2:0]      buf_count;
+  logic            single_buf;
+  logic            active;
+  logic [3:0][4:0] record_dwords;
+  logic [3:0][5:0] double_record_dwords;
+  logic [3:0][5:0] replica_dwords;
+  logic [3:0][7:0] prim_dwords;
+  logic [3:0][9:0] prim_bytes;
+  logic [3:0][7:0] burst_dwords;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bytes
+    assign prim_bytes[b] = {prim_dwords[b], 2'b00};
+  end
+
+  always_ff @(posedge clk) begin
+    verts      <= (cfg_verts == 2'd0) ? 2'd1 : cfg_verts;
+    view_count <= 3'(cfg_view_en[0]) + 3'(cfg_view_en[1]) + 3'(cfg_view_en[2]) + 3'(cfg_view_en[3]);
+    buf_count  <= 3'(cfg_buf_en[0]) + 3'(cfg_buf_en[1]) + 3'(cfg_buf_en[2]) + 3'(cfg_buf_en[3]);
+    single_buf <= (buf_count == 3'd1);
+    active     <= (view_count != 3'd0) && (buf_count != 3'd0);
+    for (int b = 0; b < 4; b++) begin
+      record_dwords[b]        <= 5'(cfg_dwords_m1[b]) + 5'd1;
+      double_record_dwords[b] <= {record_dwords[b], 1'b0};
+      replica_dwords[b]       <= (verts == 2'd1) ? 6'(record_dwords[b]) :
+                                 (verts == 2'd2) ? {record_dwords[b], 1'b0} :
+                                 6'(record_dwords[b]) + {record_dwords[b], 1'b0};
+      case (view_count)
+        3'd1:    prim_dwords[b] <= 8'(replica_dwords[b]);
+        3'd2:    prim_dwords[b] <= {1'b0, replica_dwords[b], 1'b0};
+        3'd3:    prim_dwords[b] <= 8'(replica_dwords[b]) + {1'b0, replica_dwords[b], 1'b0};
+        3'd4:    prim_dwords[b] <= {replica_dwords[b], 2'b00};
+        default: prim_dwords[b] <= 8'd0;
+      endcase
+      burst_dwords[b] <= single_buf ? prim_dwords[b] : 8'(replica_dwords[b]);
+    end
+  end
+
+  // Find the replica order
+  logic [1:0]      first_view;
+  logic [1:0]      first_buf;
+  logic [3:0][1:0] next_view;
+  logic [3:0]      has_next_view;
+  logic [3:0][1:0] next_buf;
+  logic [3:0]      has_next_buf;
+
+  always_ff @(posedge clk) begin
+    first_view <= cfg_view_en[0] ? 2'd0 : cfg_view_en[1] ? 2'd1 : cfg_view_en[2] ? 2'd2 : 2'd3;
+    first_buf  <= cfg_buf_en[0] ? 2'd0 : cfg_buf_en[1] ? 2'd1 : cfg_buf_en[2] ? 2'd2 : 2'd3;
+    for (int i = 0; i < 4; i++) begin
+      has_next_view[i] <= 1'b0;
+      next_view[i]     <= 2'd0;
+      has_next_buf[i]  <= 1'b0;
+      next_buf[i]      <= 2'd0;
+      for (int j = 3; j >= 0; j--) begin
+        if ((j > i) && cfg_view_en[j]) begin
+          has_next_view[i] <= 1'b1;
+          next_view[i]     <= 2'(j);
+        end
+        if ((j > i) && cfg_buf_en[j]) begin
+          has_next_buf[i] <= 1'b1;
+          next_buf[i]     <= 2'(j);
+        end
+      end
+    end
+  end
+
+  // Check room and advance the offsets
+  //
+  // The room left after the next primitive is kept in a register beside the
+  // offset, so the check of a primitive is only its sign bit and
+  // back-to-back primitives need no adder or comparator in the loop.
+  logic [3:0][33:0] room;
+  logic [3:0]       fits;
+  logic             all_fit;
+  logic [1:0]       room_buf;
+  logic [1:0]       room_buf_q;
+  logic [33:0]      room_limit;
+  logic [31:0]      room_offset;
+  logic             room_valid;
+
+  // Recompute one buffer a cycle so that offset and size writes take effect,
+  // and drop a result whose offset moved while it was computed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_buf <= 2'd0;
+    end else begin
+      room_buf <= room_buf + 2'd1;
+    end
+    room_buf_q  <= room_buf;
+    room_limit  <= {2'b00, cfg_size[room_buf]} - 34'(prim_bytes[room_buf]);
+    room_offset <= offset[room_buf];
+    room_valid  <= !(prim_keep && cfg_buf_en[room_buf]);
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_room
+    always_ff @(posedge clk) begin
+      if (prim_keep && cfg_buf_en[b]) begin
+        room[b] <= room[b] - 34'(prim_bytes[b]);
+      end else if (room_valid && (room_buf_q == 2'(b))) begin
+        room[b] <= room_limit - {2'b00, room_offset};
+      end
+    end
+
+    assign fits[b] = !room[b][33];
+  end
+
+  assign all_fit   = &(fits | ~cfg_buf_en);
+  assign prim_keep = prim_check && active && all_fit;
+
+  for (genvar b = 0; b < 4; b++) begin : g_offset
+    logic        offset_en;
+    logic        offset_clk;
+    logic [31:0] offset_q;
+
+    assign offset_en = offset_we[b] || (prim_keep && cfg_buf_en[b]);
+
+    xfb_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (offset_en || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+      if (!rst_n) begin
+        offset_q <= 32'd0;
+      end else if (offset_we[b]) begin
+        offset_q <= offset_wdata;
+      end else begin
+        offset_q <= offset_q + 32'(prim_bytes[b]);
+      end
+    end
+
+    assign offset[b] = offset_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_overflow     <= 4'd0;
+      ev_prim_needed  <= 1'b0;
+      ev_prim_written <= 1'b0;
+    end else begin
+      ev_overflow     <= {4{prim_check && active}} & cfg_buf_en & ~fits;
+      ev_prim_needed  <= prim_check;
+      ev_prim_written <= prim_check && (!active || all_fit);
+    end
+  end
+
+  // Count W beats of the next primitive
+  //
+  // A buffer's beats are a constant plus one for a carry of its alignment
+  // into another line, plus one for each replica edge inside a beat when
+  // each replica is its own burst, so only small compares depend on the offset.
+  logic [6:0]           beats_base;
+  logic [6:0]           beats_max;
+  logic [3:0][2:0]      carry_low;
+  logic [3:0][2:0]      edge_on;
+  logic [3:0][2:0][2:0] edge_at;
+
+  for (genvar b = 0; b < 4; b++) begin : g_edge
+    logic [2:0] replica_low;
+
+    assign replica_low = replica_dwords[b][2:0];
+
+    always_ff @(posedge clk) begin
+      carry_low[b]   <= prim_dwords[b][2:0] + 3'd7;
+      edge_at[b][0]  <= 3'd0 - replica_low;
+      edge_at[b][1]  <= 3'd0 - {replica_low[1:0], 1'b0};
+      edge_at[b][2]  <= 3'd0 - replica_low - {replica_low[1:0], 1'b0};
+      edge_on[b][0]  <= cfg_buf_en[b] && !single_buf && (view_count > 3'd1);
+      edge_on[b][1]  <= cfg_buf_en[b] && !single_buf && (view_count > 3'd2);
+      edge_on[b][2]  <= cfg_buf_en[b] && !single_buf && (view_count > 3'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // With one view the slice reloads its primitive register between its own
+    // replicas, so its turnaround is added to every primitive.
+    beats_base <= ((view_count == 3'd1) ? SOLO_CYCLES : 7'd0)
+                  + (cfg_buf_en[0] ? 7'(prim_span(prim_dwords[0])) : 7'd0)
+                  + (cfg_buf_en[1] ? 7'(prim_span(prim_dwords[1])) : 7'd0)
+                  + (cfg_buf_en[2] ? 7'(prim_span(prim_dwords[2])) : 7'd0)
+                  + (cfg_buf_en[3] ? 7'(prim_span(prim_dwords[3])) : 7'd0);
+    beats_max  <= beats_base + 7'(buf_count) + (single_buf ? 7'd0 : 7'(buf_count) * (7'(view_count) - 7'd1));
+  end
+
+  function automatic logic [4:0] prim_span(input logic [7:0] dwords);
+    return 5'((9'(dwords) + 9'd7) >> 3);
+  endfunction
+
+  // Tabulate the extra beats of each buffer over its eight alignments
+  logic [2:0] extra_table [4][8];
+
+  for (genvar b = 0; b < 4; b++) begin : g_table
+    for (genvar a = 0; a < 8; a++) begin : g_align
+      logic carry;
+
+      assign carry = 1'((4'(a) + 4'(carry_low[b])) >> 3);
+
+      always_ff @(posedge clk) begin
+        extra_table[b][a] <= 3'(cfg_buf_en[b] && carry)
+                             + 3'(edge_on[b][0] && (3'(a) != edge_at[b][0]))
+                             + 3'(edge_on[b][1] && (3'(a) != edge_at[b][1]))
+                             + 3'(edge_on[b][2] && (3'(a) != edge_at[b][2]));
+      end
+    end
+  end
+
+  // Follow each buffer's line alignment beside its offset
+  logic [3:0][2:0] align_now;
+  logic [3:0][2:0] align_adv;
+  logic [3:0][2:0] extra_now;
+  logic [3:0][2:0] extra_adv;
+  logic [6:0]      beats_now;
+  logic [6:0]      beats_adv;
+
+  for (genvar b = 0; b < 4; b++) begin : g_align
+    always_ff @(posedge clk) begin
+      if (prim_keep && cfg_buf_en[b]) begin
+        align_now[b] <= align_adv[b];
+        align_adv[b] <= align_adv[b] + prim_dwords[b][2:0];
+      end else begin
+        align_now[b] <= cfg_base[b][4:2] + offset[b][4:2];
+        align_adv[b] <= cfg_base[b][4:2] + offset[b][4:2] + prim_dwords[b][2:0];
+      end
+    end
+
+    assign extra_now[b] = extra_table[b][align_now[b]];
+    assign extra_adv[b] = extra_table[b][align_adv[b]];
+  end
+
+  assign beats_now = beats_base + 7'(extra_now[0]) + 7'(extra_now[1]) + 7'(extra_now[2]) + 7'(extra_now[3]);
+  assign beats_adv = beats_base + 7'(extra_adv[0]) + 7'(extra_adv[1]) + 7'(extra_adv[2]) + 7'(extra_adv[3]);
+
+  // Count a primitive as at least six W cycles, because a slice turns its
+  // primitive register around in six cycles between cmd_done and the next command.
+  logic [6:0] cycles_now;
+  logic [6:0] cycles_adv;
+
+  assign cycles_now = (beats_now > PRIM_CYCLES) ? beats_now : PRIM_CYCLES;
+  assign cycles_adv = (beats_adv > PRIM_CYCLES) ? beats_adv : PRIM_CYCLES;
+
+  always_ff @(posedge clk) begin
+    prim_wbeats     <= prim_keep ? cycles_adv : cycles_now;
+    prim_wbeats_max <= (beats_max > PRIM_CYCLES) ? beats_max : PRIM_CYCLES;
+  end
+
+  // Sequencer state
+  logic [7:0]       pending;
+  logic [1:0]       cur_view;
+  logic [1:0]       cur_buf;
+  logic [2:0]       cur_align;
+  logic [6:0]       cur_end;
+  logic             cur_first;
+  logic             line_open;
+  logic             first_rep;
+  logic [3:0]       expect_seq;
+  logic [11:0]      emit_low [4];
+  logic [3:0][27:0] emit_high;
+  logic [3:0]       emit_carry;
+  logic [3:0][7:0]  stage_count;
+
+  // Current beat
+  logic [5:0] replica_size;
+  logic [4:0] record_size;
+  logic [5:0] double_record_size;
+  logic       main_last;
+  logic       main_mid;
+  logic [1:0] main_vertex;
+  logic       main_ready;
+  logic       main_new_line;
+  logic       main_burst_start;
+  logic       main_issue;
+  logic       main_done;
+  logic       main_close;
+
+  // Beat of the next replica joined into the same line
+  logic       join_candidate;
+  logic [1:0] join_view;
+  logic [2:0] join_align;
+  logic [3:0] join_end;
+  logic       join_last;
+  logic       join_mid;
+  logic [1:0] join_vertex;
+  logic       join_ready;
+  logic       join_issue;
+  logic [2:0] after_align;
+
+  // Inner slices take their commands directly once the outer ones have drained
+  logic [1:0] slow_age;
+  logic       fast;
+
+  assign fast = (slow_age == 2'd2) && !cur_view[1];
+
+  // Next state
+  logic       seq_end;
+  logic [1:0] new_view;
+  logic [1:0] new_buf;
+  logic [2:0] new_align;
+  logic [6:0] new_end;
+  logic       new_first;
+  logic       new_line_open;
+  logic       new_first_rep;
+  logic [3:0][2:0] emit_align_next;
+  logic [7:0]      stage_current;
+  logic [7:0]      burst_current;
+  logic [11:0]     low_current;
+
+  assign stage_current = stage_count[cur_buf];
+  assign burst_current = burst_dwords[cur_buf];
+  assign low_current   = emit_low[cur_buf];
+
+  // Advance the emit alignment at a burst start
+  for (genvar b = 0; b < 4; b++) begin : g_emit_align
+    assign emit_align_next[b] = emit_low[b][4:2]
+                                + ((main_issue && main_burst_start && (cur_buf == 2'(b))) ? burst_dwords[b][2:0] : 3'd0);
+  end
+
+  always_comb begin
+    replica_size       = replica_dwords[cur_buf];
+    record_size        = record_dwords[cur_buf];
+    double_record_size = double_record_dwords[cur_buf];
+
+    // Find the highest vertex of the beat from its end, without a divider
+    main_last      = (cur_end >= 7'(replica_size));
+    main_mid       = main_last && ((cur_align + replica_size[2:0]) != 3'd0);
+    main_vertex[1] = (cur_end > 7'(double_record_size)) && (replica_size > double_record_size);
+    main_vertex[0] = (cur_end > 7'(record_size)) && (replica_size > 6'(record_size)) && !main_vertex[1];
+    main_ready     = (slice_stat_seq[cur_view] == expect_seq[cur_view])
+                     && (slice_stat_vcount[cur_view] > main_vertex);
+
+    main_new_line    = !(cur_first && line_open);
+    main_burst_start = cur_first && !line_open && (!single_buf || first_rep);
+    main_issue       = (pending != 8'd0) && main_ready && (!main_new_line || (stage_current < 8'd128))
+                       && (!main_burst_start || aw_req_ready);
+    main_done        = main_last && !has_next_buf[cur_buf];
+
+    join_candidate = single_buf && main_mid && has_next_view[cur_view];
+    join_view      = next_view[cur_view];
+    join_align     = cur_align + replica_size[2:0];
+    join_end       = 4'd8 - 4'(join_align);
+    join_last      = (6'(join_end) >= replica_size);
+    join_mid       = join_last && ((join_align + replica_size[2:0]) != 3'd0);
+    join_vertex[1] = (6'(join_end) > double_record_size) && (replica_size > double_record_size);
+    join_vertex[0] = (5'(join_end) > record_size) && (replica_size > 6'(record_size)) && !join_vertex[1];
+    join_ready     = (slice_stat_seq[join_view] == expect_seq[join_view])
+                     && (slice_stat_vcount[join_view] > join_vertex);
+    join_issue     = main_issue && join_candidate && join_ready && !(fast && join_view[1]);
+    after_align    = join_align + replica_size[2:0];
+
+    seq_end       = 1'b0;
+    new_view      = cur_view;
+    new_buf       = cur_buf;
+    new_align     = cur_align;
+    new_end       = cur_end;
+    new_first     = cur_first;
+    new_line_open = line_open;
+    new_first_rep = first_rep;
+    main_close    = 1'b1;
+
+    if (!main_last) begin
+      new_end       = cur_end + 7'd8;
+      new_first     = 1'b0;
+      new_line_open = 1'b0;
+      new_first_rep = 1'b0;
+    end else if (!join_candidate) begin
+      new_line_open = 1'b0;
+      new_first     = 1'b1;
+      new_first_rep = 1'b0;
+      if (has_next_buf[cur_buf]) begin
+        new_buf = next_buf[cur_buf];
+      end else if (has_next_view[cur_view]) begin
+        new_view = next_view[cur_view];
+        new_buf  = first_buf;
+      end else begin
+        seq_end = 1'b1;
+      end
+      new_align = single_buf ? join_align : emit_align_next[new_buf];
+      if (seq_end) begin
+        new_view      = first_view;
+        new_buf       = first_buf;
+        new_first_rep = 1'b1;
+        new_align     = single_buf ? join_align : emit_align_next[first_buf];
+      end
+      new_end = 7'd8 - 7'(new_align);
+    end else if (!join_issue) begin
+      // Leave the line open for the next replica
+      main_close    = 1'b0;
+      new_view      = join_view;
+      new_align     = join_align;
+      new_end       = 7'(join_end);
+      new_first     = 1'b1;
+      new_line_open = 1'b1;
+      new_first_rep = 1'b0;
+    end else if (!join_last) begin
+      new_view      = join_view;
+      new_align     = join_align;
+      new_end       = 7'(join_end) + 7'd8;
+      new_first     = 1'b0;
+      new_line_open = 1'b0;
+      new_first_rep = 1'b0;
+    end else begin
+      new_first     = 1'b1;
+      new_first_rep = 1'b0;
+      new_align     = after_align;
+      new_end       = 7'd8 - 7'(after_align);
+      if (has_next_view[join_view]) begin
+        new_view      = next_view[join_view];
+        new_line_open = join_mid;
+        main_close    = !join_mid;
+      end else begin
+        seq_end       = 1'b1;
+        new_view      = first_view;
+        new_buf       = first_buf;
+        new_first_rep = 1'b1;
+        new_line_open = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending    <= 8'd0;
+      cur_view   <= 2'd0;
+      cur_buf    <= 2'd0;
+      cur_align  <= 3'd0;
+      cur_end    <= 7'd8;
+      cur_first  <= 1'b1;
+      line_open  <= 1'b0;
+      first_rep  <= 1'b1;
+      expect_seq <= 4'd0;
+    end else begin
+      pending <= pending + 8'(prim_keep) - 8'(main_issue && seq_end);
+      if (pending == 8'd0) begin
+        // Follow the configuration and offsets while nothing is queued
+        cur_view  <= first_view;
+        cur_buf   <= first_buf;
+        cur_align <= emit_low[first_buf][4:2];
+        cur_end   <= 7'd8 - 7'(emit_low[first_buf][4:2]);
+        cur_first <= 1'b1;
+        line_open <= 1'b0;
+        first_rep <= 1'b1;
+      end else if (main_issue) begin
+        cur_view  <= new_view;
+        cur_buf   <= new_buf;
+        cur_align <= new_align;
+        cur_end   <= new_end;
+        cur_first <= new_first;
+        line_open <= new_line_open;
+        first_rep <= new_first_rep;
+      end
+      for (int v = 0; v < 4; v++) begin
+        if ((main_issue && main_done && (cur_view == 2'(v))) || (join_issue && join_last && (join_view == 2'(v)))) begin
+          expect_seq[v] <= !expect_seq[v];
+        end
+      end
+    end
+  end
+
+  // Track emit addresses
+  //
+  // A step adds at most 768 bytes, so it is added to the low 12 bits in the
+  // cycle of the burst start and its carry reaches the high bits a cycle later.
+  logic [1:0]  load_buf;
+  logic [1:0]  load_buf_q;
+  logic [39:0] load_base;
+  logic [31:0] load_offset;
+  logic [39:0] load_sum;
+  logic        emit_load;
+  logic [12:0] step_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_buf <= 2'd0;
+    end else begin
+      load_buf <= load_buf + 2'd1;
+    end
+    load_buf_q  <= load_buf;
+    load_base   <= cfg_base[load_buf];
+    load_offset <= offset[load_buf];
+  end
+
+  // Reload one buffer a cycle from its offset while nothing is queued
+  assign emit_load = (pending == 8'd0);
+  assign load_sum  = load_base + 40'(load_offset);
+  assign step_sum  = 13'(low_current) + 13'({burst_current, 2'b00});
+
+  for (genvar b = 0; b < 4; b++) begin : g_emit
+    logic        emit_step;
+    logic        emit_en;
+    logic        emit_clk;
+    logic [11:0] low_q;
+    logic [27:0] high_q;
+
+    assign emit_step = !emit_load && main_issue && main_burst_start && (cur_buf == 2'(b));
+    assign emit_en   = (emit_load && (load_buf_q == 2'(b))) || emit_step || emit_carry[b];
+
+    xfb_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (emit_en),
+      .scan_en (scan_en),
+      .gclk    (emit_clk)
+    );
+
+    always_ff @(posedge emit_clk) begin
+      if (emit_load && (load_buf_q == 2'(b))) begin
+        low_q  <= load_sum[11:0];
+        high_q <= load_sum[39:12];
+      end else begin
+        if (emit_step) begin
+          low_q <= step_sum[11:0];
+        end
+        high_q <= high_q + 28'(emit_carry[b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        emit_carry[b] <= 1'b0;
+      end else if (emit_load) begin
+        emit_carry[b] <= 1'b0;
+      end else begin
+        emit_carry[b] <= emit_step && step_sum[12];
+      end
+    end
+
+    assign emit_low[b]  = low_q;
+    assign emit_high[b] = high_q;
+  end
+
+  // Reserve staging beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_count <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        stage_count[b] <= stage_count[b]
+                          + 8'(main_issue && main_new_line && (cur_buf == 2'(b)))
+                          - 8'(w_done && (w_done_buf == 2'(b)));
+      end
+    end
+  end
+
+  // Request the burst, adding a pending carry in a second stage
+  logic        burst_valid;
+  logic [27:0] burst_high;
+  logic        burst_carry;
+  logic [11:0] burst_low;
+  logic [4:0]  burst_beats;
+  logic [2:0]  burst_last;
+  logic [1:0]  burst_buf;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_valid  <= 1'b0;
+      aw_req_valid <= 1'b0;
+    end else begin
+      burst_valid  <= main_issue && main_burst_start;
+      aw_req_valid <= burst_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_issue && main_burst_start) begin
+      burst_high  <= emit_high[cur_buf];
+      burst_carry <= emit_carry[cur_buf];
+      burst_low   <= low_current;
+      burst_beats <= 5'((9'(cur_align) + 9'(burst_current) + 9'd7) >> 3);
+      burst_last  <= cur_align + burst_current[2:0] - 3'd1;
+      burst_buf   <= cur_buf;
+    end
+    if (burst_valid) begin
+      aw_req_addr  <= {burst_high + 28'(burst_carry), burst_low};
+      aw_req_beats <= burst_beats;
+      aw_req_last  <= burst_last;
+      aw_req_buf   <= burst_buf;
+    end
+  end
+
+  // Drive the commands
+  logic [3:0]      cmd_valid;
+  logic [3:0]      cmd_first;
+  logic [3:0]      cmd_done;
+  logic [3:0][1:0] cmd_buf;
+  logic [3:0][2:0] cmd_align;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      cmd_valid[v] = 1'b0;
+      cmd_first[v] = 1'b0;
+      cmd_done[v]  = 1'b0;
+      cmd_buf[v]   = cur_buf;
+      cmd_align[v] = cur_align;
+      if (main_issue && (cur_view == 2'(v))) begin
+        cmd_valid[v] = 1'b1;
+        cmd_first[v] = cur_first;
+        cmd_done[v]  = main_done;
+      end
+      if (join_issue && (join_view == 2'(v))) begin
+        cmd_valid[v] = 1'b1;
+        cmd_first[v] = 1'b1;
+        cmd_done[v]  = join_last;
+        cmd_align[v] = join_align;
+      end
+    end
+  end
+
+  // Issue the outer slices' commands two cycles ahead of the inner ones
+  logic [1:0][1:0]      inner_valid;
+  logic [1:0][1:0]      inner_first;
+  logic [1:0][1:0]      inner_done;
+  logic [1:0][1:0][1:0] inner_buf;
+  logic [1:0][1:0][2:0] inner_align;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_cmd_valid <= 4'd0;
+      slice_cmd_first <= 4'd0;
+      slice_cmd_done  <= 4'd0;
+      inner_valid     <= '0;
+      inner_first     <= '0;
+      inner_done      <= '0;
+      slow_age        <= 2'd2;
+    end else begin
+      slice_cmd_valid[3:2] <= cmd_valid[3:2];
+      slice_cmd_first[3:2] <= cmd_first[3:2];
+      slice_cmd_done[3:2]  <= cmd_done[3:2];
+      inner_valid[0]       <= fast ? 2'b00 : cmd_valid[1:0];
+      inner_first[0]       <= fast ? 2'b00 : cmd_first[1:0];
+      inner_done[0]        <= fast ? 2'b00 : cmd_done[1:0];
+      inner_valid[1]       <= inner_valid[0];
+      inner_first[1]       <= inner_first[0];
+      inner_done[1]        <= inner_done[0];
+      slice_cmd_valid[1:0] <= fast ? cmd_valid[1:0] : inner_valid[1];
+      slice_cmd_first[1:0] <= fast ? cmd_first[1:0] : inner_first[1];
+      slice_cmd_done[1:0]  <= fast ? cmd_done[1:0] : inner_done[1];
+      if (main_issue && !fast) begin
+        slow_age <= 2'd0;
+      end else if (slow_age != 2'd2) begin
+        slow_age <= slow_age + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_cmd_buf[3:2]   <= cmd_buf[3:2];
+    slice_cmd_align[3:2] <= cmd_align[3:2];
+    inner_buf[0]         <= cmd_buf[1:0];
+    inner_align[0]       <= cmd_align[1:0];
+    inner_buf[1]         <= inner_buf[0];
+    inner_align[1]       <= inner_align[0];
+    slice_cmd_buf[1:0]   <= fast ? cmd_buf[1:0] : inner_buf[1];
+    slice_cmd_align[1:0] <= fast ? cmd_align[1:0] : inner_align[1];
+  end
+
+  // Delay the beat framing to the merge
+  logic [SLOT_DELAY-1:0]      delay_valid;
+  logic [SLOT_DELAY-1:0][1:0] delay_buf;
+  logic [SLOT_DELAY-1:0]      delay_join;
+  logic [SLOT_DELAY-1:0]      delay_close;
+
+  // Enter a direct command two stages later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid    <= {delay_valid[SLOT_DELAY-2:0], main_issue && !fast};
+      delay_valid[2] <= delay_valid[1] || (main_issue && fast);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_buf   <= {delay_buf[SLOT_DELAY-2:0], cur_buf};
+    delay_join  <= {delay_join[SLOT_DELAY-2:0], cur_first && line_open};
+    delay_close <= {delay_close[SLOT_DELAY-2:0], main_close};
+    if (main_issue && fast) begin
+      delay_buf[2]   <= cur_buf;
+      delay_join[2]  <= cur_first && line_open;
+      delay_close[2] <= main_close;
+    end
+  end
+
+  assign slot_valid = delay_valid[SLOT_DELAY-1];
+  assign slot_buf   = delay_buf[SLOT_DELAY-1];
+  assign slot_join  = delay_join[SLOT_DELAY-1];
+  assign slot_close = delay_close[SLOT_DELAY-1];
+
+  // Report cycles that give no W beat while a primitive is queued
+  logic       last_fast;
+  logic [1:0] shift_gap;
+  logic [2:0] turn_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_stall  <= 1'b0;
+      last_fast  <= 1'b0;
+      shift_gap  <= 2'd0;
+      turn_count <= 3'd0;
+    end else begin
+      // Count the slices' primitive turnaround after the last replica
+      if (main_issue && seq_end) begin
+        turn_count <= (view_count == 3'd1) ? 3'd0 : TURN_CYCLES;
+      end else if (turn_count != 3'd0) begin
+        turn_count <= turn_count - 3'd1;
+      end
+
+      if (main_issue) begin
+        last_fast <= fast;
+      end
+
+      // Moving from direct to delayed commands leaves two empty merge slots
+      if (main_issue && !fast && last_fast) begin
+        shift_gap <= 2'd2;
+      end else if (shift_gap != 2'd0) begin
+        shift_gap <= shift_gap - 2'd1;
+      end
+      seq_stall <= ((pending > 8'd1) && (!(main_issue && main_close) || (shift_gap != 2'd0)))
+                   || ((pending != 8'd0) && !main_issue && (turn_count != 3'd0));
+    end
+  end
+
+  assign idle = (pending == 8'd0) && (delay_valid == '0) && !burst_valid && !aw_req_valid;
+
+endmodule
