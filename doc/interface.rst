@@ -132,41 +132,67 @@ Admission
 ~~~~~~~~~
 
 The geometry engine's primitive-order FIFO is sized for a vertex latency of
-24 cycles, so the unit holds the next primitive back while it could not
-meet that latency. It keeps two counts of cycles, both decremented by one in
-each cycle in which they are above 0:
+24 cycles, so the unit holds the next primitive back while it could not meet
+that latency. It keeps two counts of cycles. Each is decremented by one in
+every cycle in which it is above 0, and both are updated in the cycle after a
+primitive's first beat is accepted, when the primitive is checked for room:
 
-* ``w_busy``, the cycles that the W channel still needs for accepted work.
-  When a primitive is accepted, ``w_busy`` becomes ``max(w_busy, L) + T``.
-  ``L`` is the pipeline's latency from an accepted first beat to the first
-  W beat when the unit is idle: 20 cycles, plus the input cycles between the
-  primitive's first beat and the last beat of the highest vertex that its
-  first W beat needs (records shorter than 8 dwords put several vertices in
-  one beat). ``T`` is the larger of ``N``, the command beats of the
-  primitive, and ``M + 5``, where ``M`` is the largest number of command
-  beats that one view gives and 5 is the time a slice needs to release its
-  primitive register and load the next primitive. ``w_busy`` is not
-  decremented in a cycle in which ``axi_wvalid`` is 1 and ``axi_wready`` is
-  0.
-* ``port_busy``, the store port cycles that the slices still owe. When a
-  primitive is accepted, ``port_busy`` grows by twice its number of input
-  beats, one write and one read of each.
+* ``w_busy`` becomes ``max(w_busy, L) + T``. It is not decremented in a cycle
+  in which ``axi_wvalid`` is 1 and ``axi_wready`` is 0, nor in the cycle
+  after one in which the scheduler sends no W beat to the merge while a
+  further primitive waits behind the one that it emits.
+* ``port_busy`` grows by ``2B``, one write and one read of each input beat
+  in every slice.
 
-A primitive is accepted at a boundary only while ``w_busy`` is at most 23 and
-``port_busy`` is at most 7. A discarded primitive (see Overflow) is never
-broadcast to the slices and adds nothing to either count.
+At a primitive boundary ``attr_ready`` is 1 only if the counts of the next
+cycle are within ``w_busy <= 23`` and ``port_busy <= 7``. After the beat of a
+primitive of one beat, ``attr_ready`` is 0 for one cycle, so that the
+primitive is counted before the next boundary. A discarded primitive (see
+Overflow) is never broadcast to the slices and adds nothing to either count.
+
+The terms are computed from the configuration. ``R`` is ``LAYOUT.DWORDS`` of
+the lowest enabled buffer and ``V`` the vertices of a primitive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - ``B``
+     - Input beats of a primitive, ``V`` or ``2V``.
+   * - ``N``
+     - W beats of the primitive at its own offsets.
+   * - ``M``
+     - Beats of one view at the worst alignment, the sum over the enabled
+       buffers of ``floor((V * DWORDS[b] + 14) / 8)``.
+   * - ``G``
+     - The largest ``2 v(k) - k`` for ``k`` from 0 to 5, where
+       ``v(k) = min(V - 1, floor((8k + 7) / R))`` is the last vertex that
+       beat ``k`` of the first replica needs.
+   * - ``E``
+     - The largest of 0, ``floor((7 + R) / 8) - 1`` if ``V`` is 2 or 3, and
+       ``floor((7 + 2R) / 8) - 2`` if ``V`` is 3.
+   * - ``L``
+     - ``18 + G + E``, plus 2 when the lowest enabled view is 2 or 3.
+   * - ``T``
+     - ``max(N, M + 5 + G)``.
+
+``L`` is the time from the check to the primitive's first W beat with an
+idle unit. ``G`` covers the wait for the vertices that the first view's
+beats need, and ``E`` the vertices whose records leave later in the beat
+stream than their input arrives. ``M + 5 + G`` is the time a slice needs for
+its own beats and to reload its primitive register.
 
 Throughput
 ~~~~~~~~~~
 
-A primitive of ``B`` input beats costs each enabled view's slice up to
-``2B`` store cycles. The admission rule therefore accepts a primitive at most
-every ``max(T, 2B)`` cycles, and the W channel carries the primitive's beats
-in that time. It is one beat per cycle when ``N`` is at least ``2B`` and at
-least ``M + 5``, which for 16-dword vertices is the case when the number of
-enabled views times the record dwords per vertex, summed over the enabled
-buffers, is 32 or more. For 16-dword triangles into one buffer with a
-16-dword record this gives:
+The admission rule accepts a primitive at most every ``max(T, 2B)`` cycles,
+and the W channel carries its ``N`` beats in that time. The W channel
+carries one beat per cycle when ``N`` is at least ``2B`` and at least
+``M + 5 + G``, and the input is not the limit. For 16-dword vertices and a
+16-dword record ``G`` is 0, and this holds when the number of enabled views
+times the record dwords, summed over the enabled buffers, is 32 or more.
+16-dword triangles into one buffer with a 16-dword record run at:
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +212,10 @@ buffers, is 32 or more. For 16-dword triangles into one buffer with a
    * - 1
      - 6
      - 12
+
+In the other cases a primitive takes ``max(T, 2B)`` cycles or more. The
+cycles that the scheduler loses while a further primitive waits are added
+to ``w_busy`` a second time, so such streams can run a little slower.
 
 Latency
 ~~~~~~~
@@ -703,6 +733,7 @@ Slice timing
 * After the beat with ``cmd_done``, the slice loads its next primitive and
   toggles ``stat_seq``. A slice whose view is disabled stores nothing and
   returns a credit for every beat.
+* ``cmd_first`` and ``cmd_done`` are ignored while ``cmd_valid`` is 0.
 
 Slice registers
 ~~~~~~~~~~~~~~~

@@ -24,7 +24,7 @@ module xfb_attr_in (
   output logic         prim_check,
   input  logic         prim_keep,
   input  logic [6:0]   prim_wbeats,
-  input  logic [6:0]   prim_wbeats_max,
+  input  logic [6:0]   prim_wbeats_max,  // admission lead
   input  logic         w_stall,
   input  logic         seq_stall,
 
@@ -32,7 +32,6 @@ module xfb_attr_in (
   output logic         idle
 );
 
-  localparam logic [7:0] LATENCY    = 8'd20;
   localparam logic [7:0] W_LIMIT    = 8'd23;
   localparam logic [5:0] PORT_LIMIT = 6'd7;
   localparam logic [2:0] HOLD       = 3'd5;
@@ -242,26 +241,18 @@ module xfb_attr_in (
   logic [7:0] w_next;
   logic [5:0] port_next;
   logic [7:0] w_floor;
-  logic [7:0] w_tent;
-  logic [5:0] port_tent;
   logic       counted;
-  logic       admit_next;
-  logic       admit_tent;
+  logic       admit;
 
   always_comb begin
     // Hold the count while W waits or the scheduler loses a beat behind a backlog
     w_base    = w_busy - 8'((w_busy != 8'd0) && !w_stall && !seq_stall);
     port_base = port_busy - 6'(port_busy != 6'd0);
     counted   = prim_check && prim_keep;
-    w_floor   = (w_base > LATENCY) ? w_base : LATENCY;
+    w_floor   = (w_base > 8'(prim_wbeats_max)) ? w_base : 8'(prim_wbeats_max);
     w_next    = counted ? w_floor + 8'(prim_wbeats) : w_base;
     port_next = counted ? port_base + port_cost : port_base;
-
-    // A primitive accepted now is checked next cycle, so count it at its bound
-    w_tent     = ((w_next > LATENCY) ? w_next : LATENCY) + 8'(prim_wbeats_max);
-    port_tent  = port_next + port_cost;
-    admit_next = (w_next <= W_LIMIT) && (port_next <= PORT_LIMIT);
-    admit_tent = (w_tent <= W_LIMIT) && (port_tent <= PORT_LIMIT);
+    admit     = (w_next <= W_LIMIT) && (port_next <= PORT_LIMIT);
   end
 
   always_ff @(posedge clk) begin
@@ -275,21 +266,25 @@ module xfb_attr_in (
   end
 
   // Register the ready
+  //
+  // A one-beat primitive is checked in the cycle after its beat, so ready
+  // drops for that cycle before the next boundary is decided.
   logic [1:0] fifo_count_next;
   logic       boundary_next;
-  logic       admit;
+  logic       single_beat;
 
   always_comb begin
     fifo_count_next = 2'(fifo_valid[0]) + 2'(fifo_valid[1]) + 2'(accept) - 2'(pop);
     boundary_next   = accept ? beat_last : beat_first;
-    admit           = (accept && beat_first) ? admit_tent : admit_next;
+    single_beat     = accept && beat_first && beat_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       attr_ready <= 1'b0;
     end else begin
-      attr_ready <= hold_done && (fifo_count_next <= 2'd1) && (!boundary_next || (cfg_enable && admit));
+      attr_ready <= hold_done && (fifo_count_next <= 2'd1) && !single_beat
+                    && (!boundary_next || (cfg_enable && admit));
     end
   end
 

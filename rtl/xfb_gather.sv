@@ -33,19 +33,18 @@ module xfb_gather #(
   localparam int LANES  = GATHER_DWORDS;
   localparam int PASSES = (GATHER_DWORDS == 8) ? 1 : 2;
 
-  // Vertex and slot of replica dword d (0 to 15) for each record size. Vertex
-  // 3 stands for any vertex past the last one.
-  function automatic logic [15:0][15:0][5:0] division_table();
+  // Look up the vertex and slot of replica dword 0 to 15 for a record size.
+  // Vertex 3 stands for any vertex past the last one.
+  function automatic logic [5:0] division(input logic [3:0] dword, input logic [3:0] dwords_m1);
+    division = 6'd0;
     for (int d = 0; d < 16; d++) begin
       for (int m = 0; m < 16; m++) begin
-        int quotient;
-        quotient = d / (m + 1);
-        division_table[d][m] = {2'(quotient > 3 ? 3 : quotient), 4'(d % (m + 1))};
+        if ((dword == 4'(d)) && (dwords_m1 == 4'(m))) begin
+          division = {2'((d / (m + 1)) > 3 ? 3 : (d / (m + 1))), 4'(d % (m + 1))};
+        end
       end
     end
   endfunction
-
-  localparam logic [15:0][15:0][5:0] DIVISION = division_table();
 
   // Quotient and remainder of 8 by the record size
   function automatic logic [5:0] step_of(input logic [3:0] dwords_m1);
@@ -104,8 +103,8 @@ module xfb_gather #(
 
       // Place the first beat's lanes from the alignment
       offset     = 4'(j) - {1'b0, command_align};
-      start      = DIVISION[offset[2:0]][first_dwords_m1];
-      start_next = DIVISION[offset + 4'd8][first_dwords_m1];
+      start      = division({1'b0, offset[2:0]}, first_dwords_m1);
+      start_next = division(offset + 4'd8, first_dwords_m1);
       live       = !command_first || !offset[3];
 
       // Advance later beats by eight dwords
@@ -159,13 +158,17 @@ module xfb_gather #(
   logic [LANES-1:0][31:0] lane_data;
 
   // Select one of the 48 dwords with a one-hot AND-OR
+  logic [6*256-1:0] primitive_flat;
+
+  assign primitive_flat = primitive_row;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lane_data[i] = 32'd0;
       for (int r = 0; r < 6; r++) begin
         for (int w = 0; w < 8; w++) begin
           if (lane_keep[i] && (lane_row[i] == 3'(r)) && (lane_word[i] == 3'(w))) begin
-            lane_data[i] = lane_data[i] | primitive_row[r][32 * w +: 32];
+            lane_data[i] = lane_data[i] | primitive_flat[256 * r + 32 * w +: 32];
           end
         end
       end
@@ -227,7 +230,6 @@ module xfb_gather #(
     // Two passes a beat, the lanes below LANES first and the rest a cycle later
     logic                 lane_second;
     logic                 second_pending;
-    logic                 held_valid;
     logic                 held_done;
     logic [REST-1:0][2:0] held_row;
     logic [REST-1:0][2:0] held_word;
@@ -237,16 +239,14 @@ module xfb_gather #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         second_pending <= 1'b0;
-        held_valid     <= 1'b0;
         held_done      <= 1'b0;
         lane_valid     <= 1'b0;
         lane_second    <= 1'b0;
       end else begin
-        second_pending <= command_valid || command_done;
-        held_valid     <= command_valid;
+        second_pending <= command_valid;
         held_done      <= command_done;
-        lane_valid     <= command_valid || (second_pending && held_valid);
-        lane_second    <= !(command_valid || command_done) && second_pending;
+        lane_valid     <= command_valid || second_pending;
+        lane_second    <= !command_valid && second_pending;
       end
     end
 
@@ -258,7 +258,7 @@ module xfb_gather #(
     end
 
     always_ff @(posedge clk) begin
-      if (command_valid || command_done) begin
+      if (command_valid) begin
         lane_row    <= select_row[LANES-1:0];
         lane_word   <= select_word[LANES-1:0];
         lane_keep   <= select_keep[LANES-1:0];

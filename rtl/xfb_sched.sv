@@ -19,7 +19,7 @@ module xfb_sched (
   input  logic             prim_check,
   output logic             prim_keep,
   output logic [6:0]       prim_wbeats,
-  output logic [6:0]       prim_wbeats_max,
+  output logic [6:0]       prim_wbeats_max,  // admission lead
   output logic             seq_stall,
 
   output logic [3:0]       ev_overflow,
@@ -53,9 +53,8 @@ module xfb_sched (
 );
 
   localparam int         SLOT_DELAY  = 7;
-  localparam logic [6:0] PRIM_CYCLES = 7'd6;
-  localparam logic [2:0] TURN_CYCLES = 3'd4;
-  localparam logic [6:0] SOLO_CYCLES = 7'd6;
+  localparam logic [6:0] LEAD_BASE   = 7'd18;
+  localparam logic [4:0] RELOAD_BASE = 5'd3;
 
   // Derive record sizes from the configuration
   logic [1:0]      verts;
@@ -214,7 +213,6 @@ module xfb_sched (
   // into another line, plus one for each replica edge inside a beat when
   // each replica is its own burst, so only small compares depend on the offset.
   logic [6:0]           beats_base;
-  logic [6:0]           beats_max;
   logic [3:0][2:0]      carry_low;
   logic [3:0][2:0]      edge_on;
   logic [3:0][2:0][2:0] edge_at;
@@ -236,14 +234,10 @@ module xfb_sched (
   end
 
   always_ff @(posedge clk) begin
-    // With one view the slice reloads its primitive register between its own
-    // replicas, so its turnaround is added to every primitive.
-    beats_base <= ((view_count == 3'd1) ? SOLO_CYCLES : 7'd0)
-                  + (cfg_buf_en[0] ? 7'(prim_span(prim_dwords[0])) : 7'd0)
+    beats_base <= (cfg_buf_en[0] ? 7'(prim_span(prim_dwords[0])) : 7'd0)
                   + (cfg_buf_en[1] ? 7'(prim_span(prim_dwords[1])) : 7'd0)
                   + (cfg_buf_en[2] ? 7'(prim_span(prim_dwords[2])) : 7'd0)
                   + (cfg_buf_en[3] ? 7'(prim_span(prim_dwords[3])) : 7'd0);
-    beats_max  <= beats_base + 7'(buf_count) + (single_buf ? 7'd0 : 7'(buf_count) * (7'(view_count) - 7'd1));
   end
 
   function automatic logic [4:0] prim_span(input logic [7:0] dwords);
@@ -294,17 +288,84 @@ module xfb_sched (
   assign beats_now = beats_base + 7'(extra_now[0]) + 7'(extra_now[1]) + 7'(extra_now[2]) + 7'(extra_now[3]);
   assign beats_adv = beats_base + 7'(extra_adv[0]) + 7'(extra_adv[1]) + 7'(extra_adv[2]) + 7'(extra_adv[3]);
 
-  // Count a primitive as at least six W cycles, because a slice turns its
-  // primitive register around in six cycles between cmd_done and the next command.
+  // Derive the admission figures of the first replica
+  //
+  // The first view's beats need vertex v(k) = min(verts - 1, floor((8k + 7) / R))
+  // for beat k at alignment 0, the worst case. Beats of that view run without
+  // a gap only if vertex v(k) lands k cycles after vertex 0 at the latest, so
+  // the first beat waits gap = max(2 v(k) - k) cycles behind its first vertex.
+  // A slice needs that gap plus its first vertex and three cycles to reload
+  // its primitive register from the store. Vertex x leaves in beat
+  // floor((7 + x R) / 8) at the worst alignment but may arrive only x cycles
+  // after vertex 0, so the lead grows by the excess. The scheduler does not
+  // see the vertex size, so the gap takes two beats a vertex and the excess one.
+  logic [4:0] first_record;
+  logic [2:0] lead_gap;
+  logic [2:0] lead_excess;
+  logic [4:0] reload;
+  logic [6:0] view_beats;
+  logic [6:0] prim_floor;
+
+  function automatic logic [1:0] beat_vertex(input logic [5:0] last_dword, input logic [4:0] record,
+                                             input logic [1:0] vertices);
+    logic [1:0] reach;
+    reach = 2'(last_dword >= 6'(record)) + 2'(last_dword >= {record, 1'b0});
+    return (reach > vertices - 2'd1) ? vertices - 2'd1 : reach;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [3:0] worst;
+    logic [3:0] excess_one;
+    logic [3:0] excess_two;
+
+    first_record <= record_dwords[first_buf];
+
+    worst = 4'd0;
+    for (int k = 0; k < 6; k++) begin
+      logic [3:0] need;
+      need = {1'b0, beat_vertex(6'(8 * k + 7), first_record, verts), 1'b0};
+      if (need > 4'(k) + worst) begin
+        worst = need - 4'(k);
+      end
+    end
+    lead_gap <= 3'(worst);
+
+    excess_one = 4'((6'd7 + 6'(first_record)) >> 3);
+    excess_two = 4'((7'd7 + {1'b0, first_record, 1'b0}) >> 3);
+    lead_excess <= 3'd0;
+    if ((verts > 2'd1) && (excess_one > 4'd1)) begin
+      lead_excess <= 3'(excess_one - 4'd1);
+    end
+    if ((verts > 2'd2) && (excess_two > 4'd2) && (excess_two - 4'd2 > excess_one - 4'd1)) begin
+      lead_excess <= 3'(excess_two - 4'd2);
+    end
+
+    reload     <= RELOAD_BASE + 5'd2 + 5'(lead_gap);
+    view_beats <= (cfg_buf_en[0] ? 7'(view_span(replica_dwords[0])) : 7'd0)
+                  + (cfg_buf_en[1] ? 7'(view_span(replica_dwords[1])) : 7'd0)
+                  + (cfg_buf_en[2] ? 7'(view_span(replica_dwords[2])) : 7'd0)
+                  + (cfg_buf_en[3] ? 7'(view_span(replica_dwords[3])) : 7'd0);
+    prim_floor <= view_beats + 7'(reload);
+
+    // An outer slice sees the broadcast and returns its status one cycle later each
+    prim_wbeats_max <= LEAD_BASE + 7'(lead_gap) + 7'(lead_excess) + (first_view[1] ? 7'd2 : 7'd0);
+  end
+
+  // Beats of a replica at its worst alignment
+  function automatic logic [3:0] view_span(input logic [5:0] dwords);
+    return 4'((7'(dwords) + 7'd14) >> 3);
+  endfunction
+
+  // Count a primitive as its W beats, or as the cycles that its busiest slice
+  // needs for its own beats and the reload after them.
   logic [6:0] cycles_now;
   logic [6:0] cycles_adv;
 
-  assign cycles_now = (beats_now > PRIM_CYCLES) ? beats_now : PRIM_CYCLES;
-  assign cycles_adv = (beats_adv > PRIM_CYCLES) ? beats_adv : PRIM_CYCLES;
+  assign cycles_now = (beats_now > prim_floor) ? beats_now : prim_floor;
+  assign cycles_adv = (beats_adv > prim_floor) ? beats_adv : prim_floor;
 
   always_ff @(posedge clk) begin
-    prim_wbeats     <= prim_keep ? cycles_adv : cycles_now;
-    prim_wbeats_max <= (beats_max > PRIM_CYCLES) ? beats_max : PRIM_CYCLES;
+    prim_wbeats <= prim_keep ? cycles_adv : cycles_now;
   end
 
   // Sequencer state
@@ -747,37 +808,12 @@ module xfb_sched (
   assign slot_join  = delay_join[SLOT_DELAY-1];
   assign slot_close = delay_close[SLOT_DELAY-1];
 
-  // Report cycles that give no W beat while a primitive is queued
-  logic       last_fast;
-  logic [1:0] shift_gap;
-  logic [2:0] turn_count;
-
+  // Report cycles that give no W beat while another primitive is queued
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_stall  <= 1'b0;
-      last_fast  <= 1'b0;
-      shift_gap  <= 2'd0;
-      turn_count <= 3'd0;
+      seq_stall <= 1'b0;
     end else begin
-      // Count the slices' primitive turnaround after the last replica
-      if (main_issue && seq_end) begin
-        turn_count <= (view_count == 3'd1) ? 3'd0 : TURN_CYCLES;
-      end else if (turn_count != 3'd0) begin
-        turn_count <= turn_count - 3'd1;
-      end
-
-      if (main_issue) begin
-        last_fast <= fast;
-      end
-
-      // Moving from direct to delayed commands leaves two empty merge slots
-      if (main_issue && !fast && last_fast) begin
-        shift_gap <= 2'd2;
-      end else if (shift_gap != 2'd0) begin
-        shift_gap <= shift_gap - 2'd1;
-      end
-      seq_stall <= ((pending > 8'd1) && (!(main_issue && main_close) || (shift_gap != 2'd0)))
-                   || ((pending != 8'd0) && !main_issue && (turn_count != 3'd0));
+      seq_stall <= (pending > 8'd1) && !(main_issue && main_close);
     end
   end
 

@@ -50,7 +50,7 @@ module xfb_slice_out (
   output logic [1:0]   ft_near_stat_vcount
 );
 
-  // Command registers
+  // Command registers, first and done only with a beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid    <= 1'b0;
@@ -61,8 +61,8 @@ module xfb_slice_out (
       ft_far_cmd_done  <= 1'b0;
     end else begin
       command_valid    <= cmd_valid;
-      command_first    <= cmd_first;
-      command_done     <= cmd_done;
+      command_first    <= cmd_valid && cmd_first;
+      command_done     <= cmd_valid && cmd_done;
       ft_far_cmd_valid <= ft_near_cmd_valid;
       ft_far_cmd_first <= ft_near_cmd_first;
       ft_far_cmd_done  <= ft_near_cmd_done;
