@@ -34,7 +34,8 @@ sim: $(BUILD)/sim/Vxfb_tb
 	  args=$${run//@/ }; \
 	  echo "sim: running $$args"; \
 	  if $(BUILD)/sim/Vxfb_tb $$args +period_ns=1 > $(BUILD)/sim/$${run//[+@=]/_}.log 2>&1 \
-	     && tail -1 $(BUILD)/sim/$${run//[+@=]/_}.log | grep -qx 'BENCH PASS'; then \
+	     && grep -qx 'BENCH PASS' $(BUILD)/sim/$${run//[+@=]/_}.log \
+	     && ! grep -q 'BENCH FAIL' $(BUILD)/sim/$${run//[+@=]/_}.log; then \
 	    pass=$$((pass+1)); grep -h '^FIGURE' $(BUILD)/sim/$${run//[+@=]/_}.log || true; \
 	  else \
 	    fail=$$((fail+1)); echo "sim: FAIL $$args"; tail -5 $(BUILD)/sim/$${run//[+@=]/_}.log; \

@@ -78,7 +78,7 @@ module xfb (
   logic       prim_check;
   logic       prim_keep;
   logic [6:0] prim_wbeats;
-  logic [6:0] prim_wbeats_max;
+  logic [6:0] prim_lead;
   logic       seq_stall;
   logic       w_stall;
 
@@ -238,7 +238,7 @@ module xfb (
     .prim_check      (prim_check),
     .prim_keep       (prim_keep),
     .prim_wbeats     (prim_wbeats),
-    .prim_wbeats_max (prim_wbeats_max),
+    .prim_lead (prim_lead),
     .w_stall         (w_stall),
     .seq_stall       (seq_stall),
     .ev_sideband     (ev_sideband),
@@ -262,7 +262,7 @@ module xfb (
     .prim_check        (prim_check),
     .prim_keep         (prim_keep),
     .prim_wbeats       (prim_wbeats),
-    .prim_wbeats_max   (prim_wbeats_max),
+    .prim_lead   (prim_lead),
     .seq_stall         (seq_stall),
     .ev_overflow       (ev_overflow),
     .ev_prim_needed    (ev_prim_needed),

@@ -24,7 +24,7 @@ module xfb_attr_in (
   output logic         prim_check,
   input  logic         prim_keep,
   input  logic [6:0]   prim_wbeats,
-  input  logic [6:0]   prim_wbeats_max,  // admission lead
+  input  logic [6:0]   prim_lead,  // admission lead
   input  logic         w_stall,
   input  logic         seq_stall,
 
@@ -249,7 +249,7 @@ module xfb_attr_in (
     w_base    = w_busy - 8'((w_busy != 8'd0) && !w_stall && !seq_stall);
     port_base = port_busy - 6'(port_busy != 6'd0);
     counted   = prim_check && prim_keep;
-    w_floor   = (w_base > 8'(prim_wbeats_max)) ? w_base : 8'(prim_wbeats_max);
+    w_floor   = (w_base > 8'(prim_lead)) ? w_base : 8'(prim_lead);
     w_next    = counted ? w_floor + 8'(prim_wbeats) : w_base;
     port_next = counted ? port_base + port_cost : port_base;
     admit     = (w_next <= W_LIMIT) && (port_next <= PORT_LIMIT);

@@ -19,7 +19,7 @@ module xfb_sched (
   input  logic             prim_check,
   output logic             prim_keep,
   output logic [6:0]       prim_wbeats,
-  output logic [6:0]       prim_wbeats_max,  // admission lead
+  output logic [6:0]       prim_lead,  // admission lead
   output logic             seq_stall,
 
   output logic [3:0]       ev_overflow,
@@ -348,7 +348,7 @@ module xfb_sched (
     prim_floor <= view_beats + 7'(reload);
 
     // An outer slice sees the broadcast and returns its status one cycle later each
-    prim_wbeats_max <= LEAD_BASE + 7'(lead_gap) + 7'(lead_excess) + (first_view[1] ? 7'd2 : 7'd0);
+    prim_lead <= LEAD_BASE + 7'(lead_gap) + 7'(lead_excess) + (first_view[1] ? 7'd2 : 7'd0);
   end
 
   // Beats of a replica at its worst alignment
