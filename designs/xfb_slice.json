@@ -1,0 +1,76 @@
+{
+  "top": "xfb_slice",
+  "files": [
+    "rtl/xfb_clock_gate.sv",
+    "rtl/xfb_sram_256x64.sv",
+    "rtl/xfb_slice_regs.sv",
+    "rtl/xfb_fma.sv",
+    "rtl/xfb_slice_in.sv",
+    "rtl/xfb_vstore.sv",
+    "rtl/xfb_gather.sv",
+    "rtl/xfb_slice_out.sv",
+    "rtl/xfb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "xfb_tb",
+    "files": [
+      "rtl/xfb_sync.sv",
+      "rtl/xfb_reset_sync.sv",
+      "rtl/xfb_sram_64x256.sv",
+      "rtl/xfb_ahb_slave.sv",
+      "rtl/xfb_reg_file.sv",
+      "rtl/xfb_regs.sv",
+      "rtl/xfb_attr_in.sv",
+      "rtl/xfb_sched.sv",
+      "rtl/xfb_merge.sv",
+      "rtl/xfb_stage.sv",
+      "rtl/xfb_axi_wr.sv",
+      "rtl/xfb.sv",
+      "tb/xfb_axi_slave.sv",
+      "tb/xfb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/xfb_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/xfb_slice/config.mk",
+    "sdc": [
+      "constraints/xfb_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

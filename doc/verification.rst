@@ -1,0 +1,320 @@
+Haven-XFB verification
+======================
+
+The top level ``xfb`` is verified by one self-checking testbench, ``xfb_tb``,
+against a reference model written from the interface specification. The
+model computes, for a sequence of register writes and attribute beats, every
+AW and W transfer the unit must make, the memory image those writes leave and
+the value of every register afterwards. The testbench drives the unit with
+the same sequence and compares what it sees, transfer by transfer. Neither
+was written from the RTL.
+
+Running the testbench
+---------------------
+
+You regenerate the vectors and check the model with:
+
+.. code-block:: sh
+
+   python3 model/test_model.py
+   python3 model/gen_cases.py
+
+The vectors are committed in ``tests/cases/``, so you only run the generator
+after a change to the model or to a run. You build and run the testbench from
+the project root with Verilator:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module xfb_tb \
+       -o xfb_tb --Mdir build/tb/obj rtl/*.sv rtl/models/*.v \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+       tb/xfb_axi_slave.sv tb/xfb_tb.sv
+   build/tb/obj/xfb_tb +test=latency +seed=1 +period_ns=1
+
+Each run prints its phases and checks as it goes and ends with ``BENCH PASS``
+or ``BENCH FAIL``. A failed check prints a ``MISMATCH`` line with the time,
+the transfer index and the expected and seen values. Add ``+trace`` to print
+every accepted attribute beat, AW and W with its ``clk`` cycle.
+``+period_ns`` sets the ``clk`` period (1.0 ns by default). ``hclk`` runs at
+2.502 ns from an offset of 0.7071 ns, so its edges move across those of
+``clk`` during a run.
+
+Reference model
+---------------
+
+``model/xfb_model.py`` is the model, in plain Python 3.11 with no package
+beyond the standard library. It covers:
+
+* the position transform, computed exactly with ``fractions.Fraction`` and
+  then rounded once to nearest even with an unbounded exponent, with
+  denormal inputs taken as signed zero, results below 2\ :sup:`-126` flushed
+  to signed zero, overflow to infinity, the canonical NaN and the exact-zero
+  sign rule,
+* the viewport index, the record gather with its slot map, and the packing of
+  records into replicas in API order,
+* the room check, write offsets, sticky flags and both primitive counters,
+  including the captured high word,
+* burst formation: the combined write with one buffer, one burst for each
+  replica with several, the split at 4 KB boundaries, exact strobes and the
+  partial last beat closed in its own burst,
+* the error responses that the testbench's AXI slave will give, and the
+  ``BRESP_COUNT`` and ``STATUS.BRESP`` that follow,
+* the register map with its field masks, read-only and write-one-to-clear
+  bits and the ERROR cases of the AHB-Lite slave.
+
+``model/test_model.py`` checks the multiply-add on hand-worked cases (ties
+both ways, one rounding against two, overflow by rounding, results at and
+just below 2\ :sup:`-126`, infinity times zero, NaN inputs, every signed-zero
+case and denormal inputs) and a few burst, overflow and counter cases. It
+also compares the multiply-add with the C library's ``fmaf`` on about 190,000
+random operands, many of them chosen to cancel, wherever both rules agree
+(normal inputs and normal results). It prints ``MODEL PASS`` or
+``MODEL FAIL``.
+
+Vectors
+-------
+
+``model/gen_cases.py`` writes one folder for each run into ``tests/cases/``.
+Every file starts with a comment line that names its generator, and holds one
+hexadecimal entry a line for ``$readmemh``. A run is a list of phases. A
+phase is a register script, a stretch of attribute beats, the AW and W
+transfers they must produce and a second register script, optionally
+followed by a memory comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entry
+     - Fields (bit ranges)
+   * - ``phase.hex``
+     - one phase, 24 words of 32 bits
+     - word ``i`` in bits ``32i+31:32i``: first entry and count of the pre
+       script (0, 1), of the post script (2, 3), of the input (4, 5), of the
+       AW (6, 7), of the W (8, 9) and of the memory image (10, 11), input
+       idle percentage (12), AXI slave profile (13), error-response period
+       (14), phase tag (15), and eight words for the tag (16 to 23)
+   * - ``ahb.hex``
+     - one register access, 96 bits
+     - operation (95:92), HSIZE (90:88), address (87:76), compare mask
+       (63:32), write data or expected read data (31:0)
+   * - ``in.hex``
+     - one attribute beat, 304 bits
+     - W index of the vertex's first view-0 beat or 0xFFFF (303:288), first
+       beat of a primitive (259), first beat of a vertex (258), ``attr_eop``
+       (257), ``attr_sop`` (256), ``attr_data`` (255:0)
+   * - ``aw.hex``
+     - one burst, 48 bits
+     - ``axi_awaddr`` (47:8), ``axi_awlen`` (7:0)
+   * - ``w.hex``
+     - one W beat, 292 bits
+     - ``axi_wlast`` (288), ``axi_wstrb`` (287:256), ``axi_wdata`` (255:0),
+       compared only where the strobes are 1
+   * - ``mem.hex``
+     - one 32-byte line, 296 bits
+     - line address (295:256), contents (255:0), bytes never written are 0
+
+The script operations are write expecting OKAY (0), write expecting ERROR
+(1), read expecting the masked value (2), read expecting ERROR (3) and poll
+until the masked value is read (4).
+
+Testbench
+---------
+
+``tb/xfb_tb.sv`` instantiates the unit as ``dut`` with both scan inputs at 0
+and contains the attribute driver, the AHB-Lite master, the checkers and the
+run sequences. ``tb/xfb_axi_slave.sv`` is the AXI4 slave. The testbench uses
+no DPI, writes no file and reaches into no part of ``dut``.
+
+The attribute driver offers the phase's beats in order and holds a beat until
+it is accepted. It leaves a cycle idle with the phase's idle percentage, and
+can stop before a given beat or offer one beat past the end of a phase.
+
+The AHB-Lite master pipelines its transfers, so that the next address phase
+waits on the bus during the current data phase. In the ``sideband`` run it
+also inserts IDLE transfers to the unit and transfers to another slave whose
+wait states hold ``ahb_hready`` low while the unit's next address phase is on
+the bus. It checks the two-cycle ERROR response and the zero-wait OKAY answer
+to IDLE. Its own reset follows ``hresetn`` through two flops, as the unit's
+does, so that its first address phase after a fabric reset is sampled in the
+unit's first cycle out of reset.
+
+The AXI slave resets with ``rst_n``, as the integration requires. It checks
+that AW and W stay valid and stable until accepted, that no W beat comes
+before its AW, that WLAST matches AWLEN and that no more than 32 bursts are
+outstanding. Its ready and response behaviour is set for each phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Profile
+     - AWREADY
+     - WREADY
+     - B response
+   * - 0
+     - always
+     - always
+     - next cycle
+   * - 1
+     - 70% of cycles
+     - 60% of cycles
+     - after 0 to 20 cycles
+   * - 2
+     - 20% of cycles
+     - 30% of cycles
+     - after 0 to 60 cycles
+   * - 3
+     - one cycle in 40
+     - always
+     - after 0 to 5 cycles
+   * - 4
+     - always
+     - always
+     - withheld until 32 bursts are outstanding or AW has been quiet for 64
+       cycles, then all at once
+   * - 5
+     - always
+     - 8 cycles on, 8 off
+     - after 0 to 10 cycles
+
+With an error-response period ``n``, every ``n``-th response is an error, in
+turn SLVERR, DECERR and EXOKAY.
+
+Beside the transfer and register comparisons, the testbench checks in every
+cycle that ``attr_ready``, ``axi_awvalid``, ``axi_wvalid`` and
+``axi_bready`` are 0 while the core reset is in effect, that ``attr_ready``
+stays 0 for 4 cycles after it, that ``axi_bready`` is 1 out of reset, and
+that the AHB-Lite slave is ready with OKAY while the fabric reset is in
+effect. Every run starts with both resets at their minimum lengths (16
+``clk`` cycles and 4 ``hclk`` cycles) and makes its first register access in
+the first cycle after they end. A stalled phase, a register access that never
+completes and a run past 200 us of simulation each fail the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it does
+     - Covers
+   * - ``+test=workload``
+     - The power-virus workload: four draws of 48 triangles, four views,
+       16-dword vertices of random bits, each draw into a different buffer
+       with a 16-dword record, AXI always ready. Every vertex-store and
+       staging SRAM is used. Checks the full rate and the latency.
+     - DR-3, DR-12
+   * - ``+test=throughput``
+     - 40 triangles of 16-dword vertices into one buffer with a 16-dword
+       record, with four, two and one views, input offered in every cycle and
+       AXI always ready.
+     - DR-3, DR-6, DR-16
+   * - ``+test=latency``
+     - The worst vertex latency from idle and in sustained streams: four, two
+       and one views with 16-dword records, 4- and 12-dword records with one,
+       two and four views, two buffers, four buffers of 4-dword records, and
+       single-beat points. The rate of each stream is printed beside the
+       full rate or the store-port bound of 2B cycles a primitive.
+     - DR-3, DR-4, DR-6, DR-13 and DR-16
+   * - ``+test=buffers +seed=4``
+     - Several buffers with 4-, 5-, 12- and 16-dword records, 8-dword
+       vertices with slots past dword 7, viewport index over x, one-vertex
+       primitives, odd primitive counts, an overflow right after a partial
+       beat and the next burst completing that line, bursts across 4 KB,
+       special view offsets, no view or no buffer enabled, identity records
+       at all eight dword alignments for 16- and 8-dword vertices,
+       multiply-add operands of close exponents and with long carry chains
+       in every view, and ten random configurations, six of them with all
+       four views. Streams of 36 triangles with 4- and 12-dword records
+       at two and four views, AXI always ready, must run at one W beat a
+       cycle wherever views times record dwords reach 32.
+     - DR-5, DR-7
+   * - ``+test=overflow``
+     - Overflow at and one dword past the exact boundary, in one buffer of
+       two and in both, with the combined write and a partial beat, with
+       points offered in every cycle, and writing resumed after software
+       makes room.
+     - DR-5
+   * - ``+test=axi +seed=6``
+     - Backpressure on AW, W and B (profiles 1 to 5), W held by a starved
+       AW, the 32-burst limit, error responses of every kind with
+       ``BRESP_COUNT`` wrapping, and clearing ``STATUS.BRESP``.
+     - DR-4, DR-8
+   * - ``+test=sideband +seed=7``
+     - Reset values of every register (the high counter words first),
+       unmapped, unaligned and narrow
+       accesses, writes to read-only bits, field masks, IDLE transfers and
+       another slave's wait states on the bus, then primitives with missing,
+       extra and misplaced ``attr_sop`` and ``attr_eop``.
+     -
+   * - ``+test=write_rule +seed=8``
+     - A write to each shaping register, which must get ERROR and change
+       nothing, while enabled and idle, with the input stopped inside a
+       primitive, while primitives flow, while W drains, while B responses
+       are owed, and disabled with B responses owed. Then a disable in
+       mid-primitive.
+     - DR-9, DR-15
+   * - ``+test=counters +seed=9``
+     - Both primitive counters preloaded below the 32-bit carry and read low
+       word first while primitives cross it. Also the 64-bit wrap and writes
+       of one half.
+     - DR-17
+   * - ``+test=reset_core +seed=10``
+     - A core reset alone in mid-burst with the AXI slave reset with it, the
+       first access after it, then a core reset in each of 32 ``clk`` cycles
+       from the address phase of an ``ID`` read, which must end in ERROR or
+       in OKAY with the ``ID`` value, or of a register write, after which the
+       register must hold its reset value. Last, an access that starts inside
+       a core reset, which must get ERROR.
+     - DR-8, DR-10, DR-14
+   * - ``+test=reset_fabric +seed=11``
+     - A fabric reset alone in mid-traffic, which must leave the traffic and
+       every register unchanged, the first access after it, then a fabric
+       reset in each of 32 ``clk`` cycles of an ``ID`` read or a register
+       write, after which the register holds its old or its new value.
+     - DR-10, DR-14
+   * - ``+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12``
+     - Both resets together at their minimum lengths from a random start
+       state, then again in mid-burst, and in each cycle of a register
+       handshake, each followed by an access in the first cycle.
+     - DR-8, DR-10, DR-14
+
+Figures
+-------
+
+The ``throughput`` run prints ``FIGURE tri4_cycles``, ``FIGURE tri2_cycles``
+and ``FIGURE tri1_cycles``, the cycles between the first view-0 W beats of
+triangles ``n-34`` and ``n-2`` of each stream, divided by 32. The ``latency``
+run prints ``FIGURE latency_cycles``, the worst number of cycles over every
+vertex of its streams from the vertex's first accepted input beat to the
+first W beat that holds its view-0 record. The run fails when a figure is
+over its limit (24, 12, 12 and 24 cycles). Every stream without AXI
+backpressure is also held to the 24-cycle latency. The rate checks of other
+record sizes are in the ``buffers`` run, so that a rate miss there leaves
+these figures in place. The ``workload`` run prints
+``FIGURE cycles`` and the steady window ``FIGURE workload_from_ns`` and
+``FIGURE workload_to_ns`` for power analysis.
+
+Not checked
+-----------
+
+* The ``scan_`` ports, which are 0 in the RTL, and the scan shift.
+* Data in W byte lanes whose strobe is 0.
+* The exact cycle in which ``attr_ready`` rises or falls, beyond the reset
+  and disable rules, and the admission counts themselves. They are seen only
+  through the latency and rate figures.
+* The slice ports. The slices are tested in place through the top level.
+* The viewport index written to a dword past 7 of an 8-dword vertex, which
+  the specification leaves open.
+* The rate of streams that the vertex store limits. The specification gives
+  only a bound for them, so the testbench prints the rate and does not judge
+  it.
+* A ``STATUS`` write-one-to-clear in the same core cycle as a new event. The
+  register path is asynchronous, so the testbench cannot place the two in one
+  cycle on purpose.
+* AHB-Lite BUSY and SEQ transfers. The master drives NONSEQ and IDLE only.
+* ``ahb_hrdata`` outside the data phase of a read, and the AXI payload while
+  its valid is 0.
+* A random start state other than Verilator's random initial values in the
+  ``reset_both`` run.

@@ -1,0 +1,25 @@
+include = "signoff/xfb_slice.limits.toml"
+design = "designs/xfb_slice.json"
+
+[files]
+synth = "build/flow/xfb_slice/results/asap7/xfb_slice/base/1_2_yosys.v"
+odb = "build/flow/xfb_slice/results/asap7/xfb_slice/base/6_final.odb"
+gds = "build/flow/xfb_slice/results/asap7/xfb_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xfb_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xfb_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
