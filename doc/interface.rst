@@ -223,7 +223,13 @@ Latency
 Without backpressure on AXI, the first W beat that holds the record of a
 vertex for the lowest enabled view, in the first enabled buffer, leaves
 within 24 cycles of the cycle in which the vertex's first beat was accepted.
-With view 0 enabled this is view 0's record.
+With view 0 enabled this is view 0's record. The bound assumes that the
+geometry engine offers each primitive's beats in consecutive cycles, since a
+first W beat that holds records of later vertices waits for them.
+
+One configuration misses the bound: views 0 and 3 with one buffer of a
+1-dword record, where view 0's first W beat also holds view 3's record and
+leaves 25 cycles after the vertex's first beat.
 
 Position transform and viewport index
 -------------------------------------

@@ -277,11 +277,13 @@ Admission
 
 The input holds back the next primitive at a primitive boundary while the
 unit could not meet the 24-cycle latency. You find the exact rule in the
-interface specification (section Admission). It keeps two counts that fall by one each
-cycle: ``w_busy``, the cycles that W still owes to accepted work, set to
-max(``w_busy``, 20) + N when a primitive is accepted, and ``port_busy``, the
-store cycles still owed, which grows by 2B. A primitive is accepted only while
-``w_busy`` is at most 23 and ``port_busy`` is at most 7.
+interface specification (section Admission). It keeps two counts that fall by
+one each cycle: ``w_busy``, the cycles that W still owes to accepted work, set
+to max(``w_busy``, L) + T when a primitive is accepted, and ``port_busy``, the
+store cycles still owed, which grows by 2B. L is the start-up latency of the
+configuration (20 cycles for 16-dword vertices with a 16-dword record) and T
+the primitive's W cycles, at least its beats. A primitive is accepted only
+while ``w_busy`` is at most 23 and ``port_busy`` is at most 7.
 
 ``w_busy`` bounds the wait for W and so the latency. ``port_busy`` bounds
 the store backlog that a new primitive finds. A new primitive's first beat
@@ -417,42 +419,29 @@ at 16, 11 and 10 when the later ones enter, and the latency stays at 20. A
 rule on the W backlog alone would let a triangle in every 6 cycles, fill the
 slice's input buffer, and give about 32 cycles.
 
-The counts assume two things of the datapath, which the RTL must provide:
+The counts hold only if the datapath provides two things:
 
 * A beat that two replicas of one burst share is emitted by both slices in
   the same cycle, so that it costs W one cycle as ``w_busy`` counts it. A
   bubble on W that ``w_busy`` does not see lets the latency grow from
   primitive to primitive.
 * With one view the primitive register, not the store port, limits the
-  restart. From a slice's last command of one primitive to its first command
-  of the next, at its ports, the slice must take at most 5 cycles: two
-  reads of vertex 0, its status, and the scheduler's two registers. A count
-  of every cycle of the counts, the store port and the primitive register
-  gives a worst latency of 23 cycles with a 5-cycle restart, 25 with 6 and
-  27 with 7 (one view, 16-dword records).
+  restart. T therefore includes the slice's restart of 5 cycles after its
+  last command of a primitive, and L includes the input cycles until the
+  vertex that completes the first W beat is loaded, which records under 8
+  dwords need.
 
 You can see these cases in the bench figures ``tri1_cycles``,
 ``tri2_cycles``, ``tri4_cycles`` and ``latency_cycles``.
 
-Three cases are open, because the counts take L as 20 in every
-configuration:
-
-* When the first beat of a replica also holds vertex 1's record (records under
-  8 dwords), that beat waits for vertex 1, up to 2 cycles past L with 16-dword
-  vertices. With W owed 23 cycles the latency can then reach 25. A cycle count
-  gives 25 for four views and four buffers of 4-dword records, a case that the
-  bench's latency run includes.
-* With 8-dword vertices and a record of more than 12 dwords, vertex 2's record
-  starts 4 beats into the replica but its input only 2 cycles after vertex
-  0's, so at ``w_busy`` = 23 its latency is 25.
-* With 8-dword vertices in one view, or several buffers of short records in
-  one or two views, the counts admit a primitive more often than one
-  primitive register can emit and reload it, and the latency grows from
-  primitive to primitive.
-
-An L that follows the configuration (the cycles until the vertex that
-completes the first beat is loaded), a second primitive register in the
-slice, or a third count for the primitive register would close them.
+One case is still open. With views 0 and 3 and one buffer of a 1-dword
+record, view 0's first W beat also holds view 3's record, which waits for
+vertex 2 through the outer slice's feedthrough. Its latency is 25 cycles even
+from idle, so no admission rule can bring it to 24. A random sweep of 400
+configurations found no other case above 24. The latency guarantee also
+assumes that the geometry engine offers a primitive's beats back to back:
+with idle cycles inside a primitive, vertex 0 waits for the primitive's
+later beats, and the sweep measured up to 31 cycles.
 
 Memories
 --------
