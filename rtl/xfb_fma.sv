@@ -23,18 +23,7 @@ module xfb_fma (
 
   // Rows left after each level of the partial product tree
   localparam int TREE_LEVELS = 7;
-  function automatic int tree_rows(input int level);
-    case (level)
-      0: tree_rows = 24;
-      1: tree_rows = 16;
-      2: tree_rows = 11;
-      3: tree_rows = 8;
-      4: tree_rows = 6;
-      5: tree_rows = 4;
-      6: tree_rows = 3;
-      default: tree_rows = 2;
-    endcase
-  endfunction
+  localparam logic [TREE_LEVELS:0][4:0] TREE_ROWS = {5'd2, 5'd3, 5'd4, 5'd6, 5'd8, 5'd11, 5'd16, 5'd24};
 
   // Width of the low part of the sum, which holds the product
   localparam int LOW = 50;
@@ -163,14 +152,14 @@ module xfb_fma (
       tree[0][row] = {24'd0, significand_offset & {24{significand_w[row]}}} << row;
     end
     for (int level = 0; level < TREE_LEVELS; level++) begin
-      for (int group = 0; group < tree_rows(level) / 3; group++) begin
+      for (int group = 0; group < int'(TREE_ROWS[level]) / 3; group++) begin
         tree[level + 1][2 * group]     = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
         tree[level + 1][2 * group + 1] = ((tree[level][3 * group] & tree[level][3 * group + 1])
                                         | (tree[level][3 * group] & tree[level][3 * group + 2])
                                         | (tree[level][3 * group + 1] & tree[level][3 * group + 2])) << 1;
       end
-      for (int row = 3 * (tree_rows(level) / 3); row < tree_rows(level); row++) begin
-        tree[level + 1][row - tree_rows(level) / 3] = tree[level][row];
+      for (int row = 3 * (int'(TREE_ROWS[level]) / 3); row < int'(TREE_ROWS[level]); row++) begin
+        tree[level + 1][row - int'(TREE_ROWS[level]) / 3] = tree[level][row];
       end
     end
   end
