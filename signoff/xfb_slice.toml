@@ -14,6 +14,24 @@ sdc = ["constraints/xfb_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/xfb_slice_shift.sdc"]
 
+# Slice port budgets: every slice port is registered on both sides, and the
+# top's logic and the wire across the channel take 650 ps of the period
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]

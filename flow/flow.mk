@@ -1,0 +1,146 @@
+# Implementation flow targets, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+XFB_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+FLOW_BUILD := $(XFB_ROOT)/build/flow
+FLOW_RTL_DIR ?= $(XFB_ROOT)/rtl
+FLOW_SLICE_RTL := $(filter-out $(FLOW_RTL_DIR)/xfb.sv,$(wildcard $(FLOW_RTL_DIR)/*.sv))
+FLOW_TOP_RTL := $(wildcard $(FLOW_RTL_DIR)/*.sv)
+
+SLICE_ABSTRACT_SOURCE ?= 4_cts
+SLICE_WORK := $(FLOW_BUILD)/xfb_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/xfb_slice/base
+TOP_WORK := $(FLOW_BUILD)/xfb
+TOP_RESULTS := $(TOP_WORK)/results/asap7/xfb/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin and must never be mapped.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(XFB_ROOT)/flow/xfb_slice/config.mk \
+  WORK_HOME=$(SLICE_WORK) \
+  XFB_RTL="$(FLOW_SLICE_RTL)" \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(XFB_ROOT)/flow/xfb/config.mk \
+  WORK_HOME=$(TOP_WORK) \
+  XFB_RTL="$(FLOW_TOP_RTL)" \
+  XFB_SLICE_VIEWS=$(SLICE_RESULTS) \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth-slice floorplan-slice place-gp-slice place-slice place-again-slice repair-slice cts-slice abstract-slice
+.PHONY: synth-top synth-top-netlist floorplan-top place-gp-top place-top repair-top
+.PHONY: report-slice report-top picture-slice picture-top
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad
+
+# Slice
+synth-slice:
+	$(ORFS_SLICE) synth
+
+floorplan-slice:
+	$(ORFS_SLICE) floorplan
+
+place-gp-slice:
+	$(ORFS_SLICE) $(SLICE_RESULTS)/3_3_place_gp.odb
+
+place-slice:
+	$(ORFS_SLICE) place
+
+# Placement again on the floorplan as it stands
+place-again-slice:
+	$(ORFS_SLICE) do-place
+
+# Setup and hold repair on the placed slice, at both corners. It starts
+# from the placed database as it stands, even where the sources moved on.
+repair-slice:
+	$(ORFS_SLICE) do-3_6_place_repair_timing
+
+# Clock tree of the placed slice, so that its timing views carry a built
+# clock tree. Like the repair, it starts from the placed database.
+cts-slice:
+	$(ORFS_SLICE) do-cts
+
+# Timing views for the top, one corner a session
+abstract-slice:
+	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=slow
+	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=typ
+	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=fast
+
+# Top
+synth-top:
+	$(ORFS_TOP) synth
+
+# Netlist for early sign-off, with the slice as a black box that needs no
+# views yet
+synth-top-netlist:
+	$(ORFS_TOP) WORK_HOME=$(FLOW_BUILD)/xfb_early XFB_SLICE_BLACKBOX=1 \
+	  $(FLOW_BUILD)/xfb_early/results/asap7/xfb/base/1_2_yosys.v
+
+floorplan-top:
+	$(ORFS_TOP) floorplan
+
+place-gp-top:
+	$(ORFS_TOP) $(TOP_RESULTS)/3_3_place_gp.odb
+
+place-top:
+	$(ORFS_TOP) place
+
+repair-top:
+	$(ORFS_TOP) do-3_6_place_repair_timing
+
+# Reports and checks
+SLICE_STAGE ?= 3_6_place_repair_timing
+TOP_STAGE ?= 3_6_place_repair_timing
+FLOW_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOW_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_CORES)
+
+report-slice:
+	cd $(XFB_ROOT) && for corner in slow fast; do \
+	  LEVEL=xfb_slice CORNER=$$corner ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb \
+	  SDC=constraints/xfb_slice_func.sdc EXTRA_LIBS=$(FLOW_LIBS)/fakeram_256x64.lib \
+	  $(FLOW_OPENROAD) flow/scripts/report_place.tcl > $(SLICE_WORK)/report_$$corner.log 2>&1 || exit 1; \
+	  grep '^report:' $(SLICE_WORK)/report_$$corner.log; \
+	done
+
+report-top:
+	cd $(XFB_ROOT) && for corner in slow fast; do \
+	  LEVEL=xfb CORNER=$$corner ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb SDC=constraints/xfb_func.sdc \
+	  EXTRA_LIBS="$(FLOW_LIBS)/fakeram7_64x256.lib $(SLICE_RESULTS)/xfb_slice_$$corner.lib" \
+	  $(FLOW_OPENROAD) flow/scripts/report_place.tcl > $(TOP_WORK)/report_$$corner.log 2>&1 || exit 1; \
+	  grep '^report:' $(TOP_WORK)/report_$$corner.log; \
+	done
+
+picture-slice:
+	cd $(XFB_ROOT) && ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb PNG=$(FLOW_BUILD)/xfb_slice_placed.png PIXELS=1000 \
+	  $(FLOW_OPENROAD) flow/scripts/save_layout.tcl > $(SLICE_WORK)/picture.log 2>&1
+
+picture-top:
+	cd $(XFB_ROOT) && ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb PNG=$(FLOW_BUILD)/xfb_placed.png PIXELS=2000 \
+	  $(FLOW_OPENROAD) flow/scripts/save_layout.tcl > $(TOP_WORK)/picture.log 2>&1
+
+check-floorplan-slice:
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/check_floorplan.py \
+	  --level xfb_slice --odb $(SLICE_RESULTS)/$(SLICE_STAGE).odb --config flow/xfb_slice/config.mk
+
+check-floorplan-top:
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/check_floorplan.py \
+	  --level xfb --odb $(TOP_RESULTS)/$(TOP_STAGE).odb --config flow/xfb/config.mk
+
+# The check must fail on the kept faulty floorplan, for the two faults it
+# holds and not for a crash
+check-floorplan-bad:
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/check_floorplan.py \
+	  --level xfb_slice --def tests/cases/floorplan_bad/xfb_slice.def --config flow/xfb_slice/config.mk \
+	  --no-chains > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; status=$$?; \
+	  grep '^check_floorplan' $(FLOW_BUILD)/check_floorplan_bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q 'FAIL orientation' $(FLOW_BUILD)/check_floorplan_bad.log && \
+	  grep -q 'FAIL pin sides' $(FLOW_BUILD)/check_floorplan_bad.log

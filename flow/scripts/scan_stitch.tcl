@@ -1,0 +1,160 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Chains as clock:index pairs, one for each scan_in and scan_out bit
+set chains $::env(SCAN_CHAINS)
+
+# Trace a clock pin back through clock gates and buffers to its port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} { set next $input; break }
+    }
+    if {$next eq ""} { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Net that a scan input port drives, past its port buffer
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [output_net $block $inst Y]
+    }
+  }
+  return $net
+}
+
+# Tie cell that holds a scan output port low, behind its port buffer
+proc port_tie {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} { return $driver }
+    if {![string match BUF* $master]} { error "scan_stitch: $name is driven by $master, not by a tie cell" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Output net of a cell, created if the output is unused
+proc output_net {block inst {pin QN}} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Group the scan flops by clock port
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  dict lappend domains $root $inst
+}
+dict for {root insts} $domains {
+  puts "scan_stitch: [llength $insts] scan flops on clock '$root'"
+}
+
+# Chains of each clock, and their scan port indices
+set chain_ports {}
+foreach chain $chains {
+  lassign [split $chain :] clock index
+  dict lappend chain_ports $clock $index
+}
+
+dict for {clock indices} $chain_ports {
+  if {![dict exists $domains $clock]} { error "scan_stitch: no scan flops on clock $clock" }
+  set flops [dict get $domains $clock]
+
+  # Split the domain into vertical strips of equal flop count, one a chain
+  set by_x {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend by_x [list $x $y $inst]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+  set count [llength $indices]
+  set total [llength $by_x]
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set strip [lrange $by_x $first $last]
+
+    # Order each strip as a serpentine over bands of ten rows
+    set band_height [expr {int(2.7 * $dbu)}]
+    set keyed {}
+    foreach entry $strip {
+      lassign $entry x y inst
+      set band [expr {$y / $band_height}]
+      set along [expr {$band % 2 ? -$x : $x}]
+      lappend keyed [list $band $along $inst]
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+    # Connect scan_in, each QN to the next SI, and the last QN to scan_out
+    set index [lindex $indices $chain]
+    set previous [port_net $block "scan_in\[$index\]"]
+    foreach entry $ordered {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $block $inst]
+    }
+
+    # Hand the load of the scan output's tie cell to the last flop
+    set tie [port_tie $block "scan_out\[$index\]"]
+    if {$tie eq ""} { error "scan_stitch: scan_out\[$index\] has no tie cell to replace" }
+    set tied [[lindex [$tie getITerms] 0] getNet]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} { set tied [$iterm getNet] }
+    }
+    odb::dbInst_destroy $tie
+    if {[llength [$tied getITerms]] + [llength [$tied getBTerms]] != 1} {
+      error "scan_stitch: the tie cell of scan_out\[$index\] drives other logic too"
+    }
+    foreach iterm [$tied getITerms] {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    foreach bterm [$tied getBTerms] {
+      $bterm disconnect
+      $bterm connect $previous
+    }
+    odb::dbNet_destroy $tied
+    puts "scan_stitch: chain $index on $clock with [llength $ordered] flops"
+  }
+}

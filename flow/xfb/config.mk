@@ -1,0 +1,92 @@
+# Top level, ORFS configuration
+
+XFB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+XFB_FLOW := $(XFB_ROOT)/flow
+
+export DESIGN_NAME = xfb
+export DESIGN_NICKNAME = xfb
+export PLATFORM = asap7
+
+# Sources, with the slice as a hardened block
+XFB_RTL ?= $(wildcard $(XFB_ROOT)/rtl/*.sv)
+XFB_SLICE_VIEWS ?= $(XFB_ROOT)/build/flow/xfb_slice/results/asap7/xfb_slice/base
+ifeq ($(XFB_SLICE_BLACKBOX),1)
+export VERILOG_FILES = $(XFB_RTL)
+else
+export VERILOG_FILES = $(filter-out %/xfb_slice.sv,$(XFB_RTL))
+endif
+export SYNTH_HDL_FRONTEND = slang
+
+# The gather crossbar's slot lookup unrolls past the reader's default limit
+# of 4000 iterations. The bound stays low, so that a runaway loop still
+# stops the reader quickly.
+export SYNTH_SLANG_ARGS = --unroll-limit=10000
+
+export SDC_FILE = $(XFB_ROOT)/constraints/xfb_flow.sdc
+export XFB_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Staging macros and the slice. The slice's units come along with the
+# top's sources, so its vertex store macro must be known to the reader too.
+# The slice itself is read from its timing view, or as a black box where no
+# view exists yet.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+ifeq ($(XFB_SLICE_BLACKBOX),1)
+export SYNTH_BLACKBOXES = xfb_slice
+export SYNTH_CANONICALIZE_TCL = $(XFB_FLOW)/scripts/synth_blackbox.tcl
+else
+export ADDITIONAL_LEFS += $(XFB_SLICE_VIEWS)/xfb_slice.lef
+export ADDITIONAL_LIBS += $(XFB_SLICE_VIEWS)/xfb_slice_slow.lib
+endif
+
+# Synthesis at the slow corner, hierarchical for unit cell counts
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Repair at both corners, each with the slice's own view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(XFB_SLICE_VIEWS)/xfb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(XFB_SLICE_VIEWS)/xfb_slice_fast.lib
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+export DIE_AREA = 0 0 709.704 121.5
+export CORE_AREA = 0 0.27 709.704 121.23
+export FOOTPRINT_TCL = $(XFB_FLOW)/xfb/pins.tcl
+export MACRO_PLACEMENT_TCL = $(XFB_FLOW)/xfb/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(XFB_FLOW)/scripts/tapcell.tcl
+export PDN_TCL = $(XFB_FLOW)/xfb/pdn.tcl
+
+# Scan: flops swapped before placement, the top's own chains stitched after
+# it, three on clk and one on hclk. The synchronizers' first stages and the
+# reset synchronizers stay off the chains.
+export POST_FLOORPLAN_TCL = $(XFB_FLOW)/scripts/scan_swap.tcl
+export SCAN_CHAINS = clk:16 clk:17 clk:18 hclk:19
+export SCAN_EXCLUDE = u_rst_* *meta*
+
+# Routing layers, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.65
+export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
+export POST_GLOBAL_PLACE_TCL = $(XFB_FLOW)/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
+
+# Clock tree, with the repair after it run by the hook on the rebuilt
+# port budgets
+export PRE_CTS_TCL = $(XFB_FLOW)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(XFB_FLOW)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,72 @@
+# Top macros
+
+set block [ord::get_db_block]
+
+# Instances of a master, ordered by name
+proc instances_of {block master} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Slices in a row on the spine: views 2 and 0 west of the center in R0,
+# views 1 and 3 east of it mirrored (MY), so that every slice's center
+# edge faces the center and the outer slices meet the inner ones' far
+# edges across 5 um channels. Every corner sits on a multiple of 0.432 um
+# in x and 2.16 um in y, where the M4 and M5 tracks and the rows of both
+# levels coincide, so the slice pins lie on the top's tracks.
+set slice_y 10.8
+set slice_sites {
+  u_slice2 3.024 R0
+  u_slice0 125.28 R0
+  u_slice1 467.424 MY
+  u_slice3 589.68 MY
+}
+set slices [instances_of $block xfb_slice]
+if {[llength $slices] != 4} { error "expected 4 xfb_slice, found [llength $slices]" }
+foreach {name x orient} $slice_sites {
+  if {[lsearch -exact $slices $name] < 0} { error "no slice instance $name" }
+  place_macro -macro_name $name -location [list $x $slice_y] -orientation $orient -exact
+  puts "macros: $name at $x $slice_y $orient"
+}
+
+# Staging SRAMs in the center (x 247.5 to 462.2), two rows of two facing
+# pairs. In each pair the west macro is mirrored (MY), so both put their
+# pins on the 20 um channel between them, and the two banks of a buffer
+# sit side by side. The band below the array is for the merge and the W
+# path, the band above for the input register.
+set srams [instances_of $block fakeram7_64x256]
+if {[llength $srams] != 8} { error "expected 8 fakeram7_64x256, found [llength $srams]" }
+set sram_width 33.25
+set sram_height 46.8
+set columns [list 261.5 MY 314.75 R0 362.0 MY 415.25 R0]
+set rows {14.0 62.0}
+set index 0
+foreach y $rows {
+  foreach {x orient} $columns {
+    set name [lindex $srams $index]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    puts "macros: $name at $x $y $orient"
+    incr index
+  }
+}
+
+# Keep a 1 um ring around each SRAM free of cells, for pin access. The
+# rings also fill the gap between the two rows. The slices need none,
+# because their rows are cut 3 um wide (MACRO_ROWS_HALO_X), which clears
+# the channels.
+set halo [expr {int(1.0 * [$block getDefUnits])}]
+foreach name $srams {
+  set bbox [[$block findInst $name] getBBox]
+  set x1 [expr {[$bbox xMin] - $halo}]
+  set y1 [expr {[$bbox yMin] - $halo}]
+  set x2 [expr {[$bbox xMax] + $halo}]
+  set y2 [expr {[$bbox yMax] + $halo}]
+  odb::dbBlockage_create $block $x1 $y1 [$bbox xMin] $y2
+  odb::dbBlockage_create $block [$bbox xMax] $y1 $x2 $y2
+  odb::dbBlockage_create $block [$bbox xMin] $y1 [$bbox xMax] [$bbox yMin]
+  odb::dbBlockage_create $block [$bbox xMin] [$bbox yMax] [$bbox xMax] $y2
+}
+puts "macros: 1 um placement halo around [llength $srams] SRAMs"

@@ -1,0 +1,71 @@
+# Top pins
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# Port names of a group, highest bit first
+proc port_group {block patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name]} {
+        set bit 0
+        regexp {\[(\d+)\]$} $name -> bit
+        lappend matched [list $bit $name]
+      }
+    }
+    foreach entry [lsort -integer -decreasing -index 0 $matched] {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+
+# A row of pins on M5 along the north or south edge, two tracks apart,
+# starting at x and going east
+set ::m5_offset 0.012
+set ::m5_pitch 0.048
+set ::placed 0
+proc edge_row {names x y} {
+  set track [expr {int(($x - $::m5_offset) / $::m5_pitch)}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$::m5_offset + $track * $::m5_pitch}] $y] -pin_size {0.024 0.2}
+    incr track 2
+    incr ::placed
+  }
+}
+set slot [expr {2 * $::m5_pitch}]
+
+# Attribute input centered on the north edge of the center, with clk and
+# rst_n in its middle
+set center_x [expr {$die_width / 2.0}]
+set attr_data [port_group $block {attr_data*}]
+set half [expr {[llength $attr_data] / 2}]
+set attr_high [lrange $attr_data 0 [expr {$half - 1}]]
+set attr_low [lrange $attr_data $half end]
+set attr_control [port_group $block {attr_valid attr_sop attr_eop attr_ready}]
+set west_half [concat $attr_high [lrange $attr_control 0 1]]
+set east_half [concat [lrange $attr_control 2 end] $attr_low]
+edge_row $west_half [expr {$center_x - 2.0 - [llength $west_half] * $slot}] $die_height
+edge_row [port_group $block {clk}] [expr {$center_x - 0.5}] $die_height
+edge_row [port_group $block {rst_n}] [expr {$center_x + 0.5}] $die_height
+edge_row $east_half [expr {$center_x + 2.0}] $die_height
+
+# AXI4 centered on the south edge
+set axi [port_group $block {axi_aw* axi_b* axi_wvalid axi_wready axi_wlast axi_wstrb* axi_wdata*}]
+edge_row $axi [expr {$center_x - [llength $axi] * $slot / 2.0}] 0
+
+# AHB-Lite, its clock and reset at the west end of the south edge
+set ahb [port_group $block {hclk hresetn ahb_*}]
+edge_row $ahb 5.0 0
+
+# Scan at the east end of the south edge
+set scan [port_group $block {scan_en scan_mode scan_in* scan_out*}]
+edge_row $scan [expr {$die_width - 5.0 - [llength $scan] * $slot}] 0
+
+puts "pins: $::placed of [llength [$block getBTerms]] placed"

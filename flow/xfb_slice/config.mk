@@ -1,0 +1,77 @@
+# Slice partition, ORFS configuration
+
+XFB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+XFB_FLOW := $(XFB_ROOT)/flow
+
+export DESIGN_NAME = xfb_slice
+export DESIGN_NICKNAME = xfb_slice
+export PLATFORM = asap7
+
+# Sources and constraints
+XFB_RTL ?= $(filter-out $(XFB_ROOT)/rtl/xfb.sv,$(wildcard $(XFB_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(XFB_RTL)
+export SYNTH_HDL_FRONTEND = slang
+
+# The gather crossbar's slot lookup unrolls past the reader's default limit
+# of 4000 iterations. The bound stays low, so that a runaway loop still
+# stops the reader quickly.
+export SYNTH_SLANG_ARGS = --unroll-limit=10000
+
+export SDC_FILE = $(XFB_ROOT)/constraints/xfb_slice_flow.sdc
+export XFB_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Vertex store macro
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis at the slow corner, hierarchical for unit cell counts
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Repair at both corners. The typical set serves only the timing view that
+# sign-off reads for power.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+export DIE_AREA = 0 0 117 110
+export CORE_AREA = 0.54 0.54 116.46 109.46
+export FOOTPRINT_TCL = $(XFB_FLOW)/xfb_slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(XFB_FLOW)/xfb_slice/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(XFB_FLOW)/scripts/tapcell.tcl
+export PDN_TCL = $(XFB_FLOW)/xfb_slice/pdn.tcl
+
+# Scan: flops swapped before placement, 4 chains on clk stitched after it
+export POST_FLOORPLAN_TCL = $(XFB_FLOW)/scripts/scan_swap.tcl
+export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
+export SCAN_EXCLUDE =
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
+export POST_GLOBAL_PLACE_TCL = $(XFB_FLOW)/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
+
+# Clock tree, with the repair after it run by the hook on the rebuilt
+# port budgets
+export PRE_CTS_TCL = $(XFB_FLOW)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(XFB_FLOW)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
