@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Timing is at
+the slow corner (SS, 0.63 V, 100 C) in the functional mode, with ideal clocks
+and placement-estimated parasitics before the clock tree. The SRAM timing
+rests on typical-only Liberty with a 10% derate, so every slack here is an
+estimate. Hold is given at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cells, std cell area
+   * - P1
+     - slice
+     - first slice RTL
+     - placement
+     - -58.5
+     - -8,219
+     - not read
+     - not routed
+     - not routed
+     - 34,078 synthesized
+   * - P2
+     - slice
+     - multiply-add before the rework
+     - placement, repair
+     - -4.6
+     - -86
+     - +12.0 / -0.1
+     - not routed
+     - not routed
+     - 35,432, 4,998 um2
+   * - P3
+     - slice
+     - multiply-add after the rework
+     - placement, repair
+     - +40.4
+     - 0
+     - +12.0 / 0.0
+     - not routed
+     - not routed
+     - 33,909, 4,834 um2
+   * - P4
+     - slice
+     - as P3
+     - clock tree
+     - failed (RSZ-0060 after 7,517 hold buffers)
+     -
+     -
+     -
+     -
+     -
+   * - T1
+     - top
+     - first top RTL, slice views from placement
+     - placement, repair
+     - -254.4
+     - -385,000
+     - +13.3 / +0.9
+     - not routed
+     - not routed
+     - 29,057, 4,255 um2
+   * - T3
+     - top
+     - datapath with admission rework
+     - placement, repair
+     - -275.7
+     - -443,251
+     - +13.3 / +0.7
+     - not routed
+     - not routed
+     - 30,102, 4,405 um2
+
+Records:
+
+* ``synthesis.rst``: the first synthesis, cells per level and unit, and the
+  choice of ``GATHER_DWORDS``.
+* ``slice_place.rst``: runs P1 to P4.
+* ``top_place.rst``: runs T1 and T3.
+
+Pictures: ``xfb_slice_place.png`` (P3) and ``xfb_place.png`` (T3).
