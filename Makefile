@@ -11,7 +11,7 @@ SRAM_MODELS := $(sort $(wildcard rtl/models/*.v))
 TB := $(sort $(wildcard tb/*.sv))
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',').lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all model sim ci signoff-rtl clean
+.PHONY: all model sim ci signoff-rtl synth place clean
 
 all: model sim
 
@@ -50,6 +50,15 @@ signoff-rtl:
 	signoff run signoff/xfb_slice.toml --only lock,design,bench --out $(BUILD)/signoff/xfb_slice.rtl
 
 -include flow/flow.mk
+
+# Both levels, slice first, since the top reads its views
+synth: synth-slice abstract-slice synth-top
+
+place: repair-slice abstract-slice repair-top
+
+# What continuous integration runs
+ci:
+	bash .ci/run
 
 clean:
 	rm -rf $(BUILD)/sim

@@ -48,7 +48,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=latency",
+      "+test=buffers +seed=4",
+      "+test=overflow",
+      "+test=axi +seed=6",
+      "+test=sideband +seed=7",
+      "+test=write_rule +seed=8",
+      "+test=counters +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_fabric +seed=11",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

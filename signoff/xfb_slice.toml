@@ -36,6 +36,11 @@ load_ff = 4.0
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# The top's staging SRAM, which the top-level bench around the slice needs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
