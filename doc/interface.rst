@@ -137,10 +137,10 @@ that latency. It keeps two counts of cycles. Each is decremented by one in
 every cycle in which it is above 0, and both are updated in the cycle after a
 primitive's first beat is accepted, when the primitive is checked for room:
 
-* ``w_busy`` becomes ``max(w_busy, L) + T``. It is not decremented in a cycle
-  in which ``axi_wvalid`` is 1 and ``axi_wready`` is 0, nor in the cycle
-  after one in which the scheduler sends no W beat to the merge while a
-  further primitive waits behind the one that it emits.
+* ``w_busy`` becomes ``max(w_busy, L) + T``. It is not decremented in the
+  cycle after one in which ``axi_wvalid`` is 1 and ``axi_wready`` is 0, nor
+  in the cycle after one in which the scheduler sends no W beat to the merge
+  while a further primitive waits behind the one that it emits.
 * ``port_busy`` grows by ``2B``, one write and one read of each input beat
   in every slice.
 

@@ -81,24 +81,17 @@ module xfb_axi_wr (
     part_last  = head_split ? 3'd7 : head_last;
   end
 
-  // Issue AW while bursts and W order entries are free
-  logic [5:0] outstanding;
-  logic [4:0] w_count;
-  logic       aw_free;
+  // Load a burst while the AW stage, the burst count and the W order have room
+  //
+  // AWREADY and WREADY arrive late, so they only enable and steer the output
+  // stages. Every decision ahead of them uses registered occupancy.
+  logic [5:0] issued;
+  logic [4:0] order_used;
+  logic       aw_skid_valid;
   logic       aw_load;
-  logic       aw_done;
   logic       b_done;
-  logic [1:0] aw_buf;
-  logic [4:0] aw_beats;
-  logic [2:0] aw_first;
-  logic [2:0] aw_last;
 
-  assign aw_done = axi_awvalid && axi_awready;
-  assign b_done  = axi_bvalid && axi_bready;
-  assign aw_free = !axi_awvalid || axi_awready;
-  assign aw_load = aw_free && req_valid[req_head]
-                   && ((outstanding + 6'(axi_awvalid)) < 6'd32)
-                   && ((w_count + 5'(axi_awvalid)) < 5'(W_DEPTH));
+  assign aw_load = req_valid[req_head] && !aw_skid_valid && (issued < 6'd32) && (order_used < 5'(W_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,45 +151,95 @@ module xfb_axi_wr (
     assign req_buf[i]   = buf_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_awvalid <= 1'b0;
-    end else if (aw_free) begin
-      axi_awvalid <= aw_load;
-    end
-  end
+  // AW output register and skid register
+  logic        aw_free;
+  logic        aw_done;
+  logic        aw_out_load;
+  logic        aw_out_clk;
+  logic        aw_skid_clk;
+  logic [39:0] aw_skid_addr;
+  logic [7:0]  aw_skid_len;
+
+  assign aw_free     = !axi_awvalid || axi_awready;
+  assign aw_done     = axi_awvalid && axi_awready;
+  assign aw_out_load = aw_free && (aw_skid_valid || aw_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      axi_awvalid   <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      axi_awvalid   <= aw_skid_valid || aw_load || (axi_awvalid && !axi_awready);
+      aw_skid_valid <= axi_awvalid && !axi_awready && (aw_skid_valid || aw_load);
+    end
+  end
+
+  // Load every burst into the skid register
+  //
+  // Its clock gate then never sees AWREADY. The entry counts as valid only
+  // while AW waits.
+  xfb_clock_gate u_aw_skid_cg (
+    .clk     (clk),
+    .enable  (aw_load),
+    .scan_en (scan_en),
+    .gclk    (aw_skid_clk)
+  );
+
+  always_ff @(posedge aw_skid_clk) begin
+    aw_skid_addr <= head_addr;
+    aw_skid_len  <= 8'(part_beats) - 8'd1;
+  end
+
+  xfb_clock_gate u_aw_out_cg (
+    .clk     (clk),
+    .enable  (aw_out_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (aw_out_clk)
+  );
+
+  always_ff @(posedge aw_out_clk) begin
+    if (!rst_n) begin
       axi_awlen <= 8'd0;
-    end else if (aw_load) begin
+    end else if (aw_skid_valid) begin
+      axi_awlen <= aw_skid_len;
+    end else begin
       axi_awlen <= 8'(part_beats) - 8'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
+  always_ff @(posedge aw_out_clk) begin
+    if (aw_skid_valid) begin
+      axi_awaddr <= aw_skid_addr;
+    end else begin
       axi_awaddr <= head_addr;
-      aw_buf     <= head_buf;
-      aw_beats   <= part_beats;
-      aw_first   <= head_addr[4:2];
-      aw_last    <= part_last;
     end
   end
 
-  // Order W by accepted AW
+  // Register the AW handshake
+  logic aw_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_done_q <= 1'b0;
+    end else begin
+      aw_done_q <= aw_done;
+    end
+  end
+
+  // Order W by loaded AW, released one cycle after its handshake
   logic [W_DEPTH-1:0][1:0] order_buf;
   logic [W_DEPTH-1:0][4:0] order_beats;
   logic [W_DEPTH-1:0][2:0] order_first;
   logic [W_DEPTH-1:0][2:0] order_last;
   logic [3:0]              order_head;
   logic [3:0]              order_tail;
+  logic [4:0]              w_count;
   logic [4:0]              beat_index;
   logic                    order_valid;
   logic                    beat_is_last;
   logic [7:0]              beat_dwen;
 
-  assign order_valid  = (w_count != 5'd0);
+  assign order_valid  = (w_count != 5'd0) || aw_done_q;
   assign beat_is_last = (beat_index == order_beats[order_head] - 5'd1);
 
   always_comb begin
@@ -212,44 +255,38 @@ module xfb_axi_wr (
   end
 
   always_ff @(posedge clk) begin
-    if (aw_done) begin
-      order_buf[order_tail]   <= aw_buf;
-      order_beats[order_tail] <= aw_beats;
-      order_first[order_tail] <= aw_first;
-      order_last[order_tail]  <= aw_last;
+    if (aw_load) begin
+      order_buf[order_tail]   <= head_buf;
+      order_beats[order_tail] <= part_beats;
+      order_first[order_tail] <= head_addr[4:2];
+      order_last[order_tail]  <= part_last;
     end
   end
 
-  // Read staging while the output pair has room
-  logic         out_skid_valid;
-  logic         fetch_valid;
-  logic         w_pop;
-  logic [1:0]   held;
-  logic         room_pop;
-  logic         room_stay;
+  // Read staging while the output stage has room for every beat in flight
+  logic       fetch_valid;
+  logic [1:0] w_skid_valid;
+  logic       w_room;
+  logic       direct;
+  logic       w_pop;
 
-  assign w_pop     = axi_wvalid && axi_wready;
-  assign held      = 2'(axi_wvalid) + 2'(out_skid_valid) + 2'(fetch_valid);
-  assign room_pop  = (held <= 2'd2);
-  assign room_stay = (held <= 2'd1);
+  assign w_room = (3'(axi_wvalid) + 3'(w_skid_valid[0]) + 3'(w_skid_valid[1]) + 3'(fetch_valid)) <= 3'd2;
 
-  // Use axi_wready only in the last gate, because it arrives late
   assign rd_buf = order_buf[order_head];
-  assign rd_req = order_valid && rd_avail[rd_buf] && (axi_wready ? room_pop : room_stay);
+  assign rd_req = order_valid && rd_avail[rd_buf] && w_room;
 
-  // Take a beat from the merge straight into an empty output register
-  logic direct;
-
-  assign direct = rd_req && rd_direct[rd_buf] && !fetch_valid && !out_skid_valid && (!axi_wvalid || axi_wready);
+  // Take a beat from the merge straight into the output stage
+  assign direct = rd_req && rd_direct[rd_buf] && !fetch_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_head <= 4'd0;
       order_tail <= 4'd0;
+      order_used <= 5'd0;
       w_count    <= 5'd0;
       beat_index <= 5'd0;
     end else begin
-      if (aw_done) begin
+      if (aw_load) begin
         order_tail <= order_tail + 4'd1;
       end
       if (rd_req) begin
@@ -258,7 +295,8 @@ module xfb_axi_wr (
           order_head <= order_head + 4'd1;
         end
       end
-      w_count <= w_count + 5'(aw_done) - 5'(rd_req && beat_is_last);
+      order_used <= order_used + 5'(aw_load) - 5'(rd_req && beat_is_last);
+      w_count    <= w_count + 5'(aw_done_q) - 5'(rd_req && beat_is_last);
     end
   end
 
@@ -280,88 +318,127 @@ module xfb_axi_wr (
     end
   end
 
-  // W output register and skid register
-  logic [255:0] skid_data;
-  logic [7:0]   skid_dwen;
-  logic         skid_last;
-  logic [1:0]   skid_buf;
-  logic [7:0]   out_dwen;
-  logic [1:0]   out_buf;
-  logic         out_free;
-  logic         out_from_skid;
-  logic         out_load;
-  logic         skid_load;
-  logic         out_clk;
-  logic         skid_clk;
+  // Select the incoming beat
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic [7:0]   in_dwen;
+  logic         in_last;
+  logic [1:0]   in_buf;
 
-  assign out_free      = !axi_wvalid || axi_wready;
-  assign out_from_skid = out_skid_valid;
-  assign out_load      = out_free && (out_skid_valid || fetch_valid || direct);
-  assign skid_load     = fetch_valid && (out_skid_valid || !out_free);
+  assign in_valid = fetch_valid || direct;
+  assign in_data  = fetch_valid ? rd_data : direct_data;
+  assign in_dwen  = fetch_valid ? fetch_dwen : beat_dwen;
+  assign in_last  = fetch_valid ? fetch_last : beat_is_last;
+  assign in_buf   = fetch_valid ? fetch_buf : rd_buf;
+
+  // W skid entries, used only while W waits
+  logic              skid_any;
+  logic              skid_pop;
+  logic              skid_write_ptr;
+  logic              skid_read_ptr;
+  logic [1:0][255:0] skid_data;
+  logic [1:0][7:0]   skid_dwen;
+  logic [1:0]        skid_last;
+  logic [1:0][1:0]   skid_buf;
+  logic [1:0]        skid_load_ready;
+  logic [1:0]        skid_load_wait;
+  logic [1:0]        skid_load;
+  logic              out_free;
+
+  // Apply WREADY last, as the select between two prepared outcomes
+  //
+  // A valid skid entry implies a valid output register, so WREADY alone
+  // pops the skid head.
+  assign out_free  = !axi_wvalid || axi_wready;
+  assign skid_any  = |w_skid_valid;
+  assign skid_pop  = axi_wready && skid_any;
+
+  // Write behind the head, or at the head when the skid is empty
+  assign skid_write_ptr = skid_read_ptr ^ skid_any;
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid_load
+    logic fill;
+
+    assign fill               = in_valid && (skid_write_ptr == 1'(i));
+    assign skid_load_ready[i] = fill && skid_any;
+    assign skid_load_wait[i]  = fill && (skid_any || axi_wvalid);
+    assign skid_load[i]       = axi_wready ? skid_load_ready[i] : skid_load_wait[i];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_wvalid     <= 1'b0;
-      out_skid_valid <= 1'b0;
+      w_skid_valid  <= 2'b00;
+      skid_read_ptr <= 1'b0;
     end else begin
-      if (out_free) begin
-        axi_wvalid <= out_skid_valid || fetch_valid || direct;
-      end
-      out_skid_valid <= skid_load || (out_skid_valid && !out_free);
+      w_skid_valid  <= axi_wready ? ((w_skid_valid & ~(2'b01 << skid_read_ptr)) | skid_load_ready)
+                                  : (w_skid_valid | skid_load_wait);
+      skid_read_ptr <= skid_read_ptr ^ skid_pop;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic skid_clk;
+
+    xfb_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (skid_load[i]),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[i] <= in_data;
+      skid_dwen[i] <= in_dwen;
+      skid_last[i] <= in_last;
+      skid_buf[i]  <= in_buf;
+    end
+  end
+
+  // W output register
+  logic [7:0] out_dwen;
+  logic [1:0] out_buf;
+  logic       out_load;
+  logic       out_clk;
+
+  assign out_load = out_free && (skid_any || in_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wvalid <= 1'b0;
+    end else begin
+      axi_wvalid <= skid_any || in_valid || (axi_wvalid && !axi_wready);
     end
   end
 
   xfb_clock_gate u_out_cg (
     .clk     (clk),
-    .enable  (out_load),
+    .enable  (out_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (out_from_skid) begin
-      axi_wdata <= skid_data;
-      out_buf   <= skid_buf;
-    end else if (fetch_valid) begin
-      axi_wdata <= rd_data;
-      out_buf   <= fetch_buf;
+    if (skid_any) begin
+      axi_wdata <= skid_data[skid_read_ptr];
+      out_buf   <= skid_buf[skid_read_ptr];
     end else begin
-      axi_wdata <= direct_data;
-      out_buf   <= rd_buf;
+      axi_wdata <= in_data;
+      out_buf   <= in_buf;
     end
   end
 
   // Keep strobes and WLAST known out of reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       out_dwen  <= 8'd0;
       axi_wlast <= 1'b0;
-    end else if (out_load) begin
-      if (out_from_skid) begin
-        out_dwen  <= skid_dwen;
-        axi_wlast <= skid_last;
-      end else if (fetch_valid) begin
-        out_dwen  <= fetch_dwen;
-        axi_wlast <= fetch_last;
-      end else begin
-        out_dwen  <= beat_dwen;
-        axi_wlast <= beat_is_last;
-      end
+    end else if (skid_any) begin
+      out_dwen  <= skid_dwen[skid_read_ptr];
+      axi_wlast <= skid_last[skid_read_ptr];
+    end else begin
+      out_dwen  <= in_dwen;
+      axi_wlast <= in_last;
     end
-  end
-
-  xfb_clock_gate u_skid_cg (
-    .clk     (clk),
-    .enable  (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= rd_data;
-    skid_dwen <= fetch_dwen;
-    skid_last <= fetch_last;
-    skid_buf  <= fetch_buf;
   end
 
   always_comb begin
@@ -370,20 +447,32 @@ module xfb_axi_wr (
     end
   end
 
-  assign w_done     = w_pop;
-  assign w_done_buf = out_buf;
-  assign w_stall    = axi_wvalid && !axi_wready;
+  // Register the W handshake for the scheduler and admission
+  assign w_pop = axi_wvalid && axi_wready;
 
-  // Track B responses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_done  <= 1'b0;
+      w_stall <= 1'b0;
+    end else begin
+      w_done  <= w_pop;
+      w_stall <= axi_wvalid && !axi_wready;
+    end
+    w_done_buf <= out_buf;
+  end
+
+  // Track B responses, counted a cycle after their handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_bready     <= 1'b0;
-      outstanding    <= 6'd0;
+      b_done         <= 1'b0;
+      issued         <= 6'd0;
       ev_bresp_error <= 1'b0;
     end else begin
       axi_bready     <= 1'b1;
-      outstanding    <= outstanding + 6'(aw_done) - 6'(b_done);
-      ev_bresp_error <= b_done && (axi_bresp != 2'b00);
+      b_done         <= axi_bvalid && axi_bready;
+      issued         <= issued + 6'(aw_load) - 6'(b_done);
+      ev_bresp_error <= axi_bvalid && axi_bready && (axi_bresp != 2'b00);
     end
   end
 
@@ -393,8 +482,8 @@ module xfb_axi_wr (
       stat_idle <= 1'b0;
     end else begin
       stat_idle <= attr_idle && sched_idle && merge_idle && stage_idle
-                   && (req_count == 3'd0) && !axi_awvalid && (w_count == 5'd0)
-                   && !fetch_valid && !out_skid_valid && !axi_wvalid && (outstanding == 6'd0);
+                   && (req_count == 3'd0) && (issued == 6'd0) && (order_used == 5'd0)
+                   && !fetch_valid && (w_skid_valid == 2'b00) && !axi_wvalid && !w_done && !b_done;
     end
   end
 

@@ -23,7 +23,6 @@ module xfb_fma (
 
   // Rows left after each level of the partial product tree
   localparam int TREE_LEVELS = 7;
-  localparam logic [TREE_LEVELS:0][4:0] TREE_ROWS = {5'd2, 5'd3, 5'd4, 5'd6, 5'd8, 5'd11, 5'd16, 5'd24};
 
   // Width of the low part of the sum, which holds the product
   localparam int LOW = 50;
@@ -143,6 +142,7 @@ module xfb_fma (
   logic [23:0][47:0] tree [TREE_LEVELS + 1];
   logic [47:0]       product_sum;
   logic [47:0]       product_carry;
+  int                rows;
 
   always_comb begin
     for (int level = 0; level <= TREE_LEVELS; level++) begin
@@ -152,14 +152,15 @@ module xfb_fma (
       tree[0][row] = {24'd0, significand_offset & {24{significand_w[row]}}} << row;
     end
     for (int level = 0; level < TREE_LEVELS; level++) begin
-      for (int group = 0; group < int'(TREE_ROWS[level]) / 3; group++) begin
+      rows = (level == 0) ? 24 : (level == 1) ? 16 : (level == 2) ? 11 : (level == 3) ? 8 : (level == 4) ? 6 : (level == 5) ? 4 : 3;
+      for (int group = 0; group < rows / 3; group++) begin
         tree[level + 1][2 * group]     = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
         tree[level + 1][2 * group + 1] = ((tree[level][3 * group] & tree[level][3 * group + 1])
                                         | (tree[level][3 * group] & tree[level][3 * group + 2])
                                         | (tree[level][3 * group + 1] & tree[level][3 * group + 2])) << 1;
       end
-      for (int row = 3 * (int'(TREE_ROWS[level]) / 3); row < int'(TREE_ROWS[level]); row++) begin
-        tree[level + 1][row - int'(TREE_ROWS[level]) / 3] = tree[level][row];
+      for (int row = 3 * (rows / 3); row < rows; row++) begin
+        tree[level + 1][row - rows / 3] = tree[level][row];
       end
     end
   end
