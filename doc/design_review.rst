@@ -37,7 +37,7 @@ that the run is planned and has not been made.
        and the top's region near 53%.
      - Top floorplan and placement, with the utilization of the center and
        the spine reported apart.
-     - not run yet
+     - top placement T3: center 62.1%, spine 12.8%, own region 53.7%
    * - DR-3
      - Four views, one buffer, 16-dword triangles offered every cycle.
        Triangle k enters at cycle 6k but its view 0 leaves at about 24k + 17,
@@ -47,7 +47,7 @@ that the run is planned and has not been made.
        would push the new primitive past 24 cycles.
      - ``+test=latency`` (``latency_cycles`` over every vertex, sustained and
        from idle)
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-4
      - Four views, two buffers. Buffer 0's burst over all views ends at cycle
        41 and holds buffer 1's W until cycle 65, so the next view 0 leaves 35
@@ -57,7 +57,7 @@ that the run is planned and has not been made.
        a replica in emission order. Up to 32 bursts outstanding.
      - ``+test=latency`` with four views and two or more buffers. The bench
        checks in every run that W follows AW order.
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-5
      - One view, points, 4-dword record. The merge packs two one-beat bursts
        into one beat, so the second burst never gets its beat and W hangs.
@@ -66,7 +66,7 @@ that the run is planned and has not been made.
        every burst is closed with its strobes.
      - ``+test=buffers`` (4- and 12-dword records, odd primitive counts, an
        overflow right after a partial beat)
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-6
      - With records formatted before the store, two views and B buffers cost
        each slice 12B store cycles, so the latency is at least 16 + 6B (28
@@ -77,7 +77,7 @@ that the run is planned and has not been made.
        emission.
      - ``+test=throughput`` (``tri2_cycles``) and ``+test=latency`` with two
        views
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-7
      - Two views, 12-dword record: each slice needs 12 store cycles a
        triangle for 9 W beats, a rate of 0.75.
@@ -87,7 +87,8 @@ that the run is planned and has not been made.
        (DR-6). The plan states the rate of every case.
      - ``+test=latency`` runs 12- and 4-dword records at two and four views.
        Their rates against the plan's table.
-     - not run yet
+     - passes (bench, commit ac062e9): four views with a 12-dword record
+       run at 18 cycles a triangle
    * - DR-8
      - Ten of 24 W beats have gone and eight B responses are owed when
        ``rst_n`` falls. The master forgets them, and the next burst completes
@@ -97,7 +98,7 @@ that the run is planned and has not been made.
        this port with it. The bench's AXI slave resets with it.
      - ``+test=reset_core`` (core reset alone in mid-burst, no handshake
        during the reset, exact traffic after it)
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-9
      - A layout or view-enable write while primitives are stored gives a
        wrong AW length, WLAST in mid-data or stale records.
@@ -106,7 +107,7 @@ that the run is planned and has not been made.
        other write gets ERROR and changes nothing.
      - ``+test=write_rule`` (writes to shaping registers in every pipeline
        state)
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-10
      - The core loads read data and raises acknowledge, then ``rst_n`` clears
        both after the fabric side has sampled the acknowledge. It returns 0
@@ -117,7 +118,7 @@ that the run is planned and has not been made.
        answers ERROR only before the acknowledge.
      - ``+test=reset_core`` and ``+test=reset_fabric`` (each reset in each
        cycle of the handshake, reading a register that is never 0)
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-11
      - The top allowed 1.6% at the slice pins and the slice 0.8% inside. 1.3%
        plus 0.4% passes both but gives 1.7% at a clock gate.
@@ -130,10 +131,10 @@ that the run is planned and has not been made.
      - A slice reset pipeline deeper than the top's could lose the first beat
        after reset.
      - minor
-     - ``attr_ready`` stays 0 for 4 cycles after the core reset ends, two
+     - ``attr_ready`` stays 0 for 6 cycles after the core reset ends, four
        more than the slices' reset pipeline.
      - ``+test=reset_both`` (an access in the first cycle after each reset)
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-12
      - The power virus enables four buffers with 16-dword records, so a
        triangle takes 96 W beats and the slices run at a quarter of their
@@ -144,7 +145,8 @@ that the run is planned and has not been made.
        steady part.
      - ``+test=workload`` (prints its cycles a triangle), then the IR runs of
        both levels
-     - not run yet
+     - workload at 24 cycles a triangle (bench, commit ac062e9). IR
+       not run yet
    * - DR-13
      - One view, 4-dword record, 16-dword triangles. The W backlog never
        holds the input, the slice's input buffer fills, and a new vertex
@@ -153,7 +155,7 @@ that the run is planned and has not been made.
      - A second count, ``port_busy``, of store cycles owed. A primitive is
        admitted only while it is at most 7.
      - ``+test=latency`` with one view and 4-dword records
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-14
      - ``rst_n`` falls just before a ``clk`` edge. An asynchronously asserted
        reset reaches synchronous-reset flops in their setup window, the
@@ -165,7 +167,8 @@ that the run is planned and has not been made.
      - Every run starts with both resets at their minimum length.
        ``+test=reset_both``, the gate-level runs from random starts and the
        clock-domain crossing check of ``signoff``
-     - not run yet
+     - ``+test=reset_both`` passes (bench, commit ac062e9). Gate-level
+       runs and crossings not run yet
    * - DR-15
      - Four views, one buffer, two vertices in. Clearing the enable stops the
        input at once, the third vertex never enters and the W burst never
@@ -174,16 +177,18 @@ that the run is planned and has not been made.
      - A disable takes effect at the next primitive boundary. ``CTRL.ENABLE``
        is always writable and idle follows the last B response.
      - ``+test=write_rule`` (a disable in mid-primitive)
-     - not run yet
+     - passes (bench, commit ac062e9)
    * - DR-16
      - A fixed W backlog threshold misses one target. At 8 beats four views
        take 32 cycles a triangle, and at 24 the second triangle from idle
        has a latency of 34.
      - serious
-     - ``w_busy`` counts the cycles until W is free, max(``w_busy``, 20) + N
+     - ``w_busy`` counts the cycles until W is free, max(``w_busy``, L) + T, with L
+       the configuration's start-up latency,
        on acceptance, and admits at 23 or less.
      - ``+test=throughput`` (``tri4_cycles``) and ``+test=latency``
-     - not run yet
+     - passes (bench, commit ac062e9): ``tri4_cycles`` 24,
+       ``latency_cycles`` 22
    * - DR-17
      - A 64-bit counter at 0x00000000_FFFFFFFF is read low then high while it
        counts, and reads 0x00000001_FFFFFFFF.
@@ -191,4 +196,4 @@ that the run is planned and has not been made.
      - A low-word read captures the high word in the same core cycle, and
        the high-word read returns the captured value.
      - ``+test=counters`` (a preloaded counter read across the carry)
-     - not run yet
+     - passes (bench, commit ac062e9)

@@ -64,7 +64,7 @@ the L2 side. The block itself accepts either.
 
 While the core reset is in effect, ``attr_ready`` is 0, the AXI4 master drives
 no valid and no ready, and the AHB-Lite slave answers ERROR. ``attr_ready``
-stays 0 for 4 cycles after the core reset ends. A fabric reset alone clears
+stays 0 for 6 cycles after the core reset ends. A fabric reset alone clears
 only the AHB-Lite slave and never changes a register.
 
 Attribute input

@@ -122,7 +122,8 @@ were correct.
 
 ``attr_ready`` follows these rules:
 
-* It is 0 while the core reset is in effect and for 4 cycles after it ends.
+* It is 0 while the core reset is in effect and for 6 cycles after it ends,
+  which is 4 cycles after the slices leave their reset.
 * In the middle of a primitive it is 1 unless the slices' input buffers are
   full. A disable never stops a primitive that has started.
 * At a primitive boundary it is 1 only while ``CTRL.ENABLE`` is 1 and the

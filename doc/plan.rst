@@ -539,7 +539,7 @@ its own clock (``xfb_reset_sync``) before any logic uses them. An asynchronous
 assertion would reach the D pins of synchronous-reset flops at any time,
 since ASAP7 scan flops have no asynchronous reset. ``scan_mode`` bypasses the
 synchronizers. The slices take their ``rst_n`` from two more flops in the top,
-and the input keeps ``attr_ready`` low for 4 cycles after the core reset ends
+and the input keeps ``attr_ready`` low for 6 cycles after the core reset ends
 so that the first beat finds every slice out of reset.
 
 .. list-table::
