@@ -63,7 +63,8 @@ beyond the standard library. It covers:
   bits and the ERROR cases of the AHB-Lite slave.
 
 ``model/test_model.py`` checks the multiply-add on hand-worked cases (ties
-both ways, one rounding against two, overflow by rounding, results at and
+both ways, a product tie that an addend far below breaks, one rounding
+against two, overflow by rounding, results at and
 just below 2\ :sup:`-126`, infinity times zero, NaN inputs, every signed-zero
 case and denormal inputs) and a few burst, overflow and counter cases. It
 also compares the multiply-add with the C library's ``fmaf`` on about 190,000
@@ -223,10 +224,16 @@ Runs
        primitives, odd primitive counts, an overflow right after a partial
        beat and the next burst completing that line, bursts across 4 KB,
        special view offsets, no view or no buffer enabled, identity records
-       at all eight dword alignments for 16- and 8-dword vertices,
-       multiply-add operands of close exponents and with long carry chains
-       in every view, and ten random configurations, six of them with all
-       four views. Streams of 36 triangles with 4- and 12-dword records
+       at all eight dword alignments for 16- and 8-dword vertices, every
+       other record size from 1 to 15 dwords at every dword alignment in
+       every view, multiply-add operands of close exponents and with long
+       carry chains in every view, and ten random configurations, six of
+       them with all four views. A directed multiply-add phase holds exact
+       ties that only the sticky bit of an addend far below the product
+       breaks (shifted out, or past the aligner), ties whose lowest one
+       moves through every position from 24 to 45 of the sum, zeros and
+       denormals of both signs in x and w, products far above and far below
+       x, exact and near cancellation, and results at the smallest normal. Streams of 36 triangles with 4- and 12-dword records
        at two and four views, AXI always ready, must run at one W beat a
        cycle wherever views times record dwords reach 32.
      - DR-5, DR-7
@@ -262,7 +269,10 @@ Runs
      - DR-17
    * - ``+test=reset_core +seed=10``
      - A core reset alone in mid-burst with the AXI slave reset with it, the
-       first access after it, then a core reset in each of 32 ``clk`` cycles
+       first access after it, and traffic that leaves the maps, view
+       offsets, viewport indices and ``LAYOUT[3]`` at their reset values,
+       where ``LAYOUT[3]`` was the last slice register written before the
+       reset. Then a core reset in each of 32 ``clk`` cycles
        from the address phase of an ``ID`` read, which must end in ERROR or
        in OKAY with the ``ID`` value, or of a register write, after which the
        register must hold its reset value. Last, an access that starts inside
@@ -276,8 +286,10 @@ Runs
      - DR-10, DR-14
    * - ``+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12``
      - Both resets together at their minimum lengths from a random start
-       state, then again in mid-burst, and in each cycle of a register
-       handshake, each followed by an access in the first cycle.
+       state, then again in mid-burst, followed by traffic with the slice
+       registers at their reset values as in ``reset_core``, and in each
+       cycle of a register handshake, each followed by an access in the
+       first cycle.
      - DR-8, DR-10, DR-14
 
 Figures
@@ -304,7 +316,10 @@ Not checked
 * The exact cycle in which ``attr_ready`` rises or falls, beyond the reset
   and disable rules, and the admission counts themselves. They are seen only
   through the latency and rate figures.
-* The slice ports. The slices are tested in place through the top level.
+* The slice ports. The slices are tested in place through the top level,
+  whose merge masks each read bus with its dword enables and loads it only
+  in cycles in which the scheduler expects a beat. A read bus that is not 0
+  while its valid is 0 is therefore not seen.
 * The viewport index written to a dword past 7 of an 8-dword vertex, which
   the specification leaves open.
 * The rate of streams that the vertex store limits. The specification gives

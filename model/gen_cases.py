@@ -248,15 +248,19 @@ class Run:
     def view_offsets(self):
         return [f32(self.random.choice([-1, 1]) * self.random.uniform(0.01, 2.0)) for _ in range(4)]
 
-    def primitives(self, count, style=None, sideband=None):
-        """Append count primitives of the current configuration and run them through the model."""
+    def primitives(self, count, style=None, sideband=None, given=None):
+        """Append count primitives of the current configuration and run them through the model.
+
+        given is a list of vertices that are used first, in order, before random ones."""
         beats = []
         per_vertex = 2 if self.model.vtx16() else 1
         length = self.model.beats_per_primitive()
+        given = list(given or [])
         for primitive in range(count):
             dwords = []
             for _ in range(self.model.verts()):
-                dwords += self.vertex(style)[:8 * per_vertex]
+                vertex = given.pop(0) if given else self.vertex(style)
+                dwords += vertex[:8 * per_vertex]
             for index in range(length):
                 sop = int(index == 0)
                 eop = int(index == length - 1)
@@ -305,6 +309,120 @@ class Run:
         dump("mem.hex", [f"{address:010x}{data:064x}" for address, data in self.mem])
         print(f"  {self.name}: {len(self.phases)} phases, {len(self.inputs)} input beats, "
               f"{self.aw_total} bursts, {self.w_total} W beats, {len(self.mem)} memory lines")
+
+
+def fp32(sign, exponent, mantissa=0):
+    """FP32 bits from a sign, an unbiased exponent and a 23-bit mantissa."""
+    return sign << 31 | (exponent + 127) << 23 | mantissa
+
+
+# View offsets of the directed multiply-add phase: 1, 1 + 2^-12, -(1 + 2^-12) and 0.70710677, whose
+# significand is odd
+CORNER_OFFSETS = [0x3F800000, 0x3F800800, 0xBF800800, 0x3F3504F3]
+
+
+def lost_bits_case(rng, offset, shift):
+    """Return (x, w) for which the bits of x shifted out below the sum decide the rounding.
+
+    x sits shift places below the top of the sum field, so its lowest shift - 50 significand bits drop out
+    of it. w is solved so that the product plus the kept part of x is exactly a tie, which the dropped
+    bits break."""
+    offset_significand = offset & 0x7FFFFF | 0x800000
+    offset_exponent = offset >> 23 & 0xFF
+    lost_mask = (1 << (shift - 50)) - 1
+    while True:
+        significand = 0x800000 | rng.getrandbits(23)
+        if shift == 73:
+            significand &= ~(1 << 22)
+        if not significand & lost_mask:
+            continue
+        kept = (significand >> (shift - 50)) << 1
+        for subtract in (0, 1):
+            for round_bit in (23, 24):
+                modulus = 1 << (round_bit + 2)
+                target = (3 * (1 << round_bit) + kept if subtract else (1 << round_bit) - kept) % modulus
+                w_significand = target // 2 * pow(offset_significand, -1, modulus // 2) % (modulus // 2)
+                if not 0x800000 <= w_significand < 0x1000000:
+                    continue
+                total = 2 * offset_significand * w_significand + (-kept if subtract else kept)
+                if total.bit_length() - 1 != round_bit + 24:
+                    continue
+                w_exponent = 127 + rng.randint(-10, 10)
+                x_exponent = offset_exponent + w_exponent - 100 - shift
+                x = subtract << 31 | x_exponent << 23 | significand & 0x7FFFFF
+                w = w_exponent << 23 | w_significand & 0x7FFFFF
+                x_kept = subtract << 31 | x_exponent << 23 | significand & ~lost_mask & 0x7FFFFF
+                if m.fma(offset, w, x) != m.fma(offset, w, x_kept):
+                    return x, w
+
+
+def corner_vertices(rng):
+    """Return vertices whose (x, w) hit the rounding, alignment and zero corners under CORNER_OFFSETS."""
+    operands = []
+
+    # Product of (1 + 2^-12) squared is a tie with an even kept bit, so only a sticky bit from a
+    # far-below addend rounds it up. Shifts 74 to 127 use the shifted-out sticky bit, 128 and above
+    # the far-alignment bit.
+    for view in (1, 2):
+        offset_sign = CORNER_OFFSETS[view] >> 31
+        for shift in (74, 90, 127, 128, 160, 250, 280):
+            w_exponent = max(-20, shift - 153)
+            x_exponent = w_exponent + 27 - shift
+            w_sign = rng.getrandbits(1)
+            for same in (1, 0):
+                x_sign = offset_sign ^ w_sign ^ (1 - same)
+                w = fp32(w_sign, w_exponent, 1 << 11)
+                x = fp32(x_sign, x_exponent, rng.getrandbits(23))
+                operands.append((x, w))
+
+    # Dropped addend bits at every shift that drops some but not all of them
+    for shift in range(52, 74):
+        operands.append(lost_bits_case(rng, CORNER_OFFSETS[3], shift))
+
+    # x + w * 2^e with x = 2^(t + 1 + e) lands exactly on a tie whose lowest one moves with t, so
+    # every trailing-zero count from 24 to 45 decides the sticky bit
+    offset_exponent = (CORNER_OFFSETS[0] >> 23 & 0xFF) - 127
+    for shift in range(22):
+        w_exponent = rng.randint(-10, 10)
+        w_sign = rng.getrandbits(1)
+        x = fp32(w_sign, shift + 1 + w_exponent + offset_exponent)
+        operands.append((x, fp32(w_sign, w_exponent, 1 << shift)))
+
+    # Zeros and denormals of both signs in x and w
+    small = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF]
+    for x in small:
+        for w in small + [0x00400000, 0x80000001]:
+            operands.append((x, w))
+    for x in small:
+        operands.append((x, fp32(rng.getrandbits(1), rng.randint(-30, 30), rng.getrandbits(23))))
+
+    # Products far above and far below x, in both directions of the sum
+    for _ in range(8):
+        w = fp32(rng.getrandbits(1), rng.randint(-10, 10), rng.getrandbits(23))
+        w_exponent = (w >> 23 & 0xFF) - 127
+        operands.append((fp32(rng.getrandbits(1), w_exponent + rng.randint(26, 60), rng.getrandbits(23)), w))
+        operands.append((fp32(rng.getrandbits(1), w_exponent - rng.randint(26, 60), rng.getrandbits(23)), w))
+
+    # Exact and near cancellation in every view
+    for view in range(4):
+        offset = f32_value(CORNER_OFFSETS[view])
+        for step in (0, 1, -1, 2):
+            w = fp32(rng.getrandbits(1), rng.randint(-10, 10), rng.getrandbits(23))
+            x = f32(-offset * f32_value(w))
+            operands.append(((x + step) & 0xFFFFFFFF, w))
+
+    # Results near the smallest normal, which flush to zero below it
+    for step in (0, 1, 2, 3):
+        w = fp32(0, -126, rng.getrandbits(23))
+        operands.append((fp32(1, -125, rng.getrandbits(22) | step), w))
+
+    vertices = []
+    for x, w in operands:
+        dwords = [rng.getrandbits(32) for _ in range(16)]
+        dwords[0] = x
+        dwords[3] = w
+        vertices.append(dwords)
+    return vertices
 
 
 def identity_map():
@@ -515,6 +633,30 @@ def gen_buffers():
             run.check_registers()
             run.end()
 
+    # Every other record size at every dword alignment. The four buffers start one dword apart and view v
+    # starts 3Rv dwords later, so odd sizes reach all eight alignments in two primitives and even sizes
+    # need a second phase four dwords on.
+    run.begin(axi=AXI_READY)
+    run.configure(0xF, 0xF, verts=3, vtx16=1, layouts=[1] * 4,
+                  maps=[rng.sample(range(16), 16) for _ in range(4)],
+                  bases=[0x0300500000 + 0x10000 * b for b in range(4)], sizes=[0x8000] * 4,
+                  offsets=[0] * 4, view_offsets=run.view_offsets(), vp_en=0)
+    run.end()
+    for dwords in [size for size in range(1, 16) if size != 8]:
+        for first in ((0,) if dwords % 2 else (0, 4)):
+            run.begin(axi=AXI_READY)
+            for buffer in range(4):
+                run.write(m.reg_layout(buffer), dwords - 1)
+                run.write(m.reg_offset(buffer), 4 * (first + buffer))
+            run.enable()
+            run.primitives(2 if dwords % 2 else 1)
+            run.post()
+            run.poll_idle()
+            run.disable()
+            for buffer in range(4):
+                run.read(m.reg_offset(buffer))
+            run.end()
+
     # Rates of 4- and 12-dword records at two and four views
     for views, layout in ((0x3, 4), (0x3, 12), (0xF, 4), (0xF, 12)):
         sustained(run, views, 36, layout=layout, tag=TAG_RATE)
@@ -530,6 +672,19 @@ def gen_buffers():
     run.disable()
     run.check_registers()
     run.end()
+
+    # Directed multiply-add corners: ties, sticky bits, zeros, far alignments and cancellation
+    corners = corner_vertices(rng)
+    run.begin(axi=AXI_READY)
+    run.configure(0xF, 0x1, verts=3, vtx16=0, layouts=[4, 1, 1, 1], maps=[[0, 3, 1, 2] + [0] * 12] * 4,
+                  bases=[0x0300310000] * 4, sizes=[0x8000] * 4, offsets=[0] * 4, view_offsets=CORNER_OFFSETS)
+    run.enable()
+    run.primitives(-(-len(corners) // 3), given=corners)
+    run.post()
+    run.poll_idle()
+    run.disable()
+    run.check_registers()
+    run.end(memory=True)
 
     # Random configurations with all four views
     for index in range(6):
@@ -892,13 +1047,26 @@ def gen_counters():
 
 
 def traffic(run, tag, views=0xF, buffers=0x1, count=12, gap=0, axi=AXI_RANDOM, base=0x0900000000,
-            first=False, memory=True):
+            first=False, memory=True, layout_last=False, slices_at_reset=False):
     run.begin(tag=tag, gap=gap, axi=axi)
     if first:
         run.check_reset_values()
-    run.configure(views, buffers, layouts=[16, 7, 4, 12], maps=[random_map(run.random) for _ in range(4)],
-                  bases=[base + 0x10000 * b + 0xFC0 for b in range(4)], sizes=[0x10000] * 4,
-                  offsets=[0] * 4, view_offsets=run.view_offsets(), vpis=[3, 5, 7, 9], vp_en=1, vp_dword=9)
+    if slices_at_reset:
+        # Leave the maps, view offsets, viewport indices and LAYOUT[3] at their reset values, so that a
+        # slice register that kept its value through the reset changes the records
+        run.write(m.REG_CONFIG, m.config_word(views, buffers, 3, 1))
+        run.write(m.reg_layout(0), 15)
+        for buffer in range(4):
+            run.write(m.reg_base_lo(buffer), (base + 0x10000 * buffer + 0xFC0) & 0xFFFFFFFF)
+            run.write(m.reg_base_hi(buffer), base >> 32)
+            run.write(m.reg_size(buffer), 0x10000)
+    else:
+        run.configure(views, buffers, layouts=[16, 7, 4, 12], maps=[random_map(run.random) for _ in range(4)],
+                      bases=[base + 0x10000 * b + 0xFC0 for b in range(4)], sizes=[0x10000] * 4,
+                      offsets=[0] * 4, view_offsets=run.view_offsets(), vpis=[3, 5, 7, 9], vp_en=1, vp_dword=9)
+    if layout_last:
+        # Make LAYOUT[3] the last slice write before the reset, so that every slice holds its address
+        run.write(m.reg_layout(3), run.model.layout[3])
     run.enable()
     run.primitives(count)
     run.post()
@@ -912,9 +1080,9 @@ def gen_reset_core():
     run = Run("reset_core", 1010)
 
     # Mid-burst core reset; the vectors past the reset are only a prefix
-    traffic(run, TAG_CORE_RESET_MID, count=16, axi=AXI_RANDOM, memory=False)
+    traffic(run, TAG_CORE_RESET_MID, count=16, axi=AXI_RANDOM, memory=False, layout_last=True)
     run.core_reset()
-    traffic(run, TAG_FIRST_ACCESS, buffers=0x3, count=6, first=True, base=0x0900100000)
+    traffic(run, TAG_FIRST_ACCESS, buffers=0x9, count=6, first=True, base=0x0900100000, slices_at_reset=True)
 
     # Core reset in each cycle of the register handshake
     run.begin(tag=TAG_CORE_HANDSHAKE)
@@ -942,9 +1110,11 @@ def gen_reset_fabric():
 def gen_reset_both():
     run = Run("reset_both", 1212)
     traffic(run, TAG_FIRST_ACCESS, views=0x7, buffers=0x1, count=8, first=True)
-    traffic(run, TAG_BOTH_RESET_MID, count=16, axi=AXI_RANDOM, base=0x0900100000, memory=False)
+    traffic(run, TAG_BOTH_RESET_MID, count=16, axi=AXI_RANDOM, base=0x0900100000, memory=False,
+            layout_last=True)
     run.core_reset()
-    traffic(run, TAG_FIRST_ACCESS, views=0xF, buffers=0x5, count=6, first=True, base=0x0900200000)
+    traffic(run, TAG_FIRST_ACCESS, views=0xF, buffers=0xD, count=6, first=True, base=0x0900200000,
+            slices_at_reset=True)
     run.begin(tag=TAG_BOTH_HANDSHAKE)
     run.end()
     run.core_reset()

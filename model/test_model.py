@@ -59,6 +59,11 @@ FMA_CASES = [
     ("denormal offset", 0x00000010, 0x7F000000, ONE, ONE),
     ("denormal w", ONE, 0x807FFFFF, 0xC0400000, 0xC0400000),
     ("zero offset keeps x", PLUS_ZERO, 0x12345678, 0xC1234567, 0xC1234567),
+    ("product tie alone", 0x3F800800, 0x3F800800, PLUS_ZERO, 0x3F801000),
+    ("product tie broken by a far addend", 0x3F800800, 0x3F800800, 0x00800001, 0x3F801001),
+    ("product tie kept by a far subtrahend", 0x3F800800, 0x3F800800, 0x80800001, 0x3F801000),
+    ("tie at a low sum bit", ONE, 0x3F800200, 0x44800000, 0x44802000),
+    ("minus zero product plus minus denormal", MINUS_ONE, 0x00400000, 0x807FFFFF, MINUS_ZERO),
 ]
 
 

@@ -5,7 +5,7 @@
 module xfb_tb;
 
   // Vector store sizes
-  localparam int PHASE_MAX = 32;
+  localparam int PHASE_MAX = 64;
   localparam int AHB_MAX = 4096;
   localparam int IN_MAX = 4096;
   localparam int AW_MAX = 2048;
