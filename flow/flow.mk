@@ -9,7 +9,9 @@ FLOW_RTL_DIR ?= $(XFB_ROOT)/rtl
 FLOW_SLICE_RTL := $(filter-out $(FLOW_RTL_DIR)/xfb.sv,$(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOW_TOP_RTL := $(wildcard $(FLOW_RTL_DIR)/*.sv)
 
-SLICE_ABSTRACT_SOURCE ?= 4_cts
+# The slice's views come from its repaired placement until its clock tree
+# builds without running out of hold buffers
+SLICE_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
 SLICE_WORK := $(FLOW_BUILD)/xfb_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/xfb_slice/base
 TOP_WORK := $(FLOW_BUILD)/xfb

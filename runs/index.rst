@@ -81,11 +81,32 @@ estimate. Hold is given at SS and FF.
      - not routed
      - 30,102, 4,405 um2
 
+   * - P5
+     - slice
+     - commit ac062e9
+     - placement, repair
+     - +43.1
+     - 0
+     - +12.8 / +0.5
+     - not routed
+     - not routed
+     - 34,036, 4,841 um2
+   * - T4
+     - top
+     - commit ac062e9, AXI output stages, slice views from P5
+     - placement, repair
+     - -4.3
+     - -10.5
+     - +13.6 / +1.0
+     - not routed
+     - not routed
+     - 30,455, 4,482 um2
+
 Records:
 
 * ``synthesis.rst``: the first synthesis, cells per level and unit, and the
   choice of ``GATHER_DWORDS``.
-* ``slice_place.rst``: runs P1 to P4.
-* ``top_place.rst``: runs T1 and T3.
+* ``slice_place.rst``: runs P1 to P5.
+* ``top_place.rst``: runs T1 to T4.
 
-Pictures: ``xfb_slice_place.png`` (P3) and ``xfb_place.png`` (T3).
+Pictures: ``xfb_slice_place.png`` (P5) and ``xfb_place.png`` (T4).

@@ -69,6 +69,23 @@ buffers, so the chains stay stitched by location. The clock tree belongs to
 the next milestone: its balance between gated and free branches is the work
 that follows.
 
+P5: the RTL of commit ac062e9
+-----------------------------
+
+The slice was run again from synthesis on the RTL that the top's run T4
+used (the reworked admission, the AXI output stages and the tree's row count
+as a variable). At SS the worst setup slack is +43.1 ps with no failing
+endpoint, and hold is +12.8 ps at SS and +0.5 ps at FF::
+
+  report: setup WNS 43.1 ps
+  report: hold WNS 0.5 ps        (fast corner)
+  report: cells 34036 (LVT 10510 RVT 16813 SLVT 6713 other 0), standard cell area 4841 um2
+  report: SLVT share 19.7%
+
+The clock tree failed again on RSZ-0060 after 7,539 hold buffers, so the
+top's timing views of the slice were written from this repaired placement,
+one corner a session.
+
 The slice is 61.2% full after placement, where the plan assumed 53%,
 because the RTL is 45% over the cell estimate. Holding the 110 um height, a
 width of about 137 um would bring it to 53%. The outline is fixed at RTL

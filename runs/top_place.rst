@@ -54,6 +54,45 @@ RTL: the W and AW outputs get a two-entry output stage, so that the ready
 inputs only select and enable those registers, and the handshake reaches the
 staging, the scheduler and the admission counts one cycle later.
 
+T4: AXI output stages
+---------------------
+
+The W output got an output register with two skid entries and the AW
+output one skid entry, so that ``axi_wready`` and ``axi_awready`` drive only
+those registers' selects and enables (3 and 2 gates), and the handshakes
+reach the staging, the scheduler and the admission counts one cycle later.
+The slice's views come from P5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - SLVT share
+   * - T3
+     - -275.7
+     - -443,251
+     - +13.3 / +0.7
+     - 15.6%
+   * - T4
+     - -4.3
+     - -10.5
+     - +13.6 / +1.0
+     - 13.7%
+
+The worst path of T4 runs from the write master's order queue head to the
+write data of a staging SRAM::
+
+  Startpoint: u_axi_wr/order_head[0]$_SDFFE_PN0P_
+  Endpoint: u_stage/g_bank[0].u_sram/u_ram
+                                -4.3   slack (VIOLATED)
+
+The floorplan check on T4 passes all 40 of its checks: the top's own region
+is 53.9% full, the center 62.1% and the spine 13.8%. The wires across the
+center's edges are 1,581 (west), 1,001 (east), 262 (north) and 345 (south).
+
 The wire counts across the center's edges in T3 are 1,570 (west), 973
 (east), 262 (north) and 345 (south). The placer's congestion estimate marks
 about 44% of tiles, mostly over the slices, where only M7 is free for the
