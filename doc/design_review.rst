@@ -27,7 +27,8 @@ that the run is planned and has not been made.
        spine shrinks to 10 um and carries 103 wires at most.
      - Wire count of each center edge in the plan (30% of the side edges, 21%
        of the spine). Global route of the top with no overflow.
-     - Count done. Route not run yet.
+     - Counted on the placed top (T4): 1,581 west, 1,001 east. Route not
+       run yet.
    * - DR-2
      - A 170 x 96 um center holds the 2 x 4 staging array and about 3,800
        um\ :sup:`2` of logic at 99.6%. The plan reached 52% only by averaging

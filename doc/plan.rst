@@ -847,6 +847,17 @@ in the two 12 um bands (1,541 tracks) and M6 over the 86 um block (1,343),
 With the feedthroughs the spine carries 103 wires at most. Global routing of
 the top shows whether these counts hold.
 
+The placed top (run T4 in ``runs/``) counts the nets that cross each edge of
+the center, each net once wherever its pins lie: 1,581 on the west edge,
+1,001 on the east, 262 on the north and 345 on the south. The west count is
+higher than the 990 planned because it includes the nets of the spine's
+register bus, resets and scan to the west slices and the AHB-Lite slave, and
+every net is counted on the edge it crosses first. At two tracks a wire the
+side edges still use under 55% of the 3,006 tracks. In the same run the
+center is 62.1% full, the spine 13.8% and the top's own region 53.9%. The
+slice (run P5) is 61.3% full, because its RTL is 45% over the cell
+estimate.
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
