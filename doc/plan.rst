@@ -852,8 +852,8 @@ the center, each net once wherever its pins lie: 1,581 on the west edge,
 1,001 on the east, 262 on the north and 345 on the south. The west count is
 higher than the 990 planned because it includes the nets of the spine's
 register bus, resets and scan to the west slices and the AHB-Lite slave, and
-every net is counted on the edge it crosses first. At two tracks a wire the
-side edges still use under 55% of the 3,006 tracks. In the same run the
+every net is counted on the edge it crosses first. The west count takes 53%
+of the 3,006 tracks left after the router's share. In the same run the
 center is 62.1% full, the spine 13.8% and the top's own region 53.9%. The
 slice (run P5) is 61.3% full, because its RTL is 45% over the cell
 estimate.
