@@ -9,16 +9,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# Mode
-# Leave scan_en and scan_mode free, so that the shift paths (scan output to
-# scan input) get hold repair along with the functional paths.
-# They change only between test phases, so they arrive with the clock edge
-# and the whole period is left for their buffer trees.
-set_input_delay -clock clk -max 0 [get_ports {scan_en scan_mode}]
-set_input_delay -clock clk -min 0 [get_ports {scan_en scan_mode}]
-
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without input drivers, because the timing
+# model would count a driver into every arc.
+if {![info exists ::xfb_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports attr_ready]
 set_load 20 [get_ports axi_*]
 set_load 10 [get_ports ahb_*]
@@ -85,3 +81,11 @@ set_output_delay {*}$core -max 200 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
+
+# Mode
+# Leave scan_en and scan_mode free, so that the shift paths (scan output to
+# scan input) get hold repair along with the functional paths.
+# They change only between test phases, so they arrive with the registers'
+# mean clock and the whole period is left for their buffer trees.
+set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]

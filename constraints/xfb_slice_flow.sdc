@@ -7,17 +7,13 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Mode
-# Leave scan_en and scan_mode free, so that the functional paths and the
-# shift paths (scan input to scan flop) are both repaired, for setup at the
-# functional clock and for hold.
-# They change only between test phases, so they arrive with the clock edge
-# and the whole period is left for their buffer trees.
-set_input_delay -clock clk -max 0 [get_ports {scan_en scan_mode}]
-set_input_delay -clock clk -min 0 [get_ports {scan_en scan_mode}]
-
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without input drivers, because the timing
+# model would count a driver into every arc and the top drives the pins
+# itself.
+if {![info exists ::xfb_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates
@@ -46,3 +42,12 @@ set_input_delay {*}$outside -max 650 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 650 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Mode
+# Leave scan_en and scan_mode free, so that the functional paths and the
+# shift paths (scan input to scan flop) are both repaired, for setup at the
+# functional clock and for hold.
+# They change only between test phases, so they arrive with the registers'
+# mean clock and the whole period is left for their buffer trees.
+set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]

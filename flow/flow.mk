@@ -18,8 +18,11 @@ TOP_WORK := $(FLOW_BUILD)/xfb
 TOP_RESULTS := $(TOP_WORK)/results/asap7/xfb/base
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin and must never be mapped.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# line. DFFHQx4 has no scan twin and must never be mapped. The platform's
+# weak xp cells stay barred except the HB delay cells, which repair hold
+# at a fraction of the buffers.
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
@@ -39,7 +42,8 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: synth-slice floorplan-slice place-gp-slice place-slice place-again-slice repair-slice cts-slice abstract-slice
-.PHONY: synth-top synth-top-netlist floorplan-top place-gp-top place-top repair-top
+.PHONY: finish-slice views-slice
+.PHONY: synth-top synth-top-netlist floorplan-top place-gp-top place-top repair-top finish-top views-top
 .PHONY: report-slice report-top picture-slice picture-top
 .PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad
 
@@ -70,7 +74,22 @@ repair-slice:
 cts-slice:
 	$(ORFS_SLICE) do-cts
 
-# Timing views for the top, one corner a session
+# Routing, fill and GDS
+finish-slice:
+	$(ORFS_SLICE) finish
+
+# Timing views of the routed slice for the top, one corner a session, from
+# constraints without input drivers
+views-slice:
+	cd $(XFB_ROOT) && for corner in slow typ fast; do \
+	  DESIGN_NAME=xfb_slice VIEW_CORNER=$$corner VIEW_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC=constraints/xfb_slice_views.sdc VIEW_DIR=$(SLICE_RESULTS) \
+	  VIEW_EXTRA_LIBS="$(FLOW_LIBS)/fakeram_256x64.lib" \
+	  $(FLOW_OPENROAD) flow/scripts/write_views.tcl > $(SLICE_WORK)/views_$$corner.log 2>&1 \
+	  || { tail -20 $(SLICE_WORK)/views_$$corner.log; exit 1; }; \
+	done
+
+# Early timing views for the top, one corner a session
 abstract-slice:
 	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=slow
 	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=typ
@@ -97,6 +116,19 @@ place-top:
 
 repair-top:
 	$(ORFS_TOP) do-3_6_place_repair_timing
+
+finish-top:
+	$(ORFS_TOP) finish
+
+# Timing views of the routed top for chip integration
+views-top:
+	cd $(XFB_ROOT) && for corner in slow typ fast; do \
+	  DESIGN_NAME=xfb VIEW_CORNER=$$corner VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=constraints/xfb_views.sdc VIEW_DIR=$(TOP_RESULTS) \
+	  VIEW_EXTRA_LIBS="$(FLOW_LIBS)/fakeram7_64x256.lib $(SLICE_RESULTS)/xfb_slice_CORNER.lib" \
+	  $(FLOW_OPENROAD) flow/scripts/write_views.tcl > $(TOP_WORK)/views_$$corner.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/views_$$corner.log; exit 1; }; \
+	done
 
 # Reports and checks
 SLICE_STAGE ?= 3_6_place_repair_timing

@@ -170,12 +170,13 @@ module xfb (
   );
 
   // Pipeline the slice reset
-  // The last stage is kept once per slice so that each reset net stays
-  // inside its own slice's reach.
+  // The second stage sits inside each slice, so that the wire across the
+  // top gets a whole cycle and the slice's reset tree starts at a register.
   always_ff @(posedge clk) begin
     slice_rst_early_n <= core_rst_n;
-    slice_rst_n       <= {4{slice_rst_early_n}};
   end
+
+  assign slice_rst_n = {4{slice_rst_early_n}};
 
   // Registers
   xfb_regs u_regs (

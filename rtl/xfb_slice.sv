@@ -78,6 +78,15 @@ module xfb_slice #(
   // Scan chains are stitched by the flow
   assign scan_out = 4'd0;
 
+  // Register the reset at the slice edge
+  // This is the last stage of the top's reset pipeline. Its flop drives
+  // the slice's reset tree, including the clock gates' enables.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Registers
   logic [31:0]      view_offset;
   logic             view_enable;
@@ -91,7 +100,7 @@ module xfb_slice #(
 
   xfb_slice_regs u_regs (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
@@ -120,7 +129,7 @@ module xfb_slice #(
 
   xfb_slice_in u_in (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_data         (in_data),
@@ -149,7 +158,7 @@ module xfb_slice #(
 
   xfb_vstore u_vstore (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .verts             (verts),
     .vtx16             (vtx16),
@@ -174,7 +183,7 @@ module xfb_slice #(
 
   xfb_slice_out u_out (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .cmd_valid           (cmd_valid),
     .cmd_first           (cmd_first),
@@ -219,7 +228,7 @@ module xfb_slice #(
     .GATHER_DWORDS (GATHER_DWORDS)
   ) u_gather (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .command_valid     (command_valid),
     .command_first     (command_first),

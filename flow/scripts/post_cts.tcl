@@ -1,5 +1,31 @@
 # After the clock tree
 
+# Hang each SRAM clock pin on the nearest leaf of its clock's register tree
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+  lassign $entry name root
+  set inst [$block findInst $name]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance -1
+  foreach candidate [$block getInsts] {
+    set candidate_name [$candidate getName]
+    if {![regexp "^clkbuf_leaf_\\d+_${root}(_regs)?\$" $candidate_name]} continue
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "post_cts: no register tree leaf of $root for $name" }
+  set leaf_net [[$best findITerm Y] getNet]
+  [$inst findITerm clk] connect $leaf_net
+  puts "post_cts: $name on [$leaf_net getName], [format %.1f [expr {double($best_distance) / [$block getDefUnits]}]] um away"
+}
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1

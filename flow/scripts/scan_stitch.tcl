@@ -115,16 +115,34 @@ dict for {clock indices} $chain_ports {
     set last [expr {($chain + 1) * $total / $count - 1}]
     set strip [lrange $by_x $first $last]
 
-    # Order each strip as a serpentine over bands of ten rows
+    # Order each strip by leaf clock net, nets from south to north, and each
+    # net's flops as a serpentine over bands of ten rows. A shift path from
+    # one gated branch to another sees the skew between them and needs hold
+    # buffers, so the chain changes its clock net as rarely as possible.
     set band_height [expr {int(2.7 * $dbu)}]
-    set keyed {}
+    set members {}
+    set y_sum {}
     foreach entry $strip {
       lassign $entry x y inst
-      set band [expr {$y / $band_height}]
-      set along [expr {$band % 2 ? -$x : $x}]
-      lappend keyed [list $band $along $inst]
+      set clock_net [[[$inst findITerm CLK] getNet] getName]
+      dict lappend members $clock_net $entry
+      dict incr y_sum $clock_net $y
     }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    set nets {}
+    dict for {clock_net entries} $members {
+      lappend nets [list [expr {[dict get $y_sum $clock_net] / [llength $entries]}] $clock_net]
+    }
+    set ordered {}
+    foreach net_entry [lsort -integer -index 0 $nets] {
+      set keyed {}
+      foreach entry [dict get $members [lindex $net_entry 1]] {
+        lassign $entry x y inst
+        set band [expr {$y / $band_height}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $inst]
+      }
+      lappend ordered {*}[lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    }
 
     # Connect scan_in, each QN to the next SI, and the last QN to scan_out
     set index [lindex $indices $chain]
@@ -155,6 +173,6 @@ dict for {clock indices} $chain_ports {
       $bterm connect $previous
     }
     odb::dbNet_destroy $tied
-    puts "scan_stitch: chain $index on $clock with [llength $ordered] flops"
+    puts "scan_stitch: chain $index on $clock with [llength $ordered] flops on [llength $nets] clock nets"
   }
 }
