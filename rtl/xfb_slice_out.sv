@@ -79,20 +79,12 @@ module xfb_slice_out (
   // Read bus registers reload once after the last beat, so that data and
   // dword enables read zero while valid is low.
   logic out_clk;
-  logic ft_out_clk;
 
   xfb_clock_gate u_out_gate (
     .clk     (clk),
     .enable  (beat_valid || out_valid || !rst_n),
     .scan_en (scan_en),
     .gclk    (out_clk)
-  );
-
-  xfb_clock_gate u_ft_out_gate (
-    .clk     (clk),
-    .enable  (ft_far_out_valid || ft_near_out_valid || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (ft_out_clk)
   );
 
   always_ff @(posedge clk) begin
@@ -114,7 +106,11 @@ module xfb_slice_out (
     out_dwen <= beat_dwen;
   end
 
-  always_ff @(posedge ft_out_clk) begin
+  // Load the feedthrough read bus every cycle
+  // Its valid is a port and arrives too late for a clock gate's enable. The
+  // outer slice's bus is already zero while its valid is low, so these
+  // registers hold what a gated copy would.
+  always_ff @(posedge clk) begin
     ft_near_out_data <= ft_far_out_data;
     ft_near_out_dwen <= ft_far_out_dwen;
   end
