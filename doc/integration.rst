@@ -176,7 +176,7 @@ Placement, pins and power
    * - Item
      - Value
    * - Outline
-     - 703 x 120 um (est., fixed at RTL freeze)
+     - 783.624 x 121.5 um, fixed at RTL freeze
    * - North edge
      - ``attr_`` pins, ``clk`` and ``rst_n``, centered
    * - South edge
@@ -187,9 +187,9 @@ Placement, pins and power
    * - Supplies
      - VDD and VSS, one domain
    * - Bumps
-     - 45 um pitch, two rows at 37.5 um and 82.5 um from the south edge,
-       15 a row at x = 36.5 + 45 i um, alternating VDD and VSS along each
-       row and between the rows
+     - 45 um pitch, two rows at 38.25 um and 83.25 um from the south edge,
+       17 a row at x = 31.812 + 45 i um, alternating VDD and VSS along each
+       row and between the rows, VDD first in the south row
    * - Power-virus power
      - about 180 mW (est.), about 2.1 W/mm\ :sup:`2`
 

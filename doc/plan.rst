@@ -598,7 +598,7 @@ between partitions are 5 um.
     +---------+---------+---------------------+---------+---------+
     | slice 2 | slice 0 |     top center      | slice 1 | slice 3 |
     |   R0    |   R0    |  8 staging SRAMs    |   MY    |   MY    |
-    | 117x110 | 117x110 |      215 x 120      | 117x110 | 117x110 |
+    | 135x110 | 135x110 |   214.7 x 121.5     | 135x110 | 135x110 |
     |  ft ==> |   ==>   |                     |  <==    | <== ft  |
     +---------+---------+                     +---------+---------+
     | spine, 10 um: AHB slave and handshake at the west end,        |
@@ -659,6 +659,47 @@ half of the handshake and repeaters). The center is then at
 the region's 53%. The block as a whole is at 52%, because the channels hold
 no cells. All these sizes are estimates, fixed at RTL freeze from the
 measured cell areas.
+
+Final outline
+~~~~~~~~~~~~~
+
+At RTL freeze the outline follows from the placed areas rather than from cell
+estimates. Run P5 placed the slice on the trial outline of 117 x 110 um with
+7,740 um\ :sup:`2` of cells and macros, 61.3% of its core. At 53% that area
+needs 14,604 um\ :sup:`2` of core, which at the core's 108.92 um height is
+134.08 um wide, so the die is 135.16 um wide. It is rounded up to 135.192 um,
+an odd multiple of 0.024 um, so that the M5 pins of a mirrored slice land on
+the top's M5 tracks as well as those of an unmirrored one. Run P6 places the
+frozen RTL on this outline at 53.0%.
+
+The top's own cells and macros are unchanged by the wider slices. The center
+keeps its 214.7 um, and the spine under the slices grows with them. The slice
+origins stay on the 0.432 um grid where the top's M4 and M5 tracks and rows
+coincide, with 5.6 um channels between slices and 5.4 um between a slice and
+the center.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Utilization at placement
+     - Run
+   * - Slice
+     - 135.192 x 110
+     - 53.0%
+     - P6
+   * - Top, own region
+     - center 214.7 x 121.5 and the spine
+     - 52.6% (center 61.9%, spine 13.3%)
+     - T5
+   * - Top die
+     - 783.624 x 121.5 (6.4:1)
+     - 95,210 um\ :sup:`2`
+     - T5
+
+The bumps follow the die: 17 a row at 45 um pitch, in rows at 38.25 um and
+83.25 um.
 
 Center
 ~~~~~~
@@ -881,9 +922,11 @@ budgets count from the mean clock arrival at each level's registers.
 
 A feedthrough bit crosses the whole slice, and its register may sit anywhere
 between the two edges, so one side of it can carry a wire across the full
-117 um. At the slow corner the plan counts about 60 ps of clock to output,
-190 ps for 117 um of buffered M4 (about 1.6 ps/um), 30 ps of setup and the 5%
-derate (est.). That is about 295 ps, so the slice keeps 320 ps. Between two
+width (117 um in the trial outline, 135 um at RTL freeze). At the slow corner
+the plan counts about 60 ps of clock to output, 190 ps for 117 um of buffered
+M4 (about 1.6 ps/um), 30 ps of setup and the 5% derate (est.). That is about
+295 ps, so the slice keeps 320 ps. The frozen width brings the worst case to
+about 320 ps, with no margin left inside the slice. Between two
 slices the outside is the neighbour's 320 ps, a 5 um channel and up to 60 ps
 of skew between the two slices' port registers (each within 30 ps of its
 mean), 380 ps in all, which leaves 270 ps of the 650 spare. Toward the center,

@@ -11,7 +11,7 @@ PLATFORM = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 
 # Targets of the floorplan
 SLICE = {
-    "size": (117.0, 110.0),
+    "size": (135.192, 110.0),
     "utilization": (0.53, 0.65),
     "macro": "fakeram_256x64",
     "macros": 4,
@@ -22,7 +22,7 @@ SLICE = {
     "supply_pin_layer": "M6",
 }
 TOP = {
-    "size": (709.7, 121.5),
+    "size": (783.624, 121.5),
     "utilization": (0.53, 0.65),
     "macro": "fakeram7_64x256",
     "macros": 8,
@@ -30,7 +30,7 @@ TOP = {
     "pin_channel": 14.0,
     "chains": 4,
     "max_layer": "M7",
-    "center": (247.5, 462.2),
+    "center": (284.46, 499.16),
     "spine": 10.8,
     "channel": 10.0,
     "slices": {"u_slice2": "R0", "u_slice0": "R0", "u_slice1": "MY", "u_slice3": "MY"},

@@ -77,3 +77,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Bump feed points, written by scripts/bump_sources.py from the top's grid
+[power]
+sources.VDD = [["M9", 41.200, 30.250], ["M9", 41.200, 38.250], ["M9", 41.200, 46.250], ["M9", 32.200, 30.250], ["M9", 32.200, 38.250], ["M9", 32.200, 46.250], ["M9", 23.200, 30.250], ["M9", 23.200, 38.250], ["M9", 23.200, 46.250], ["M9", 131.200, 30.250], ["M9", 131.200, 38.250], ["M9", 131.200, 46.250], ["M9", 122.200, 30.250], ["M9", 122.200, 38.250], ["M9", 122.200, 46.250], ["M9", 113.200, 30.250], ["M9", 113.200, 38.250], ["M9", 113.200, 46.250], ["M9", 221.200, 30.250], ["M9", 221.200, 38.250], ["M9", 221.200, 46.250], ["M9", 212.200, 30.250], ["M9", 212.200, 38.250], ["M9", 212.200, 46.250], ["M9", 203.200, 30.250], ["M9", 203.200, 38.250], ["M9", 203.200, 46.250], ["M9", 311.200, 30.250], ["M9", 311.200, 38.250], ["M9", 311.200, 46.250], ["M9", 302.200, 30.250], ["M9", 302.200, 38.250], ["M9", 302.200, 46.250], ["M9", 293.200, 30.250], ["M9", 293.200, 38.250], ["M9", 293.200, 46.250], ["M9", 401.200, 30.250], ["M9", 401.200, 38.250], ["M9", 401.200, 46.250], ["M9", 392.200, 30.250], ["M9", 392.200, 38.250], ["M9", 392.200, 46.250], ["M9", 383.200, 30.250], ["M9", 383.200, 38.250], ["M9", 383.200, 46.250], ["M9", 491.200, 30.250], ["M9", 491.200, 38.250], ["M9", 491.200, 46.250], ["M9", 482.200, 30.250], ["M9", 482.200, 38.250], ["M9", 482.200, 46.250], ["M9", 473.200, 30.250], ["M9", 473.200, 38.250], ["M9", 473.200, 46.250], ["M9", 581.200, 30.250], ["M9", 581.200, 38.250], ["M9", 581.200, 46.250], ["M9", 572.200, 30.250], ["M9", 572.200, 38.250], ["M9", 572.200, 46.250], ["M9", 563.200, 30.250], ["M9", 563.200, 38.250], ["M9", 563.200, 46.250], ["M9", 671.200, 30.250], ["M9", 671.200, 38.250], ["M9", 671.200, 46.250], ["M9", 662.200, 30.250], ["M9", 662.200, 38.250], ["M9", 662.200, 46.250], ["M9", 653.200, 30.250], ["M9", 653.200, 38.250], ["M9", 653.200, 46.250], ["M9", 761.200, 30.250], ["M9", 761.200, 38.250], ["M9", 761.200, 46.250], ["M9", 752.200, 30.250], ["M9", 752.200, 38.250], ["M9", 752.200, 46.250], ["M9", 743.200, 30.250], ["M9", 743.200, 38.250], ["M9", 743.200, 46.250], ["M9", 86.200, 75.250], ["M9", 86.200, 83.250], ["M9", 86.200, 91.250], ["M9", 77.200, 75.250], ["M9", 77.200, 83.250], ["M9", 77.200, 91.250], ["M9", 68.200, 75.250], ["M9", 68.200, 83.250], ["M9", 68.200, 91.250], ["M9", 176.200, 75.250], ["M9", 176.200, 83.250], ["M9", 176.200, 91.250], ["M9", 167.200, 75.250], ["M9", 167.200, 83.250], ["M9", 167.200, 91.250], ["M9", 158.200, 75.250], ["M9", 158.200, 83.250], ["M9", 158.200, 91.250], ["M9", 266.200, 75.250], ["M9", 266.200, 83.250], ["M9", 266.200, 91.250], ["M9", 257.200, 75.250], ["M9", 257.200, 83.250], ["M9", 257.200, 91.250], ["M9", 248.200, 75.250], ["M9", 248.200, 83.250], ["M9", 248.200, 91.250], ["M9", 356.200, 75.250], ["M9", 356.200, 83.250], ["M9", 356.200, 91.250], ["M9", 347.200, 75.250], ["M9", 347.200, 83.250], ["M9", 347.200, 91.250], ["M9", 338.200, 75.250], ["M9", 338.200, 83.250], ["M9", 338.200, 91.250], ["M9", 446.200, 75.250], ["M9", 446.200, 83.250], ["M9", 446.200, 91.250], ["M9", 437.200, 75.250], ["M9", 437.200, 83.250], ["M9", 437.200, 91.250], ["M9", 428.200, 75.250], ["M9", 428.200, 83.250], ["M9", 428.200, 91.250], ["M9", 536.200, 75.250], ["M9", 536.200, 83.250], ["M9", 536.200, 91.250], ["M9", 527.200, 75.250], ["M9", 527.200, 83.250], ["M9", 527.200, 91.250], ["M9", 518.200, 75.250], ["M9", 518.200, 83.250], ["M9", 518.200, 91.250], ["M9", 626.200, 75.250], ["M9", 626.200, 83.250], ["M9", 626.200, 91.250], ["M9", 617.200, 75.250], ["M9", 617.200, 83.250], ["M9", 617.200, 91.250], ["M9", 608.200, 75.250], ["M9", 608.200, 83.250], ["M9", 608.200, 91.250], ["M9", 716.200, 75.250], ["M9", 716.200, 83.250], ["M9", 716.200, 91.250], ["M9", 707.200, 75.250], ["M9", 707.200, 83.250], ["M9", 707.200, 91.250], ["M9", 698.200, 75.250], ["M9", 698.200, 83.250], ["M9", 698.200, 91.250]]
+sources.VSS = [["M9", 83.000, 30.250], ["M9", 83.000, 38.250], ["M9", 83.000, 46.250], ["M9", 74.000, 30.250], ["M9", 74.000, 38.250], ["M9", 74.000, 46.250], ["M9", 173.000, 30.250], ["M9", 173.000, 38.250], ["M9", 173.000, 46.250], ["M9", 164.000, 30.250], ["M9", 164.000, 38.250], ["M9", 164.000, 46.250], ["M9", 263.000, 30.250], ["M9", 263.000, 38.250], ["M9", 263.000, 46.250], ["M9", 254.000, 30.250], ["M9", 254.000, 38.250], ["M9", 254.000, 46.250], ["M9", 353.000, 30.250], ["M9", 353.000, 38.250], ["M9", 353.000, 46.250], ["M9", 344.000, 30.250], ["M9", 344.000, 38.250], ["M9", 344.000, 46.250], ["M9", 443.000, 30.250], ["M9", 443.000, 38.250], ["M9", 443.000, 46.250], ["M9", 434.000, 30.250], ["M9", 434.000, 38.250], ["M9", 434.000, 46.250], ["M9", 533.000, 30.250], ["M9", 533.000, 38.250], ["M9", 533.000, 46.250], ["M9", 524.000, 30.250], ["M9", 524.000, 38.250], ["M9", 524.000, 46.250], ["M9", 623.000, 30.250], ["M9", 623.000, 38.250], ["M9", 623.000, 46.250], ["M9", 614.000, 30.250], ["M9", 614.000, 38.250], ["M9", 614.000, 46.250], ["M9", 713.000, 30.250], ["M9", 713.000, 38.250], ["M9", 713.000, 46.250], ["M9", 704.000, 30.250], ["M9", 704.000, 38.250], ["M9", 704.000, 46.250], ["M9", 38.000, 75.250], ["M9", 38.000, 83.250], ["M9", 38.000, 91.250], ["M9", 29.000, 75.250], ["M9", 29.000, 83.250], ["M9", 29.000, 91.250], ["M9", 128.000, 75.250], ["M9", 128.000, 83.250], ["M9", 128.000, 91.250], ["M9", 119.000, 75.250], ["M9", 119.000, 83.250], ["M9", 119.000, 91.250], ["M9", 218.000, 75.250], ["M9", 218.000, 83.250], ["M9", 218.000, 91.250], ["M9", 209.000, 75.250], ["M9", 209.000, 83.250], ["M9", 209.000, 91.250], ["M9", 308.000, 75.250], ["M9", 308.000, 83.250], ["M9", 308.000, 91.250], ["M9", 299.000, 75.250], ["M9", 299.000, 83.250], ["M9", 299.000, 91.250], ["M9", 398.000, 75.250], ["M9", 398.000, 83.250], ["M9", 398.000, 91.250], ["M9", 389.000, 75.250], ["M9", 389.000, 83.250], ["M9", 389.000, 91.250], ["M9", 488.000, 75.250], ["M9", 488.000, 83.250], ["M9", 488.000, 91.250], ["M9", 479.000, 75.250], ["M9", 479.000, 83.250], ["M9", 479.000, 91.250], ["M9", 578.000, 75.250], ["M9", 578.000, 83.250], ["M9", 578.000, 91.250], ["M9", 569.000, 75.250], ["M9", 569.000, 83.250], ["M9", 569.000, 91.250], ["M9", 668.000, 75.250], ["M9", 668.000, 83.250], ["M9", 668.000, 91.250], ["M9", 659.000, 75.250], ["M9", 659.000, 83.250], ["M9", 659.000, 91.250], ["M9", 758.000, 75.250], ["M9", 758.000, 83.250], ["M9", 758.000, 91.250], ["M9", 749.000, 75.250], ["M9", 749.000, 83.250], ["M9", 749.000, 91.250]]

@@ -38,6 +38,7 @@ export SYNTH_CANONICALIZE_TCL = $(XFB_FLOW)/scripts/synth_blackbox.tcl
 else
 export ADDITIONAL_LEFS += $(XFB_SLICE_VIEWS)/xfb_slice.lef
 export ADDITIONAL_LIBS += $(XFB_SLICE_VIEWS)/xfb_slice_slow.lib
+export ADDITIONAL_GDS = $(XFB_SLICE_VIEWS)/6_final.gds
 endif
 
 # Synthesis at the slow corner, hierarchical for unit cell counts
@@ -52,12 +53,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(XFB_SLICE_VIEWS)/xfb_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(XFB_SLICE_VIEWS)/xfb_slice_fast.lib
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-export DIE_AREA = 0 0 709.704 121.5
-export CORE_AREA = 0 0.27 709.704 121.23
+export DIE_AREA = 0 0 783.624 121.5
+export CORE_AREA = 0 0.27 783.624 121.23
 export FOOTPRINT_TCL = $(XFB_FLOW)/xfb/pins.tcl
 export MACRO_PLACEMENT_TCL = $(XFB_FLOW)/xfb/macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -90,3 +91,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place
 export PRE_CTS_TCL = $(XFB_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(XFB_FLOW)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Final report, with resistance on the top's power-only layers
+export PRE_FINAL_REPORT_TCL = $(XFB_FLOW)/scripts/pre_final_report.tcl

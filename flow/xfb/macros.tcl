@@ -14,15 +14,16 @@ proc instances_of {block master} {
 # Slices in a row on the spine: views 2 and 0 west of the center in R0,
 # views 1 and 3 east of it mirrored (MY), so that every slice's center
 # edge faces the center and the outer slices meet the inner ones' far
-# edges across 5 um channels. Every corner sits on a multiple of 0.432 um
-# in x and 2.16 um in y, where the M4 and M5 tracks and the rows of both
-# levels coincide, so the slice pins lie on the top's tracks.
+# edges across 5.6 um channels. Every origin sits on a multiple of
+# 0.432 um in x and 2.16 um in y, where the M4 and M5 tracks and the rows
+# of both levels coincide. The slice is an odd multiple of 0.024 um wide
+# (135.192), so the mirrored slices' M5 pins also lie on the top's tracks.
 set slice_y 10.8
 set slice_sites {
   u_slice2 3.024 R0
-  u_slice0 125.28 R0
-  u_slice1 467.424 MY
-  u_slice3 589.68 MY
+  u_slice0 143.856 R0
+  u_slice1 504.576 MY
+  u_slice3 645.408 MY
 }
 set slices [instances_of $block xfb_slice]
 if {[llength $slices] != 4} { error "expected 4 xfb_slice, found [llength $slices]" }
@@ -32,7 +33,7 @@ foreach {name x orient} $slice_sites {
   puts "macros: $name at $x $slice_y $orient"
 }
 
-# Staging SRAMs in the center (x 247.5 to 462.2), two rows of two facing
+# Staging SRAMs in the center (x 284.46 to 499.16), two rows of two facing
 # pairs. In each pair the west macro is mirrored (MY), so both put their
 # pins on the 20 um channel between them, and the two banks of a buffer
 # sit side by side. The band below the array is for the merge and the W
@@ -41,7 +42,7 @@ set srams [instances_of $block fakeram7_64x256]
 if {[llength $srams] != 8} { error "expected 8 fakeram7_64x256, found [llength $srams]" }
 set sram_width 33.25
 set sram_height 46.8
-set columns [list 261.5 MY 314.75 R0 362.0 MY 415.25 R0]
+set columns [list 298.46 MY 351.71 R0 398.96 MY 452.21 R0]
 set rows {14.0 62.0}
 set index 0
 foreach y $rows {
