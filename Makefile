@@ -8,10 +8,10 @@ BUILD := build
 KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(filter-out rtl/xfb.sv,$(sort $(wildcard rtl/*.sv))) rtl/xfb.sv
 SRAM_MODELS := $(sort $(wildcard rtl/models/*.v))
-TB := $(sort $(wildcard tb/*.sv))
+TB := tb/xfb_axi_slave.sv tb/xfb_tb.sv
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',').lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all model sim ci signoff-rtl synth place clean
+.PHONY: all model sim ci signoff-rtl synth place layout handoff signoff clean
 
 all: model sim
 
@@ -55,6 +55,27 @@ signoff-rtl:
 synth: synth-slice abstract-slice synth-top
 
 place: repair-slice abstract-slice repair-top
+
+# Both levels to GDS, the slice's timing views between them
+layout:
+	$(MAKE) -f flow/flow.mk finish-slice
+	$(MAKE) -f flow/flow.mk views-slice
+	$(MAKE) -f flow/flow.mk finish-top
+
+# Hand-off views of the block
+HANDOFF := $(BUILD)/handoff
+TOP_RESULTS := $(BUILD)/flow/xfb/results/asap7/xfb/base
+handoff: layout
+	$(MAKE) -f flow/flow.mk views-top
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/xfb.gds
+	cp $(TOP_RESULTS)/xfb.lef $(HANDOFF)/xfb.lef
+	for corner in slow typ fast; do cp $(TOP_RESULTS)/xfb_$$corner.lib $(HANDOFF)/xfb_$$corner.lib; done
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/xfb.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/xfb.spef
+	cp constraints/xfb_func.sdc $(HANDOFF)/xfb_func.sdc
+	cp constraints/xfb_shift.sdc $(HANDOFF)/xfb_shift.sdc
+	@echo "handoff: views in $(HANDOFF)"
 
 # What continuous integration runs
 ci:

@@ -1,0 +1,4 @@
+# Top constraints for its timing views
+
+set ::xfb_views 1
+source [file join [file dirname [info script]] xfb_flow.sdc]
