@@ -44,7 +44,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-slice floorplan-slice place-gp-slice place-slice place-again-slice repair-slice cts-slice abstract-slice
 .PHONY: finish-slice views-slice
 .PHONY: synth-top synth-top-netlist floorplan-top place-gp-top place-top repair-top finish-top views-top
-.PHONY: report-slice report-top picture-slice picture-top
+.PHONY: report-slice report-top picture-slice picture-top step-slice step-top
 .PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad
 
 # Slice
@@ -129,6 +129,14 @@ views-top:
 	  $(FLOW_OPENROAD) flow/scripts/write_views.tcl > $(TOP_WORK)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/views_$$corner.log; exit 1; }; \
 	done
+
+# One ORFS step of either level, to restart from the stage that changed
+# (for example STEP=do-5_1_grt)
+step-slice:
+	$(ORFS_SLICE) $(STEP)
+
+step-top:
+	$(ORFS_TOP) $(STEP)
 
 # Reports and checks
 SLICE_STAGE ?= 3_6_place_repair_timing

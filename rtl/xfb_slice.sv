@@ -101,7 +101,6 @@ module xfb_slice #(
   xfb_slice_regs u_regs (
     .clk               (clk),
     .rst_n             (reset_n),
-    .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),

@@ -40,7 +40,6 @@ module xfb_slice_in (
   logic         input_plast;
   logic         input_vertex_first;
   logic         continuation;
-  logic         input_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,18 +53,16 @@ module xfb_slice_in (
     end
   end
 
-  xfb_clock_gate u_input_gate (
-    .clk     (clk),
-    .enable  (in_valid),
-    .scan_en (scan_en),
-    .gclk    (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    input_data         <= in_data;
-    input_vlast        <= in_vlast;
-    input_plast        <= in_plast;
-    input_vertex_first <= !continuation;
+  // Load the input register on a valid beat
+  // in_valid is a port and arrives too late for a clock gate's enable, so
+  // the register uses a load enable on the free clock.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      input_data         <= in_data;
+      input_vlast        <= in_vlast;
+      input_plast        <= in_plast;
+      input_vertex_first <= !continuation;
+    end
   end
 
   assign ft_far_in_valid = input_valid;

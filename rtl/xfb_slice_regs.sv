@@ -3,7 +3,6 @@
 module xfb_slice_regs (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   // Configuration writes
   input  logic              cfg_valid,
@@ -31,11 +30,7 @@ module xfb_slice_regs (
 );
 
   logic [13:0] write_enable;
-  logic [13:0] bank_enable;
-  logic [13:0] bank_clk;
   logic [12:0] view_control;
-  logic        ft_enable;
-  logic        ft_clk;
 
   // Decode write address
   always_comb begin
@@ -44,32 +39,25 @@ module xfb_slice_regs (
     end
   end
 
-  // Gate each register on its write
-  for (genvar i = 0; i < 14; i++) begin : g_bank
-    assign bank_enable[i] = write_enable[i] || !rst_n;
-
-    xfb_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (bank_enable[i]),
-      .scan_en (scan_en),
-      .gclk    (bank_clk[i])
-    );
-  end
+  // Registers load on their write
+  // The write enables come from the register bus ports, which arrive too
+  // late for a clock gate's enable check, so these registers use load
+  // enables on the free clock.
 
   // View offset
-  always_ff @(posedge bank_clk[0]) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       view_offset <= 32'd0;
-    end else begin
+    end else if (write_enable[0]) begin
       view_offset <= cfg_data;
     end
   end
 
   // View control
-  always_ff @(posedge bank_clk[1]) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       view_control <= 13'd0;
-    end else begin
+    end else if (write_enable[1]) begin
       view_control <= {cfg_data[20], cfg_data[17:16], cfg_data[15:12], cfg_data[8], cfg_data[7:4], cfg_data[0]};
     end
   end
@@ -87,26 +75,26 @@ module xfb_slice_regs (
     logic [31:0] map_low;
     logic [31:0] map_high;
 
-    always_ff @(posedge bank_clk[2 + 3 * b]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         layout <= 4'd0;
-      end else begin
+      end else if (write_enable[2 + 3 * b]) begin
         layout <= cfg_data[3:0];
       end
     end
 
-    always_ff @(posedge bank_clk[3 + 3 * b]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         map_low <= 32'd0;
-      end else begin
+      end else if (write_enable[3 + 3 * b]) begin
         map_low <= cfg_data;
       end
     end
 
-    always_ff @(posedge bank_clk[4 + 3 * b]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         map_high <= 32'd0;
-      end else begin
+      end else if (write_enable[4 + 3 * b]) begin
         map_high <= cfg_data;
       end
     end
@@ -124,18 +112,11 @@ module xfb_slice_regs (
     end
   end
 
-  assign ft_enable = ft_near_cfg_valid;
-
-  xfb_clock_gate u_ft_gate (
-    .clk     (clk),
-    .enable  (ft_enable),
-    .scan_en (scan_en),
-    .gclk    (ft_clk)
-  );
-
-  always_ff @(posedge ft_clk) begin
-    ft_far_cfg_addr <= ft_near_cfg_addr;
-    ft_far_cfg_data <= ft_near_cfg_data;
+  always_ff @(posedge clk) begin
+    if (ft_near_cfg_valid) begin
+      ft_far_cfg_addr <= ft_near_cfg_addr;
+      ft_far_cfg_data <= ft_near_cfg_data;
+    end
   end
 
 endmodule

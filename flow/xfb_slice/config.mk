@@ -62,6 +62,7 @@ export SCAN_EXCLUDE =
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
