@@ -89,3 +89,9 @@ set_false_path -setup -to [get_ports scan_out*]
 # mean clock and the whole period is left for their buffer trees.
 set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$fabric -max 0 -add_delay [get_ports {scan_en scan_mode}]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en scan_mode}]
+# The fabric flops time these pins as fabric inputs over their own period.
+# The core-clock copy of the same pins is not also bounded by the 1 ns of the
+# crossings, because it has to cross the whole block to the AHB-Lite slave.
+set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks hclk]
