@@ -12,6 +12,7 @@ TB := tb/xfb_axi_slave.sv tb/xfb_tb.sv
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',').lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: all model sim ci signoff-rtl synth place layout handoff signoff clean
+.PHONY: check-scan-slice check-scan-top check-scan-bad check-xprop check-xprop-bad
 
 all: model sim
 
@@ -64,7 +65,6 @@ layout:
 
 # Hand-off views of the block
 HANDOFF := $(BUILD)/handoff
-TOP_RESULTS := $(BUILD)/flow/xfb/results/asap7/xfb/base
 handoff: layout
 	$(MAKE) -f flow/flow.mk views-top
 	mkdir -p $(HANDOFF)
@@ -76,6 +76,27 @@ handoff: layout
 	cp constraints/xfb_func.sdc $(HANDOFF)/xfb_func.sdc
 	cp constraints/xfb_shift.sdc $(HANDOFF)/xfb_shift.sdc
 	@echo "handoff: views in $(HANDOFF)"
+
+# Scan shift through every chain of the final netlists
+SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+check-scan-slice:
+	$(PYTHON) scripts/scan_shift_sim.py --level slice --slice $(SCAN_SLICE_NETLIST)
+
+check-scan-top:
+	$(PYTHON) scripts/scan_shift_sim.py --level top --top $(SCAN_TOP_NETLIST) --slice $(SCAN_SLICE_NETLIST)
+
+# Crossed chains, a lost scan enable and a missing netlist must each fail
+check-scan-bad:
+	$(PYTHON) scripts/scan_shift_sim.py --level slice --self-test --slice $(SCAN_SLICE_NETLIST)
+
+# No control output unknown after reset, in Icarus
+check-xprop:
+	$(PYTHON) scripts/four_state_sim.py
+
+check-xprop-bad:
+	$(PYTHON) scripts/four_state_sim.py --self-test
 
 # What continuous integration runs
 ci:

@@ -76,3 +76,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place
 export PRE_CTS_TCL = $(XFB_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(XFB_FLOW)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Register tree leaves of 20 sinks within 20 um. With the platform's
+# clusters of 30 within 50 um the free tree's registers spread over 79 ps at
+# FF, and the port registers on its late leaves missed hold by 99 ps before
+# repair; with these, 54 ps and 45 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 -sink_clustering_size 20
