@@ -1,11 +1,15 @@
 # After the clock tree
 
-# Hang each SRAM clock pin on the tree one level above the nearest leaf of
-# its clock's register tree, so that the SRAM clocks a buffer delay ahead of
-# the registers. Its inputs need 50 ps of hold, and its outputs start the
-# longer paths. Where the tree builder splits a clock into a macro tree and
-# a register tree (NAME_regs), only the register tree's leaves qualify.
+# Clock each SRAM from a buffer of its own beside its clock pin, fed from the
+# register tree one level above the leaf nearest to the pin. The SRAM's
+# 25 fF pin would slow a shared net, and its inputs need 50 ps of hold, so it
+# is clocked about as early as the registers' leaves. Where the tree builder
+# splits a clock into a macro tree and a register tree (NAME_regs), only the
+# register tree qualifies.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -28,9 +32,27 @@ foreach entry $::sram_clock_pins {
   }
   if {$best eq ""} { error "post_cts: no register tree leaf of $root for $name" }
   set branch_net [[$best findITerm A] getNet]
-  [$inst findITerm clk] connect $branch_net
-  puts "post_cts: $name on [$branch_net getName], above [$best getName], [format %.1f [expr {double($best_distance) / [$block getDefUnits]}]] um away"
+
+  # Place the buffer just outside the macro's halo, level with the pin
+  set macro_box [$inst getBBox]
+  set halo [expr {int(1.2 * $dbu)}]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  puts "post_cts: $name on clkbuf_sram_$index, fed above [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  incr index
 }
+detailed_placement
 
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival.
