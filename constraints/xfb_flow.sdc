@@ -84,14 +84,13 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # Mode
 # Leave scan_en and scan_mode free, so that the shift paths (scan output to
-# scan input) get hold repair along with the functional paths.
-# They change only between test phases, so they arrive with the registers'
-# mean clock and the whole period is left for their buffer trees.
+# scan input) get hold repair along with the functional paths. They arrive
+# with the registers' mean clock in both domains. They change only while the
+# clocks run at the 100 MHz shift rate, so their paths are bounded by the
+# 10 ns shift period. From the scan pins at the east end they cross the whole
+# block to the west slice and the AHB-Lite slave.
 set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$fabric -max 0 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en scan_mode}]
-# The fabric flops time these pins as fabric inputs over their own period.
-# The core-clock copy of the same pins is not also bounded by the 1 ns of the
-# crossings, because it has to cross the whole block to the AHB-Lite slave.
-set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks hclk]
+set_max_delay 10000 -from [get_ports {scan_en scan_mode}]

@@ -46,8 +46,9 @@ set_output_delay {*}$outside -min 0 $outputs
 # Mode
 # Leave scan_en and scan_mode free, so that the functional paths and the
 # shift paths (scan input to scan flop) are both repaired, for setup at the
-# functional clock and for hold.
-# They change only between test phases, so they arrive with the registers'
-# mean clock and the whole period is left for their buffer trees.
+# functional clock and for hold. They arrive with the registers' mean clock.
+# They change only while the clock runs at the 100 MHz shift rate, so their
+# paths are bounded by the 10 ns shift period.
 set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
