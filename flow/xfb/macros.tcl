@@ -43,7 +43,8 @@ if {[llength $srams] != 8} { error "expected 8 fakeram7_64x256, found [llength $
 set sram_width 33.25
 set sram_height 46.8
 set columns [list 298.46 MY 351.71 R0 398.96 MY 452.21 R0]
-set rows {14.0 62.0}
+source $::env(XFB_FLOW_SCRIPTS)/macro_tracks.tcl
+set rows [list [track_y $block fakeram7_64x256 14.0] [track_y $block fakeram7_64x256 62.0]]
 set index 0
 foreach y $rows {
   foreach {x orient} $columns {

@@ -27,11 +27,15 @@ set south_y 12.0
 set row_gap 2.0
 set east_x [expr {$west_x + $sram_width + $channel}]
 
+source $::env(XFB_FLOW_SCRIPTS)/macro_tracks.tcl
+set south_y [track_y $block fakeram_256x64 $south_y]
+set north_y [track_y $block fakeram_256x64 [expr {$south_y + $sram_height + $row_gap}]]
+
 set sites [list \
   [list $west_x $south_y MY] \
   [list $east_x $south_y R0] \
-  [list $west_x [expr {$south_y + $sram_height + $row_gap}] MY] \
-  [list $east_x [expr {$south_y + $sram_height + $row_gap}] R0] ]
+  [list $west_x $north_y MY] \
+  [list $east_x $north_y R0] ]
 
 foreach name $srams site $sites {
   lassign $site x y orient
