@@ -169,7 +169,28 @@ def check_macros(block, target, width, height):
                     room = min(room, face - other[2])
         check(f"pin channel {inst.getName()}", room >= target["pin_channel"] - 0.01,
               f"{room:.2f} um of logic channel in front of its pins, plan {target['pin_channel']}")
+        check_pin_tracks(block, inst)
     return macros
+
+
+def check_pin_tracks(block, inst):
+    # A macro between two M4 tracks leaves its M4 pin stubs without access.
+    layer = block.getDataBase().getTech().findLayer("M4")
+    grid = block.findTrackGrid(layer)
+    tracks = set(grid.getGridY()) if grid else set()
+    off = 0
+    total = 0
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.getSigType() != "SIGNAL":
+            continue
+        if not any(shape.getTechLayer() == layer for mpin in mterm.getMPins() for shape in mpin.getGeometry()):
+            continue
+        pin = iterm.getBBox()
+        total += 1
+        if (pin.yMin() + pin.yMax()) // 2 not in tracks:
+            off += 1
+    check(f"pin tracks {inst.getName()}", total > 0 and off == 0, f"{off} of {total} M4 pins off the M4 tracks")
 
 
 def check_legal(block, width, height):
