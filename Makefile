@@ -98,6 +98,27 @@ check-xprop:
 check-xprop-bad:
 	$(PYTHON) scripts/four_state_sim.py --self-test
 
+# Full sign-off from a clean checkout: both levels to GDS, signoff at each
+# level, slice first, then the project's own checks. Every step runs, and the
+# target fails at the end unless both levels say SIGNOFF PASS and every check
+# passed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CHECKS := check-scan-slice check-scan-top check-xprop check-floorplan-slice check-floorplan-top \
+  check-flat-timing report-clocks check-slvt check-ir-clock ir-maps
+
+signoff: layout
+	@failed=""; \
+	mkdir -p $(BUILD)/signoff; \
+	for level in xfb_slice xfb; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level 2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	  tail -n 1 $(BUILD)/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SLICE_STAGE=6_final TOP_STAGE=6_final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS at both levels and every project check passed"
+
 # What continuous integration runs
 ci:
 	bash .ci/run

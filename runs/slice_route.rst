@@ -89,3 +89,46 @@ themselves. The routed database and sign-off's extraction decide.
 The next closure pass drives each SRAM clock pin from its own clock buffer
 instead of loading a trunk, and keeps the HB cells to single-load hold
 repair.
+
+Full rerun from synthesis (P10)
+-------------------------------
+
+P10 ran the slice from synthesis with every fix above: SRAM rows on the M4
+pin tracks, a clock buffer beside each SRAM clock pin, leaves of 20 sinks
+within 20 um, and ``scan_en`` bounded by the shift period. The tree stage
+ended clean (setup +0.54 ps after its repair, hold met within the 10 ps
+margin with 2 hold buffers), and global routing then failed:
+
+::
+
+   M2              298879        178564           59.74%             3 /  0 / 10
+   M4              319768        171578           53.66%             2 /  0 / 13
+   M5              377874        123711           32.74%             0 /  2 /  7
+   M6              274468        118024           43.00%             1 /  0 /  4
+   Total          1684194        847281           50.31%             6 /  2 / 34
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowed gcell but one lay in the 12 um strip above the SRAM block
+(x 38 to 50 um, y 102 to 108 um), in horizontal wires of the input register
+(``u_in``) and the broadcast feedthrough. The placer had packed that strip
+to 70 to 77% of its area, against 35 to 65% in the logic east of the block.
+The broadcast and its feedthrough cross the block there on M2 and M4, since
+the SRAMs block those layers.
+
+The same run showed the pins placed across the die edge: ``place_pin`` centers
+the shape on its location, so every side pin reached 0.1 um past the outline
+(``GRT-0036 Pin in_data[155] is outside die area``). The top's pins had the
+same fault.
+
+Fix
+---
+
+* The strips above and below the block carry partial placement blockages
+  of 45% during global placement. A trial placement of P10's database with
+  them brought the north strip from 60 to 73% down to 27 to 37%, and the
+  cells went to the east half. The blockages are removed after global
+  placement, since the detailed placer takes them as hard.
+* Pins at both levels are placed half their length inside the edge, and the
+  floorplan check fails on a pin shape that crosses the die edge. On P10's
+  database it reported ``FAIL pins inside die: 1472 pin shapes cross the die
+  edge``.

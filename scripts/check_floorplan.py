@@ -101,6 +101,18 @@ def pin_side(block, rect, width, height):
     return "inside"
 
 
+def check_pins_inside(block, width, height):
+    outside = []
+    for bterm in block.getBTerms():
+        rect, _ = pin_box(block, bterm)
+        if rect is None:
+            continue
+        x1, y1, x2, y2 = rect
+        if x1 < -0.0005 or y1 < -0.0005 or x2 > width + 0.0005 or y2 > height + 0.0005:
+            outside.append(bterm.getName())
+    check("pins inside die", not outside, f"{len(outside)} pin shapes cross the die edge" + (f", first {outside[0]}" if outside else ""))
+
+
 def check_outline(block, target, settings):
     die = box(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
@@ -492,8 +504,10 @@ def main():
     check_keepouts(block, target, not arguments.global_placement)
     if target is SLICE:
         check_utilization(block, target)
+        check_pins_inside(block, width, height)
         slice_pins(block, width, height)
     else:
+        check_pins_inside(block, width, height)
         top_pins(block, width, height, target)
         check_slices(block, target, height)
         west, east = target["center"]

@@ -41,6 +41,11 @@ proc edge_row {names x y} {
 }
 set slot [expr {2 * $::m5_pitch}]
 
+# Center each pin half its length inside the edge, since place_pin centers the
+# shape on the location
+set inset 0.1
+set north_y [expr {$die_height - $inset}]
+
 # Attribute input centered on the north edge of the center, with clk and
 # rst_n in its middle
 set center_x [expr {$die_width / 2.0}]
@@ -51,21 +56,21 @@ set attr_low [lrange $attr_data $half end]
 set attr_control [port_group $block {attr_valid attr_sop attr_eop attr_ready}]
 set west_half [concat $attr_high [lrange $attr_control 0 1]]
 set east_half [concat [lrange $attr_control 2 end] $attr_low]
-edge_row $west_half [expr {$center_x - 2.0 - [llength $west_half] * $slot}] $die_height
-edge_row [port_group $block {clk}] [expr {$center_x - 0.5}] $die_height
-edge_row [port_group $block {rst_n}] [expr {$center_x + 0.5}] $die_height
-edge_row $east_half [expr {$center_x + 2.0}] $die_height
+edge_row $west_half [expr {$center_x - 2.0 - [llength $west_half] * $slot}] $north_y
+edge_row [port_group $block {clk}] [expr {$center_x - 0.5}] $north_y
+edge_row [port_group $block {rst_n}] [expr {$center_x + 0.5}] $north_y
+edge_row $east_half [expr {$center_x + 2.0}] $north_y
 
 # AXI4 centered on the south edge
 set axi [port_group $block {axi_aw* axi_b* axi_wvalid axi_wready axi_wlast axi_wstrb* axi_wdata*}]
-edge_row $axi [expr {$center_x - [llength $axi] * $slot / 2.0}] 0
+edge_row $axi [expr {$center_x - [llength $axi] * $slot / 2.0}] $inset
 
 # AHB-Lite, its clock and reset at the west end of the south edge
 set ahb [port_group $block {hclk hresetn ahb_*}]
-edge_row $ahb 5.0 0
+edge_row $ahb 5.0 $inset
 
 # Scan at the east end of the south edge
 set scan [port_group $block {scan_en scan_mode scan_in* scan_out*}]
-edge_row $scan [expr {$die_width - 5.0 - [llength $scan] * $slot}] 0
+edge_row $scan [expr {$die_width - 5.0 - [llength $scan] * $slot}] $inset
 
 puts "pins: $::placed of [llength [$block getBTerms]] placed"

@@ -60,3 +60,17 @@ foreach name $srams {
   odb::dbBlockage_create $block [$bbox xMin] [$bbox yMax] [$bbox xMax] $y2
 }
 puts "macros: $halo um placement halo around [llength $srams] macros"
+
+# Hold the strips above and below the block to 45% cells. The broadcast and
+# its feedthrough cross the block there on M2 and M4, and at the placer's
+# 70 to 77% the north strip overflowed in global routing (run P10).
+set strip_density 45
+set block_x2 [expr {int(($east_x + $sram_width + $halo) * $dbu)}]
+set bottom [[$block findInst [lindex $srams 0]] getBBox]
+set upper [[$block findInst [lindex $srams 3]] getBBox]
+set core [$block getCoreArea]
+foreach {y1 y2} [list [$core yMin] [expr {[$bottom yMin] - int($halo * $dbu)}] [expr {[$upper yMax] + int($halo * $dbu)}] [$core yMax]] {
+  set strip [odb::dbBlockage_create $block [$core xMin] $y1 $block_x2 $y2]
+  $strip setMaxDensity $strip_density
+}
+puts "macros: strips above and below the block held to $strip_density% cells"

@@ -45,6 +45,12 @@ set m4_pitch 0.048
 set slot_pitch [expr {2 * $m4_pitch}]
 set pin_size {0.2 0.024}
 
+# Center each pin half its length inside the edge, since place_pin centers the
+# shape on the location and a shape across the die edge reaches past the
+# block's abstract
+set inset 0.1
+set east_x [expr {$die_width - $inset}]
+
 set groups [list \
   108.0 [port_group $block {in_valid in_vlast in_plast in_data*}] \
   80.0  [port_group $block {cfg_valid cfg_addr* cfg_data* cmd_* stat_* in_credit}] \
@@ -55,14 +61,14 @@ foreach {top names} $groups {
   set track [expr {int(($top - $m4_offset) / $m4_pitch)}]
   foreach name $names {
     set y [expr {$m4_offset + $track * $m4_pitch}]
-    place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size $pin_size
-    place_pin -pin_name [far_partner $name] -layer M4 -location [list 0 $y] -pin_size $pin_size
+    place_pin -pin_name $name -layer M4 -location [list $east_x $y] -pin_size $pin_size
+    place_pin -pin_name [far_partner $name] -layer M4 -location [list $inset $y] -pin_size $pin_size
     incr placed 2
     incr track -2
     set near [near_partner $name]
     if {$near ne ""} {
       set y [expr {$m4_offset + $track * $m4_pitch}]
-      place_pin -pin_name $near -layer M4 -location [list $die_width $y] -pin_size $pin_size
+      place_pin -pin_name $near -layer M4 -location [list $east_x $y] -pin_size $pin_size
       incr placed
       incr track -2
     }
@@ -76,7 +82,7 @@ set m5_pitch 0.048
 set x 80.0
 foreach name [port_group $block {clk rst_n scan_en scan_mode scan_in* scan_out*}] {
   set track [expr {int(($x - $m5_offset) / $m5_pitch)}]
-  place_pin -pin_name $name -layer M5 -location [list [expr {$m5_offset + $track * $m5_pitch}] 0] -pin_size {0.024 0.2}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$m5_offset + $track * $m5_pitch}] $inset] -pin_size {0.024 0.2}
   incr placed
   set x [expr {$x + 1.0}]
 }
