@@ -337,9 +337,10 @@ Not checked
 Mutants that survive
 --------------------
 
-``signoff``'s mutant check, with the default draw, on the RTL of commit
-ac062e9 and the bench of commit 15b200d, catches 29 of 30 mutants at each
-level and 19 of 20 in control logic. The survivors are:
+``signoff``'s mutant check, with the default draw, on the frozen RTL (commit
+e679d8e) and the bench of commit 15b200d, catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic in the slice (sign-off run of the
+slice's function checks, this milestone). The slice's survivors are:
 
 .. list-table::
    :header-rows: 1
@@ -347,23 +348,28 @@ level and 19 of 20 in control logic. The survivors are:
    * - Level, mutant
      - Change
      - Why no run shows it
-   * - slice 25
-     - the feedthrough read bus's clock gate enabled by reset inverted
-     - Out of reset the register then loads every cycle, and the outer
-       slice drives 0 while its valid is 0, so the values are the same. The
-       stale beat it keeps during reset is masked by the merge, which loads
-       only when the scheduler expects a beat.
-   * - slice 95
-     - the gather result register loaded in every cycle
-     - Whenever the design skips a load the mutant loads zeros, and after a
-       beat the register already holds zeros. The outputs are the same.
-   * - top 22
-     - one entry of the gather's first-beat table for a 1-dword record in
-       lane 0 at alignment 2
-     - A 1-dword replica is at most 3 dwords, so at alignment 2 it never has
-       the second beat that would use the entry.
-   * - top 93
-     - the input FIFO's keep flag in ``xfb_attr_in``
-     - Not found yet. It needs a kept primitive's last beat held in the input
-       FIFO by missing slice credits while the next primitive arrives and is
-       discarded by an overflow. This is an open weakness of the bench.
+   * - slice 3
+     - the load condition of the input register's primitive-last flag
+       inverted
+     - ``in_plast`` is carried through every slice to ``ft_far_in_plast``,
+       but no slice reads it, and the outer slices' ``ft_far_in_plast`` is
+       left open at the top. No port can see the flag, so the flag and its
+       register serve no function. Removing them is an RTL change that is
+       still to be made.
+   * - slice 108
+     - the same load condition stuck at 0
+     - As for slice 3.
+   * - slice 97
+     - the gather result register's clock gate enabled during reset at all
+       times
+     - The register then loads in every cycle. Its lanes are zero while
+       no beat is gathered, so it holds the same values, and the outputs are
+       the same. The mutant changes only power.
+
+The top's survivors on the frozen RTL are listed in the records of its
+sign-off run. Those found before the freeze (RTL of commit ac062e9) were top
+22, one entry of the gather's first-beat table that a 1-dword replica at
+alignment 2 never uses, and top 93, the input FIFO's keep flag in
+``xfb_attr_in``, which needs a kept primitive's last beat held in the input
+FIFO by missing slice credits while the next primitive is discarded by an
+overflow. Top 93 is an open weakness of the bench.

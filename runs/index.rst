@@ -102,6 +102,77 @@ estimate. Hold is given at SS and FF.
      - not routed
      - 30,455, 4,482 um2
 
+   * - P6
+     - slice
+     - commit 393f8d0, final outline
+     - clock tree
+     - -109.5
+     - not read
+     - +7.3 (margin 10) / not read
+     - 14 gcells (25% reserve)
+     - not routed
+     - 53.0% placed
+   * - P7
+     - slice
+     - commit a3ef6da
+     - global route
+     - -95.6
+     - -1,427
+     - -84.2
+     - 0
+     - not routed
+     - as P6
+   * - P8
+     - slice
+     - commit e679d8e (frozen RTL)
+     - global route
+     - -292.1
+     - -79,223
+     - -294.5
+     - 0
+     - not routed
+     - as P6
+   * - P9
+     - slice
+     - as P8, leaves of 20 within 20 um
+     - detailed route, failed (DRT-0255, SRAM row off the M4 tracks)
+     - -305.3
+     - -27,491
+     - -235.3
+     - 0
+     - not routed
+     - as P6
+   * - P10
+     - slice
+     - as P8, SRAM clock buffers, rows on tracks
+     - global route, failed (GRT-0116)
+     - +0.5 after the tree
+     - 0
+     - within margin after the tree
+     - 34 in 8 gcells
+     - not routed
+     - 57.3% after the tree
+   * - T5
+     - top
+     - commit e679d8e, views of P6
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - own region 52.6%
+   * - T6
+     - top
+     - as T5, views of P9 from global route
+     - clock tree, trial
+     - -184 before repair
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - as T5
+
 Records:
 
 * ``synthesis.rst``: the first synthesis, cells per level and unit, and the

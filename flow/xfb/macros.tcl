@@ -57,8 +57,9 @@ foreach y $rows {
 
 # Keep a 1 um ring around each SRAM free of cells, for pin access. The
 # rings also fill the gap between the two rows. The slices need none,
-# because their rows are cut 3 um wide (MACRO_ROWS_HALO_X), which clears
-# the channels.
+# because their rows are cut 1 um wide (MACRO_ROWS_HALO_X). The rows left
+# in the channels and at the die's ends hold the tie cells of the outer
+# slices' unused inputs beside their pins.
 set halo [expr {int(1.0 * [$block getDefUnits])}]
 foreach name $srams {
   set bbox [[$block findInst $name] getBBox]
@@ -72,3 +73,29 @@ foreach name $srams {
   odb::dbBlockage_create $block [$bbox xMin] [$bbox yMax] [$bbox xMax] $y2
 }
 puts "macros: 1 um placement halo around [llength $srams] SRAMs"
+
+# Hold the spine under the slices to 20% cells during global placement,
+# away from the AHB-Lite and scan pins at its ends. Unheld, the placer drew
+# the register file along the spine toward the AHB-Lite pins, and its wires
+# overflowed the spine's horizontal tracks (run T7).
+set spine_density 20
+set end_zone [expr {int(40.0 * [$block getDefUnits])}]
+set core [$block getCoreArea]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xfb_slice"} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set spine_top [[lindex $slice_boxes 0] yMin]
+set center_west 0
+set center_east [$core xMax]
+foreach box $slice_boxes {
+  if {[$box xMax] < [$core xMax] / 2 && [$box xMax] > $center_west} { set center_west [$box xMax] }
+  if {[$box xMin] > [$core xMax] / 2 && [$box xMin] < $center_east} { set center_east [$box xMin] }
+}
+foreach {x1 x2} [list [expr {[$core xMin] + $end_zone}] $center_west $center_east [expr {[$core xMax] - $end_zone}]] {
+  set held [odb::dbBlockage_create $block $x1 [$core yMin] $x2 $spine_top]
+  $held setMaxDensity $spine_density
+}
+puts "macros: spine held to $spine_density% cells from [expr {$end_zone / [$block getDefUnits]}] um off the die's ends"

@@ -1,0 +1,46 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``e679d8e``. Later RTL changes need a reason from
+a report, a review or a failing test, and the bench's coverage runs in
+continuous integration from this point on.
+
+Changes before the freeze
+-------------------------
+
+The first clock trees and global routes of the slice called for three RTL
+changes. Each passed the bench unchanged (12 of 12 runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Report that called for it
+   * - ``393f8d0``
+     - The last stage of the top's slice reset pipeline moves into the slice,
+       so the slice's clock gates see a registered reset.
+     - P5 clock tree: the reset port reached the gates' enables through one
+       OR gate and missed the gating check by up to 183 ps
+       (``slice_clock_tree.rst``)
+   * - ``a3ef6da``
+     - The feedthrough read bus loads every cycle instead of behind a clock
+       gate.
+     - P6: the gate's enable came from the port ``ft_far_out_valid`` and
+       missed setup by 109.5 ps
+   * - ``e679d8e``
+     - The configuration banks, the outer slice's configuration copy and the
+       input register load by enable instead of port-driven clock gates.
+     - P7 after global routing: 96 ps gating misses on ``cfg_valid`` and
+       ``cfg_addr`` (``slice_route.rst``)
+
+Outline
+-------
+
+The plan's final outline comes from run P5's placed area at 53% utilization
+(section "Final outline" of the plan): the slice is 135.192 x 110 um and the
+top 783.624 x 121.5 um. The frozen RTL places at 54.2% of the slice's core
+in run P11 (``check_floorplan`` on its ``3_place.odb``), 1.2 points above the
+figure that the outline was derived from, because the load enables of
+``e679d8e`` added cells after the derivation. The outline has not been
+derived again, and the difference stands as an open item.

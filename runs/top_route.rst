@@ -1,0 +1,45 @@
+Top routing (T7, T8)
+====================
+
+These runs take the top from synthesis to routing on the final outline. The
+slice's timing views come from the slice's global route (P11) with
+placement-estimated parasitics, so that the top could start while the slice
+was in detailed routing. Sign-off reads the routed slice's views.
+
+Placement (T7)
+--------------
+
+T7 placed the top's own region at 52.9%, the center at 62.1% and the spine
+at 13.9%. The floorplan check passed all 49 of its checks, and the wires
+across the center's edges were 1,512 (west), 981 (east), 262 (north) and 345
+(south). After the tree the worst setup path ended on the enable of a
+write-output clock gate, ``u_axi_wr/g_skid[1].u_cg/u_icg/ENA``, at -38.1 ps
+(TNS -1,326 ps). Its enable comes from ``axi_wready``, a port with a 500 ps
+budget, while the gate is clocked ahead of the registers.
+
+Global routing congestion (T7)
+------------------------------
+
+Global routing of T7 was still removing overflow after 14 of its 30 extra
+iterations, with 20,000 overflowed gcells in its report, and was stopped.
+The report showed two causes.
+
+* The outer slices' unused inputs (``ft_far_*`` at the die's ends and
+  ``ft_near_*`` in the channels, 269 on the west slice alone) are tied to
+  constants. With the rows cut 3 um around every slice, no row was left in
+  the 3 um gaps at the die's ends or in the 5.6 um channels, so the placer
+  put all the tie cells in the spine, and their wires climbed the gaps to
+  pins up to 108 um high. The gaps have about 190 vertical tracks.
+* The placer drew the register file (``u_regs/u_reg_file``) along the spine
+  under the inner west slice, toward the AHB-Lite pins at the die's west end.
+  Its wires overflowed the spine's 10.8 um of horizontal tracks, where every
+  gcell over the slices has none.
+
+Fix (T8)
+--------
+
+* The rows are cut 1 um around the slices, so that the tie cells can sit in
+  the channels and gaps beside their pins.
+* The spine under the slices carries a 20% partial blockage during global
+  placement, except 40 um at each end where the AHB-Lite and scan pins are.
+  As in the slice, the blockage is removed after global placement.
