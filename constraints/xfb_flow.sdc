@@ -75,10 +75,17 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # times them against their own 4 ns budgets. Here their setup is not timed,
 # because a chain of a far slice crosses the whole block from the scan pins
 # at its east end. Their hold stays checked.
-set_input_delay {*}$core -max 200 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 200 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The last chain holds the hclk flops, so its ports count from hclk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core -max 200 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 200 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 200 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric -max 200 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
