@@ -13,6 +13,7 @@ BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',
 
 .PHONY: all model sim ci signoff-rtl synth place layout handoff signoff clean
 .PHONY: check-scan-slice check-scan-top check-scan-bad check-xprop check-xprop-bad
+.PHONY: check-slvt check-slvt-bad check-ir-clock check-ir-clock-bad ir-maps
 
 all: model sim
 
@@ -97,6 +98,45 @@ check-xprop:
 
 check-xprop-bad:
 	$(PYTHON) scripts/four_state_sim.py --self-test
+
+# SLVT share of both levels' final databases
+check-slvt:
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/slvt_share.py \
+	  $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+# The slice with SLVT cells swapped in past the limit, and a missing
+# database, must each fail
+check-slvt-bad:
+	mkdir -p $(BUILD)/slvt_share
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/slvt_share.py --bad $(SLICE_RESULTS)/6_final.odb \
+	  --work $(BUILD)/slvt_share > $(BUILD)/slvt_share/bad.log 2>&1; status=$$?; \
+	  grep '^slvt_share' $(BUILD)/slvt_share/bad.log; \
+	  test $$status -eq 1 && ! grep -q MISSED $(BUILD)/slvt_share/bad.log
+
+# Static IR at every clock buffer and gate from both levels' sign-off
+# runs, the top's drop at each slice's pins added to the slice's own
+IR_SLICE_RUN ?= $(BUILD)/signoff/xfb_slice
+IR_TOP_RUN ?= $(BUILD)/signoff/xfb
+
+check-ir-clock:
+	mkdir -p $(BUILD)/ir_clock_cells
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/ir_clock_cells.py \
+	  --slice $(IR_SLICE_RUN) --top $(IR_TOP_RUN) --report $(BUILD)/ir_clock_cells/cells.tsv
+
+# A clock buffer's supply pin sunk past the limit, a missing voltage file
+# and a line cut short must each fail
+check-ir-clock-bad:
+	mkdir -p $(BUILD)/ir_clock_cells
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/ir_clock_cells.py --bad \
+	  --slice $(IR_SLICE_RUN) --top $(IR_TOP_RUN) --work $(BUILD)/ir_clock_cells \
+	  > $(BUILD)/ir_clock_cells/bad.log 2>&1; status=$$?; \
+	  grep -E '^ir_clock_cells: (bad input|FAIL)' $(BUILD)/ir_clock_cells/bad.log; \
+	  test $$status -eq 1 && ! grep -q MISSED $(BUILD)/ir_clock_cells/bad.log
+
+# IR maps of the power-virus runs, one picture a level and rail
+ir-maps:
+	cd $(XFB_ROOT) && $(FLOW_OPENROAD) -python scripts/ir_map.py \
+	  --slice $(IR_SLICE_RUN) --top $(IR_TOP_RUN) --output $(BUILD)/ir_maps
 
 # Full sign-off from a clean checkout: both levels to GDS, signoff at each
 # level, slice first, then the project's own checks. Every step runs, and the

@@ -27,8 +27,9 @@ that the run is planned and has not been made.
        spine shrinks to 10 um and carries 103 wires at most.
      - Wire count of each center edge in the plan (30% of the side edges, 21%
        of the spine). Global route of the top with no overflow.
-     - Counted on the placed top (T4): 1,581 west, 1,001 east. Route not
-       run yet.
+     - Counted on the placed top (T7): 1,512 west, 981 east. Global
+       route of T8 overflows, over the center's two middle SRAM columns
+       rather than at the center's edges (``runs/top_route.rst``). Open.
    * - DR-2
      - A 170 x 96 um center holds the 2 x 4 staging array and about 3,800
        um\ :sup:`2` of logic at 99.6%. The plan reached 52% only by averaging
@@ -38,7 +39,8 @@ that the run is planned and has not been made.
        and the top's region near 53%.
      - Top floorplan and placement, with the utilization of the center and
        the spine reported apart.
-     - top placement T3: center 62.1%, spine 12.8%, own region 53.7%
+     - top placement T7 on the final outline: center 62.1%, spine 13.9%,
+       own region 52.9%
    * - DR-3
      - Four views, one buffer, 16-dword triangles offered every cycle.
        Triangle k enters at cycle 6k but its view 0 leaves at about 24k + 17,
@@ -146,8 +148,9 @@ that the run is planned and has not been made.
        steady part.
      - ``+test=workload`` (prints its cycles a triangle), then the IR runs of
        both levels
-     - workload at 24 cycles a triangle (bench, commit ac062e9). IR
-       not run yet
+     - workload at 24 cycles a triangle (bench, commit e679d8e). Slice IR
+       on it 0.30% against 1.2% (P11 sign-off). Top IR not run yet: the top
+       is not routed
    * - DR-13
      - One view, 4-dword record, 16-dword triangles. The W backlog never
        holds the input, the slice's input buffer fills, and a new vertex
@@ -168,8 +171,10 @@ that the run is planned and has not been made.
      - Every run starts with both resets at their minimum length.
        ``+test=reset_both``, the gate-level runs from random starts and the
        clock-domain crossing check of ``signoff``
-     - ``+test=reset_both`` passes (bench, commit ac062e9). Gate-level
-       runs and crossings not run yet
+     - ``+test=reset_both`` passes (bench, commit e679d8e). The slice's
+       gate-level runs (24 of 24) and crossings pass (P11 sign-off). The
+       top's synthesized netlist passes its gate-level runs; its final
+       netlist does not exist yet
    * - DR-15
      - Four views, one buffer, two vertices in. Clearing the enable stops the
        input at once, the third vertex never enters and the W burst never

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run that decided something has a record in this folder. Timing is at
-the slow corner (SS, 0.63 V, 100 C) in the functional mode, with ideal clocks
-and placement-estimated parasitics before the clock tree. The SRAM timing
-rests on typical-only Liberty with a 10% derate, so every slack here is an
-estimate. Hold is given at SS and FF.
+Every run that decided something has a record in this folder. Setup is at
+the slow corner (SS, 0.63 V, 100 C) in the functional mode, and hold at SS and
+FF. Up to the clock tree the clocks are ideal and the parasitics estimated
+from placement; later figures name their stage, and "sign-off" marks those of
+``signoff``'s own extraction. The SRAM timing rests on typical-only Liberty
+with a 10% derate, so every slack that involves an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +174,58 @@ estimate. Hold is given at SS and FF.
      - not routed
      - as T5
 
+   * - P11
+     - slice
+     - commit e679d8e (frozen RTL), strips held to 45%, pins inside the die
+     - GDS, sign-off
+     - -90.7 (sign-off, SS)
+     - -8,909 (sign-off)
+     - hold -10.3 / -63.3 (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - 54.2% placed, 5,555 um2 cells
+   * - T7
+     - top
+     - commit e679d8e, slice views from P11's global route
+     - global route, stopped
+     - -38.1 after the tree
+     - -1,326
+     - within margin after the tree
+     - over 10,000 gcells
+     - not routed
+     - own region 52.9%
+   * - T8
+     - top
+     - as T7, rows cut 1 um, spine held to 20%
+     - global route, stopped
+     - -4.2 after the tree
+     - -1,290
+     - -0.3 after the tree
+     - over 10,000 gcells (center)
+     - not routed
+     - as T7
+   * - T9
+     - top
+     - as T8, trial fence of the staging logic
+     - global placement, failed (GPL-0305)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records:
 
 * ``synthesis.rst``: the first synthesis, cells per level and unit, and the
   choice of ``GATHER_DWORDS``.
 * ``slice_place.rst``: runs P1 to P5.
 * ``top_place.rst``: runs T1 to T4.
+* ``slice_clock_tree.rst``: runs P4 to P6, the slice's clock tree.
+* ``slice_route.rst``: runs P7 to P10, the slice's global and detailed routing.
+* ``slice_signoff.rst``: run P11, the slice routed to GDS and signed off.
+* ``top_route.rst``: runs T7 to T9, the top's global routing.
+* ``rtl_freeze.rst``: the RTL freeze and the changes before it.
 
-Pictures: ``xfb_slice_place.png`` (P5) and ``xfb_place.png`` (T4).
+Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4) and
+``xfb_slice_route.png`` (P11, routed).

@@ -6,6 +6,7 @@ xfb,bench_tri2_cycles,12
 xfb,bench_tri4_cycles,24
 xfb,bench_workload_from_ns,763.8
 xfb,bench_workload_to_ns,5587.8
+xfb,synth_cells,27264
 xfb_slice,bench_cycles,6577
 xfb_slice,bench_latency_cycles,22
 xfb_slice,bench_tri1_cycles,12
@@ -13,3 +14,15 @@ xfb_slice,bench_tri2_cycles,12
 xfb_slice,bench_tri4_cycles,24
 xfb_slice,bench_workload_from_ns,763.8
 xfb_slice,bench_workload_to_ns,5587.8
+xfb_slice,cell_area_um2,5555.1
+xfb_slice,core_area_um2,14589.5
+xfb_slice,die_area_um2,14871.1
+xfb_slice,excepted_endpoints,0
+xfb_slice,exceptions,4
+xfb_slice,hold_slack_ns,-0.063314
+xfb_slice,period_ns,1
+xfb_slice,power_mw,26.4409
+xfb_slice,setup_slack_ns,-0.090728
+xfb_slice,synth_cells,34921
+xfb_slice,timed_endpoints,24784
+xfb_slice,wire_length_um,459328

@@ -43,3 +43,34 @@ Fix (T8)
 * The spine under the slices carries a 20% partial blockage during global
   placement, except 40 um at each end where the AHB-Lite and scan pins are.
   As in the slice, the blockage is removed after global placement.
+
+Global routing of T8
+--------------------
+
+With the ties beside their pins and the spine held, the overflow at the die's
+ends and along the spine was gone from the report after five extra
+iterations. What remained lay over the center's two middle SRAM columns
+(x 350 to 430 um, at every height), in horizontal wires of ``axi_wdata``, the
+staging write data and the SRAM read data. The placer had put the staging
+logic (``u_stage``) between x 386 and 448 um, next to the east pin channel,
+while the scheduler (``u_sched``) filled the west strip and the west pin
+channel. The wires of the four SRAMs whose pins face the west channel then
+cross the middle columns, where M6 is the only horizontal layer.
+
+Trial fence (T9)
+----------------
+
+T9 fenced the staging logic into the two pin channels with an exclusive
+region, on a copy of T8's floorplan. Global placement diverged after 695
+iterations:
+
+::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The region's two boxes are 80 um apart, and the placer reported the region's
+area as 11,471 um2 with 5,326 um2 of it fixed, which suggests that it took
+the boxes' bounding box, SRAM columns included. The center's floorplan is the
+next work at the top: the pin channels and the logic that serves each SRAM
+must be brought together, by the SRAMs' order and orientation or by a read
+and write path that is split per channel.

@@ -2,36 +2,39 @@
 
 Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine. It makes a transformed copy of every vertex for up to four views, formats the copies into up to four stream-out buffers and writes them to memory over AXI4 in API order. It is built in ASAP7 at 1.0 GHz as two hardened levels, the slice `xfb_slice` (placed four times) and the top `xfb`.
 
-![Placed top level, run T4](runs/xfb_place.png)
+![Routed slice, run P11](runs/xfb_slice_route.png)
 
-The design is not signed off. Both levels are placed on their designed
-floorplans, and neither has a clock tree, routing or a full `signoff` run
-yet. The figures below name their run, which `runs/index.rst` describes.
+The design is not signed off. The RTL is frozen at commit `e679d8e`
+(`runs/rtl_freeze.rst`). The slice is routed to GDS (run P11) and has had
+every `signoff` check, with four checks failing. The top is placed and has a
+clock tree, but its global routing overflows over the center's SRAM columns
+(runs T7 to T9), so it has no routed layout and none of its layout, logic or
+timing checks can pass yet. The figures below name their run, which
+`runs/index.rst` describes.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Static IR drop per rail, at 1.25 times power-virus power | 3% or less | not measured yet | |
-| Static IR drop at every clock buffer and clock gate, same load | 2% or less | not measured yet | |
-| Setup, `func`, slow corner, slice | closed on the final layout | +43.1 ps after placement, ideal clocks | P5, commit ac062e9 |
-| Setup, `func`, slow corner, top | closed on the final layout | -4.3 ps after placement, ideal clocks | T4, commit ac062e9 |
-| Hold, `func`, fast corner, slice and top | closed on the final layout | +0.5 ps and +1.0 ps after placement | P5, T4 |
-| Setup and hold, `shift` | closed on the final layout | not measured yet | |
-| SLVT share of cells, slice and top | 28% or less | 19.7% and 13.7% after placement | P5, T4 |
-| `latency_cycles` | 24 or less | 22 | bench, commit 15b200d |
-| `tri4_cycles` | 24 | 24 | bench, commit 15b200d |
-| `tri2_cycles` | 12 | 12 | bench, commit 15b200d |
-| `tri1_cycles` | 12 | 12 | bench, commit 15b200d |
-| Cells in a slice | about 23,000 (estimate) | 33,246 synthesized, 34,036 placed | first synthesis, P5 |
-| Cells in the top, its own | about 17,000 (estimate) | 26,405 synthesized, 30,455 placed | first synthesis, T4 |
-| Utilization of the slice and of the top's own region | 53% | 61.3% and 53.9% | P5, T4 |
+| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top not measured | P11 sign-off, commit e679d8e |
+| Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | CLOCKIR | P11 |
+| Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top not routed | P11 sign-off |
+| Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top not routed | P11 sign-off |
+| Setup, `shift` | closed on the final layout | slice met; top not routed | P11 sign-off |
+| SLVT share of cells | 28% or less at each level | SLVTFIG | P11 |
+| `latency_cycles` | 24 or less | 22 | sign-off bench, commit e679d8e |
+| `tri4_cycles` | 24 | 24 | sign-off bench, commit e679d8e |
+| `tri2_cycles` | 12 | 12 | sign-off bench, commit e679d8e |
+| `tri1_cycles` | 12 | 12 | sign-off bench, commit e679d8e |
+| Cells in a slice | about 23,000 (estimate) | 34,921 synthesized | P11 sign-off |
+| Cells in the top, its own | about 17,000 (estimate) | 27,264 synthesized | T8 sign-off size |
+| Utilization of the slice and of the top's own region | 53% | 54.2% and 52.9% placed | P11, T7 |
 
-Open items are listed in `signoff/pending`. In short: the slice's clock tree
-runs out of hold buffers, the top misses setup after placement by 4.3 ps,
-nothing is routed, IR drop and the shift mode are not measured, and one
-configuration (views 0 and 3 with a 1-dword record) has a latency of 25
-cycles. `GATHER_DWORDS` is 8, the only value that keeps two views at 12
-cycles a triangle, so the slice is about 45% over its cell estimate
-(`runs/synthesis.rst`).
+Closed: the bench, coverage and mutants at both levels; the slice's DRC,
+LVS, routing, equivalence, gate-level simulation, crossings and IR drop.
+Open, each in `signoff/pending` with its figure: the slice's setup and hold,
+clock-pin slew, signal slew and one unread input; the top's routing and
+everything after it; flat timing across the levels; the latency of one
+configuration (25 cycles against 24); the slice's placed utilization, 1.2
+points above the 53% that its outline was derived from.
 
 ## Tools
 
@@ -48,6 +51,9 @@ cycles a triangle, so the slice is about 45% over its cell estimate
 | `make sim` | builds the testbench with Verilator and runs every bench run |
 | `make synth` | synthesizes both levels |
 | `make place` | takes both levels through placement |
+| `make layout` | takes both levels to GDS, the slice's timing views between them |
+| `make handoff` | builds the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | rebuilds both levels from a clean checkout, then runs `signoff` at each level and the project's own checks |
 | `make ci` | runs what continuous integration runs |
 
 The test command is `bash .ci/run`.
