@@ -15,11 +15,11 @@ timing checks can pass yet. The figures below name their run, which
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top not measured | P11 sign-off, commit e679d8e |
-| Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | CLOCKIR | P11 |
+| Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | slice alone 0.32% (VDD) and 0.34% (VSS) at its clock buffers, against its 0.6% share; the sum with the top's drop not measured | P11 sign-off, `scripts/ir_clock_cells.py --slice-only` |
 | Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top not routed | P11 sign-off |
 | Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top not routed | P11 sign-off |
 | Setup, `shift` | closed on the final layout | slice met; top not routed | P11 sign-off |
-| SLVT share of cells | 28% or less at each level | SLVTFIG | P11 |
+| SLVT share of cells | 28% or less at each level | slice 20.9% (8,118 of 38,868 cells); top 12.9% after its clock tree, not final | P11 `6_final.odb`, T8 `4_cts.odb` |
 | `latency_cycles` | 24 or less | 22 | sign-off bench, commit e679d8e |
 | `tri4_cycles` | 24 | 24 | sign-off bench, commit e679d8e |
 | `tri2_cycles` | 12 | 12 | sign-off bench, commit e679d8e |
