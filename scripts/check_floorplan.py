@@ -272,7 +272,11 @@ def check_utilization(block, target, regions=None, name="utilization", skip=()):
     area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in regions)
     used = 0.0
     for inst in block.getInsts():
-        if not inst.isPlaced() or inst.getMaster().getName() in skip:
+        master = inst.getMaster().getName()
+        if not inst.isPlaced() or master in skip:
+            continue
+        # Fill and decap cells of a routed database are not utilization
+        if master.startswith(("FILLER", "DECAP")):
             continue
         x1, y1, x2, y2 = box(block, inst.getBBox())
         for rx1, ry1, rx2, ry2 in regions:
