@@ -14,6 +14,7 @@ BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',
 .PHONY: all model sim ci signoff-rtl synth place layout handoff signoff clean
 .PHONY: check-scan-slice check-scan-top check-scan-bad check-xprop check-xprop-bad
 .PHONY: check-slvt check-slvt-bad check-ir-clock check-ir-clock-bad ir-maps
+.PHONY: check-flat-timing check-flat-timing-bad report-clocks
 
 all: model sim
 
@@ -98,6 +99,19 @@ check-xprop:
 
 check-xprop-bad:
 	$(PYTHON) scripts/four_state_sim.py --self-test
+
+# Flat timing of the top with its four slices, both modes, slow and fast
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py --work $(BUILD)/flat_timing
+
+# A tighter clock, lost output delays, a misplaced SPEF, a missing file and
+# a broken SDC must each fail
+check-flat-timing-bad:
+	$(PYTHON) scripts/flat_timing.py --self-test --work $(BUILD)/flat_timing_bad
+
+# Clock latency and skew of each level alone and flat, without a verdict
+report-clocks:
+	$(PYTHON) scripts/flat_timing.py --clocks --work $(BUILD)/clock_report
 
 # SLVT share of both levels' final databases
 check-slvt:
