@@ -129,7 +129,9 @@ that the run is planned and has not been made.
      - 1.2% for the top and 1.2% for the slice. Clock cells 1.0% at the slice
        pins and 0.6% inside. A script adds both levels at every clock cell.
      - IR clock-cell script on the final runs of both levels
-     - not run yet
+     - slice alone 0.32% (VDD) and 0.34% (VSS) at its clock buffers
+       against its 0.6% (P11 sign-off). The sum with the top's drop is not
+       run yet: the top is not routed
    * - Minor
      - A slice reset pipeline deeper than the top's could lose the first beat
        after reset.
