@@ -32,7 +32,10 @@ Sign-off
 --------
 
 The function checks ran first, on the RTL alone, and the rest on the routed
-database. Both runs are recorded in ``signoff.csv``.
+database. Both runs are recorded in ``signoff.csv``. A whole run of every
+check afterwards, with the misses listed in ``signoff/pending``, ended
+``SIGNOFF OPEN xfb_slice (not signed off): 24 passed; open: structure, slack,
+clocks, electrical``.
 
 .. list-table::
    :header-rows: 1
