@@ -18,6 +18,7 @@
     "rtl/xfb_regs.sv",
     "rtl/xfb_attr_in.sv",
     "rtl/xfb_sched.sv",
+    "rtl/xfb_select_or.sv",
     "rtl/xfb_merge.sv",
     "rtl/xfb_stage.sv",
     "rtl/xfb_axi_wr.sv",

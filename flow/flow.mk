@@ -6,7 +6,9 @@ XFB_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 FLOW_BUILD := $(XFB_ROOT)/build/flow
 FLOW_RTL_DIR ?= $(XFB_ROOT)/rtl
-FLOW_SLICE_RTL := $(filter-out $(FLOW_RTL_DIR)/xfb.sv,$(wildcard $(FLOW_RTL_DIR)/*.sv))
+# The slice reads only its own sources, as listed for its sign-off, so that
+# changes to the top's units leave its stages current
+FLOW_SLICE_RTL := $(addprefix $(XFB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(XFB_ROOT)/designs/xfb_slice.json'))['files']))"))
 FLOW_TOP_RTL := $(wildcard $(FLOW_RTL_DIR)/*.sv)
 
 # The slice's views come from its repaired placement until its clock tree

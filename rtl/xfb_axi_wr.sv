@@ -342,7 +342,6 @@ module xfb_axi_wr (
   logic [1:0][1:0]   skid_buf;
   logic [1:0]        skid_load_ready;
   logic [1:0]        skid_load_wait;
-  logic [1:0]        skid_load;
   logic              out_free;
 
   // Apply WREADY last, as the select between two prepared outcomes
@@ -362,7 +361,6 @@ module xfb_axi_wr (
     assign fill               = in_valid && (skid_write_ptr == 1'(i));
     assign skid_load_ready[i] = fill && skid_any;
     assign skid_load_wait[i]  = fill && (skid_any || axi_wvalid);
-    assign skid_load[i]       = axi_wready ? skid_load_ready[i] : skid_load_wait[i];
   end
 
   always_ff @(posedge clk) begin
@@ -379,9 +377,12 @@ module xfb_axi_wr (
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic skid_clk;
 
+    // Gate the entry on the stalled-case load, which covers both cases and
+    // leaves WREADY out of the gate's enable. The extra load writes only an
+    // entry that is not valid.
     xfb_clock_gate u_cg (
       .clk     (clk),
-      .enable  (skid_load[i]),
+      .enable  (skid_load_wait[i]),
       .scan_en (scan_en),
       .gclk    (skid_clk)
     );

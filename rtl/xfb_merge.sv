@@ -21,14 +21,22 @@ module xfb_merge (
 );
 
   // Mask and combine the read buses
-  logic [255:0] bus_or;
+  //
+  // Each side's two slices are combined first, in a unit of its own, so that
+  // the gates stay beside that side's slice pins and only one bus crosses
+  // the center from each side.
+  logic [1:0][255:0] side_or;
+  logic [255:0]      bus_or;
 
-  for (genvar d = 0; d < 8; d++) begin : g_dword
-    assign bus_or[32*d +: 32] = (slice_out_data[0][32*d +: 32] & {32{slice_out_dwen[0][d]}})
-                              | (slice_out_data[1][32*d +: 32] & {32{slice_out_dwen[1][d]}})
-                              | (slice_out_data[2][32*d +: 32] & {32{slice_out_dwen[2][d]}})
-                              | (slice_out_data[3][32*d +: 32] & {32{slice_out_dwen[3][d]}});
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    xfb_select_or #(.WAYS(2), .WIDTH(256), .LANES(8)) u_side_or (
+      .data   ({slice_out_data[side + 2], slice_out_data[side]}),
+      .enable ({slice_out_dwen[side + 2], slice_out_dwen[side]}),
+      .result (side_or[side])
+    );
   end
+
+  assign bus_or = side_or[0] | side_or[1];
 
   // Merge stage
   logic         merge_valid;

@@ -197,12 +197,19 @@ module xfb_stage (
     end
   end
 
-  always_comb begin
-    rd_data = bypass_data & {256{data_select[8]}};
-    for (int m = 0; m < 8; m++) begin
-      rd_data = rd_data | (bank_rdata[m] & {256{data_select[m]}});
-    end
+  // Combine the four banks of each pin channel first, in a unit of its own,
+  // so that only one read bus leaves each channel
+  logic [1:0][255:0] channel_rdata;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+    xfb_select_or #(.WAYS(4), .WIDTH(256), .LANES(1)) u_read_or (
+      .data   (bank_rdata[4*channel +: 4]),
+      .enable (data_select[4*channel +: 4]),
+      .result (channel_rdata[channel])
+    );
   end
+
+  assign rd_data = channel_rdata[0] | channel_rdata[1] | (bypass_data & {256{data_select[8]}});
 
   always_comb begin
     idle = !hold_valid;

@@ -1,10 +1,14 @@
 include = "signoff/xfb_slice.limits.toml"
 design = "designs/xfb_slice.json"
 
+# Flow variant of the routed slice (base, or eco after the closure round)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/xfb_slice/results/asap7/xfb_slice/base/1_2_yosys.v"
-odb = "build/flow/xfb_slice/results/asap7/xfb_slice/base/6_final.odb"
-gds = "build/flow/xfb_slice/results/asap7/xfb_slice/base/6_final.gds"
+synth = "build/flow/xfb_slice/results/asap7/xfb_slice/$variant/1_2_yosys.v"
+odb = "build/flow/xfb_slice/results/asap7/xfb_slice/$variant/6_final.odb"
+gds = "build/flow/xfb_slice/results/asap7/xfb_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

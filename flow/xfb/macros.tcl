@@ -33,25 +33,35 @@ foreach {name x orient} $slice_sites {
   puts "macros: $name at $x $slice_y $orient"
 }
 
-# Staging SRAMs in the center (x 284.46 to 499.16), two rows of two facing
-# pairs. In each pair the west macro is mirrored (MY), so both put their
-# pins on the 20 um channel between them, and the two banks of a buffer
-# sit side by side. The band below the array is for the merge and the W
-# path, the band above for the input register.
+# Staging SRAMs in the center (x 284.46 to 499.16), two pin channels of
+# four banks each. Around a channel the west macros are mirrored (MY), so
+# that all four put their pins on it. Each channel holds the banks that its
+# read select combines (banks 0 to 3 west, 4 to 7 east), and a buffer's two
+# banks sit side by side in one row. The strips at the center's ends hold
+# the merge's side selects beside the slice pins, and the strip between the
+# pairs and the bands above and below the array the staging registers and
+# the W path.
 set srams [instances_of $block fakeram7_64x256]
 if {[llength $srams] != 8} { error "expected 8 fakeram7_64x256, found [llength $srams]" }
 set sram_width 33.25
-set sram_height 46.8
-set columns [list 298.46 MY 351.71 R0 398.96 MY 452.21 R0]
+set center_x1 284.46
+set end_strip $::env(XFB_SRAM_END_STRIP)
+set channel $::env(XFB_SRAM_CHANNEL)
+set pair_width [expr {2 * $sram_width + $channel}]
+set pair_west [expr {$center_x1 + $end_strip}]
+set pair_east [expr {499.16 - $end_strip - $pair_width}]
 source $::env(XFB_FLOW_SCRIPTS)/macro_tracks.tcl
 set rows [list [track_y $block fakeram7_64x256 14.0] [track_y $block fakeram7_64x256 62.0]]
 set index 0
-foreach y $rows {
-  foreach {x orient} $columns {
-    set name [lindex $srams $index]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-    puts "macros: $name at $x $y $orient"
-    incr index
+foreach pair_x [list $pair_west $pair_east] {
+  foreach y $rows {
+    foreach {x orient} [list $pair_x MY [expr {$pair_x + $sram_width + $channel}] R0] {
+      set name [lindex $srams $index]
+      set x [expr {round($x * 100) / 100.0}]
+      place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+      puts "macros: $name at $x $y $orient"
+      incr index
+    }
   }
 }
 

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = xfb_slice
 export PLATFORM = asap7
 
 # Sources and constraints
-XFB_RTL ?= $(filter-out $(XFB_ROOT)/rtl/xfb.sv,$(wildcard $(XFB_ROOT)/rtl/*.sv))
+XFB_RTL ?= $(addprefix $(XFB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(XFB_ROOT)/designs/xfb_slice.json'))['files']))"))
 export VERILOG_FILES = $(XFB_RTL)
 export SYNTH_HDL_FRONTEND = slang
 
