@@ -29,7 +29,7 @@ that the run is planned and has not been made.
        of the spine). Global route of the top with no overflow.
      - Counted on the placed top (T7): 1,512 west, 981 east. Global
        route of T8 overflows, over the center's two middle SRAM columns
-       rather than at the center's edges (``runs/top_route.rst``). Open.
+       rather than at the center's edges (run record "Top routing"). Open.
    * - DR-2
      - A 170 x 96 um center holds the 2 x 4 staging array and about 3,800
        um\ :sup:`2` of logic at 99.6%. The plan reached 52% only by averaging

@@ -366,10 +366,69 @@ slice's function checks, this milestone). The slice's survivors are:
        no beat is gathered, so it holds the same values, and the outputs are
        the same. The mutant changes only power.
 
-The top's survivors on the frozen RTL are listed in the records of its
-sign-off run. Those found before the freeze (RTL of commit ac062e9) were top
-22, one entry of the gather's first-beat table that a 1-dword replica at
-alignment 2 never uses, and top 93, the input FIFO's keep flag in
-``xfb_attr_in``, which needs a kept primitive's last beat held in the input
-FIFO by missing slice credits while the next primitive is discarded by an
-overflow. Top 93 is an open weakness of the bench.
+On the top, with the default draw, the check catches 28 of 30 mutants over
+all modules and 19 of 20 in control logic, on the RTL and bench of commit
+16a224d (sign-off run of the top's function checks, this milestone). The
+top's survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Why no run shows it
+   * - top 11
+     - ``beat_valid`` stuck at 0 in the merge's ``idle``, which then follows
+       ``merge_valid`` alone
+     - Equivalent, as shown below.
+   * - top 24
+     - in slice 3's gather, the entry of lane 0 for a 1-dword record at
+       alignment 2 in the table of the next beat's lane positions never
+       matches
+     - Equivalent, as shown below.
+   * - top 93
+     - the room check writes its result into entry 1 of the input FIFO as
+       well as into the entry of the primitive's first beat
+     - No run reaches the state that shows it. It is an open weakness of
+       the bench.
+
+Top 11 can change ``STATUS.IDLE`` only in a cycle in which the merge hands a
+beat to the staging store (``beat_valid``) while every other term of the
+idle condition in ``xfb_axi_wr`` holds. Such a cycle does not exist. The
+beat belongs to a burst whose request the scheduler raised with the burst's
+first command, seven or more cycles before the beat reaches the merge. From
+that command the burst is counted without a gap, first by ``pending``,
+``burst_valid`` and ``aw_req_valid`` in the scheduler, then by ``req_count``
+in the request queue, and from its AW load until the read of its last beat
+from the staging store by ``order_used``. A beat is read at the earliest in
+the cycle in which it is on ``beat_valid`` (the bypass), and ``order_used``
+is a register, so it still counts the burst in that cycle. ``STATUS.IDLE``
+and the write rule of the shaping registers therefore never change.
+
+Top 24 moves lane 0 of a replica's second command beat, for a replica of
+1-dword records that starts at alignment 2. Such a replica has 3 dwords at
+most, which end in lane 4 of its first beat. The scheduler ends the replica
+with that beat (``cur_end`` is 6 and ``replica_size`` at most 3, and the
+same holds for a joined replica), so the slice's next command beat is the
+first beat of another replica, which places every lane afresh. The wrong
+entry is never used. The ``buffers``, ``axi``, ``reset_core`` and
+``reset_both`` runs send such first beats, and a monitor in a scratch copy of
+the RTL saw no continuation beat after any of them. Top 22 of the earlier RTL
+was an entry of the same kind.
+
+Top 93 shows only if, in the cycle of a room check whose first beat is in
+entry 0 of the input FIFO, entry 1 still holds the last beat of the primitive
+before and no slice credit lets it leave. If the checked primitive is then
+discarded by an overflow, that kept beat is dropped with it, and the slices
+lose part of a written primitive. A slice must therefore hold 8 beats that
+it has not stored, after the admission counts have already let the next
+primitive in. A monitor in a scratch copy of the RTL was run on the twelve
+bench runs and on 880 random configurations (every vertex and primitive
+size, records of 1 to 16 dwords, random view and buffer sets, AXI profiles 0
+to 5, input idle from 0 to 50%, most of them into an overflow). It never saw
+a beat of one primitive still waiting at the next primitive's room check. In
+16 of 960 random configurations of the same kinds a slice ran out of credits
+while a beat waited, for 3 cycles at most, and each time ``w_busy`` was 29 or
+more, so the next primitive was held back for 6 cycles or more. The mutant
+is not proved equivalent, and it stays a survivor until a test or a proof
+settles it.

@@ -217,15 +217,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
 
 Records:
 
-* ``synthesis.rst``: the first synthesis, cells per level and unit, and the
-  choice of ``GATHER_DWORDS``.
-* ``slice_place.rst``: runs P1 to P5.
-* ``top_place.rst``: runs T1 to T4.
-* ``slice_clock_tree.rst``: runs P4 to P6, the slice's clock tree.
-* ``slice_route.rst``: runs P7 to P10, the slice's global and detailed routing.
-* ``slice_signoff.rst``: run P11, the slice routed to GDS and signed off.
-* ``top_route.rst``: runs T7 to T9, the top's global routing.
-* ``rtl_freeze.rst``: the RTL freeze and the changes before it.
+* First synthesis: cells per level and unit, and the choice of
+  ``GATHER_DWORDS``.
+* Slice placement: runs P1 to P5.
+* Top placement: runs T1 to T4.
+* Slice clock tree: runs P4 to P6.
+* Slice routing: runs P7 to P10, the slice's global and detailed routing.
+* Slice routing and sign-off: run P11, the slice routed to GDS and signed off.
+* Project checks on the routed slice: the project's own scripts on P11.
+* Top routing: runs T7 to T11, the top's global routing and its center.
+* RTL freeze: the freeze and the changes before and after it.
 
 Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4) and
 ``xfb_slice_route.png`` (P11, routed).

@@ -22,7 +22,7 @@ changes. Each passed the bench unchanged (12 of 12 runs).
        so the slice's clock gates see a registered reset.
      - P5 clock tree: the reset port reached the gates' enables through one
        OR gate and missed the gating check by up to 183 ps
-       (``slice_clock_tree.rst``)
+       (record "Slice clock tree")
    * - ``a3ef6da``
      - The feedthrough read bus loads every cycle instead of behind a clock
        gate.
@@ -32,7 +32,7 @@ changes. Each passed the bench unchanged (12 of 12 runs).
      - The configuration banks, the outer slice's configuration copy and the
        input register load by enable instead of port-driven clock gates.
      - P7 after global routing: 96 ps gating misses on ``cfg_valid`` and
-       ``cfg_addr`` (``slice_route.rst``)
+       ``cfg_addr`` (record "Slice routing")
 
 Outline
 -------
@@ -44,3 +44,27 @@ in run P11 (``check_floorplan`` on its ``3_place.odb``), 1.2 points above the
 figure that the outline was derived from, because the load enables of
 ``e679d8e`` added cells after the derivation. The outline has not been
 derived again, and the difference stands as an open item.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Report that called for it
+   * - ``16a224d``
+     - The staging read select is split into one unit per SRAM pin channel,
+       and the merge's bus select into one unit per side of the center
+       (``xfb_select_or``), so that synthesis keeps each channel's banks
+       and each side's slices together.
+     - T8 global route: the read data and merge nets made up most of the
+       60,553 units of overflow over the center's middle SRAM columns, since
+       each synthesized select gate mixed banks of both channels (record
+       "Top routing")
+   * - ``16a224d``
+     - The W skid entries' clock gates take the stalled-case load as enable,
+       which no longer depends on ``axi_wready``.
+     - T7 and T8 after the clock tree: the gate enable from the port missed
+       the gating check by 38.1 ps and 4.2 ps

@@ -1,5 +1,5 @@
-Top routing (T7, T8)
-====================
+Top routing (T7 to T11)
+=======================
 
 These runs take the top from synthesis to routing on the final outline. The
 slice's timing views come from the slice's global route (P11) with
@@ -74,3 +74,51 @@ the boxes' bounding box, SRAM columns included. The center's floorplan is the
 next work at the top: the pin channels and the logic that serves each SRAM
 must be brought together, by the SRAMs' order and orientation or by a read
 and write path that is split per channel.
+
+Read and merge selects per channel (T10, T11)
+---------------------------------------------
+
+A global route of T8's placement with two rip-up passes (60,553 units of
+overflow, M2, M4 and M6 only) named the nets in the overflowed gcells. The
+SRAM read data (``u_stage/bank_rdata``) appeared 41,270 times and the merge's
+buffered slice data 27,990 times. The synthesized read select had combined
+the banks of both pin channels in each gate (bit 5, for example, in
+``AO222`` of banks 6, 4 and 1, ``AO22`` of banks 2 and 0, and so on), so every
+bit crossed the middle SRAM columns up to three times. The merge's four-way
+select did the same with the two sides' slices.
+
+The read select of each pin channel and the select of each side's two slices
+are now units of their own, which hierarchical synthesis keeps, and each pin
+channel holds the four banks that its select combines (banks 0 to 3 west,
+4 to 7 east). The same probe, on 3_place.odb of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Center
+     - Overflow after 2 passes
+     - Overflow at the end
+     - Wire length (um)
+   * - T8
+     - 14 um end strips, 20 um channels, 14 um between the pairs
+     - 60,553
+     - stopped
+     - 786,942 (2 passes)
+   * - T10
+     - as T8, selects per channel
+     - 1,126
+     - 0 after 14 passes
+     - 649,603
+   * - T11
+     - 8 um end strips, 25.7 um between the pairs
+     - 1,385
+     - 0 after 13 passes
+     - 744,649
+
+T10 keeps the T8 widths and has the shorter wires, so it goes on to the clock
+tree. Its remaining early overflow lay over the east SRAM pair's west column
+(channel read buses) and, across the east slices, on two repeater chains of
+``scan_out[17]`` and ``scan_out[18]``: their buffers were legalized into the
+channels between the slices, where the wire between them must leave the
+channel to cross. The final passes routed them round through the spine.

@@ -1,6 +1,10 @@
 include = "signoff/xfb.limits.toml"
 design = "design.json"
 
+# Flow variant of the routed slice whose views the top reads
+[vars]
+slice_variant = "base"
+
 [files]
 synth = "build/flow/xfb/results/asap7/xfb/base/1_2_yosys.v"
 odb = "build/flow/xfb/results/asap7/xfb/base/6_final.odb"
@@ -68,9 +72,9 @@ model = ["rtl/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "xfb_slice"
-lef = "build/flow/xfb_slice/results/asap7/xfb_slice/base/xfb_slice.lef"
-gds = "build/flow/xfb_slice/results/asap7/xfb_slice/base/6_final.gds"
-lib = { slow = "build/flow/xfb_slice/results/asap7/xfb_slice/base/xfb_slice_slow.lib", typical = "build/flow/xfb_slice/results/asap7/xfb_slice/base/xfb_slice_typ.lib", fast = "build/flow/xfb_slice/results/asap7/xfb_slice/base/xfb_slice_fast.lib" }
+lef = "build/flow/xfb_slice/results/asap7/xfb_slice/$slice_variant/xfb_slice.lef"
+gds = "build/flow/xfb_slice/results/asap7/xfb_slice/$slice_variant/6_final.gds"
+lib = { slow = "build/flow/xfb_slice/results/asap7/xfb_slice/$slice_variant/xfb_slice_slow.lib", typical = "build/flow/xfb_slice/results/asap7/xfb_slice/$slice_variant/xfb_slice_typ.lib", fast = "build/flow/xfb_slice/results/asap7/xfb_slice/$slice_variant/xfb_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

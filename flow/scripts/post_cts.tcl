@@ -1,11 +1,11 @@
 # After the clock tree
 
-# Clock each SRAM from a buffer of its own beside its clock pin, fed from the
-# register tree one level above the leaf nearest to the pin. The SRAM's
-# 25 fF pin would slow a shared net, and its inputs need 50 ps of hold, so it
-# is clocked about as early as the registers' leaves. Where the tree builder
-# splits a clock into a macro tree and a register tree (NAME_regs), only the
-# register tree qualifies.
+# Clock each SRAM from a buffer of its own, fed from the register tree one
+# level above the leaf nearest to the pin. The SRAM's 25 fF pin would slow a
+# shared net, and its inputs need 50 ps of hold, so it is clocked about as
+# early as the registers' leaves. Where the tree builder splits a clock into a
+# macro tree and a register tree (NAME_regs), only the register tree
+# qualifies.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -33,16 +33,26 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} { error "post_cts: no register tree leaf of $root for $name" }
   set branch_net [[$best findITerm A] getNet]
 
-  # Place the buffer just outside the macro's halo, level with the pin
-  set macro_box [$inst getBBox]
-  set halo [expr {int(1.2 * $dbu)}]
-  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $halo}]
-  }
+  # Place the buffer just outside the macro's halo, level with the pin, or,
+  # at the top, beside that leaf, so that the buffer drives the wire to the
+  # pin. Placed at the pin there, its input wire hung on a shared net whose
+  # drivers stand up to 150 um away, and reached the buffer with 400 ps of
+  # slew and 135 ps of delay at the fast corner (run T12).
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
-  $buffer setLocation $x $pin_y
+  if {$::env(XFB_SRAM_CLOCK_BUFFER) eq "leaf"} {
+    lassign [$best getLocation] x y
+    set x [expr {$x + [[$best getMaster] getWidth]}]
+  } else {
+    set macro_box [$inst getBBox]
+    set halo [expr {int(1.2 * $dbu)}]
+    if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+      set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $halo}]
+    }
+    set y $pin_y
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
   $sram_net setSigType CLOCK
@@ -60,8 +70,16 @@ set ::clock_tree_built 1
 read_sdc $::env(XFB_FLOW_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold against them, then legalize
-repair_timing_helper
+# Repair setup and hold, then legalize. At the top, hold waits for the
+# clock tree's closure. Its register tree arrives up to 170 ps apart at the
+# fast corner (gated branches early, the east SRAM channel late), and hold
+# repair there ran 45 minutes into 5,500 iterations with 5.4 ns of hold TNS
+# left, on SRAM inputs whose setup paths forbid delay (run T10).
+if {$::env(XFB_HOLD_REPAIR)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 

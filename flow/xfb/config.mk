@@ -94,6 +94,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place
 export PRE_CTS_TCL = $(XFB_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(XFB_FLOW)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export XFB_SRAM_CLOCK_BUFFER = leaf
+export XFB_HOLD_REPAIR = 0
 
 # Final report, with resistance on the top's power-only layers
 export PRE_FINAL_REPORT_TCL = $(XFB_FLOW)/scripts/pre_final_report.tcl

@@ -76,6 +76,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place
 export PRE_CTS_TCL = $(XFB_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(XFB_FLOW)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export XFB_SRAM_CLOCK_BUFFER = pin
+export XFB_HOLD_REPAIR = 1
 
 # Register tree leaves of 20 sinks within 20 um. With the platform's
 # clusters of 30 within 50 um the free tree's registers spread over 79 ps at
