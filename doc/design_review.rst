@@ -27,9 +27,11 @@ that the run is planned and has not been made.
        spine shrinks to 10 um and carries 103 wires at most.
      - Wire count of each center edge in the plan (30% of the side edges, 21%
        of the spine). Global route of the top with no overflow.
-     - Counted on the placed top (T7): 1,512 west, 981 east. Global
-       route of T8 overflows, over the center's two middle SRAM columns
-       rather than at the center's edges (run record "Top routing"). Open.
+     - Counted on the placed top: 1,512 west and 981 east in T7, 1,272 and
+       610 in T10. T8 overflowed over the center's two middle SRAM columns
+       rather than at its edges. With the read and merge selects split per
+       pin channel and side, global route of T14 after the clock tree has
+       no overflow (run record "Top routing"). Passes.
    * - DR-2
      - A 170 x 96 um center holds the 2 x 4 staging array and about 3,800
        um\ :sup:`2` of logic at 99.6%. The plan reached 52% only by averaging

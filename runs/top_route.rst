@@ -1,4 +1,4 @@
-Top routing (T7 to T11)
+Top routing (T7 to T14)
 =======================
 
 These runs take the top from synthesis to routing on the final outline. The
@@ -122,3 +122,40 @@ tree. Its remaining early overflow lay over the east SRAM pair's west column
 ``scan_out[17]`` and ``scan_out[18]``: their buffers were legalized into the
 channels between the slices, where the wire between them must leave the
 channel to cross. The final passes routed them round through the spine.
+
+Clock tree and hold (T10, T12, T14)
+-----------------------------------
+
+The register tree of the top is balanced to the slices' clock pins, whose
+views carry the slices' own insertion delay, so its root passes 21 delay
+buffers (about 330 ps at the fast corner). Its gated branches come out
+early and the leaves in the east SRAM channel late. Before any repair, the
+worst hold path at the fast corner ran from ``u_stage/hold_data[199]``,
+clocked at 430 ps through its clock gate, to the write data of bank 6,
+clocked at 640 ps:
+
+::
+
+   clkbuf_3_3__f_clk_regs/Y (BUFx24_ASAP7_75t_L)    472.08
+   clkbuf_sram_6/A  slew 411.22   delay 132.10      604.34
+   clkbuf_sram_6/Y (BUFx12f_ASAP7_75t_L)            637.90
+   ...
+   -209.42   slack (VIOLATED)
+
+The flow's SRAM clock buffer stood at the SRAM pin, on a shared net whose
+driver stood 136 to 153 um away at the center's west side (probe T12). The
+buffer now stands beside the register leaf that feeds it, which saves its
+input the 400 ps slew, though the branch is no earlier (the same probe then
+read -193.7 ps). In T10, hold repair after the tree found 5,202 endpoints and
+ran 45 minutes into 5,560 iterations, with 5.4 ns of hold TNS and -76.3 ps
+left on SRAM control inputs (``we_in``, ``addr_in``), whose setup paths at the
+slow corner have no room for delay. It was stopped, and the top now repairs
+setup only, after the tree and after global routing, so that this pass
+reaches GDS. Hold at the top goes to the clock tree's closure: the tree's
+skew, not buffers, is the cause.
+
+T14 after the tree: setup -51.9 ps at ``u_axi_wr/u_out_cg/u_icg/ENA``, the W
+output register's clock gate, whose enable depends on ``axi_wready`` (the
+same kind of path as the skid gates before commit 16a224d). Global routing
+of T14 after the tree had no overflow on any layer, with 739,546 um of wire,
+in 5 minutes 22 seconds.

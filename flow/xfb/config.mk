@@ -82,6 +82,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
 
+# No repair after global routing in this pass. A repeater that it inserted
+# over a slice could not be legalized within the placer's reach (DPL-0036 on
+# wire11775, run T14), so the repairs of placement and the tree stand.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Placement
 export PLACE_DENSITY = 0.65
 export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
