@@ -132,8 +132,9 @@ that the run is planned and has not been made.
        pins and 0.6% inside. A script adds both levels at every clock cell.
      - IR clock-cell script on the final runs of both levels
      - slice alone 0.32% (VDD) and 0.34% (VSS) at its clock buffers
-       against its 0.6% (P11 sign-off). The sum with the top's drop is not
-       run yet: the top is not routed
+       against its 0.6% (P11 sign-off). Both levels added (T14 with P11):
+       3.82% at the top's ``clkbuf_sram_4``, 670 of 9,756 clock-cell rails
+       over 1.6%. Fails; the top's grid is the next work
    * - Minor
      - A slice reset pipeline deeper than the top's could lose the first beat
        after reset.

@@ -188,3 +188,18 @@ check-floorplan-bad:
 	  test $$status -ne 0 && \
 	  grep -q 'FAIL orientation' $(FLOW_BUILD)/check_floorplan_bad.log && \
 	  grep -q 'FAIL pin sides' $(FLOW_BUILD)/check_floorplan_bad.log
+
+# Closure ECO of the routed slice as flow variant eco, from the base
+# database and the parasitics of its sign-off run. The netlist from
+# synthesis is copied, because the ECO leaves the function unchanged.
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/xfb_slice/eco
+SLICE_ECO_SPEF ?= $(XFB_ROOT)/build/signoff/xfb_slice.full/parasitics
+
+.PHONY: eco-slice
+eco-slice:
+	mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_ECO_RESULTS)/1_2_yosys.v
+	$(ORFS_SLICE) FLOW_VARIANT=eco ECO_BASE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_ECO_SPEF) \
+	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_SLICE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc

@@ -214,6 +214,56 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -
      - -
      - -
+   * - T10
+     - top
+     - commit 16a224d (selects per channel and side, skid gate), T8 widths
+     - clock tree, stopped in hold repair
+     - -7.3 placed, -49.1 after the tree
+     - -1,591 placed
+     - -76.3 after 5,560 iterations (5,202 endpoints at the start)
+     - 0 (probe of the placement)
+     - not routed
+     - own region 52.1%, center 63.6%
+   * - T11
+     - top
+     - as T10, 8 um end strips
+     - placement, probe
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (probe of the placement)
+     - not routed
+     - not recorded
+   * - T12
+     - top
+     - as T10, probes of the SRAM clock buffer
+     - clock tree, no repair
+     - -205.5 before repair
+     - -64,661 before repair
+     - -193.7 FF before repair
+     - -
+     - -
+     - -
+   * - T14
+     - top
+     - commit 7fd7ffd, SRAM clock buffer beside its leaf, no hold repair
+     - GDS, sign-off
+     - -1,061.1 (sign-off, SS)
+     - -1,697,000 (sign-off)
+     - -475.6 / -425.2 (sign-off), not repaired
+     - 0
+     - 0 after detailed routing (sign-off routing passes)
+     - own region 53.2% after global routing, 4,816 um2 cells
+   * - P12
+     - slice
+     - ECO on P11 (``make -f flow/flow.mk eco-slice``)
+     - ECO routing, stopped (DRT-1231)
+     - +5.5 estimated after repair
+     - 0 estimated
+     - +31.4 / -7.0 estimated
+     - -
+     - 1,803 after the second pass (P12b)
+     - -
 
 Records:
 
@@ -225,8 +275,12 @@ Records:
 * Slice routing: runs P7 to P10, the slice's global and detailed routing.
 * Slice routing and sign-off: run P11, the slice routed to GDS and signed off.
 * Project checks on the routed slice: the project's own scripts on P11.
-* Top routing: runs T7 to T11, the top's global routing and its center.
+* Top routing: runs T7 to T14, the top's global routing, its center and its
+  clock tree.
+* Slice closure ECO: run P12.
 * RTL freeze: the freeze and the changes before and after it.
+* Top routing and sign-off: run T14 routed to GDS and signed off.
 
-Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4) and
-``xfb_slice_route.png`` (P11, routed).
+Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4),
+``xfb_slice_route.png`` (P11, routed) and ``xfb_route.png`` (T14, routed);
+IR maps ``ir_before_xfb_slice_*.png`` (P11) and ``ir_before_xfb_*.png`` (T14).

@@ -1,0 +1,237 @@
+# Slice closure ECO
+
+set_thread_count 4
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Routed base and sign-off parasitics
+read_db $::env(ECO_BASE_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(XFB_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {corner name} {slow SS fast FF} {
+  set spef $::env(ECO_SPEF_DIR)/$name.spef
+  if {![file exists $spef]} { error "eco: no sign-off parasitics $spef" }
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_stage {stage} {
+  foreach corner {slow fast} {
+    puts [format "eco: %-12s %-4s setup WNS %8.1f TNS %10.1f  hold WNS %7.1f TNS %9.1f" $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+report_stage base
+
+# Snapshot cells and connections
+#
+# A swap between threshold flavours keeps every pin shape, so the snapshot
+# keeps each master without its flavour and such a swap leaves the wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return [list $name [$inst getLocation]]
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [footprint $inst]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [lsort [lmap term [$net getITerms] { [$term getInst] getName }]]
+}
+
+# Free the sites
+remove_fillers
+detailed_placement
+
+# Buffer the scan output
+#
+# The last register of chain 2 sits at the north edge and drove the south
+# pin across the die. The buffer is placed beside the register.
+set port_net [[$block findBTerm {scan_out[2]}] getNet]
+foreach term [$port_net getITerms] {
+  if {[$term isOutputSignal]} { lassign [[$term getInst] getLocation] driver_x driver_y }
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports {scan_out[2]}] \
+  -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu - 1.08}]] \
+  -buffer_name port_buffer_scan_out_2 -net_name scan_out_2_port
+
+# Clock the SRAMs from the register tree's root
+#
+# The SRAM clock buffers hung on two third-level trunk nets whose long wires
+# made the SRAMs' clock 60 ps later than their launching registers at FF, so
+# the SRAMs' 50 ps hold needed stacks of hold buffers behind the write data
+# mux, on the read pointer's setup path. A feed buffer beside the root for
+# each SRAM pair clocks the SRAMs ahead of the registers instead.
+set root_net [$block findNet clknet_0_clk_regs]
+lassign [[$block findInst clkbuf_0_clk_regs] getLocation] root_x root_y
+foreach {pair buffers} {0 {clkbuf_sram_0 clkbuf_sram_1} 1 {clkbuf_sram_2 clkbuf_sram_3}} {
+  foreach name $buffers {
+    set term [[$block findInst $name] findITerm A]
+    $term disconnect
+    $term connect $root_net
+  }
+  set x [expr {double($root_x) / $dbu - 4.0}]
+  set y [expr {double($root_y) / $dbu + 1.08 * $pair}]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net clknet_0_clk_regs \
+    -load_pins [get_pins [lmap name $buffers { string cat $name /A }]] \
+    -location [list $x $y] -buffer_name clkbuf_sram_feed_$pair -net_name clknet_sram_feed_$pair
+}
+report_stage sram_clock
+
+# Remove hold buffers in the SRAM input cones that sit on setup paths
+#
+# With the SRAMs clocked early they no longer need them. The later hold
+# repair puts back only what each endpoint still needs.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "direction == input"]
+set sram_inputs [lsearch -all -inline -not -glob [lmap pin $sram_inputs { get_full_name $pin }] */clk]
+set hold_buffers {}
+foreach cell [get_fanin -to [get_pins $sram_inputs] -only_cells -levels 6 -flat] {
+  if {![string match HB* [get_property $cell ref_name]]} continue
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $output slack_max] < 50} { lappend hold_buffers [get_full_name $cell] }
+}
+puts "eco: removing [llength $hold_buffers] hold buffers from the SRAM input cones"
+if {[llength $hold_buffers]} { remove_buffers {*}$hold_buffers }
+report_stage buffers_out
+
+# Repair slew, setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+report_stage design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+report_stage setup
+repair_timing -hold -hold_margin 10 -setup_margin 0
+report_stage hold
+
+# Move clock pins off trunk nets
+#
+# Three registers hung on trunk nets far from their drivers, with up to
+# 190 ps of clock slew at TT. The reset register at the south edge has no
+# register tree leaf within 50 um, so it gets a clock buffer of its own.
+# The other two move to the nearest leaf of their own subtree. The moves
+# are plain reconnections, so they come after every resizer command, which
+# would stop on the changed nets' parasitics (EST-0104).
+set reset_clock [get_pins {reset_n$_DFF_P_/CLK}]
+lassign [[[sta::sta_to_db_pin $reset_clock] getInst] getLocation] reset_x reset_y
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $reset_clock \
+  -location [list [expr {double($reset_x) / $dbu}] [expr {double($reset_y) / $dbu + 1.08}]] \
+  -buffer_name clkbuf_reset -net_name clknet_reset
+foreach pin [get_pins {u_in/g_entry\[0\].body\[150\]$_DFF_P_/CLK u_out/ft_near_out_data\[206\]$_DFF_P_/CLK}] {
+  set term [sta::sta_to_db_pin $pin]
+  set trunk [$term getNet]
+  regexp {^clknet_\d+_\d+_(?:\d+_|_leaf_|_f_)?(.*)$} [$trunk getName] -> root
+  lassign [[$term getInst] getLocation] pin_x pin_y
+  set best ""
+  set best_distance -1
+  foreach candidate [$block getInsts] {
+    set name [$candidate getName]
+    if {![regexp {^clkbuf_leaf_\d+_} $name prefix] || [string range $name [string length $prefix] end] ne $root} continue
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no leaf of $root for [get_full_name $pin]" }
+  $term disconnect
+  $term connect [[$best findITerm Y] getNet]
+  puts "eco: [get_full_name $pin] from [$trunk getName] to [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+}
+
+# Legalize new and resized cells only
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [lindex [footprint $inst] 0]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr moved
+  }
+}
+puts "eco: legalizing $moved new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+check_placement -verbose
+
+# Destroy the wires of changed nets
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set terms [lsort [lmap term [$net getITerms] { [$term getInst] getName }]]
+  set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $terms}]
+  if {!$dirty} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[dict get $before_cells [$inst getName]] ne [footprint $inst]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {!$dirty} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend changed $net
+}
+puts "eco: rerouting [llength $changed] changed nets"
+
+# Clear the access to a blocked pin
+#
+# Detailed routing stopped on the scan enable of this register with
+# DRT-1231 (a pin without an access point), and stopped there again when
+# run a second time in the same session, which reuses the router's own copy
+# of the design. The nets of its cell and of every cell within 2 um are
+# therefore routed afresh.
+foreach pin [get_pins {u_vstore/g_row\[2\].row\[231\]$_DFF_P_/SE}] {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  set margin [expr {2 * $dbu}]
+  set cleared 0
+  foreach neighbour [$block getInsts] {
+    set other [$neighbour getBBox]
+    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} continue
+    if {[$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
+    foreach term [$neighbour getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: destroyed the wires of $cleared nets beside [get_full_name $pin]"
+}
+
+# Route the changes
+#
+# The incremental router starts only now, because its update of a net that
+# still has detailed wires and gained a pin stops with GRT-0703. Each changed
+# net is reconnected once so that the router takes it as changed. The flow's
+# track reserve for pin access made the router read the routed slice as
+# congested (GRT-0232), so the ECO keeps only a small reserve.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+global_route -start_incremental -allow_congestion
+foreach net $changed {
+  set term [lindex [$net getITerms] 0]
+  if {$term eq ""} continue
+  $term disconnect
+  $term connect $net
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+# Fill and write the variant
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

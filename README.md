@@ -4,37 +4,47 @@ Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine
 
 ![Routed slice, run P11](runs/xfb_slice_route.png)
 
-The design is not signed off. The RTL is frozen at commit `e679d8e`
-(`runs/rtl_freeze.rst`). The slice is routed to GDS (run P11) and has had
-every `signoff` check, with four checks failing. The top is placed and has a
-clock tree, but its global routing overflows over the center's SRAM columns
-(runs T7 to T9), so it has no routed layout and none of its layout, logic or
-timing checks can pass yet. The figures below name their run, which
-`runs/index.rst` describes.
+The design is not signed off. The RTL was frozen at commit `e679d8e`, and
+commit `16a224d` made two changes after the freeze, each with its reason
+from a report (run record "RTL freeze"). Both levels are routed to GDS with
+no routing violation, the slice in run P11 and the top in run T14, once the
+center's read and merge selects were split per SRAM pin channel and side.
+Every `signoff` check has run on both. The slice fails four checks, and the
+top fails on timing, clocks, slew and IR drop, since its clock tree is far
+from balanced and this pass repaired neither its hold nor anything after
+global routing. The figures below name their run, which the table of runs in
+`runs/` describes.
+
+![Routed top, run T14](runs/xfb_route.png)
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top not measured | P11 sign-off, commit e679d8e |
-| Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | slice alone 0.32% (VDD) and 0.34% (VSS) at its clock buffers, against its 0.6% share; the sum with the top's drop not measured | P11 sign-off, `scripts/ir_clock_cells.py --slice-only` |
-| Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top not routed | P11 sign-off |
-| Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top not routed | P11 sign-off |
-| Setup, `shift` | closed on the final layout | slice met; top not routed | P11 sign-off |
-| SLVT share of cells | 28% or less at each level | slice 20.9% (8,118 of 38,868 cells); top 12.9% after its clock tree, not final | P11 `6_final.odb`, T8 `4_cts.odb` |
-| `latency_cycles` | 24 or less | 22 | sign-off bench, commit e679d8e |
-| `tri4_cycles` | 24 | 24 | sign-off bench, commit e679d8e |
-| `tri2_cycles` | 12 | 12 | sign-off bench, commit e679d8e |
-| `tri1_cycles` | 12 | 12 | sign-off bench, commit e679d8e |
+| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top 3.44% (VDD) and 4.94% (VSS) | P11 and T14 sign-off |
+| Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | slice alone 0.32% (VDD) and 0.34% (VSS); both levels added 3.82% at the top's `clkbuf_sram_4` | P11, T14, `scripts/ir_clock_cells.py` |
+| Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top -1,061.1 ps (3,514 endpoints), also flat | P11 and T14 sign-off, flat timing |
+| Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top -425.2 ps (3,990 endpoints), not repaired | P11 and T14 sign-off |
+| Setup, `shift` | closed on the final layout | slice met; top met (+148.7 ps at SS) | P11 and T14 sign-off, flat timing |
+| SLVT share of cells | 28% or less at each level | slice 20.9% (8,118 of 38,868 cells); top 17.3% (of 30,585 cells) | P11 and T14 `6_final.odb` |
+| `latency_cycles` | 24 or less | 22 | sign-off bench, commit 16a224d |
+| `tri4_cycles` | 24 | 24 | sign-off bench, commit 16a224d |
+| `tri2_cycles` | 12 | 12 | sign-off bench, commit 16a224d |
+| `tri1_cycles` | 12 | 12 | sign-off bench, commit 16a224d |
 | Cells in a slice | about 23,000 (estimate) | 34,921 synthesized | P11 sign-off |
-| Cells in the top, its own | about 17,000 (estimate) | 27,264 synthesized | T8 sign-off size |
-| Utilization of the slice and of the top's own region | 53% | 54.2% and 52.9% placed | P11, T7 |
+| Cells in the top, its own | about 17,000 (estimate) | 27,530 synthesized; 151,294 at all levels | T14 sign-off |
+| Utilization of the slice and of the top's own region | 53% | 54.2% and 52.1% placed | P11, T10 |
 
-Closed: the bench, coverage and mutants at both levels; the slice's DRC,
-LVS, routing, equivalence, gate-level simulation, crossings and IR drop.
-Open, each in `signoff/pending` with its figure: the slice's setup and hold,
-clock-pin slew, signal slew and one unread input; the top's routing and
-everything after it; flat timing across the levels; the latency of one
-configuration (25 cycles against 24); the slice's placed utilization, 1.2
-points above the 53% that its outline was derived from.
+Closed: the bench, coverage and mutants at both levels; DRC, LVS, routing,
+equivalence, the RTL match, gate-level simulation, power and the SDC checks
+at the slice, and LVS, routing, antenna, equivalence, the RTL match,
+gate-level simulation, power and the SDC checks at the top; the top's global
+routing (design review DR-1). Open, each in `signoff/pending` with its
+figure: both levels' setup and hold, clock-pin slew and slew; the top's
+clock tree (770 ps of skew at SS), IR drop and port skew, and its DRC
+(below); the slice's unread input; flat timing and the clock cells' IR drop
+across the levels; the latency of one configuration (25 cycles against 24);
+the slice's placed utilization, 1.2 points above the 53% that its outline
+was derived from. A closure ECO of the slice (P12) is scripted but has no
+sign-off run yet.
 
 ## Tools
 
@@ -52,6 +62,7 @@ points above the 53% that its outline was derived from.
 | `make synth` | synthesizes both levels |
 | `make place` | takes both levels through placement |
 | `make layout` | takes both levels to GDS, the slice's timing views between them |
+| `make -f flow/flow.mk eco-slice` | runs the slice's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` |
 | `make handoff` | builds the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | rebuilds both levels from a clean checkout, then runs `signoff` at each level and the project's own checks |
 | `make ci` | runs what continuous integration runs |
