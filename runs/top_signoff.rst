@@ -25,10 +25,17 @@ Sign-off
 side: every layout, logic and timing check, recorded into
 ``runs/signoff.csv``, and the decks (DRC and LVS) in a run of their own. The
 function checks of the same RTL (commit 16a224d) were recorded before, and
-pass. The checks that pass are placement, grid, macros, routing, antenna,
-parasitics, corners, power, size, equivalence, the RTL match, gate-level
-simulation, the SDC checks (sdc, constrained, exceptions) and LVS. The rows
-of ``signoff/pending`` under which nothing failed were removed.
+pass. The layout run was made again once the top's clock-domain crossings
+were listed and ``ahb_htrans[0]`` was allowed unread, and the rows of
+``signoff/pending`` under which nothing failed were removed. Its verdict is
+PARTIAL, with 17 checks passing: placement, grid, macros, routing,
+parasitics, corners, power, size, structure, crossings, equivalence, the RTL
+match, gate-level simulation and the SDC checks (sdc, constrained,
+exceptions). The decks run passed DRC (2,234 s, on 206 of the die's 1,027
+windows, the deck's own draw) and LVS (452 s, traced to the cells' and
+blocks' pins, since the kit has no LVS deck). Open: slack, clocks,
+electrical, IR drop, levels (the slice's own run is OPEN) and goals (no
+bench in the layout run).
 
 .. list-table::
    :header-rows: 1
@@ -85,5 +92,8 @@ Causes
 Not run or unchecked
 --------------------
 
-* The whole run in one session, with the bench. The function checks were
-  run and recorded on the same RTL but apart from the layout.
+* The whole run in one session. The function checks, the layout checks and
+  the decks were run in three sessions on the same RTL and layout, so no
+  single run gives the top's verdict.
+* DRC judged 206 of 1,027 windows, as drawn by the deck, and 210,503
+  markers in 17 rules that stock blocks break too are not judged.

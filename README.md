@@ -35,12 +35,12 @@ global routing. The figures below name their run, which the table of runs in
 
 Closed: the bench, coverage and mutants at both levels; DRC, LVS, routing,
 equivalence, the RTL match, gate-level simulation, power and the SDC checks
-at the slice, and LVS, routing, antenna, equivalence, the RTL match,
-gate-level simulation, power and the SDC checks at the top; the top's global
+at the slice, and DRC, LVS, routing, equivalence, the RTL match, structure,
+crossings, gate-level simulation, power and the SDC checks at the top; the top's global
 routing (design review DR-1). Open, each in `signoff/pending` with its
 figure: both levels' setup and hold, clock-pin slew and slew; the top's
-clock tree (770 ps of skew at SS), IR drop and port skew, and its DRC
-(below); the slice's unread input; flat timing and the clock cells' IR drop
+clock tree (770 ps of skew at SS), IR drop and port skew; the slice's
+unread input; flat timing and the clock cells' IR drop
 across the levels; the latency of one configuration (25 cycles against 24);
 the slice's placed utilization, 1.2 points above the 53% that its outline
 was derived from. A closure ECO of the slice (P12) is scripted but has no
