@@ -95,6 +95,17 @@ set ::clock_tree_built 1
 read_sdc $::env(XFB_FLOW_SDC)
 estimate_parasitics -placement
 
+# Buffer long signal nets
+# The slices' input pins carry no slew limit in their timing views, so a
+# net from the register file to a far slice kept 250 um of wire behind one
+# buffer, with 1,083 ps of slew and 362 ps of wire delay, and the setup
+# repair left it at -143.5 ps (run T15).
+if {[info exists ::env(XFB_SIGNAL_WIRE_MAX)]} {
+  repair_design -max_wire_length $::env(XFB_SIGNAL_WIRE_MAX)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold, then legalize. XFB_HOLD_REPAIR = 0 leaves hold
 # out. On a tree whose registers arrived up to 170 ps apart at FF, hold
 # repair at the top ran 45 minutes into 5,500 iterations with 5.4 ns of hold

@@ -111,6 +111,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
   -distance_between_buffers 60
 export XFB_CLOCK_WIRE_MAX = 60
+# Longest signal wire, in um, that repair after the tree leaves unbuffered
+export XFB_SIGNAL_WIRE_MAX = 120
 export XFB_SRAM_CLOCK_BUFFER = leaf
 # Hold is repaired after the tree and after global routing. On T15's tree
 # the repair took 4.5 minutes and 50 buffers for 4,331 endpoints, from
