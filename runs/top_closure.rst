@@ -176,6 +176,27 @@ violations and then 395 buffers and 1,190 resizes for setup:
 The worst endpoint left was the slice feedthrough input
 ``u_slice1/ft_near_cfg_data[4]``.
 
+Long nets to the slices
+-----------------------
+
+The worst endpoint after that repair read -143.5 ps at SS on T15's
+global-routing database. Its path ends on one net from a repeater beside
+the register file to a slice's feedthrough input, 250 um away, on a single
+buffer:
+
+::
+
+   Fanout  Cap   Slew   Delay    Time   Description
+        1  67.7   48.2   42.2  1162.7 ^ place10166/Y (BUFx5_ASAP7_75t_L)
+               1082.9  362.2  1524.9 ^ u_slice1/ft_near_cfg_data[5] (xfb_slice)
+                                -143.5   slack (VIOLATED)
+
+The slice's timing view gives its input pins no slew limit, so
+``repair_design`` saw no violation on such a net, and the setup repair did
+not split it either. The hook after the tree now runs ``repair_design
+-max_wire_length`` with ``XFB_SIGNAL_WIRE_MAX = 120`` (um) before the timing
+repair. In T18 it inserted 31 buffers in 21 nets.
+
 Detailed routing
 ----------------
 

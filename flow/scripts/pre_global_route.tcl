@@ -7,6 +7,20 @@
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 
+# Take the clock nets' rules off
+# The global router, left with overflow, drops the double-spacing rule of
+# one clock net a round and starts 30 iterations again. On T18's 138 rule
+# nets it took five rounds of 15 minutes without settling.
+if {[info exists ::env(XFB_CLOCK_NDR)] && !$::env(XFB_CLOCK_NDR)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+  puts "pre_global_route: rules taken off $cleared clock nets"
+}
+
 # Leave hold to the clock tree's closure at the top, as after the tree
 if {!$::env(XFB_HOLD_REPAIR) && [info procs repair_timing_stock] eq ""} {
   rename repair_timing_helper repair_timing_stock
