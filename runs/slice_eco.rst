@@ -414,3 +414,205 @@ and slower than P11's, and the ECO's repairs were sized on P11's wires. The
 full reroute therefore does not serve as an ECO here. The base variant
 stays the slice's layout, and the next round must keep the crossbar's wires
 (a narrower rule, or the pins' full access-point lists) before it routes.
+
+Fifth run (P12e)
+----------------
+
+P12c and P12d differ only in the global route after the edits. A scratch
+session on the edited database, before any global route (the edits and
+wire clearing of both runs), counted what each route does to the guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Guides
+     - Old nets on their base guides
+     - Routable nets without wire or guide
+   * - none
+     - 492,668
+     - 38,937 of 38,937
+     - 115
+   * - incremental, the 115 nets reconnected after ``-start_incremental``
+     - 492,668
+     - 38,937 of 38,937
+     - 115
+   * - plain
+     - 514,555
+     - 36,284 of 38,937
+     - 0
+   * - plain, then the saved guides put back
+     - 499,703
+     - 38,937 of 38,937
+     - 0
+
+With ``-verbose`` the incremental router reports
+``[INFO GRT-0009] rerouting 0 nets.``, so it routes none of the nets that
+the ECO created, even when they are reconnected as the changed nets are,
+and saves no guide. P12c therefore routed every old net, the 722 changed
+nets too, on its base guides, which is the count of 492,668 that its
+detailed routing read. That approach cannot be made to work by
+reconnection.
+
+The script now saves the guides of every net after the wire clearing
+(layer, via layer, box and the flags), runs the plain global route,
+clears the guides of each saved net and creates the saved ones again
+with ``odb::dbGuide_create``. Only the 115 created nets keep the guides of
+the new route. The stop on nets without wire or guide stays.
+
+::
+
+   eco: kept the guides of 38937 nets, 115 nets routed on new guides
+   [INFO DRT-0157] Number of guides:     499118
+
+Detailed routing ended clean after 2 h 21 min on 4 threads (P12c 1 h 46 min). The first
+passes left a little more than in P12c (12,902, 1,389 and 992 violations
+after passes 0 to 2, against 11,049, 958 and 641), and the last
+violations sat in the same two spots of the gather crossbar as in P12c:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 08:00:24, elapsed time = 02:20:37, memory = 15836.90 (MB), peak = 18234.93 (MB)
+
+The flow's final report of the eco variant already shows that the guides
+were not the cause of P12d's loss:
+
+::
+
+   finish__timing__setup__ws -461.208
+   finish__timing__setup__tns -21905.4
+   finish__timing__hold__ws -29.9717
+
+The worst path runs through a buffer that ``repair_design`` inserted in
+the ECO session, ``u_gather/wire10939`` (an HB1xp67),
+whose output net ``u_gather/net10934`` is one of the 115 nets that had
+no guide in P12c and stayed open there.
+Routed, that net carries 45.8 fF, and the buffer takes 324 ps with an
+output slew of 888 ps at SS:
+
+::
+
+        6   14.28   89.12   65.78  601.37 ^ u_gather/_20964_/Y (AND3x2_ASAP7_75t_SL)
+                                            u_gather/_01444_ (net)
+                    91.00    7.47  608.85 ^ u_gather/wire10939/A (HB1xp67_ASAP7_75t_L)
+        3   45.80  887.93  324.03  932.88 ^ u_gather/wire10939/Y (HB1xp67_ASAP7_75t_L)
+                                            u_gather/net10934 (net)
+                   959.14  139.84 1072.71 ^ u_gather/place7036/A (BUFx2_ASAP7_75t_L)
+       17   17.61  127.91  137.17 1209.88 ^ u_gather/place7036/Y (BUFx2_ASAP7_75t_L)
+
+The ECO session estimates no wire for a net that it creates, so its
+repairs were sized as if such nets had no load, and P12c's sign-off figures
+lacked exactly those wires. The setup loss of P12d came from the nets
+that the ECO made, not from the new guides of the old ones.
+
+P12e results
+------------
+
+Sign-off judged the eco variant as ``xfb_slice.eco_3``
+(``--only slack,clocks,electrical,routing,lvs,equiv``):
+
+::
+
+   OPEN  slack        26 of 36 items passed, 409 s
+           fail setup/func/SS: -0.46121 ns (at least 0), u_gather/lane_word[3]$_DFF_P_/QN to u_gather/beat_data[53]$_DFF_P_/D; 128 of 11546 endpoints miss, by 19.18 ns in all
+           fail hold/func/FF: -0.027579 ns (at least 0), u_in/g_entry[4].body[142]$_DFF_P_/QN to u_vstore/g_sram[2].u_sram/u_ram/wd_in[14]; 23 of 11546 endpoints miss, by 0.4388 ns in all
+   OPEN  electrical   1 of 13 items passed, 409 s
+           fail slew/func/SS: 148 pins over; worst u_gather/_18963_/B1 1.038 ns (at most 0.32), u_gather/_18934_/A2 1.038 ns (at most 0.32)
+           fail capacitance/func/SS: 13 pins over; worst u_gather/wire10939/Y 45.8 fF (at most 23.04), u_gather/load_slew10930/Y 42.7 fF (at most 23.04)
+   FAIL  routing      5 of 6 items passed, 553 s
+           fail opens: 1 of 39053 signal nets open: u_regs/net7270 (u_regs/_2240_/A on M1 at 99.468 83.317 um does not reach u_regs/_2158_/B)
+   FAIL  clocks       10 of 11 items passed, 953 s
+           fail pending/*: nothing fails under the pending row xfb_slice:clocks: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - P11
+     - P12c
+     - P12d
+     - P12e
+   * - Guides of old nets
+     - not applicable
+     - base
+     - plain route
+     - base
+   * - Created nets
+     - not applicable
+     - 115 open
+     - routed
+     - routed
+   * - Setup WNS at SS, func (ps)
+     - -90.7 (347 endpoints)
+     - -32.0 (16)
+     - -537.2 (206)
+     - -461.2 (128)
+   * - Setup TNS at SS, func (ns)
+     - -8.9
+     - -0.19
+     - -27.3
+     - -19.2
+   * - Output setup at SS (ps)
+     - -6.8
+     - passes
+     - -355.1 (12 endpoints)
+     - -345.7 (10 endpoints)
+   * - Hold WNS at FF (ps)
+     - -63.3 (43 endpoints)
+     - -12.4 (1)
+     - -44.5 (27)
+     - -27.6 (23)
+   * - Slew over 320 ps at SS
+     - 164 pins
+     - 35 pins
+     - 274 pins
+     - 148 pins
+   * - Capacitance over the limit at SS
+     - passes
+     - passes
+     - 16 pins
+     - 13 pins
+   * - Clocks
+     - clock-pin slew 189.7 ps on 3 pins
+     - passes
+     - port skew 58.0 ps on ``reset_n``
+     - passes
+   * - Open nets
+     - 0
+     - 116
+     - 1 (``u_regs/net7270``)
+     - 1 (``u_regs/net7270``)
+   * - Equivalence
+     - pass
+     - pass
+     - pass
+     - pass
+
+P12e is worse than P11 on setup, slew, capacitance and routing, and
+better on hold and clocks, so P11 stays the slice's layout. DRC, antennas and the timing views were
+not run on P12e. P12c's figures were better only because the wires of
+its created nets were missing. Every run that routes those nets gives
+about the same result whichever guides the old nets follow. The next
+round must size the ECO's new buffers on estimated or extracted wires
+instead of none, for example by a second repair on the routed eco variant
+with its own parasitics.
+
+``u_regs/net7270`` is a net that the ECO neither changed nor cleared.
+It kept its base wire up to detailed routing, and both P12d and P12e end
+with its pin ``u_regs/_2240_/A`` cut off on M1, so the open comes from
+detailed routing. Its cause has not been read yet, and the rule for stray
+wire ends does not catch it.
+
+Not checked after P12e
+----------------------
+
+* DRC, antennas, IR drop and the rest of the full sign-off were not run on
+  P12e, because it does not beat P11.
+* The timing views of the eco variant were not written, for the same
+  reason. The top still reads P11's views.
+* The guide counts in the first table come from a scratch session on the
+  edited database without timing loaded, so its plain route differs a
+  little from the ECO's own (499,118 guides read by P12e's detailed
+  routing, against 499,703 there).

@@ -287,15 +287,48 @@ puts "eco: destroyed the wires of $cleared nets that meet a pin away from its ac
 
 # Route the changes
 #
-# A plain global route gives every net a guide. The incremental router gave
-# none to the nets that the ECO created, which detailed routing then left
-# open (P12c). Detailed routing keeps the wires that are left and follows
-# the guides only for nets without one. The flow's track reserve for pin
-# access made the router read the routed slice as congested (GRT-0232), so
-# the ECO keeps only a small reserve.
+# The incremental router reroutes none of the nets that the ECO created
+# (GRT-0009 counts 0 even after they are reconnected), so they get no guide
+# and detailed routing leaves them open. A plain global route guides every
+# net, but it also moves the guides of about 2,700 old nets. The guides of
+# every net that has them are therefore saved before the plain global route
+# and put back after it, so that only the created nets route on new guides.
+# The flow's track reserve for pin access made the router read the routed
+# slice as congested (GRT-0232), so the ECO keeps only a small reserve.
+set kept_guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides]} { lappend kept_guides $net $guides }
+}
+
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 global_route -allow_congestion
+
+# Put the saved guides back
+set guide_box [odb::new_Rect 0 0 0 0]
+foreach {net guides} $kept_guides {
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    $guide_box init $x0 $y0 $x1 $y1
+    set restored [odb::dbGuide_create $net $layer $via_layer $guide_box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
+}
+set new_guides 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]]} { incr new_guides }
+}
+set new_guides [expr {$new_guides - [llength $kept_guides] / 2}]
+puts "eco: kept the guides of [expr {[llength $kept_guides] / 2}] nets, $new_guides nets routed on new guides"
 
 # Stop on nets left without guides
 #
