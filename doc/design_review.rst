@@ -34,7 +34,10 @@ that the run is planned and has not been made.
        no overflow (run record "Top routing"). Passes. T15 also ended
        without overflow, after 30 extra passes and one dropped clock
        non-default rule, with the added M5 straps of its grid over the
-       north strip (run record "Top closure").
+       north strip (run record "Top closure"). T18, with those straps
+       trimmed, did not settle and ended with 142 tracks of overflow (at
+       most 3 in a gcell), in the north strip over the center's SRAMs and
+       not at the center's edges. Detailed routing is left to clear them.
    * - DR-2
      - A 170 x 96 um center holds the 2 x 4 staging array and about 3,800
        um\ :sup:`2` of logic at 99.6%. The plan reached 52% only by averaging

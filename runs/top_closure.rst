@@ -245,6 +245,48 @@ therefore repairs hold again after the tree and after global routing
 (``XFB_HOLD_REPAIR = 1``) from the next run on. T15 itself is routed without
 it.
 
+T18
+---
+
+T18 rebuilds the top from the committed flow: the grid's straps trimmed at
+the floorplan, the long nets buffered and hold repaired after the tree.
+After the tree the repair ended at setup +0.05 ps and hold +9.3 ps on
+placement parasitics (51 hold buffers for 4,326 endpoints, 8 minutes).
+
+Global routing did not settle. The overflow lay in the north strip over
+the center's SRAMs (x 367 to 410 um, y 107 to 121 um), where the attribute
+input FIFOs sit under their port pins and the broadcast data leaves for the
+slices, and in one gcell column at x 373 um over the SRAMs. The trimmed
+straps end at y 110.8 um, so that strip's congestion comes from its logic
+and not from the grid. The router took four rounds of 30 iterations,
+dropping one clock net's double-spacing rule after each
+(``clknet_0_u_axi_wr/aw_out_clk``, ``delaynet_66_clk``,
+``clknet_0_u_attr_in/bcast_clk``, ``delaynet_67_clk``). The first round
+went from 671 overflowed gcells at iteration 5 to 109 at iteration 25, and
+the fourth read 264, 139, 78, 67 and 125 at iterations 5 to 25.
+
+It was stopped early in its fifth round. The flow variant ``t18b`` took T18's
+tree with the clock nets' rules removed (138 nets, ``XFB_CLOCK_NDR = 0``)
+and ``-allow_congestion``. It ended one round of 30 iterations in 18
+minutes with 142 tracks of overflow in all, and at most 3 in any one gcell:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              624847        218630           34.99%             2 /  0 / 50
+   M4              615558        217872           35.39%             3 /  0 / 49
+   M6              664828        227493           34.22%             3 /  0 / 35
+   Total          4059132       1132447           27.90%            11 /  0 / 142
+
+The repair after it inserted 474 buffers for 333 slew violations in 16
+minutes. The stock script's incremental route after that repair takes the
+router's defaults again, 50 iterations and an error on overflow, and was
+stopped after 32 minutes. A wrapper in the hook before global routing now
+gives every global route ``-allow_congestion`` and each incremental one 5
+iterations (``XFB_GRT_ALLOW_CONGESTION = 1``), and T18b's global routing
+was run again from the tree. Its first route repeated the 142 tracks of
+overflow exactly.
+
 Status
 ------
 

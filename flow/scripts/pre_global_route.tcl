@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 # Take the clock nets' rules off
 # The global router, left with overflow, drops the double-spacing rule of
 # one clock net a round and starts 30 iterations again. On T18's 138 rule
-# nets it took five rounds of 15 minutes without settling.
+# nets it took four rounds of 15 minutes without settling.
 if {[info exists ::env(XFB_CLOCK_NDR)] && !$::env(XFB_CLOCK_NDR)} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -19,6 +19,22 @@ if {[info exists ::env(XFB_CLOCK_NDR)] && !$::env(XFB_CLOCK_NDR)} {
     incr cleared
   }
   puts "pre_global_route: rules taken off $cleared clock nets"
+}
+
+# Let every global route end with overflow
+# The stock script's incremental routes after repair take the router's
+# defaults again, 50 iterations and an error on overflow. In T18b the first
+# one ran over 30 minutes on the overflow that the first route had left.
+# Incremental routes get 5 iterations, since only the repaired nets move.
+if {[info exists ::env(XFB_GRT_ALLOW_CONGESTION)] && $::env(XFB_GRT_ALLOW_CONGESTION) && [info procs global_route_stock] eq ""} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    if {"-start_incremental" ni $args} {
+      if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+      if {"-end_incremental" in $args && "-congestion_iterations" ni $args} { lappend args -congestion_iterations 5 }
+    }
+    global_route_stock {*}$args
+  }
 }
 
 # Leave hold to the clock tree's closure at the top, as after the tree

@@ -84,13 +84,14 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
 
 # Let global routing end with a few overflowed gcells. In the north strip
-# over the center's SRAMs, T18's router took five rounds of 30 iterations,
+# over the center's SRAMs, T18's router took four rounds of 30 iterations,
 # each dropping one clock net's rule, and swung between 67 and 139
 # overflowed gcells (one track each) without settling. Its 25% track
 # reserve leaves detailed routing the room to finish them. The clock nets'
 # double-spacing rules are taken off before it (XFB_CLOCK_NDR = 0), since
 # the router otherwise keeps starting new rounds to drop them one by one.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export XFB_GRT_ALLOW_CONGESTION = 1
 export XFB_CLOCK_NDR = 0
 
 export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_global_route.tcl
