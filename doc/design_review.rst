@@ -142,7 +142,7 @@ that the run is planned and has not been made.
        3.82% at the top's ``clkbuf_sram_4``, 670 of 9,756 clock-cell rails
        over 1.6%. Fails. T15's grid, rebuilt on T14's layout, read 1.08% at
        ``clkbuf_sram_4`` in sign-off's IR check of the top alone; the sum
-       over both levels is not run until T15 is signed off
+       over both levels is not run until a later top (T15, T18) is signed off
    * - Minor
      - A slice reset pipeline deeper than the top's could lose the first beat
        after reset.
@@ -162,8 +162,9 @@ that the run is planned and has not been made.
      - ``+test=workload`` (prints its cycles a triangle), then the IR runs of
        both levels
      - workload at 24 cycles a triangle (bench, commit e679d8e). Slice IR
-       on it 0.30% against 1.2% (P11 sign-off). Top IR not run yet: the top
-       is not routed
+       on it 0.30% against 1.2% (P11 sign-off). Top IR on it 3.44% (VDD)
+       and 4.94% (VSS) against 1.2% (T14 sign-off), so the top fails; its
+       reworked grid is not yet signed off on a routed top
    * - DR-13
      - One view, 4-dword record, 16-dword triangles. The W backlog never
        holds the input, the slice's input buffer fills, and a new vertex

@@ -334,6 +334,36 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0 after 30 passes and one dropped NDR
      - 84 after 14 passes before the trim
      - own region, not read
+   * - P12e
+     - slice
+     - as P12d, the base guides put back on every old net
+     - GDS, partial sign-off (no DRC)
+     - -461.2 (sign-off, SS)
+     - -19,180 (sign-off)
+     - not read / -27.6 (sign-off)
+     - -
+     - 0 after detailed routing, one net open (LVS fails)
+     - -
+   * - T18
+     - top
+     - commit 3c95020, T15's flow rebuilt, signal nets over 120 um buffered after the tree, hold repaired
+     - global route, stopped in its fifth round
+     - +0.05 after the tree (placement parasitics)
+     - -
+     - not read / +9.3 after the tree
+     - 67 to 139 gcells after each round of 30 passes, four clock rules dropped
+     - not routed
+     - -
+   * - T18b
+     - top
+     - commit 50405d5, T18's tree, clock rules off, global routing may end with overflow
+     - global route and repair
+     - -240.4 (global route, after repair, 1,027 endpoints)
+     - -38,884 (global route, repair log)
+     - not read
+     - 142 tracks, at most 3 in a gcell
+     - not routed
+     - -
 
 Records:
 
@@ -350,7 +380,7 @@ Records:
 * Slice closure ECO: run P12.
 * RTL freeze: the freeze and the changes before and after it.
 * Top routing and sign-off: run T14 routed to GDS and signed off.
-* Top closure: run T15 and its clock-tree and grid probes.
+* Top closure: runs T15 and T18, T18b, with their clock-tree and grid probes.
 
 Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4),
 ``xfb_slice_route.png`` (P11, routed) and ``xfb_route.png`` (T14, routed);

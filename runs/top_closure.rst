@@ -285,16 +285,39 @@ stopped after 32 minutes. A wrapper in the hook before global routing now
 gives every global route ``-allow_congestion`` and each incremental one 5
 iterations (``XFB_GRT_ALLOW_CONGESTION = 1``), and T18b's global routing
 was run again from the tree. Its first route repeated the 142 tracks of
-overflow exactly.
+overflow exactly, the repair again inserted 474 buffers (15 minutes), and
+the incremental route after it took 144 s.
+
+The setup repair at global routing then ended well short of T15's:
+
+::
+
+   Iter | Removed | Resized | Inserted | Cloned | ... |    WNS   |  StTNS   |  EnTNS   | Viol
+  final |      25 |     845 |      113 |      9 | ... | -240.373 | -11682.1 | -38884.0 | 1027
+
+   T15, for comparison:
+  final |     108 |    1190 |      395 |     16 | ... | -124.888 |  -2110.4 |  -1972.1 |   67
+
+The worst endpoint stayed at ``u_slice1/ft_near_cfg_data[13]`` from the
+first iteration to the last. After the tree, on placement parasitics, the
+same path met by 2.8 ps, through the two repeaters that the long-net
+buffering put on its 220 um run across the center, with the slice's clock
+pin at 338 ps and the register file's flop at 810 ps of clock latency.
+Which part of the loss the overflowed north strip causes, and which the
+clock nets without their rules, is not yet separated: the paths at global
+routing have not been read.
 
 Status
 ------
 
-The restarted detailed routing of T15 reached 3,463 violations halfway
-through its third pass after one hour, and was then stopped by the kernel's
+T15's restarted detailed routing reached 3,463 violations halfway through
+its third pass after one hour, and was then stopped by the kernel's
 out-of-memory killer (signal 9, 23.7 GB peak) when a sign-off run of the
-slice with eight jobs started beside it. T15 therefore has no routed
-database and no sign-off run. Its trimmed global-routing database stays in
-the flow variant ``t15``. The next run rebuilds the top from the committed
-flow, with the straps trimmed at the floorplan and hold repaired after the
-tree, and is routed and signed off from there.
+slice with eight jobs started beside it. T15 has no routed database.
+
+T18b's global routing with repair is the top's latest database. Detailed
+routing of the top takes about two hours on 8 threads (T14: 1 h 53 min,
+21.6 GB), and was not started in the time left, so T18b has no routed
+database and no sign-off run either. The top's signed-off figures are still
+T14's. Before it is routed, T18b's paths at global routing must be read
+against T15's, since its setup after repair is 115 ps worse.

@@ -15,15 +15,18 @@ from balanced and this pass repaired neither its hold nor anything after
 global routing. The figures below name their run, which the table of runs in
 `runs/` describes.
 
-Run T15 takes the top through a reworked clock tree, power grid and repair
-after global routing (run record "Top closure"). After repair at global
-routing it reads setup -143.5 ps at SS with 67 endpoints left (T14 signed
-off at -1,061.1 ps with 3,514), and its clock pins arrive within 118 ps
-(5% to 95%, SS), against about 770 ps in T14. Its grid, rebuilt on T14's
-layout, read 1.08% (VDD) and 0.92% (VSS) of IR drop in sign-off's check.
-T15's detailed routing did not finish (it stalled on its grid's straps at
-the edge pins, and its second attempt was killed for memory), so T15 has no
-sign-off run and the table still gives T14.
+Runs T15 and T18 take the top through a reworked clock tree, power grid and
+repair after global routing (run record "Top closure"). T15 read setup
+-143.5 ps at SS with 67 endpoints left after repair at global routing, and
+its clock pins arrived within 118 ps (5% to 95%, SS), against about 770 ps
+in T14. Its grid, rebuilt on T14's layout, read 1.08% (VDD) and 0.92% (VSS)
+of IR drop in sign-off's check. T15's detailed routing did not finish.
+T18 rebuilt the top from the committed flow. Its global routing no longer
+settles in the north strip over the center's SRAMs, so it now ends with
+142 tracks of overflow for detailed routing to clear, and after repair at
+global routing T18b read setup -240.4 ps at SS with 1,027 endpoints left.
+Neither has been detailed-routed, so neither has a sign-off run and the
+table still gives T14.
 
 ![Routed top, run T14](runs/xfb_route.png)
 
@@ -53,8 +56,9 @@ clock tree (770 ps of skew at SS), IR drop and port skew; the slice's
 unread input; flat timing and the clock cells' IR drop
 across the levels; the latency of one configuration (25 cycles against 24);
 the slice's placed utilization, 1.2 points above the 53% that its outline
-was derived from. The slice's closure ECO reached GDS twice (P12c with 116
-open nets, P12d with one open net and a slower gather crossbar), so P11
+was derived from. The slice's closure ECO reached GDS three times (P12c
+with 116 open nets, P12d and P12e with one open net and a slower gather
+crossbar, since the ECO sizes its new buffers without their wires), so P11
 stays the slice's layout.
 
 ## Tools
