@@ -214,3 +214,13 @@ SLICE_ECO_LOGS := $(SLICE_WORK)/logs/asap7/xfb_slice/eco
 views-slice-eco:
 	$(MAKE) --no-print-directory -f $(XFB_ROOT)/flow/flow.mk views-slice \
 	  SLICE_VIEW_RESULTS=$(SLICE_ECO_RESULTS) SLICE_VIEW_LOGS=$(SLICE_ECO_LOGS)
+
+# Edit phase of the slice ECO alone, as flow variant eco2: the edits, the
+# repairs and the global route, written before detailed routing
+SLICE_ECO_EDIT_RESULTS := $(SLICE_WORK)/results/asap7/xfb_slice/eco2
+
+.PHONY: eco-slice-edit
+eco-slice-edit:
+	mkdir -p $(SLICE_ECO_EDIT_RESULTS)
+	$(ORFS_SLICE) FLOW_VARIANT=eco2 ECO_BASE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_ECO_SPEF) \
+	  ECO_STOP_BEFORE_ROUTE=1 RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=5_4_eco_edit run

@@ -616,3 +616,202 @@ Not checked after P12e
   edited database without timing loaded, so its plain route differs a
   little from the ECO's own (499,118 guides read by P12e's detailed
   routing, against 499,703 there).
+
+Sixth run (P12f), edit phase
+----------------------------
+
+P12f changes how the ECO session sees the wires of the nets that it
+creates or changes. Only the edit phase was run, up to the global route,
+with ``make -f flow/flow.mk eco-slice-edit FLOW_CORES=3``. It writes the
+flow variant ``eco2`` and stops before detailed routing
+(``ECO_STOP_BEFORE_ROUTE=1``). No detailed routing and no sign-off run
+was made, so every P12f figure below is the session's own estimate.
+
+Wire load of changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to P12e the session held sign-off's SPEF only, so a net that the
+resizer created or changed carried its pins' load and no wire. A scratch
+session on P12e's own placement estimated every net from its pins' places
+and compared the wire capacitance with P12e's sign-off SPEF at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets of P12e
+     - Placement estimate (fF)
+     - Routed (fF)
+     - Routed over estimate, median
+   * - 115 created by the ECO
+     - 644.6
+     - 1,306.8
+     - 1.65
+   * - 542 created or changed
+     - 1,374.7
+     - 2,218.1
+     - 1.19
+
+The worst nets are the repair buffers' outputs in the gather crossbar.
+``u_gather/net10934`` (driven by ``wire10939``) spans 53 um between its
+pins and was estimated at 9.2 fF. Its global-route guides were 345 um
+long and its routed wire 228 um, for 44.3 fF. The placement estimate is
+therefore far better than no wire, but it cannot see such detours.
+
+The script now runs ``estimate_parasitics -placement`` before
+``read_spef``. The estimate sets the resizer's parasitics source, and
+``read_spef -corner`` then gives each corner a parasitics set that holds
+only the extracted nets, so unchanged nets keep sign-off's parasitics and
+every net that the resizer touches is estimated into that set. Nets that
+the script reconnects by plain odb calls (the SRAM clock feed and the two
+moved clock pins) and every changed net after legalization are estimated
+with ``est::estimate_parasitic_net``, followed by ``sta::delays_invalid``
+because the per-net estimate does not invalidate the cached delays.
+The detailed placement that frees the filler sites must now run before
+the estimate. It touches every cell, and in the first attempt the next
+resizer command stopped with:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Delay cells as repeaters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The long-wire repair of ``repair_design`` starts each repeater from the
+weakest buffer on the resizer's list and sizes it for the load it
+computes. The flow frees the HB delay cells for hold repair, so that
+buffer is HB1xp67, and with no wire on the new nets the computed load was
+small enough to keep it. P12e's new cells held 24 HB1xp67 outside the hold
+repair (17 ``wire``, 5 ``load_slew`` and 2 ``split`` buffers). The script
+now bars ``HB*`` during ``repair_design`` and the setup repair and frees
+the cells again for the hold repair. P12f's new repeaters are BUFx2 to
+BUFx16f, with no HB cell among them, and the HB cells are the hold
+repair's 96 HB4xp67 and the 72 HB1xp67 hold pads.
+
+Open net in P12d and P12e
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup repair swaps commutative inputs (``RSZ-0043``, two cells in
+P12e). It swapped A and B of ``u_regs/_2240_`` and A and D of
+``u_gather/_13863_``. The script compared each net with the base by the
+names of its cells only, so the four nets on those pins
+(``u_regs/net7270``, ``u_regs/_0250_``, ``u_gather/net7746`` and
+``u_gather/net6643``) counted as unchanged and kept base wires that ended
+on the other pin. Detailed routing left ``u_regs/net7270`` open at
+``u_regs/_2240_/A``. The script now compares nets by cell and pin name. In
+P12f's edited database, 871 nets have other pins than in the base, and
+none of them still has a wire. The setup repair swapped no pin in P12f,
+so the fix is checked there by that count only.
+
+P12f session figures
+~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold are worst slack in ps. Slew and capacitance count the pins
+over the library limits (320 ps of slew at both corners).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Slew pins SS / FF
+     - Cap pins SS / FF
+   * - P11, sign-off parasitics
+     - -90.7
+     - -10.3
+     - +63.9
+     - -63.3
+     - 164 / 59
+     - 0 / 0
+   * - P12e session, after the hold pads
+     - +5.5
+     - +31.4
+     - +73.5
+     - +3.4
+     - not read
+     - not read
+   * - P12f, after repair_design
+     - -61.5
+     - +10.0
+     - +75.2
+     - -31.0
+     - 37 / 30
+     - 0 / 0
+   * - P12f, after the hold pads
+     - +0.7
+     - +31.4
+     - +75.2
+     - -0.4
+     - 17 / 11
+     - 0 / 0
+   * - P12f, legalized
+     - +0.7
+     - +31.4
+     - +75.2
+     - -5.4
+     - 17 / 11
+     - 0 / 0
+   * - P12f, changed nets on global-route estimates
+     - -199.9
+     - -101.9
+     - -36.9
+     - -133.1
+     - 93 / 76
+     - 0 / 0
+   * - P12e, sign-off
+     - -461.2
+     - not read
+     - not read
+     - -27.6
+     - 148 at SS
+     - 13 at SS
+
+P12f removed 452 hold buffers from the SRAM input cones (P12e 469),
+inserted 44 buffers in 64 nets with slew misses, and the hold repair found
+189 endpoints and ended with RSZ-0064 at -12.6 ps, before 72 hold pads.
+889 nets are rerouted, 3,371 more lose their wires for the access-point
+rule, and 220 nets got new guides.
+
+The last row is a reading for the record, made after the global route. It
+takes the route's estimate of each of the 889 changed nets and keeps
+sign-off's parasitics for the rest. The changed nets' load at SS rose
+from 2,905.8 fF (placement estimate, pins included) to 4,605.5 fF. The
+worst setup path runs through a long-wire repeater of this run:
+
+::
+
+    85.5   32.2   45.9  805.2 v u_gather/wire10926/Y (BUFx16f_ASAP7_75t_R)
+     0.5   37.4  413.1 1218.2 v u_gather/_18963_/Y (AO32x1_ASAP7_75t_R)
+
+Its load pin ``u_gather/_18963_/B1`` reads 760 ps of slew there, and is
+the worst slew pin of P12e's sign-off as well (1.038 ns). The hold miss at
+FF is at the reset register (``rst_n`` to ``reset_n``), whose clock comes
+through its own clock buffer and arrives at 365.5 ps on the route's
+estimate, against 176.3 ps at the input's reference. P12e routed the same
+clock buffer, passed the clock checks and had its worst hold miss
+elsewhere, so that figure is taken as a pessimism of the route's estimate
+for clock nets, but this is not proven.
+
+A second round of ``repair_design`` and setup and hold repair on the
+route's estimates was tried and taken out again. It closed setup in the
+session (+5.6 ps at SS), but ended at -60.1 ps of hold at FF, and after a
+second global route the same reading gave -290.6 ps of setup at SS and 104
+slew pins, with EST-0026 (missing route to pin) on more than 1,000 pins.
+``repair_design`` buffers a net by its Steiner length, so it cannot mend
+a net whose load comes from a detour of the route.
+
+Not checked after P12f
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Detailed routing, the fill, the final report and sign-off were not run
+  on P12f. Whether the setup and slew misses of P12e are gone is
+  therefore open, and the global-route reading says that the crossbar's
+  created nets will still miss if they are routed on new guides that
+  detour as in P12e.
+* The fix for the open net was checked by the count of changed nets with
+  wires left, not by a routing run, because P12f swapped no pins.
+* The reset register's hold reading on the route's estimate was not
+  traced further.

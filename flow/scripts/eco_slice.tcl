@@ -1,20 +1,37 @@
 # Slice closure ECO
 
-set_thread_count 4
+set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# Routed base and sign-off parasitics
+# Routed base
 read_db $::env(ECO_BASE_DIR)/6_final.odb
+
+# Free the sites
+#
+# The placer touches every cell, which would flag every net for a new
+# estimate (EST-0104 at the next resizer command), so it runs ahead of
+# the parasitics.
+remove_fillers
+detailed_placement
+
+# Sign-off parasitics over a placement estimate
+#
+# The placement estimate comes first and sets the resizer's parasitics
+# source, so that every net that a later command creates or changes is
+# estimated from its pins' places. read_spef then gives each corner a
+# parasitics set of its own, which holds only the nets that sign-off
+# extracted, and the estimates of changed nets go into that set.
 set ::clock_tree_built 1
 read_sdc $::env(XFB_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach {corner name} {slow SS fast FF} {
   set spef $::env(ECO_SPEF_DIR)/$name.spef
   if {![file exists $spef]} { error "eco: no sign-off parasitics $spef" }
   read_spef -corner $corner $spef
 }
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_stage {stage} {
@@ -24,7 +41,43 @@ proc report_stage {stage} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
+
+proc report_electrical {stage {listed 0}} {
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    set text [sta::redirect_string_end]
+    set counts {max_slew 0 max_capacitance 0}
+    set kind ""
+    set worst {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^max slew} $line]} { set kind max_slew }
+      if {[regexp {^max capacitance} $line]} { set kind max_capacitance }
+      if {$kind ne "" && [string match "*VIOLATED*" $line]} {
+        if {[dict get $counts $kind] < $listed} { lappend worst "$kind [string trim $line]" }
+        dict incr counts $kind
+      }
+    }
+    puts [format "eco: %-12s %-4s slew violators %4d  capacitance violators %4d" $stage $corner \
+      [dict get $counts max_slew] [dict get $counts max_capacitance]]
+    foreach line $worst { puts "eco:   $line" }
+  }
+}
+
+# Estimate nets changed outside the resizer
+#
+# Plain reconnections bypass the resizer's bookkeeping, so their nets keep
+# stale sign-off parasitics until they are estimated here.
+proc estimate_nets {nets} {
+  foreach net $nets {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} { error "eco: no timing net for [$net getName]" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+}
 report_stage base
+report_electrical base
 
 # Snapshot cells and connections
 #
@@ -33,6 +86,13 @@ report_stage base
 proc footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
   return [list $name [$inst getLocation]]
+}
+
+# A net is compared by its pins, not only by its cells, because the setup
+# repair swaps commutative inputs (u_regs/_2240_ A and B in P12e), which
+# leaves each net on the same cells with its wire ending on the other pin.
+proc pin_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -43,12 +103,8 @@ foreach inst [$block getInsts] {
 set before_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [lsort [lmap term [$net getITerms] { [$term getInst] getName }]]
+  dict set before_nets [$net getName] [lsort [lmap term [$net getITerms] { pin_name $term }]]
 }
-
-# Free the sites
-remove_fillers
-detailed_placement
 
 # Buffer the scan output
 #
@@ -72,11 +128,14 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports {scan_out[2]}
 set root_net [$block findNet clknet_0_clk_regs]
 lassign [[$block findInst clkbuf_0_clk_regs] getLocation] root_x root_y
 foreach {pair buffers} {0 {clkbuf_sram_0 clkbuf_sram_1} 1 {clkbuf_sram_2 clkbuf_sram_3}} {
+  set trunks {}
   foreach name $buffers {
     set term [[$block findInst $name] findITerm A]
+    lappend trunks [$term getNet]
     $term disconnect
     $term connect $root_net
   }
+  estimate_nets [concat $trunks [list $root_net]]
   set x [expr {double($root_x) / $dbu - 4.0}]
   set y [expr {double($root_y) / $dbu + 1.08 * $pair}]
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net clknet_0_clk_regs \
@@ -102,10 +161,18 @@ if {[llength $hold_buffers]} { remove_buffers {*}$hold_buffers }
 report_stage buffers_out
 
 # Repair slew, setup and hold
+#
+# The flow frees the HB delay cells for hold repair, and the resizer then
+# takes HB1xp67, the weakest buffer on its list, as the first repeater of
+# a long wire. The HB cells are barred until the hold repair.
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 report_stage design
+report_electrical design 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 report_stage setup
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0
 report_stage hold
 
@@ -132,6 +199,7 @@ foreach pass {1 2 3} {
 }
 puts "eco: $padded delay cells on hold endpoints"
 report_stage hold_pads
+report_electrical hold_pads
 
 # Move clock pins off trunk nets
 #
@@ -166,6 +234,7 @@ foreach pin [get_pins {u_in/g_entry\[0\].body\[150\]$_DFF_P_/CLK u_out/ft_near_o
   if {$best eq ""} { error "eco: no leaf of $root for [get_full_name $pin]" }
   $term disconnect
   $term connect [[$best findITerm Y] getNet]
+  estimate_nets [list $trunk [[$best findITerm Y] getNet]]
   puts "eco: [get_full_name $pin] from [$trunk getName] to [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
@@ -190,7 +259,7 @@ set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set terms [lsort [lmap term [$net getITerms] { [$term getInst] getName }]]
+  set terms [lsort [lmap term [$net getITerms] { pin_name $term }]]
   set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $terms}]
   if {!$dirty} {
     foreach term [$net getITerms] {
@@ -206,6 +275,11 @@ foreach net [$block getNets] {
   lappend changed $net
 }
 puts "eco: rerouting [llength $changed] changed nets"
+
+# Estimate the changed nets on their legal places
+estimate_nets $changed
+report_stage legalized
+report_electrical legalized 5
 
 # Clear wires that meet a pin away from its access point
 #
@@ -342,6 +416,69 @@ foreach net [$block getNets] {
 }
 if {[llength $unguided]} {
   error "eco: [llength $unguided] nets have no global routing guides, for example [lrange $unguided 0 4]"
+}
+
+# Read the changed nets on global-route estimates
+#
+# The global route sends some created nets far round the crowded gather
+# crossbar (guides six times their pins' span in P12e), which a placement
+# estimate cannot see. For the record, the route's estimate of every net is
+# made, the changed nets' reduced models are kept, the sign-off parasitics
+# are read again for the rest and the kept models are put on the changed
+# nets. The reading changes nothing in the database.
+set placed 0.0
+set routed 0.0
+sta::set_cmd_scene [sta::find_scene slow]
+foreach net $changed {
+  foreach driver [sta::net_driver_pins [sta::find_net [$net getName]]] {
+    set pi [sta::find_pi_elmore $driver rise max]
+    if {[llength $pi] == 3} { set placed [expr {$placed + [lindex $pi 0] + [lindex $pi 2]}] }
+  }
+}
+estimate_parasitics -global_routing
+set models {}
+foreach corner {slow fast} {
+  sta::set_cmd_scene [sta::find_scene $corner]
+  foreach net $changed {
+    set sta_net [sta::find_net [$net getName]]
+    set loads [sta::net_load_pins $sta_net]
+    foreach driver [sta::net_driver_pins $sta_net] {
+      foreach rise_fall {rise fall} {
+        set pi [sta::find_pi_elmore $driver $rise_fall max]
+        if {[llength $pi] != 3} continue
+        if {$corner eq "slow" && $rise_fall eq "rise"} { set routed [expr {$routed + [lindex $pi 0] + [lindex $pi 2]}] }
+        set delays [lmap load $loads { sta::find_elmore $driver $load $rise_fall max }]
+        lappend models [list $corner $driver $rise_fall $pi $loads $delays]
+      }
+    }
+  }
+}
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+}
+foreach model $models {
+  lassign $model corner driver rise_fall pi loads delays
+  sta::set_cmd_scene [sta::find_scene $corner]
+  lassign $pi c2 rpi c1
+  sta::set_pi_model_cmd $driver $rise_fall all $c2 $rpi $c1
+  foreach load $loads delay $delays {
+    if {$delay ne ""} { sta::set_elmore_cmd $driver $load $rise_fall all $delay }
+  }
+}
+sta::set_cmd_scene [sta::find_scene slow]
+sta::delays_invalid
+puts [format "eco: load of %d changed nets at SS, pins included: %.1f fF placed, %.1f fF on the global route" \
+  [llength $changed] [expr {$placed * 1e15}] [expr {$routed * 1e15}]]
+report_stage routed
+report_electrical routed 5
+report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
+report_checks -path_delay min -corner fast -fields {slew cap} -digits 1
+
+# Stop before detailed routing on request
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) eq "1"} {
+  write_db $::env(RESULTS_DIR)/5_4_eco_groute.odb
+  puts "eco: wrote $::env(RESULTS_DIR)/5_4_eco_groute.odb, stopping before detailed routing"
+  exit
 }
 
 # Route in detail
