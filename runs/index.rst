@@ -344,6 +344,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -
      - 0 after detailed routing, one net open (LVS fails)
      - -
+   * - P12f
+     - slice
+     - ECO on P11, new nets estimated from placement, HB cells for hold only (``eco-slice-edit``)
+     - edit phase and global route, no detailed routing
+     - +0.7 (ECO session); -199.9 with the changed nets on global-route estimates
+     - -7,523 (global-route estimates)
+     - +31.4 / -5.4 (ECO session)
+     - -
+     - not routed
+     - -
    * - T18
      - top
      - commit 3c95020, T15's flow rebuilt, signal nets over 120 um buffered after the tree, hold repaired
