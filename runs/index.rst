@@ -367,10 +367,10 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - T18b
      - top
      - commit 50405d5, T18's tree, clock rules off, global routing may end with overflow
-     - global route and repair
-     - -240.4 (global route, after repair, 1,027 endpoints)
+     - global route and repair, stopped on EST-0005 before writing its database
+     - -240.4 (global route, after setup repair, 1,027 endpoints)
      - -38,884 (global route, repair log)
-     - not read
+     - -40.3 after hold repair (repair log)
      - 142 tracks, at most 3 in a gcell
      - not routed
      - -

@@ -307,6 +307,26 @@ Which part of the loss the overflowed north strip causes, and which the
 clock nets without their rules, is not yet separated: the paths at global
 routing have not been read.
 
+The hold repair that followed ran 1,970 iterations and ended at -40.3 ps
+with 1.04 ns of hold TNS left (from -95.8 ps and 28.5 ns), at
+``u_stage/g_bank[7]`` ``wd_in[129]``. The whole setup and hold repair took
+5,408 s, against 634 s for T15's setup repair alone. The stage then stopped
+after its antenna repair, which found nothing, and wrote no database:
+
+::
+
+   [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+   [INFO ANT-0002] Found 0 net violations.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+   Elapsed time: 2:12:04[h:]min:sec. ... Peak memory: 3005500KB.
+
+Why the router's routes were gone by then is not known. The incremental
+routes before it also ended with overflow, and the estimate after the
+first of them had worked. The kit has no diode cell and no antenna rule,
+so the top now skips antenna repair (``SKIP_ANTENNA_REPAIR = 1``), and
+every incremental route writes ``5_1_grt_incremental.odb`` as a
+checkpoint. Neither change has been run yet.
+
 Status
 ------
 
@@ -315,9 +335,9 @@ its third pass after one hour, and was then stopped by the kernel's
 out-of-memory killer (signal 9, 23.7 GB peak) when a sign-off run of the
 slice with eight jobs started beside it. T15 has no routed database.
 
-T18b's global routing with repair is the top's latest database. Detailed
-routing of the top takes about two hours on 8 threads (T14: 1 h 53 min,
-21.6 GB), and was not started in the time left, so T18b has no routed
-database and no sign-off run either. The top's signed-off figures are still
-T14's. Before it is routed, T18b's paths at global routing must be read
-against T15's, since its setup after repair is 115 ps worse.
+T18b has no global-routing database, so no detailed routing or sign-off
+run either. Its tree (``4_cts.odb`` of the flow variant ``t18b``) is the
+top's latest database. The top's signed-off figures are still T14's. The
+next run repeats T18b's global routing with the two changes above, and its
+paths at global routing must be read against T15's before detailed
+routing, since its setup after repair was 115 ps worse.

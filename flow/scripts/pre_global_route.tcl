@@ -26,6 +26,8 @@ if {[info exists ::env(XFB_CLOCK_NDR)] && !$::env(XFB_CLOCK_NDR)} {
 # defaults again, 50 iterations and an error on overflow. In T18b the first
 # one ran over 30 minutes on the overflow that the first route had left.
 # Incremental routes get 5 iterations, since only the repaired nets move.
+# Each incremental route also writes a checkpoint: T18b stopped on EST-0005
+# after its repairs, 2 h 12 min into the stage, and wrote no database.
 if {[info exists ::env(XFB_GRT_ALLOW_CONGESTION)] && $::env(XFB_GRT_ALLOW_CONGESTION) && [info procs global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {
@@ -34,6 +36,7 @@ if {[info exists ::env(XFB_GRT_ALLOW_CONGESTION)] && $::env(XFB_GRT_ALLOW_CONGES
       if {"-end_incremental" in $args && "-congestion_iterations" ni $args} { lappend args -congestion_iterations 5 }
     }
     global_route_stock {*}$args
+    if {"-end_incremental" in $args} { write_db $::env(RESULTS_DIR)/5_1_grt_incremental.odb }
   }
 }
 

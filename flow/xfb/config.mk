@@ -93,6 +93,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export XFB_GRT_ALLOW_CONGESTION = 1
 export XFB_CLOCK_NDR = 0
+# The kit has no diode cell and no antenna rule. In T18b the repair found no
+# violation and the stage then stopped on EST-0005 (no global route for the
+# parasitics), after 2 h 12 min, so the repair is left out.
+export SKIP_ANTENNA_REPAIR = 1
 
 export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_global_route.tcl
 

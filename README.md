@@ -25,7 +25,8 @@ T18 rebuilt the top from the committed flow. Its global routing no longer
 settles in the north strip over the center's SRAMs, so it now ends with
 142 tracks of overflow for detailed routing to clear, and after repair at
 global routing T18b read setup -240.4 ps at SS with 1,027 endpoints left.
-Neither has been detailed-routed, so neither has a sign-off run and the
+T18b's global-routing stage then stopped on EST-0005 and wrote no database.
+Neither run has been detailed-routed, so neither has a sign-off run and the
 table still gives T14.
 
 ![Routed top, run T14](runs/xfb_route.png)
