@@ -253,6 +253,9 @@ the floorplan, the long nets buffered and hold repaired after the tree.
 After the tree the repair ended at setup +0.05 ps and hold +9.3 ps on
 placement parasitics (51 hold buffers for 4,326 endpoints, 8 minutes).
 
+.. image:: xfb_t18_cts.png
+   :alt: T18b after the clock tree, with the attribute pin field at the top edge over the center's SRAM columns
+
 Global routing did not settle. The overflow lay in the north strip over
 the center's SRAMs (x 367 to 410 um, y 107 to 121 um), where the attribute
 input FIFOs sit under their port pins and the broadcast data leaves for the
