@@ -256,6 +256,9 @@ placement parasitics (51 hold buffers for 4,326 endpoints, 8 minutes).
 .. image:: xfb_t18_cts.png
    :alt: T18b after the clock tree, with the attribute pin field at the top edge over the center's SRAM columns
 
+The picture of T18b's tree database above is written by
+``flow/scripts/save_layout.tcl``.
+
 Global routing did not settle. The overflow lay in the north strip over
 the center's SRAMs (x 367 to 410 um, y 107 to 121 um), where the attribute
 input FIFOs sit under their port pins and the broadcast data leaves for the
