@@ -311,7 +311,11 @@ buffering put on its 220 um run across the center, with the slice's clock
 pin at 338 ps and the register file's flop at 810 ps of clock latency.
 Which part of the loss the overflowed north strip causes, and which the
 clock nets without their rules, is not yet separated: the paths at global
-routing have not been read.
+routing have not been read. A later clock at the slices would not help.
+After the tree their clock pins arrived at 360 to 414 ps and the top's
+registers at 660 to 810 ps, and the worst path from a slice to the top
+(``u_slice1/ft_near_stat_seq`` to ``u_sched/cur_end[2]``) met by only 5.0 ps,
+so both directions across the slice boundary are tight.
 
 The hold repair that followed ran 1,970 iterations and ended at -40.3 ps
 with 1.04 ns of hold TNS left (from -95.8 ps and 28.5 ns), at
