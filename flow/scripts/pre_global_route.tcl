@@ -40,6 +40,23 @@ if {[info exists ::env(XFB_GRT_ALLOW_CONGESTION)] && $::env(XFB_GRT_ALLOW_CONGES
   }
 }
 
+# Route again where the global routes are gone
+# In T18b, estimate_parasitics -global_routing stopped on EST-0005 at the
+# stage's end, after the antenna repair, which had found nothing. If the
+# routes are lost again, the nets are routed once more and the estimate is
+# repeated, so that the stage keeps the repaired netlist.
+if {[info procs estimate_parasitics_stock] eq ""} {
+  rename estimate_parasitics estimate_parasitics_stock
+  proc estimate_parasitics {args} {
+    if {[catch {estimate_parasitics_stock {*}$args} msg]} {
+      if {"-global_routing" ni $args || ![string match *EST-0005* $msg]} { error $msg }
+      puts "pre_global_route: $msg; routing all nets again"
+      global_route -allow_congestion -congestion_iterations 5
+      estimate_parasitics_stock {*}$args
+    }
+  }
+}
+
 # Leave hold to the clock tree's closure at the top, as after the tree
 if {!$::env(XFB_HOLD_REPAIR) && [info procs repair_timing_stock] eq ""} {
   rename repair_timing_helper repair_timing_stock
