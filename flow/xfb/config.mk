@@ -90,7 +90,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
 # reserve leaves detailed routing the room to finish them. The clock nets'
 # double-spacing rules are taken off before it (XFB_CLOCK_NDR = 0), since
 # the router otherwise keeps starting new rounds to drop them one by one.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
+# Resistance-aware layer assignment for the worst 10% of nets. On T18b's
+# tree the stock router left the long nets to the slices on M2 and M3, whose
+# resistance in the platform's RC is three to four times that of M6 and M7,
+# and used 6.8% of M7. With it (T18d), M7 carried 10.7%, and before setup
+# repair the worst slack rose from -336.3 to -183.1 ps and the violating
+# endpoints fell from 1,471 to 959.
+export ENABLE_RESISTANCE_AWARE = 1
 export XFB_GRT_ALLOW_CONGESTION = 1
 export XFB_CLOCK_NDR = 0
 # The kit has no diode cell and no antenna rule. In T18b the repair found no
