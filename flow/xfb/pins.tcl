@@ -26,16 +26,16 @@ proc port_group {block patterns} {
   return $names
 }
 
-# A row of pins on M5 along the north or south edge, two tracks apart,
-# starting at x and going east
+# A row of pins on M5 along the north or south edge, two tracks apart
+# unless told, starting at x and going east
 set ::m5_offset 0.012
 set ::m5_pitch 0.048
 set ::placed 0
-proc edge_row {names x y} {
+proc edge_row {names x y {tracks 2}} {
   set track [expr {int(($x - $::m5_offset) / $::m5_pitch)}]
   foreach name $names {
     place_pin -pin_name $name -layer M5 -location [list [expr {$::m5_offset + $track * $::m5_pitch}] $y] -pin_size {0.024 0.2}
-    incr track 2
+    incr track $tracks
     incr ::placed
   }
 }
@@ -56,10 +56,14 @@ set attr_low [lrange $attr_data $half end]
 set attr_control [port_group $block {attr_valid attr_sop attr_eop attr_ready}]
 set west_half [concat $attr_high [lrange $attr_control 0 1]]
 set east_half [concat [lrange $attr_control 2 end] $attr_low]
-edge_row $west_half [expr {$center_x - 2.0 - [llength $west_half] * $slot}] $north_y
+# XFB_ATTR_PIN_TRACKS sets the M5 tracks from one attribute pin to the next
+set attr_tracks 2
+if {[info exists ::env(XFB_ATTR_PIN_TRACKS)]} { set attr_tracks $::env(XFB_ATTR_PIN_TRACKS) }
+set attr_slot [expr {$attr_tracks * $::m5_pitch}]
+edge_row $west_half [expr {$center_x - 2.0 - [llength $west_half] * $attr_slot}] $north_y $attr_tracks
 edge_row [port_group $block {clk}] [expr {$center_x - 0.5}] $north_y
 edge_row [port_group $block {rst_n}] [expr {$center_x + 0.5}] $north_y
-edge_row $east_half [expr {$center_x + 2.0}] $north_y
+edge_row $east_half [expr {$center_x + 2.0}] $north_y $attr_tracks
 
 # AXI4 centered on the south edge
 set axi [port_group $block {axi_aw* axi_b* axi_wvalid axi_wready axi_wlast axi_wstrb* axi_wdata*}]
