@@ -38,6 +38,11 @@ that the run is planned and has not been made.
        trimmed, did not settle and ended with 142 tracks of overflow (at
        most 3 in a gcell), in the north strip over the center's SRAMs and
        not at the center's edges. Detailed routing is left to clear them.
+       T18d ended its global route with 139 tracks of overflow there, and
+       its detailed routing ended with no violation (sign-off routing
+       passes). T19, with the attribute pins four times as far apart, ended
+       its first global route with 5 tracks of overflow, none in the north
+       strip (run record "Top closure").
    * - DR-2
      - A 170 x 96 um center holds the 2 x 4 staging array and about 3,800
        um\ :sup:`2` of logic at 99.6%. The plan reached 52% only by averaging
@@ -140,9 +145,12 @@ that the run is planned and has not been made.
      - slice alone 0.32% (VDD) and 0.34% (VSS) at its clock buffers
        against its 0.6% (P11 sign-off). Both levels added (T14 with P11):
        3.82% at the top's ``clkbuf_sram_4``, 670 of 9,756 clock-cell rails
-       over 1.6%. Fails. T15's grid, rebuilt on T14's layout, read 1.08% at
-       ``clkbuf_sram_4`` in sign-off's IR check of the top alone; the sum
-       over both levels is not run until a later top (T15, T18) is signed off
+       over 1.6%. Failed there. T18d with P11, both levels added: worst
+       1.500% at ``u_slice2/clkbuf_3_2_0_clk_regs``, 0 of 9,410 clock-cell
+       rails over 1.6%. Passes. The top's own drop at the slice pins reads
+       1.05% to 1.18% on VDD, above the top's 1.0% share, so the split
+       itself is not held; the sum is (run record "Project checks on the
+       routed levels", T18d)
    * - Minor
      - A slice reset pipeline deeper than the top's could lose the first beat
        after reset.
@@ -162,9 +170,10 @@ that the run is planned and has not been made.
      - ``+test=workload`` (prints its cycles a triangle), then the IR runs of
        both levels
      - workload at 24 cycles a triangle (bench, commit e679d8e). Slice IR
-       on it 0.30% against 1.2% (P11 sign-off). Top IR on it 3.44% (VDD)
-       and 4.94% (VSS) against 1.2% (T14 sign-off), so the top fails; its
-       reworked grid is not yet signed off on a routed top
+       on it 0.30% against 1.2% (P11 sign-off). Top IR on it 1.06% (VDD)
+       and 0.92% (VSS) against 1.2% (T18d sign-off, 178.4 mW), with the
+       reworked grid. Passes at both levels. T14's grid had read 3.44% and
+       4.94%
    * - DR-13
      - One view, 4-dword record, 16-dword triangles. The W backlog never
        holds the input, the slice's input buffer fills, and a new vertex

@@ -374,6 +374,36 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 142 tracks, at most 3 in a gcell
      - not routed
      - -
+   * - T18c
+     - top
+     - commit 169cab2, T18b's tree and stage, antenna repair skipped
+     - global route and repair, stopped in its hold repair (a repeat of T18b)
+     - -336.3 before setup repair, as T18b
+     - -103,435 before setup repair (repair log)
+     - not read
+     - 142 tracks, at most 3 in a gcell
+     - not routed
+     - -
+   * - T18d
+     - top
+     - commit 570ac09, T18c with resistance-aware global routing for the worst 10% of nets
+     - GDS, sign-off (layout run and decks run)
+     - -1,131.4 (sign-off, SS); -40.0 at global route after setup repair (4 endpoints)
+     - -41,330 (sign-off, 659 endpoints)
+     - passes at SS / -24.2 at FF (sign-off, 38 endpoints)
+     - 139 tracks, at most 3 in a gcell
+     - 0 after detailed routing; sign-off DRC and LVS pass
+     - 5,426 um2 cells (sign-off)
+   * - T19
+     - top
+     - commit 2d10086 with XFB_ATTR_PIN_TRACKS = 8, T18d's flow from the floorplan with the attribute pins four times as far apart
+     - global route and repair
+     - -27.0 after the tree (placement parasitics); -154.8 at global route after setup repair (1,656 endpoints)
+     - -94,070 at global route after setup repair (repair log)
+     - -6.0 after hold repair (repair log)
+     - 5 tracks, at most 1 in a gcell
+     - not routed
+     - -
 
 Records:
 
@@ -390,8 +420,12 @@ Records:
 * Slice closure ECO: run P12.
 * RTL freeze: the freeze and the changes before and after it.
 * Top routing and sign-off: run T14 routed to GDS and signed off.
-* Top closure: runs T15 and T18, T18b, with their clock-tree and grid probes.
+* Top closure: runs T15, T18 to T18d and T19, with their clock-tree, grid and
+  route probes.
 
 Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4),
 ``xfb_slice_route.png`` (P11, routed) and ``xfb_route.png`` (T14, routed);
-IR maps ``ir_before_xfb_slice_*.png`` (P11) and ``ir_before_xfb_*.png`` (T14).
+IR maps ``ir_before_xfb_slice_*.png`` (P11) and ``ir_before_xfb_*.png`` (T14);
+``xfb_t18_cts.png`` (T18b after the tree), ``xfb_t18d_route.png`` (T18d,
+routed, by ``flow/scripts/save_layout.tcl`` with ``SHOW_ROUTING=1``) and IR
+maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``).

@@ -65,3 +65,58 @@ applies no 1.25 factor, so the limits are taken at the workload's power: 1.2%
 a level for the rails and 1.6% for both levels together at a clock cell
 (design review finding DR-11). The SRAMs' power is the estimate that the
 specification gives, so the drops are estimates too.
+
+Project checks on the routed top T18d
+-------------------------------------
+
+The same checks on run T18d, the top's layout after T14, with the slice of
+P11 (``SLICE_STAGE=6_final TOP_STAGE=6_final``), read from T18d's sign-off
+run (``build/signoff/xfb``). The slice's own checks were not run again,
+since P11 is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Top (T18d)
+   * - Floorplan rules
+     - ``make check-floorplan-top``
+     - 49 of 49 pass; own region 55.1% of 32,230 um2, center 67.0%, spine
+       4.8%
+   * - Scan shift through every chain
+     - ``make check-scan-top``
+     - 20 chains pass (three of 1,856 to 1,857 core-clock flops, one of 83
+       hclk flops, 16 through the slices' final netlist), 778 s
+   * - SLVT share
+     - ``make check-slvt``
+     - 15.7% (5,675 of 36,102 logic cells; taps, fill and decaps left out)
+   * - IR drop at clock buffers and gates
+     - ``make check-ir-clock``
+     - passes: worst 9.45 mV (1.500% of 0.63 V) at the slice register-tree
+       buffer ``u_slice2/clkbuf_3_2_0_clk_regs``, both levels added, and 0
+       of 9,410 clock-cell rails over 1.6%. The top's own drop at the slice
+       pins is 6.59 to 7.41 mV on VDD (1.05% to 1.18%) and 4.60 to 6.15 mV
+       on VSS, above the top's 1% share of design review finding DR-11 on
+       VDD; the sum stays under 1.6%
+   * - IR maps
+     - ``make ir-maps``
+     - ``ir_t18d_xfb_VDD.png`` (worst 7.41 mV in ``u_slice2``'s area) and
+       ``ir_t18d_xfb_VSS.png`` (worst 6.45 mV at a filler on the south
+       edge)
+   * - Flat timing across the levels
+     - ``make check-flat-timing``
+     - fails: setup -1,030.7 ps at SS (69.6 ns in all) and -155.4 ps at FF
+       in func, +199.4 and +479.9 ps in shift; hold -37.6 ps at SS and
+       -64.2 ps at FF (5.65 ns in all) in both modes. The worst hold paths
+       are the slices' own SRAM write data (``u_vstore/g_sram[0]``
+       ``wd_in[36]``, as at P11's sign-off); across the boundary
+       ``u_slice1/u_out/out_data[191]`` to ``u_merge/merge_data[191]`` reads
+       -49.6 ps flat against -24.2 ps at the top's sign-off
+   * - Clock skew and insertion delay
+     - ``make report-clocks``
+     - the top's registers 722.3 to 882.6 ps at SS (160.3 ps of skew) and
+       447.6 to 565.7 ps at FF (118.2 ps), its SRAMs 758.9 to 868.5 ps at
+       SS; the slices' clock pins 351.2 to 410.6 ps and their registers
+       578.7 to 808.6 ps at SS in place; 303.9 ps over all 28,036 sinks at
+       SS (T14: 769.4 ps of skew on the top's registers at SS)

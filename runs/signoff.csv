@@ -6,19 +6,19 @@ xfb,bench_tri2_cycles,12
 xfb,bench_tri4_cycles,24
 xfb,bench_workload_from_ns,763.8
 xfb,bench_workload_to_ns,5587.8
-xfb,cell_area_um2,4816.42
+xfb,cell_area_um2,5425.86
 xfb,core_area_um2,94783.5
 xfb,die_area_um2,95210.3
 xfb,excepted_endpoints,3310
 xfb,exceptions,18
-xfb,hold_slack_ns,-0.475641
+xfb,hold_slack_ns,-0.024156
 xfb,max_delays_ns,1
 xfb,period_ns,1
-xfb,power_mw,179.002
-xfb,setup_slack_ns,-1.06107
+xfb,power_mw,178.437
+xfb,setup_slack_ns,-1.13136
 xfb,synth_cells,27530
 xfb,timed_endpoints,31437
-xfb,wire_length_um,635420
+xfb,wire_length_um,674455
 xfb_slice,bench_cycles,6577
 xfb_slice,bench_latency_cycles,22
 xfb_slice,bench_tri1_cycles,12

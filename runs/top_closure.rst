@@ -337,17 +337,264 @@ so the top now skips antenna repair (``SKIP_ANTENNA_REPAIR = 1``), and
 every incremental route writes ``5_1_grt_incremental.odb`` as a
 checkpoint. Neither change has been run yet.
 
+Paths at global routing (T18c, T18d)
+------------------------------------
+
+A probe session read T18b's tree (``4_cts.odb`` of ``t18b``), took the clock
+nets' rules off with the stage's own hook, ran the same global route (30
+iterations, overflow allowed, 3 threads) and read the paths on its estimate
+before any repair. Setup at SS was -583.9 ps, with 272.7 ns of TNS, and the
+slices' clock pins arrived at 457.8 to 528.9 ps, about 100 ps later than on
+placement parasitics. Its worst path leaves a slice output through one
+repeater, ``u_sched/place11092``, whose net runs 160 um west across the
+center's SRAM columns at y 81 um:
+
+::
+
+   Fanout  Cap   Slew   Delay    Time   Description
+        1  83.8   37.6   36.1  1076.6 v u_sched/place11092/Y (BUFx4f_ASAP7_75t_SL)
+               1366.4  457.4  1534.0 v u_sched/_10330_/A (INVx1_ASAP7_75t_SL)
+                                -583.9   slack (VIOLATED)
+
+Its route guides (``write_guides`` of the probe) hold 149 um on M5 and 150
+um on M7, both vertical, 90 um on M4 and 78 um on M2 but only 60 um on M6,
+the one horizontal layer that crosses an SRAM: the router took it round
+the SRAM columns. The net into ``u_slice1/ft_near_cfg_data[13]``
+(``net11614``, 108 um from its repeater ``wire11645`` to the slice pin) lies
+mostly on M2 (81 um) and M3 (54 um). In the platform's RC the resistance
+per um of M2 (0.0462) and M3 (0.0363) is three to four times that of M6
+(0.0119) and M7 (0.0125), and the capacitance per um is about the same, so
+a long net on the lower layers is slow. The route used 6.8% of M7's
+resources.
+
+T18c repeated T18b's stage from the same tree with the two changes of the
+last section and with a fallback in the hook: if the stage's last
+estimate finds no global routes (EST-0005), all nets are routed again and
+the estimate is repeated. Its first route and its repair repeated T18b's
+figures exactly (142 tracks of overflow, -336.3 ps before setup repair),
+as a run at a fixed thread count should.
+
+T18d differs from T18c only in the router's settings: resistance-aware
+layer assignment (``ENABLE_RESISTANCE_AWARE = 1``) for the worst 10% of
+nets (``-critical_nets_percentage 10``). Both runs started at 11:32 and
+11:54 from T18b's tree, side by side, at 4 threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, after repair_design
+     - T18c (stock layers)
+     - T18d (resistance-aware)
+   * - Overflow, tracks (at most per gcell)
+     - 142 (3)
+     - 139 (3)
+   * - M7 usage
+     - 6.75%
+     - 10.72%
+   * - Wire length
+     - 744,405 um
+     - 744,732 um
+   * - Slew violations, buffers inserted
+     - 333, 474
+     - 314, 450
+   * - Setup before setup repair: WNS, violating endpoints, endpoint TNS
+     - -336.3 ps, 1,471, -103.4 ns
+     - -183.1 ps, 959, -46.1 ns
+
+T18d's repair at global routing then ran as T18b's did, in 5,105 s
+against 5,408:
+
+::
+
+   setup  Iter | Removed | Resized | Inserted | Cloned | Pin |    WNS   |  StTNS   |  EnTNS   | Viol
+             0*|       0 |       0 |        0 |      0 |   0 | -183.054 |  -7955.2 | -46148.0 |  959
+         final |       8 |     540 |       48 |      5 |  10 |  -40.007 |  -1525.5 |    -85.8 |    4
+   hold   Iter | Resized | Buffers |    WNS   |   TNS
+             0 |       0 |       0 |  -96.481 | -4278.562
+         final |      23 |       4 |   -2.029 |    -2.029
+
+against T18b's -240.4 ps of setup with 1,027 endpoints and -40.3 ps of
+hold. The stage ended without EST-0005 and wrote ``5_1_grt.odb``; the
+fallback of the hook was not needed, so the antenna repair is the likely
+cause of T18b's stop, but this is not proven.
+
+The stage's own final report, read after the legalization and the last
+incremental route, gives a different picture: setup -887.4 ps at SS with
+14.7 ns of TNS, hold -7.4 ps, and 198 pins over the 320 ps slew limit. The
+worst path is an attribute input into its FIFO:
+
+::
+
+   Fanout  Cap    Slew   Delay    Time   Description
+                          400.00 1222.88 ^ input external delay
+        1   1.09   14.79    2.44 1225.32 ^ attr_data[205] (in)
+        1  45.32 1069.86  492.67 1717.99 ^ hold13442/Y (HB4xp67_ASAP7_75t_R)
+                1099.80  103.30 1821.29 ^ input822/A (HB3xp67_ASAP7_75t_L)
+        1  31.78  625.37  430.16 2251.46 ^ input822/Y (HB3xp67_ASAP7_75t_L)
+        2   1.85   78.98  282.51 2593.61 ^ hold13443/Y (HB4xp67_ASAP7_75t_R)
+                                 -887.35   slack (VIOLATED)
+
+The hold repair put delay cells on the port's path and resized its input
+buffer to a delay cell (``input822``, HB3xp67). The two cells stand 18 um
+apart in the north strip, at (382.1, 119.1) and (366.8, 115.8) um, but
+their net reads 45.3 fF on the route's estimate, about 250 um of wire: the
+route detours round the overflowed strip. On placement parasitics the
+same database reads -82.7 ps of setup and 1.86 ns of TNS. Detailed
+routing follows the global route's guides, so the detour is expected to
+stay.
+
+Detailed routing and sign-off of T18d
+-------------------------------------
+
+Detailed routing of T18d (12 threads) ended with no violation in 1 h 0 min
+50 s (25.7 GB peak), against 1 h 53 min for T14 on 8 threads; the fill, the
+final report and the GDS followed. The flow's final report read setup
+-1,118.3 ps at SS on the same attribute path, with 40.1 ns of TNS. T18d
+then became the flow variant ``base`` (T14 moved to ``t14``) and was
+signed off; the layout checks ran as one run (``build/signoff/xfb``) and
+the decks as another (``build/signoff/xfb.decks``), side by side. The
+decks run was given ``--record`` too and ended with "ERROR record: the
+checks that ran gave no figure", since DRC and LVS give none; the layout
+run wrote its 20 figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run T18d)
+     - T18d
+     - T14
+   * - Setup, func, SS
+     - -1,131.4 ps, 659 of 15,325 endpoints, -41.3 ns
+     - -1,061.1 ps, 3,514 endpoints, -1,697 ns
+   * - Setup, func, TT / FF
+     - -495.9 ps (30) / -207.4 ps (4)
+     - not in the record
+   * - Hold, FF / TT, both modes
+     - -24.2 ps (38) / -11.2 ps (4)
+     - -425.2 ps at FF, not repaired
+   * - IR drop, VDD / VSS
+     - 1.059% / 0.922%, passes (at most 1.2%)
+     - 3.44% / 4.94%
+   * - Port skew, SS
+     - 58.8 ps on 228 of 852 port registers (at most 50)
+     - 200.1 ps on 587
+   * - Clock-pin slew, TT
+     - 74.9 ps on 2 of 5,660 pins (at most 60)
+     - 628.7 ps on 14
+   * - Slew pins over 320 ps, SS / TT / FF
+     - 391 / 154 / 93
+     - 1,042 at SS
+   * - Capacitance pins over the limit
+     - 25 at every corner
+     - 17
+   * - Goals (bench figures)
+     - pass: tri4 24, tri2 12, tri1 12, latency 22 cycles
+     - not measured
+   * - W output gate (``u_axi_wr/u_out_cg``), setup at SS
+     - +2.6 ps
+     - -51.9 ps after the tree
+   * - LVS (GDS traced to the cells' pins)
+     - pass
+     - pass
+   * - DRC
+     - pass (3,069 s)
+     - pass
+
+The setup misses at SS fall into three groups, counted from the sign-off
+run's endpoint slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+     - Sum (ns)
+   * - Attribute FIFO registers (``u_attr_in``)
+     - 96
+     - -1,131.4
+     - -18.8
+   * - SRAM inputs (``u_stage/g_bank[*]``), from ``u_axi_wr/order_head`` (400) and ``fetch_valid`` (61)
+     - 465
+     - -286.3
+     - -16.7
+   * - Others (``u_axi_wr/axi_wdata`` 46, ``skid_data`` 19, ``addr_q`` 13 and 20 more)
+     - 98
+     - -305.3
+     - -5.7
+
+The attribute inputs miss through the hold repair's delay cells on
+detoured nets, as above. A probe session on the routed database
+(``6_final.odb`` with its SPEF, SS only, the func SDC) read the worst SRAM
+path: ``u_stage/_3161_`` (AO21x2) drives 102.4 fF with 571 ps of slew, and
+the BUFx10 after it then takes 286 ps. Repair at global routing had
+closed these paths to -40.0 ps on the route's estimate, so their routed
+load is well above that estimate; the 25 pins over their capacitance limit
+are of this kind. No repair has run on the routed database. The worst hold
+misses are slice outputs into the merge (``u_slice1/out_data[191]`` to
+``u_merge/merge_data[191]``).
+
+T19: the attribute pins spread out
+----------------------------------
+
+The overflow of T18c and T18d lies under the attribute pin field: in T18b's
+tree the north strip's cells filled 74% to 95% of its area at x 360 to 410
+um (mostly ``u_attr_in``), while x 410 to 500 um held 0% to 10%. The pins
+sat two M5 tracks apart, 260 of them (256 data bits and 4 controls) in about 29 um. ``flow/xfb/pins.tcl``
+now reads ``XFB_ATTR_PIN_TRACKS`` (default 2), and T19 ran T18d's flow
+from the floorplan with 8 tracks, so that the field spans about 104 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T18d (2 tracks)
+     - T19 (8 tracks)
+   * - Setup after the tree, placement parasitics
+     - +0.05 ps (T18b's tree)
+     - -27.0 ps (24 endpoints)
+   * - First global route, overflow
+     - 139 tracks, 11 gcells over in M2 to M7
+     - 5 tracks, 3 in the south AXI4 field, none in the north strip
+   * - Setup before setup repair at global routing
+     - -183.1 ps, 959 endpoints, -46.1 ns
+     - -264.5 ps, 1,827 endpoints, -138.2 ns
+   * - Setup after setup repair
+     - -40.0 ps, 4 endpoints
+     - -154.8 ps, 1,656 endpoints, -94.1 ns
+   * - Hold after hold repair
+     - -2.0 ps
+     - -6.0 ps
+   * - Stage's final report: setup, TNS, hold
+     - -887.4 ps, -14.7 ns, -7.4 ps
+     - -186.6 ps, -99.7 ns, -5.9 ps
+
+The wider field removes the north strip's overflow and the detour behind
+T18d's worst path, but its placement and tree differ from T18b's, and its
+core paths came out slower from the tree onwards: the worst after repair
+is a scheduler path (``u_sched/load_offset[8]``), not an attribute input.
+Which change made them slower is not known; the pin field moves the
+attribute FIFOs, which the placer otherwise packs under the pins. T19 is
+not routed.
+
 Status
 ------
 
-T15's restarted detailed routing reached 3,463 violations halfway through
-its third pass after one hour, and was then stopped by the kernel's
-out-of-memory killer (signal 9, 23.7 GB peak) when a sign-off run of the
-slice with eight jobs started beside it. T15 has no routed database.
+T18d is the top's layout of record: the flow variant ``base`` holds it, and
+the README table and ``signoff/pending`` give its figures. T14 is kept as
+the variant ``t14``. T15 and T19 have no routed database: T15's restarted
+detailed routing reached 3,463 violations halfway through its third pass
+after one hour, and was then stopped by the kernel's out-of-memory killer
+(signal 9, 23.7 GB peak) when a sign-off run of the slice with eight jobs
+started beside it.
 
-T18b has no global-routing database, so no detailed routing or sign-off
-run either. Its tree (``4_cts.odb`` of the flow variant ``t18b``) is the
-top's latest database. The top's signed-off figures are still T14's. The
-next run repeats T18b's global routing with the two changes above, and its
-paths at global routing must be read against T15's before detailed
-routing, since its setup after repair was 115 ps worse.
+T18d's setup misses come from the hold repair at global routing on the
+attribute inputs, whose nets detour round the north strip's overflow, and
+T19 showed that a wider pin field clears that overflow. The next runs
+therefore go two ways from here:
+
+* an ECO on T18d's routed database that gives the attribute inputs' delay
+  cells and their resized input buffers drive for their wires again, and
+  re-repairs hold there by cells that sit beside their loads;
+* T19's pin field with T18d's tree, once the cause of T19's slower core
+  paths is read from its paths at global routing.

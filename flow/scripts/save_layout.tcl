@@ -1,4 +1,4 @@
-# Layout picture of a placed database
+# Layout picture of a placed or routed database
 
 proc save_view {} {
   gui::fit
@@ -7,7 +7,9 @@ proc save_view {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  # Wires are hidden unless SHOW_ROUTING is 1, for a routed database
+  set routing [expr {[info exists ::env(SHOW_ROUTING)] && $::env(SHOW_ROUTING)}]
+  gui::set_display_controls "Shape Types/Routing/*" visible $routing
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true

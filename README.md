@@ -7,38 +7,36 @@ Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine
 The design is not signed off. The RTL was frozen at commit `e679d8e`, and
 commit `16a224d` made two changes after the freeze, each with its reason
 from a report (run record "RTL freeze"). Both levels are routed to GDS with
-no routing violation, the slice in run P11 and the top in run T14, once the
-center's read and merge selects were split per SRAM pin channel and side.
-Every `signoff` check has run on both. The slice fails four checks, and the
-top fails on timing, clocks, slew and IR drop, since its clock tree is far
-from balanced and this pass repaired neither its hold nor anything after
-global routing. The figures below name their run, which the table of runs in
-`runs/` describes.
+no routing violation, the slice in run P11 and the top in run T18d, and
+every `signoff` check has run on both. The slice fails four checks. The top
+fails on setup, hold, clocks and slew; its IR drop and its goals pass. The
+figures below name their run, which the table of runs in `runs/` describes.
 
-Runs T15 and T18 take the top through a reworked clock tree, power grid and
-repair after global routing (run record "Top closure"). T15 read setup
--143.5 ps at SS with 67 endpoints left after repair at global routing, and
-its clock pins arrived within 118 ps (5% to 95%, SS), against about 770 ps
-in T14. Its grid, rebuilt on T14's layout, read 1.08% (VDD) and 0.92% (VSS)
-of IR drop in sign-off's check. T15's detailed routing did not finish.
-T18 rebuilt the top from the committed flow. Its global routing no longer
-settles in the north strip over the center's SRAMs, so it now ends with
-142 tracks of overflow for detailed routing to clear, and after repair at
-global routing T18b read setup -240.4 ps at SS with 1,027 endpoints left.
-T18b's global-routing stage then stopped on EST-0005 and wrote no database.
-Neither run has been detailed-routed, so neither has a sign-off run and the
-table still gives T14.
+T18d is the top's layout of record (run record "Top closure"). It repairs
+setup and hold after the clock tree and at global routing, and its global
+route puts the worst 10% of nets on low-resistance layers, which took
+setup before repair at global routing from -336.3 ps (T18b) to -183.1 ps.
+At sign-off its worst setup paths are attribute inputs in the north strip
+(96 endpoints, down to -1,131.4 ps), where the hold repair's delay cells
+drive nets that detour round the strip's global-routing overflow. The SRAM
+inputs (465 endpoints, down to -286.3 ps) and 98 other endpoints (down to
+-305.3 ps) miss through nets whose routed load exceeds their drivers'
+limits, such as 102.4 fF on an AO21x2, which no repair after detailed
+routing has yet mended.
+Run T19 spread the attribute pins and cleared that overflow (5 tracks
+against 139) but came out slower elsewhere, and is not routed. T14, the
+top's previous layout, is kept in the table of runs.
 
-![Routed top, run T14](runs/xfb_route.png)
+![Routed top, run T18d](runs/xfb_t18d_route.png)
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top 3.44% (VDD) and 4.94% (VSS) | P11 and T14 sign-off |
-| Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | slice alone 0.32% (VDD) and 0.34% (VSS); both levels added 3.82% at the top's `clkbuf_sram_4` | P11, T14, `scripts/ir_clock_cells.py` |
-| Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top -1,061.1 ps (3,514 endpoints), also flat | P11 and T14 sign-off, flat timing |
-| Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top -425.2 ps (3,990 endpoints), not repaired | P11 and T14 sign-off |
-| Setup, `shift` | closed on the final layout | slice met; top met (+148.7 ps at SS) | P11 and T14 sign-off, flat timing |
-| SLVT share of cells | 28% or less at each level | slice 20.9% (8,118 of 38,868 cells); top 17.3% (of 30,585 cells) | P11 and T14 `6_final.odb` |
+| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top 1.06% (VDD) and 0.92% (VSS) | P11 and T18d sign-off |
+| Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | slice alone 0.32% (VDD) and 0.34% (VSS); both levels added 1.50% at `u_slice2/clkbuf_3_2_0_clk_regs` | P11, T18d, `scripts/ir_clock_cells.py` |
+| Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top -1,131.4 ps (659 endpoints, 41.3 ns in all) | P11 and T18d sign-off |
+| Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top -24.2 ps (38 endpoints) | P11 and T18d sign-off |
+| Setup, `shift` | closed on the final layout | slice met; top met (+199.4 ps at SS, flat) | P11 and T18d sign-off, flat timing |
+| SLVT share of cells | 28% or less at each level | slice 20.9% (8,118 of 38,868 cells); top 15.7% (5,675 of 36,102 cells) | P11 and T18d `6_final.odb`, `make check-slvt` |
 | `latency_cycles` | 24 or less | 22 | sign-off bench, commit 16a224d |
 | `tri4_cycles` | 24 | 24 | sign-off bench, commit 16a224d |
 | `tri2_cycles` | 12 | 12 | sign-off bench, commit 16a224d |
@@ -49,18 +47,18 @@ table still gives T14.
 
 Closed: the bench, coverage and mutants at both levels; DRC, LVS, routing,
 equivalence, the RTL match, gate-level simulation, power and the SDC checks
-at the slice, and DRC, LVS, routing, equivalence, the RTL match, structure,
-crossings, gate-level simulation, power and the SDC checks at the top; the top's global
-routing (design review DR-1). Open, each in `signoff/pending` with its
-figure: both levels' setup and hold, clock-pin slew and slew; the top's
-clock tree (770 ps of skew at SS), IR drop and port skew; the slice's
-unread input; flat timing and the clock cells' IR drop
-across the levels; the latency of one configuration (25 cycles against 24);
-the slice's placed utilization, 1.2 points above the 53% that its outline
-was derived from. The slice's closure ECO reached GDS three times (P12c
-with 116 open nets, P12d and P12e with one open net and a slower gather
-crossbar, since the ECO sizes its new buffers without their wires), so P11
-stays the slice's layout.
+at the slice; LVS, routing, equivalence, the RTL match, structure,
+crossings, gate-level simulation, power, IR drop, the goals and the SDC
+checks at the top (T18d), and the clock cells' IR drop across the levels;
+the top's global routing (design review DR-1); DRC at the top (T18d).
+Open, each in `signoff/pending` with its figure: both levels' setup and
+hold, clock-pin slew and slew; the top's port skew; the slice's unread
+input; flat timing across the levels; the latency of one configuration (25
+cycles against 24); the slice's placed utilization, 1.2 points above the 53%
+that its outline was derived from. The slice's closure ECO reached GDS
+three times (P12c with 116 open nets, P12d and P12e with one open net and a
+slower gather crossbar, since the ECO sizes its new buffers without their
+wires), so P11 stays the slice's layout.
 
 ## Tools
 
