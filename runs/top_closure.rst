@@ -364,7 +364,7 @@ the SRAM columns. The net into ``u_slice1/ft_near_cfg_data[13]``
 mostly on M2 (81 um) and M3 (54 um). In the platform's RC the resistance
 per um of M2 (0.0462) and M3 (0.0363) is three to four times that of M6
 (0.0119) and M7 (0.0125), and the capacitance per um is about the same, so
-a long net on the lower layers is slow. The route used 6.8% of M7's
+a long net on the lower layers is slow. T18b's route used 6.75% of M7's
 resources.
 
 T18c repeated T18b's stage from the same tree with the two changes of the
@@ -455,7 +455,12 @@ signed off; the layout checks ran as one run (``build/signoff/xfb``) and
 the decks as another (``build/signoff/xfb.decks``), side by side. The
 decks run was given ``--record`` too and ended with "ERROR record: the
 checks that ran gave no figure", since DRC and LVS give none; the layout
-run wrote its 20 figures to ``runs/signoff.csv``:
+run wrote its 20 figures to ``runs/signoff.csv``. That run reported IR and
+the goals as FAIL only because their pending rows no longer had a miss
+("nothing fails under the pending row: remove the row"); with the rows
+removed, a run of ``--only ir,goals,bench`` (``build/signoff/xfb.irgoals``)
+passed all three.
+
 
 .. list-table::
    :header-rows: 1

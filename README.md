@@ -9,7 +9,8 @@ commit `16a224d` made two changes after the freeze, each with its reason
 from a report (run record "RTL freeze"). Both levels are routed to GDS with
 no routing violation, the slice in run P11 and the top in run T18d, and
 every `signoff` check has run on both. The slice fails four checks. The top
-fails on setup, hold, clocks and slew; its IR drop and its goals pass. The
+fails on setup, hold, clocks and slew, and its levels check is open on the
+slice's misses; its IR drop and its goals pass. The
 figures below name their run, which the table of runs in `runs/` describes.
 
 T18d is the top's layout of record (run record "Top closure"). It repairs
