@@ -224,3 +224,19 @@ eco-slice-edit:
 	mkdir -p $(SLICE_ECO_EDIT_RESULTS)
 	$(ORFS_SLICE) FLOW_VARIANT=eco2 ECO_BASE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_ECO_SPEF) \
 	  ECO_STOP_BEFORE_ROUTE=1 RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=5_4_eco_edit run
+
+# Closure ECO of the routed top as flow variant eco, from the base database
+# and the parasitics of its sign-off run (flow/scripts/eco_top.tcl). Delay
+# cells with over ECO_DELAY_SLEW_PS of output slew at SS become buffers.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xfb/eco
+TOP_ECO_SPEF ?= $(XFB_ROOT)/build/signoff/xfb/parasitics
+
+.PHONY: eco-top
+eco-top:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
+	$(ORFS_TOP) FLOW_VARIANT=eco ECO_BASE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
+	  ECO_DELAY_SLEW_PS=120 ECO_SETUP_MARGIN=10 \
+	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

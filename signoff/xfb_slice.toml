@@ -50,3 +50,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# The slice takes its reset as the last stage of the top's synchronous reset
+# pipeline, a scan flop, and holds no reset synchronizer for scan_mode to
+# bypass. scan_mode stays a slice port as the plan's port list gives it to
+# both levels.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no reset synchronizer: its reset is a stage of the top's pipeline on a scan flop, and only the top's synchronizers are bypassed in scan_mode"

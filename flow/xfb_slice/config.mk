@@ -64,6 +64,23 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
 
+# Global routing of P13, from P11's tree. Resistance-aware layer assignment
+# for the worst 10% of nets, as at the top (T18d). Hold is repaired on the
+# pins with setup room (XFB_HOLD_LEGS, flow/scripts/hold_legs.tcl): in P11
+# the stock repair put delay cells after the SRAM write-data multiplexer,
+# on the read pointer's setup path, and the stage ended at -110.2 ps of
+# setup and -61.8 ps of hold; P13 ended at -7.0 ps and -10.6 ps. Registers
+# more than 12 um from a trunk's driver move to a leaf (XFB_CLOCK_SINK_UM,
+# flow/scripts/clock_sinks.tcl), for P11's three clock-pin slew misses.
+# XFB_PORT_BUFFERS (a buffer on each output port that a register drives,
+# for scan_out[2]) was written after P13 started and has not run, so it
+# stays off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
+export ENABLE_RESISTANCE_AWARE = 1
+export XFB_HOLD_LEGS = 1
+export XFB_CLOCK_SINK_UM = 12
+export XFB_PORT_BUFFERS = 0
+
 # Placement
 export PLACE_DENSITY = 0.62
 export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
