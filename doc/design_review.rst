@@ -196,8 +196,8 @@ that the run is planned and has not been made.
        clock-domain crossing check of ``signoff``
      - ``+test=reset_both`` passes (bench, commit e679d8e). The slice's
        gate-level runs (24 of 24) and crossings pass (P11 sign-off). The
-       top's synthesized netlist passes its gate-level runs; its final
-       netlist does not exist yet
+       top's gate-level runs on its synthesized and final netlists (24 of
+       24) and its crossings (8 of 8) pass (T18d sign-off)
    * - DR-15
      - Four views, one buffer, two vertices in. Clearing the enable stops the
        input at once, the third vertex never enters and the W burst never

@@ -582,6 +582,75 @@ Which change made them slower is not known; the pin field moves the
 attribute FIFOs, which the placer otherwise packs under the pins. T19 is
 not routed.
 
+T20: ECO on T18d's routed database
+----------------------------------
+
+T20 is a scripted ECO on T18d (``make -f flow/flow.mk eco-top``,
+``flow/scripts/eco_top.tcl``, flow variant ``eco``). It reads T18d's
+``6_final.odb`` with the parasitics of T18d's sign-off run, one SPEF for
+each corner, under a placement estimate for every net that it changes. The
+procedures for parasitics, legalization and routing are the slice ECO's,
+now shared in ``flow/scripts/eco_route.tcl``. Its steps and the session's
+own figures (first attempt, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - T18d as read (sign-off read -1,131.4 and -24.2)
+     - -1,152.5 (43,669 in all)
+     - -24.2
+   * - 304 HB delay cells with over 120 ps of output slew at SS swapped to
+       BUFx4 (HB4xp67 gave 81 ps into 1.7 fF and 767 ps into 39 fF)
+     - -305.3
+     - -57.5
+   * - ``repair_design`` with the HB cells barred (slew violators at SS
+       from 391 to 113, capacitance from 25 to 1)
+     - -286.3
+     - -68.4
+   * - ``repair_timing -setup`` (margin 10 ps)
+     - -87.1 (868 in all)
+     - -68.4
+   * - hold on the pins with setup room (``hold_legs.tcl``), then
+       ``repair_timing -hold``
+     - -87.0
+     - +15.0
+   * - 1,143 new or resized cells legalized, others locked
+     - -63.0
+     - -30.9
+
+The swap needed a new placement estimate with the sign-off parasitics read
+over it: after ``swapMaster`` (or ``replace_cell``), ``repair_design``
+stopped with EST-0104 (inconsistent parasitics state), also once each
+touched net had been estimated again; a probe on the slice showed the full
+estimate to serve.
+
+The global route for the changed nets read the worst setup at -967.8 ps,
+``attr_data[153]`` through the swapped cells, whose nets the fresh route of
+the whole die sends further round the north strip (22,389 fF on the route
+for the 2,171 changed nets against 15,387 fF placed). Detailed routing
+follows the old guides that the ECO keeps for every old net, so that figure
+is not the routed one.
+
+Detailed routing of the first attempt (4 threads, 23 to 25 GB) went from
+28,023 violations after the first pass to 2,793, 1,889 and 355, and then
+stopped in its post-processing with DRT-0206 (checkConnectivity error) on
+the port net ``attr_data[244]``, one pin not reached, after 1 h 14 min. It
+wrote no database. A second attempt on 5 threads repeated the first
+exactly (28,023, 2,793 and 1,889 violations after its first three passes,
+the router's result not depending on its thread count), and was stopped in
+its fourth pass, before the same point.
+
+The cause read from the ECO's routing step: it puts back every old net's
+guides after its global route, the changed nets' too, so a net whose cell
+was swapped to another master and then legalized keeps guides drawn for the
+cell's old pin. The slice ECO's P12d and P12e each left one net open in the
+same way. ``eco_route.tcl`` now keeps a changed net's new guides beside its
+old ones; this has not been routed yet, so T20 has no routed database and
+no sign-off run, and T18d stays the top's layout.
+
 Status
 ------
 

@@ -256,9 +256,18 @@ proc eco_route {} {
   global_route -allow_congestion
 
   # Put the saved guides back
+  #
+  # A changed net keeps its new guides as well as its old ones. With the
+  # old guides alone, a net whose cell had been swapped and legalized could
+  # lack a guide over the cell's new pin: T20's first detailed routing
+  # stopped with DRT-0206 (checkConnectivity, one pin not reached) on the
+  # port net attr_data[244] after four passes, and P12d and P12e each left
+  # one net open. This union has not yet been routed.
+  set changed_names [dict create]
+  foreach net $::eco_changed { dict set changed_names [$net getName] 1 }
   set guide_box [odb::new_Rect 0 0 0 0]
   foreach {net guides} $kept_guides {
-    $net clearGuides
+    if {![dict exists $changed_names [$net getName]]} { $net clearGuides }
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
       $guide_box init $x0 $y0 $x1 $y1

@@ -1,0 +1,89 @@
+Slice closure: run P13
+======================
+
+P13 routes the slice again from P11's clock tree (the same placement, tree
+and netlist up to ``4_cts``), with three changes in its global-routing
+stage. They are settings of ``flow/xfb_slice/config.mk`` and hooks in
+``flow/scripts/pre_global_route.tcl``. The RTL, the pins, the outline and
+the abstract are unchanged.
+
+What P11's global-routing stage did
+-----------------------------------
+
+P11's stage ended at -110.2 ps of setup and -61.8 ps of hold (its final
+report, ``5_global_route.rpt``), although its setup repair had ended at
++0.001 ps. The worst setup path ran from ``u_in/read_pointer[1]`` through the
+write-data multiplexer to ``u_vstore/g_sram[0].u_sram/u_ram/wd_in[59]``, with
+three HB4xp67 delay cells in it, 110, 107 and 200 ps at SS:
+
+::
+
+   u_in/_08542_/Y (OA211x2)   -> u_in/hold8928 (HB4xp67)              110.5 ps
+   u_in/_08549_/Y (OR4x1)     -> u_vstore/hold8929 (HB4xp67)          106.9 ps
+   u_vstore/place5753 (BUFx2) -> u_vstore/g_sram[0].u_sram/hold10385  200.1 ps, 9.5 fF, 173 ps slew
+   slack -110.2 ps at SS (P11, global route)
+
+The SRAMs need 50 ps of hold at every corner. The FIFO entries' data
+reaches the SRAM write data through the multiplexer in a few tens of ps,
+and the stock hold repair buffers the net that drives the failing pin, so
+every delay cell that it adds for the entries' data also lies on the read
+pointer's path, which is the slice's critical path. The repair stopped with
+``wd_in[36]`` at -61.7 ps (RSZ-0064) once a further cell would have broken
+setup, and the cells it had added left the stage at -110.2 ps.
+
+Changes in P13
+--------------
+
+* Hold on the data legs (``XFB_HOLD_LEGS``, ``flow/scripts/hold_legs.tcl``).
+  Before the first global route, the delay cells on paths with under 60 ps
+  of setup slack come out (555 in P13, on the placement estimate). After
+  it, and again after the stock repair, each endpoint that fails hold gets
+  an HB4xp67 on the input pin of its path that has the most setup slack,
+  placed beside that pin's cell; a cell that leaves the pin under the keep
+  (40 ps, then 20 ps), or that lowers the worst setup slack, comes out again
+  and the pin is not tried again. On P11's tree (placement estimate, probe),
+  the first pass put 653 cells on the entries' side of the multiplexer and
+  left the worst setup slack where it was (-31.2 ps).
+* Registers off trunk nets (``XFB_CLOCK_SINK_UM = 12``,
+  ``flow/scripts/clock_sinks.tcl``). A register more than 12 um from the
+  driver of a trunk net moves to the nearest leaf of its tree within 50 um,
+  or gets a clock buffer of its own: the reset register (65.8 um from its
+  driver) got ``clkbuf_sink_1``, and four registers moved, among them
+  ``u_in/g_entry[0].body[150]`` (25.1 um away), one of P11's three clock-pin
+  slew misses.
+* Resistance-aware layer assignment for the worst 10% of nets, as at the
+  top since T18d.
+
+A buffer on each output port that a register drives
+(``XFB_PORT_BUFFERS``, for ``scan_out[2]``) was written after P13 had
+started, has not run, and stays off in the configuration.
+
+Global routing
+--------------
+
+P13's stage (16 min 12 s on 6 threads) read at its end, in its final report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P11
+     - P13
+   * - Worst setup slack, SS
+     - -110.2 ps
+     - -7.0 ps
+   * - Total negative setup slack
+     - -10,433.6 ps
+     - -21.7 ps
+   * - Worst hold slack (repair log)
+     - -61.7 ps (RSZ-0064)
+     - -10.6 ps (RSZ-0064)
+   * - Overflow
+     - 0
+     - 0
+
+The worst setup path left is a feedthrough input,
+``ft_near_cfg_data[23]`` to ``u_regs/ft_far_cfg_data[23]``, through one cell
+from the data-leg repair and one from the clock-tree stage's hold repair.
+The worst hold path left is the input ``ft_far_in_vlast``, whose only pins
+had no setup room for a further cell.
