@@ -404,6 +404,26 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 5 tracks, at most 1 in a gcell
      - not routed
      - -
+   * - T20
+     - top
+     - commit aa38e25, ECO on T18d's routed database (``make -f flow/flow.mk eco-top``): delay cells on long wires swapped to buffers, slew, setup and hold repaired on sign-off parasitics
+     - ECO session and global route; detailed routing stopped on DRT-0206 twice
+     - -87.0 in the ECO session before legalization, -63.0 after it; -967.8 on the ECO's fresh global route
+     - -832 after legalization (ECO session)
+     - not read / -30.9 after legalization (ECO session)
+     - -
+     - 355 after the fourth pass, then DRT-0206 on attr_data[244]
+     - -
+   * - P13
+     - slice
+     - commit 828af44, P11's tree, global routing with hold on the data legs, registers off trunk nets and resistance-aware layers
+     - P13_STAGE
+     - -7.0 at global route
+     - -21.7 at global route
+     - -10.6 at FF at global route (repair log)
+     - 0
+     - P13_DRC
+     - -
 
 Records:
 
@@ -420,8 +440,9 @@ Records:
 * Slice closure ECO: run P12.
 * RTL freeze: the freeze and the changes before and after it.
 * Top routing and sign-off: run T14 routed to GDS and signed off.
-* Top closure: runs T15, T18 to T18d and T19, with their clock-tree, grid and
-  route probes.
+* Top closure: runs T15, T18 to T18d, T19 and T20, with their clock-tree,
+  grid and route probes.
+* Slice closure: run P13.
 
 Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4),
 ``xfb_slice_route.png`` (P11, routed) and ``xfb_route.png`` (T14, routed);

@@ -648,8 +648,16 @@ guides after its global route, the changed nets' too, so a net whose cell
 was swapped to another master and then legalized keeps guides drawn for the
 cell's old pin. The slice ECO's P12d and P12e each left one net open in the
 same way. ``eco_route.tcl`` now keeps a changed net's new guides beside its
-old ones; this has not been routed yet, so T20 has no routed database and
-no sign-off run, and T18d stays the top's layout.
+old ones, and stops before detailed routing if a pin of a changed net lies
+outside its guides. The edit phase run again with both
+(``ECO_STOP_BEFORE_ROUTE=1``, log ``5_4_eco_edit``) found every pin of the
+2,171 changed nets inside its guides and wrote ``5_4_eco_groute.odb``.
+With the old guides alone (``ECO_GUIDES_OLD_ONLY=1``, flow variant
+``eco_old``) the same edit phase stopped on the guard: 902 pins of changed
+nets outside their guides, for example ``output989/A`` on ``net988`` and
+``input715/Y`` on ``net714``. That confirms the cause, and shows the guard
+failing once (the guard's box test was then moved into a procedure, ``eco_in_boxes``, and checked on its own). Neither version has been routed, so T20 has no routed
+database and no sign-off run, and T18d stays the top's layout.
 
 Status
 ------

@@ -125,6 +125,16 @@ proc eco_die_box {inst x0 y0 x1 y1} {
     default { error "eco: orientation [$inst getOrient] of [$inst getName]" }
   }
 }
+# Whether a pin's box meets one of the boxes
+proc eco_in_boxes {pin boxes} {
+  foreach box $boxes {
+    if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_legalize {} {
   set block [ord::get_db_block]
   # Legalize new and resized cells only
@@ -267,7 +277,10 @@ proc eco_route {} {
   foreach net $::eco_changed { dict set changed_names [$net getName] 1 }
   set guide_box [odb::new_Rect 0 0 0 0]
   foreach {net guides} $kept_guides {
-    if {![dict exists $changed_names [$net getName]]} { $net clearGuides }
+    # ECO_GUIDES_OLD_ONLY = 1 puts back the old guides alone, as in T20's
+    # first attempts, to see the pin guard below fail
+    set old_only [expr {[info exists ::env(ECO_GUIDES_OLD_ONLY)] && $::env(ECO_GUIDES_OLD_ONLY) eq "1"}]
+    if {$old_only || ![dict exists $changed_names [$net getName]]} { $net clearGuides }
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
       $guide_box init $x0 $y0 $x1 $y1
@@ -296,6 +309,25 @@ proc eco_route {} {
   if {[llength $unguided]} {
     error "eco: [llength $unguided] nets have no global routing guides, for example [lrange $unguided 0 4]"
   }
+
+  # Stop on changed nets with a pin outside their guides
+  #
+  # Detailed routing found such a pin only at the end of its fourth pass in
+  # T20 (DRT-0206), after more than an hour.
+  set unreached {}
+  foreach net $::eco_changed {
+    set boxes [lmap guide [$net getGuides] { $guide getBox }]
+    foreach term [$net getITerms] {
+      if {![eco_in_boxes [$term getBBox] $boxes]} { lappend unreached "[$net getName] [eco_pin_name $term]" }
+    }
+    foreach term [$net getBTerms] {
+      if {![eco_in_boxes [$term getBBox] $boxes]} { lappend unreached "[$net getName] port [$term getName]" }
+    }
+  }
+  if {[llength $unreached]} {
+    error "eco: [llength $unreached] pins of changed nets lie outside their guides, for example [lrange $unreached 0 4]"
+  }
+  puts "eco: every pin of the [llength $::eco_changed] changed nets lies inside its guides"
 
   # Read the changed nets on global-route estimates
   #

@@ -8,7 +8,11 @@ The design is not signed off. The RTL was frozen at commit `e679d8e`, and
 commit `16a224d` made two changes after the freeze, each with its reason
 from a report (run record "RTL freeze"). Both levels are routed to GDS with
 no routing violation, the slice in run P11 and the top in run T18d, and
-every `signoff` check has run on both. The slice fails four checks. The top
+every `signoff` check has run on both. The slice fails three checks
+(slack, clocks, electrical); its structure check, which failed on the
+unread `scan_mode`, passes since the slice's sign-off configuration lists
+that input with its reason (the slice holds no reset synchronizer for it to
+bypass; run `xfb_slice.structure` on P11). The top
 fails on setup, hold, clocks and slew, and its levels check is open on the
 slice's misses; its IR drop and its goals pass. The
 figures below name their run, which the table of runs in `runs/` describes.
@@ -27,6 +31,20 @@ routing has yet mended.
 Run T19 spread the attribute pins and cleared that overflow (5 tracks
 against 139) but came out slower elsewhere, and is not routed. T14, the
 top's previous layout, is kept in the table of runs.
+
+Two closure runs followed (run records "Top closure" and "Slice
+closure"). T20, an ECO on T18d's routed database, swapped the 304 delay
+cells on long wires for buffers and repaired slew, setup and hold on the
+sign-off parasitics: its own session read setup -63.0 ps at SS and hold
+-30.9 ps at FF after legalization, against -1,152.5 and -24.2 ps as it
+read T18d. Its detailed routing stopped twice on DRT-0206 (one pin of
+`attr_data[244]` not reached), because the ECO put back old guides on nets
+whose cells had moved; the script now keeps their new guides too and stops
+before routing on a pin outside its guides, and T20 is not yet routed. P13
+routes the slice again from P11's tree with hold repaired on the data legs
+of shared paths, registers moved off trunk nets and resistance-aware layer
+assignment: its global-routing stage ended at -7.0 ps of setup and -10.6 ps
+of hold, where P11's ended at -110.2 and -61.8 ps. P13_DRT_STATUS
 
 ![Routed top, run T18d](runs/xfb_t18d_route.png)
 
@@ -47,19 +65,19 @@ top's previous layout, is kept in the table of runs.
 | Utilization of the slice and of the top's own region | 53% | 54.2% and 52.1% placed | P11, T10 |
 
 Closed: the bench, coverage and mutants at both levels; DRC, LVS, routing,
-equivalence, the RTL match, gate-level simulation, power and the SDC checks
-at the slice; LVS, routing, equivalence, the RTL match, structure,
-crossings, gate-level simulation, power, IR drop, the goals and the SDC
-checks at the top (T18d), and the clock cells' IR drop across the levels;
-the top's global routing (design review DR-1); DRC at the top (T18d).
-Open, each in `signoff/pending` with its figure: both levels' setup and
-hold, clock-pin slew and slew; the top's port skew; the slice's unread
-input; flat timing across the levels; the latency of one configuration (25
-cycles against 24); the slice's placed utilization, 1.2 points above the 53%
-that its outline was derived from. The slice's closure ECO reached GDS
-three times (P12c with 116 open nets, P12d and P12e with one open net and a
-slower gather crossbar, since the ECO sizes its new buffers without their
-wires), so P11 stays the slice's layout.
+equivalence, the RTL match, gate-level simulation, power, structure and the
+SDC checks at the slice; LVS, routing, equivalence, the RTL match,
+structure, crossings, gate-level simulation, power, IR drop, the goals and
+the SDC checks at the top (T18d), and the clock cells' IR drop across the
+levels; the top's global routing (design review DR-1); DRC at the top
+(T18d). Open, each in `signoff/pending` with its figure: both levels' setup
+and hold, clock-pin slew and slew; the top's port skew; flat timing across
+the levels; the latency of one configuration (25 cycles against 24); the
+slice's placed utilization, 1.2 points above the 53% that its outline was
+derived from. The slice's closure ECO reached GDS three times (P12c with
+116 open nets, P12d and P12e with one open net and a slower gather
+crossbar, since the ECO sizes its new buffers without their wires and put
+back old guides on moved cells' nets), so P11 stays the slice's layout.
 
 ## Tools
 
@@ -78,6 +96,7 @@ wires), so P11 stays the slice's layout.
 | `make place` | takes both levels through placement |
 | `make layout` | takes both levels to GDS, the slice's timing views between them |
 | `make -f flow/flow.mk eco-slice` | runs the slice's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` |
+| `make -f flow/flow.mk eco-top` | runs the top's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` (T20; not yet routed clean) |
 | `make handoff` | builds the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | rebuilds both levels from a clean checkout, then runs `signoff` at each level and the project's own checks |
 | `make ci` | runs what continuous integration runs |
