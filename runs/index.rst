@@ -406,7 +406,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -
    * - T20
      - top
-     - commit aa38e25, ECO on T18d's routed database (``make -f flow/flow.mk eco-top``): delay cells on long wires swapped to buffers, slew, setup and hold repaired on sign-off parasitics
+     - commit 828af44, ECO on T18d's routed database (``make -f flow/flow.mk eco-top``): delay cells on long wires swapped to buffers, slew, setup and hold repaired on sign-off parasitics
      - ECO session and global route; detailed routing stopped on DRT-0206 twice
      - -87.0 in the ECO session before legalization, -63.0 after it; -967.8 on the ECO's fresh global route
      - -832 after legalization (ECO session)
@@ -417,12 +417,12 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - P13
      - slice
      - commit 828af44, P11's tree, global routing with hold on the data legs, registers off trunk nets and resistance-aware layers
-     - P13_STAGE
+     - global route; detailed routing stopped at the session's end
      - -7.0 at global route
      - -21.7 at global route
      - -10.6 at FF at global route (repair log)
      - 0
-     - P13_DRC
+     - 4 after 40 passes (3 h 52 min)
      - -
 
 Records:

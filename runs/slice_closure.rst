@@ -91,18 +91,21 @@ had no setup room for a further cell.
 Detailed routing
 ----------------
 
-P13's detailed routing ran on 10 threads from 18:18, beside the top's ECO
+P13's detailed routing ran on 10 threads, beside the top's ECO
 (peak memory of both together 41 GB of 47). Violations after each pass, P11's
 for comparison (P11 on 8 threads, 2 h 49 min to 0):
 
 ::
 
-   P13: 35,653 15,866 15,283 3,449 1,465 844 567 418 338 216 111 88 62 54 46 43 35 165 87 49 26 22 19 16 12 12 12
+   P13: 35,653 15,866 15,283 3,449 1,465 844 567 418 338 216 111 88 62 54 46 43 35 165 87 49 26 22 19 16
+         12 12 12 5 5 5 5 4 4 4 4 4 4 4 4 4 (40 passes)
    P11: 36,619 15,614 14,936 3,033 1,228 635 462 398 342 239 192 183 134 89 33 10 7 7 6 4 4 0
 
-The last twelve lie in the gather crossbar, at x 80 to 93 um, where
+The twelve left after pass 25 lie in the gather crossbar, at x 80 to 93 um, where
 signal wires on M3 meet the VSS straps (metal spacing, end-of-line keep-out
-and two shorts on M2 and M5). P13_DRT_END
+and two shorts on M2 and M5).
+Four were left after the 40th pass, 3 h 52 min in, where the routing
+still stood when the session ended it. P13 has no routed database.
 
 Status
 ------
@@ -110,6 +113,6 @@ Status
 P11 stays the slice's layout of record and the figures of its sign-off run
 stand in ``signoff/pending``. The committed slice configuration is P13's
 (``flow/xfb_slice/config.mk``), so a rebuild from the clean checkout makes
-P13, whose detailed routing has not yet ended clean. The next step is to
-route P13 to the end and sign it off, with the output port buffers
+P13, whose detailed routing has not yet ended. The next step is to
+route P13 again to the end and sign it off, with the output port buffers
 (``XFB_PORT_BUFFERS``) in a run of their own.

@@ -582,6 +582,15 @@ Which change made them slower is not known; the pin field moves the
 attribute FIFOs, which the placer otherwise packs under the pins. T19 is
 not routed.
 
+T19's slower core paths, read from its stage's final report (-186.7 ps at
+SS, 99.7 ns in all): the worst, ``u_sched/load_offset[8]`` to
+``u_sched/g_emit[0].low_q[11]``, runs through six HB4xp67 delay cells of
+the hold repairs, one of them (``hold17340``) driving 29.9 fF with 699 ps of
+slew in 374 ps, the others 88 to 138 ps each. As in the slice before P13,
+the stock hold repair had put delay on a net that a setup-critical path
+shares, so T19's pin field is to be tried again with the hold repair on
+the data legs (``XFB_HOLD_LEGS``) at the top.
+
 T20: ECO on T18d's routed database
 ----------------------------------
 
@@ -671,12 +680,12 @@ after one hour, and was then stopped by the kernel's out-of-memory killer
 started beside it.
 
 T18d's setup misses come from the hold repair at global routing on the
-attribute inputs, whose nets detour round the north strip's overflow, and
-T19 showed that a wider pin field clears that overflow. The next runs
-therefore go two ways from here:
+attribute inputs, whose nets detour round the north strip's overflow. In T20's
+ECO session, before routing, the worst setup slack went from -1,152.5 ps
+to -63.0 ps after legalization, and T19's slower core paths come from the
+same repair. The next runs:
 
-* an ECO on T18d's routed database that gives the attribute inputs' delay
-  cells and their resized input buffers drive for their wires again, and
-  re-repairs hold there by cells that sit beside their loads;
-* T19's pin field with T18d's tree, once the cause of T19's slower core
-  paths is read from its paths at global routing.
+* T20 routed with the guide fix (``make -f flow/flow.mk eco-top``), then
+  signed off with the slice's views;
+* T19's pin field with the hold repair on the data legs at the top, judged
+  at global route.

@@ -44,7 +44,11 @@ before routing on a pin outside its guides, and T20 is not yet routed. P13
 routes the slice again from P11's tree with hold repaired on the data legs
 of shared paths, registers moved off trunk nets and resistance-aware layer
 assignment: its global-routing stage ended at -7.0 ps of setup and -10.6 ps
-of hold, where P11's ended at -110.2 and -61.8 ps. P13_DRT_STATUS
+of hold, where P11's ended at -110.2 and -61.8 ps. Its detailed routing
+(10 threads, from P11's tree) went from 35,653 violations after the first
+pass to 4 after the 40th, 3 h 52 min in, where it still stood when this
+session ended it, so P13 has no routed database yet and P11 stays the
+slice's layout.
 
 ![Routed top, run T18d](runs/xfb_t18d_route.png)
 
