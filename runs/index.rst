@@ -407,7 +407,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - T20
      - top
      - commit 828af44, ECO on T18d's routed database (``make -f flow/flow.mk eco-top``): delay cells on long wires swapped to buffers, slew, setup and hold repaired on sign-off parasitics
-     - ECO session and global route; detailed routing stopped on DRT-0206 twice
+     - ECO session and global route; detailed routing stopped on DRT-0206 (a second attempt, identical pass for pass, stopped by hand before it)
      - -87.0 in the ECO session before legalization, -63.0 after it; -967.8 on the ECO's fresh global route
      - -832 after legalization (ECO session)
      - not read / -30.9 after legalization (ECO session)

@@ -37,8 +37,9 @@ closure"). T20, an ECO on T18d's routed database, swapped the 304 delay
 cells on long wires for buffers and repaired slew, setup and hold on the
 sign-off parasitics: its own session read setup -63.0 ps at SS and hold
 -30.9 ps at FF after legalization, against -1,152.5 and -24.2 ps as it
-read T18d. Its detailed routing stopped twice on DRT-0206 (one pin of
-`attr_data[244]` not reached), because the ECO put back old guides on nets
+read T18d. Its detailed routing stopped on DRT-0206 after four passes
+(one pin of `attr_data[244]` not reached; a second attempt repeated it pass
+for pass and was stopped before that point), because the ECO put back old guides on nets
 whose cells had moved; the script now keeps their new guides too and stops
 before routing on a pin outside its guides, and T20 is not yet routed. P13
 routes the slice again from P11's tree with hold repaired on the data legs
