@@ -80,6 +80,16 @@ cts-slice:
 finish-slice:
 	$(ORFS_SLICE) finish
 
+# The routing repair of flow/scripts/route_fix.tcl on a written detailed
+# route (the stage runs it itself as its POST_DETAIL_ROUTE_TCL hook; this
+# target serves a stage that ran without the hook). The stage's database is
+# kept as 5_2_route_drt.odb. FLOW_VARIANT names the variant, base if unset.
+ROUTE_FIX_RESULTS = $(SLICE_WORK)/results/asap7/xfb_slice/$(or $(FLOW_VARIANT),base)
+.PHONY: route-fix-slice
+route-fix-slice:
+	[ -f $(ROUTE_FIX_RESULTS)/5_2_route_drt.odb ] || cp $(ROUTE_FIX_RESULTS)/5_2_route.odb $(ROUTE_FIX_RESULTS)/5_2_route_drt.odb
+	$(ORFS_SLICE) RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/route_fix_run.tcl RUN_LOG_NAME_STEM=5_2_route_fix run
+
 # Timing views of the routed slice for the top, one corner a session, from
 # constraints without input drivers
 SLICE_VIEW_RESULTS ?= $(SLICE_RESULTS)
@@ -236,7 +246,15 @@ eco-top:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) FLOW_VARIANT=eco ECO_BASE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
-	  ECO_DELAY_SLEW_PS=120 ECO_SETUP_MARGIN=10 \
-	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	  ECO_DELAY_SLEW_PS=120 ECO_SETUP_MARGIN=10 ECO_STOP_BEFORE_ROUTE=1 \
+	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco_edit run
+	$(MAKE) --no-print-directory -f $(XFB_ROOT)/flow/flow.mk eco-top-route
+
+# Detailed routing of the top ECO alone, from the edit phase's database
+# (5_4_eco_groute.odb), then the final report and GDS
+.PHONY: eco-top-route
+eco-top-route:
+	$(ORFS_TOP) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

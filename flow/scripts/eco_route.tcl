@@ -181,6 +181,32 @@ proc eco_legalize {} {
   eco_report_electrical legalized 5
 }
 
+# The pins of a net that lie outside its guides
+proc eco_pins_outside {net} {
+  set boxes [lmap guide [$net getGuides] { $guide getBox }]
+  set outside {}
+  foreach term [$net getITerms] {
+    if {![eco_in_boxes [$term getBBox] $boxes]} { lappend outside [eco_pin_name $term] }
+  }
+  foreach term [$net getBTerms] {
+    if {![eco_in_boxes [$term getBBox] $boxes]} { lappend outside "port [$term getName]" }
+  }
+  return $outside
+}
+
+# Put saved guides ({layer via_layer x0 y0 x1 y1 congested jumper to_term}
+# each) on a net, beside any it has
+proc eco_put_guides {net guides} {
+  set guide_box [odb::new_Rect 0 0 0 0]
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    $guide_box init $x0 $y0 $x1 $y1
+    set restored [odb::dbGuide_create $net $layer $via_layer $guide_box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
+}
+
 proc eco_route {} {
   set block [ord::get_db_block]
   set wire_paths [odb::dbWirePathItr]
@@ -265,36 +291,43 @@ proc eco_route {} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
   global_route -allow_congestion
 
-  # Put the saved guides back
+  # Put the saved guides back, on unchanged nets only
   #
-  # A changed net keeps its new guides as well as its old ones. With the
-  # old guides alone, a net whose cell had been swapped and legalized could
-  # lack a guide over the cell's new pin: T20's first detailed routing
-  # stopped with DRT-0206 (checkConnectivity, one pin not reached) on the
-  # port net attr_data[244] after four passes, and P12d and P12e each left
-  # one net open. This union has not yet been routed.
+  # A changed net routes on its new guides alone. With the old guides alone,
+  # a net whose cell had been swapped and legalized could lack a guide over
+  # the cell's new pin: T20's first detailed routing stopped with DRT-0206
+  # (checkConnectivity, one pin not reached) on the port net attr_data[244]
+  # after four passes, and P12d and P12e each left one net open. With old
+  # and new guides together, the old ones could form an island apart from
+  # the new: T20's third attempt stopped with DRT-0206 after its fourth
+  # pass on attr_data[8], whose route held a piece joined to no pin.
+  # ECO_GUIDES_OLD_ONLY = 1 puts back the old guides alone on every net, as
+  # in T20's first attempts, to see the pin guard below fail.
   set changed_names [dict create]
   foreach net $::eco_changed { dict set changed_names [$net getName] 1 }
-  set guide_box [odb::new_Rect 0 0 0 0]
+  set old_only [expr {[info exists ::env(ECO_GUIDES_OLD_ONLY)] && $::env(ECO_GUIDES_OLD_ONLY) eq "1"}]
+  set restored_nets 0
+  set topped_up 0
   foreach {net guides} $kept_guides {
-    # ECO_GUIDES_OLD_ONLY = 1 puts back the old guides alone, as in T20's
-    # first attempts, to see the pin guard below fail
-    set old_only [expr {[info exists ::env(ECO_GUIDES_OLD_ONLY)] && $::env(ECO_GUIDES_OLD_ONLY) eq "1"}]
-    if {$old_only || ![dict exists $changed_names [$net getName]]} { $net clearGuides }
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-      $guide_box init $x0 $y0 $x1 $y1
-      set restored [odb::dbGuide_create $net $layer $via_layer $guide_box $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $to_term
+    if {!$old_only && [dict exists $changed_names [$net getName]]} {
+      # A changed net whose new guides miss one of its pins keeps its old
+      # guides beside the new ones (T20's fourth attempt: three pins of
+      # u_stage/g_channel[1].u_read_or/_390_ outside the new guides)
+      if {[llength [eco_pins_outside $net]] == 0} continue
+      incr topped_up
+      eco_put_guides $net $guides
+      continue
     }
+    incr restored_nets
+    $net clearGuides
+    eco_put_guides $net $guides
   }
   set new_guides 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getGuides]]} { incr new_guides }
   }
-  set new_guides [expr {$new_guides - [llength $kept_guides] / 2}]
-  puts "eco: kept the guides of [expr {[llength $kept_guides] / 2}] nets, $new_guides nets routed on new guides"
+  set new_guides [expr {$new_guides - $restored_nets}]
+  puts "eco: kept the guides of $restored_nets nets, $new_guides nets routed on new guides, $topped_up of them with their old guides too"
 
   # Stop on nets left without guides
   #
@@ -316,13 +349,7 @@ proc eco_route {} {
   # T20 (DRT-0206), after more than an hour.
   set unreached {}
   foreach net $::eco_changed {
-    set boxes [lmap guide [$net getGuides] { $guide getBox }]
-    foreach term [$net getITerms] {
-      if {![eco_in_boxes [$term getBBox] $boxes]} { lappend unreached "[$net getName] [eco_pin_name $term]" }
-    }
-    foreach term [$net getBTerms] {
-      if {![eco_in_boxes [$term getBBox] $boxes]} { lappend unreached "[$net getName] port [$term getName]" }
-    }
+    foreach pin [eco_pins_outside $net] { lappend unreached "[$net getName] $pin" }
   }
   if {[llength $unreached]} {
     error "eco: [llength $unreached] pins of changed nets lie outside their guides, for example [lrange $unreached 0 4]"
@@ -391,8 +418,15 @@ proc eco_route {} {
     puts "eco: wrote $::env(RESULTS_DIR)/5_4_eco_groute.odb, stopping before detailed routing"
     exit
   }
+  eco_detail_route
+}
 
-  # Route in detail
+# Detailed routing, fill and the variant's database
+#
+# Run at the end of eco_route, or on its own from the database that the
+# edit phase wrote before detailed routing (flow/scripts/eco_detail.tcl),
+# which holds the guides; that script reads the constraints again.
+proc eco_detail_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 

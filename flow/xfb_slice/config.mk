@@ -81,6 +81,15 @@ export XFB_HOLD_LEGS = 1
 export XFB_CLOCK_SINK_UM = 12
 export XFB_PORT_BUFFERS = 0
 
+# Detailed routing of P13 on 10 threads reached 4 violations (M2 end of
+# line, in the gather crossbar) after its 32nd pass at 3 h 41 min and held
+# there to pass 43 at 4 h 9 min. The route therefore ends after 33 passes,
+# and the scripted repair after it in the same stage
+# (flow/scripts/route_fix.tcl) moves a cell with a pin under a remaining
+# marker along its row and routes its nets and the markers' nets again.
+export DETAILED_ROUTE_END_ITERATION = 33
+export POST_DETAIL_ROUTE_TCL = $(XFB_FLOW)/scripts/route_fix.tcl
+
 # Placement
 export PLACE_DENSITY = 0.62
 export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
