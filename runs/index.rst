@@ -416,13 +416,33 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -
    * - P13
      - slice
-     - commit 828af44, P11's tree, global routing with hold on the data legs, registers off trunk nets and resistance-aware layers
-     - global route; detailed routing stopped at the session's end
-     - -7.0 at global route
-     - -21.7 at global route
-     - -10.6 at FF at global route (repair log)
+     - commit 828af44, P11's tree, global routing with hold on the data legs, registers off trunk nets and resistance-aware layers; detailed routing to 34 passes (commit 456f8e4)
+     - GDS and a full sign-off run (not recorded); the routing repair after it stopped on DRT-1231, and its second attempt was stopped by hand in its second pass
+     - -7.0 at global route; -72.5 at sign-off (29 endpoints)
+     - -21.7 at global route; -466 at sign-off
+     - -6.4 at FF at sign-off (6 endpoints)
      - 0
-     - 4 after 40 passes (3 h 52 min)
+     - 4 markers after 34 passes (one spot on M2, ``u_gather/_18237_`` B1 and B2); sign-off DRC and LVS pass, its routing check fails on the 4
+     - 5,491 um2 cells (sign-off)
+   * - T20c to T20e
+     - top
+     - T20 with the ECO's guide rules changed (commits 456f8e4 and after)
+     - T20c: DRT-0206 on attr_data[8] after four passes; T20d: the pin guard stopped it (3 pins); T20e: detailed routing stopped by hand in its second pass
+     - -967.8 on the ECO's fresh global route
+     - -50,169 on the ECO's fresh global route
+     - not read
+     - -
+     - T20c 149 after the fourth pass; T20e 30,042 after the first
+     - -
+   * - T21
+     - top
+     - T19's tree, global routing with hold on the data legs (``XFB_HOLD_LEGS=1``)
+     - global route and repair, stopped by hand in the stock repair
+     - -175.1 in the repair (repair log), from -293.9
+     - -80,293 by endpoint in the repair (repair log)
+     - not read
+     - 16 tracks
+     - not routed
      - -
 
 Records:
@@ -440,8 +460,8 @@ Records:
 * Slice closure ECO: run P12.
 * RTL freeze: the freeze and the changes before and after it.
 * Top routing and sign-off: run T14 routed to GDS and signed off.
-* Top closure: runs T15, T18 to T18d, T19 and T20, with their clock-tree,
-  grid and route probes.
+* Top closure: runs T15, T18 to T18d, T19, T20 and T21, with their
+  clock-tree, grid and route probes.
 * Slice closure: run P13.
 
 Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4),
@@ -449,4 +469,6 @@ Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4),
 IR maps ``ir_before_xfb_slice_*.png`` (P11) and ``ir_before_xfb_*.png`` (T14);
 ``xfb_t18_cts.png`` (T18b after the tree), ``xfb_t18d_route.png`` (T18d,
 routed, by ``flow/scripts/save_layout.tcl`` with ``SHOW_ROUTING=1``) and IR
-maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``).
+maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``);
+``xfb_slice_p13_route.png`` (P13, routed with its 4 markers, by
+``flow/scripts/save_layout.tcl`` with ``SHOW_ROUTING=1``).

@@ -107,12 +107,105 @@ and two shorts on M2 and M5).
 Four were left after the 40th pass, 3 h 52 min in, where the routing
 still stood when the session ended it. P13 has no routed database.
 
+Detailed routing to the end
+---------------------------
+
+P13's detailed routing ran again from its global-routing database, on 10
+threads, with the route now ending after 34 passes
+(``DETAILED_ROUTE_END_ITERATION = 33`` in ``flow/xfb_slice/config.mk``).
+It repeated the first attempt pass for pass (the same counts through pass
+33) and ended with the same 4 markers, after 4 h 26 min (the cores were
+shared with the top's runs, which slowed it against the first attempt's
+3 h 41 min to the same pass). The 4 markers (``5_route_drc.rpt``) are
+one spot on M2, an end-of-line spacing and three end-of-line keep-outs
+between the access vias of pins B1 and B2 of ``u_gather/_18237_``
+(AO32x1, 54 nm apart), on the nets ``u_gather/net6056`` and
+``primitive_row[1321]``; the same spot had held from pass 31 to pass 43 of
+the first attempt.
+
+The repair of what detailed routing leaves (``flow/scripts/route_fix.tcl``)
+reads the stage's violation report, moves each cell with a pin under a
+marker along its row to the nearest free place at least 8 sites away,
+copies a guide over a moved pin where its net's guides miss it, destroys
+the wires of the cell's nets and of the markers' nets and routes them
+again. It stops on any line of the report that it cannot read; a report
+with one line changed (``bbox`` written as ``box:``) stopped it at that
+line. The committed configuration runs it as the detailed-routing stage's
+``POST_DETAIL_ROUTE_TCL`` hook; this session's route ran without the hook,
+so the repair ran on the written database (``make -f flow/flow.mk
+route-fix-slice``, ``flow/scripts/route_fix_run.tcl``).
+
+* First repair: ``u_gather/_18237_`` moved 0.432 um to the west and the
+  wires of its 6 nets destroyed; detailed routing then stopped in its
+  first pass with DRT-1231 (no access point) at
+  ``u_in/g_entry[2].body[148]$_DFF_P_/D``, a net that the repair had not
+  touched, as the slice ECO had met before. The repair now also destroys
+  the wires that meet a pin away from its access point, with the slice
+  ECO's procedure (``eco_clear_stray_wires`` in
+  ``flow/scripts/eco_route.tcl``).
+
+* Second repair (6 threads), with those wires destroyed too: 3,334 nets
+  besides the 6, so the repair became a small ECO route. Its first pass
+  left 8,765 violations (P11's full route: 36,619); it was stopped by hand in
+  its second pass, so that the session could land, and wrote no database.
+
+Sign-off of P13 as routed
+-------------------------
+
+P13's route with its 4 markers went through fill, the final report and the
+GDS (``6_final.odb``, flow variant ``p13``), and ``signoff`` ran on it in
+full (``signoff run signoff/xfb_slice.toml -D variant=p13 -j 6 --out
+build/signoff/xfb_slice.p13``, not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - P11 (layout of record)
+     - P13
+   * - Setup, func, SS
+     - -90.7 ps, 347 endpoints, -8.9 ns in all
+     - -72.5 ps (``u_gather/lane_keep[7]`` to ``u_gather/beat_data[244]``),
+       29 of 11,546 endpoints, -0.47 ns in all
+   * - Output setup, SS
+     - -6.8 ps
+     - -13.3 ps at ``ft_near_out_data[108]``, 7 endpoints
+   * - Hold, FF, both modes
+     - -63.3 ps, 43 endpoints
+     - -6.4 ps (``in_vlast`` to ``u_in/ft_far_in_vlast``), 6 endpoints,
+       11.8 ps in all
+   * - Slew over 320 ps at SS
+     - 164 pins
+     - 128 pins (worst 402.7 ps at ``u_gather/_18269_/A2``); 23 at TT, 15 at FF
+   * - Ports that meet logic with no buffer
+     - 1 (``scan_out[2]``)
+     - 6 (``cfg_addr[0]``, ``cfg_valid``, ``cmd_valid``,
+       ``ft_near_cmd_done``, ``in_vlast`` and one more)
+   * - Clock-pin slew
+     - 189.7 ps on 3 pins
+     - passes (the clock check fails only on its pending row, which P13
+       no longer needs)
+   * - Routing
+     - passes
+     - fails on the router's 4 markers above
+   * - DRC deck, LVS, IR drop, gate-level simulation, power
+     - pass
+     - pass (24 of 24 gate-level runs; 26.3 mW)
+
+The extra ports without a buffer are new in P13. The likely cause, not yet
+checked, is the delay-cell removal before global routing
+(``xfb_hold_legs_unbuffer``), which can take out an input buffer that the
+hold repair had resized to a delay cell, so that the port then meets logic.
+
 Status
 ------
 
-P11 stays the slice's layout of record and the figures of its sign-off run
-stand in ``signoff/pending``. The committed slice configuration is P13's
-(``flow/xfb_slice/config.mk``), so a rebuild from the clean checkout makes
-P13, whose detailed routing has not yet ended. The next step is to
-route P13 again to the end and sign it off, with the output port buffers
-(``XFB_PORT_BUFFERS``) in a run of their own.
+P11 stays the slice's layout of record, since P13's routing check fails
+on its 4 markers; ``signoff/pending`` keeps P11's figures and names P13's.
+P13 closes the clock-pin slew and takes setup, hold and slew most of the
+way. The committed slice configuration is P13's with the routing repair
+as a hook of the detailed-routing stage, which has not yet run to the end.
+The next steps: the routing repair to the end on ``5_2_route_drt.odb``
+(flow variant ``p13fix``) or a smaller one, with only the moved cell's
+neighbourhood's stray wires destroyed; the delay-cell removal to leave
+port buffers alone; then P13 signed off, recorded and its views written.

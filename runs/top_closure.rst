@@ -668,6 +668,66 @@ nets outside their guides, for example ``output989/A`` on ``net988`` and
 failing once (the guard's box test was then moved into a procedure, ``eco_in_boxes``, and checked on its own). Neither version has been routed, so T20 has no routed
 database and no sign-off run, and T18d stays the top's layout.
 
+T20's third to fifth attempts
+-----------------------------
+
+The ECO's detailed routing now runs on its own from the edit phase's
+database (``make -f flow/flow.mk eco-top-route``, ``flow/scripts/eco_detail.tcl``),
+and ``make -f flow/flow.mk eco-top`` runs the edit phase and then that step.
+
+* Third attempt (5 threads, from the ``5_4_eco_groute.odb`` of the second,
+  old and new guides on each changed net): 28,179, 2,314 and 1,342
+  violations after three passes, 149 at the end of the fourth, then
+  DRT-0206 (checkConnectivity) on the port net ``attr_data[8]``, whose
+  route held a group of wires joined to neither pin, after 1 h 2 min of
+  routing (log kept as ``5_4_eco_route.t20c.log``). The old guides of a
+  changed net can form an island apart from its new ones, and detailed
+  routing routes the island too.
+* Fourth attempt, with the changed nets on their new guides alone: the
+  guard before detailed routing stopped it, 16 minutes in, with 3 pins of
+  ``u_stage/g_channel[1].u_read_or/_390_`` (A2, B1 and C, three nets)
+  outside their new guides.
+* Fifth attempt: a changed net routes on its new guides, and keeps its old
+  ones beside them only where the new miss a pin (3 nets). The guard found
+  every pin of the 2,171 changed nets inside its guides. The route's
+  estimate for the changed nets was again -967.8 ps of setup at SS, 50.2 ns
+  in all, against -1,131.4 ps and 41.3 ns at T18d's sign-off: with the
+  changed nets on the fresh global route, the attribute inputs detour round
+  the north strip as before, and the total is worse than T18d's. Detailed
+  routing (5 threads) read 30,042 violations after its first pass and was
+  stopped by hand in its second, so that the slice's routing, which shared
+  the cores, could end within the session.
+
+T20 has no routed database. The cause of its attribute-input misses, the
+crowding of the north strip under the attribute pins, is not one an ECO
+reaches; T21 below takes T19's wider pin field.
+
+T21: T19's pin field with the hold repair on the data legs
+---------------------------------------------------------
+
+T21 is T19's database up to the tree (``4_cts.odb``, attribute pins 8
+tracks apart) with the global-routing stage run again with
+``XFB_HOLD_LEGS=1`` (``make -f flow/flow.mk step-top STEP=do-5_1_grt
+FLOW_VARIANT=t21``, 2 threads), the slice's P13 setting. Read from its log:
+
+* 302 delay cells with under 60 ps of setup slack taken out before the
+  first global route;
+* the first global route: 16 overflowed tracks (2 in M2, 13 in M5, 1 in M6),
+  against T19's 5, in 21 min;
+* the hold repair on the data legs: 806, 260, 99 and 48 delay cells in
+  four rounds (974 endpoints under the 15 ps margin at first, 152 at the
+  end, 102 of them without a pin with setup room);
+* the stock repair after it was stopped by hand, so that the session
+  could land, 3 h 30 min into the stage, at -175.1 ps of setup and -80.4 ns in all
+  by endpoint, from -293.9 ps and -120.3 ns when it began (1,626 violating
+  endpoints at its start; T19 after its setup repair: -154.8 ps, -94.1 ns),
+  its worst endpoints at the SRAM write data
+  (``u_stage/g_bank[2].u_sram/u_ram/wd_in[67]``).
+
+T21 wrote no database. Its repair is slower than T19's, and its setup at
+this point no better, so the pin field with this hold repair has not shown
+a gain at global route.
+
 Status
 ------
 
@@ -685,7 +745,9 @@ ECO session, before routing, the worst setup slack went from -1,152.5 ps
 to -63.0 ps after legalization, and T19's slower core paths come from the
 same repair. The next runs:
 
-* T20 routed with the guide fix (``make -f flow/flow.mk eco-top``), then
-  signed off with the slice's views;
-* T19's pin field with the hold repair on the data legs at the top, judged
-  at global route.
+* the north strip's crowding under the attribute pins, which neither the
+  ECO (T20) nor the wider field with the data-leg hold repair (T21) has
+  yet cleared, read again from T19's and T21's congestion maps before a
+  new floorplan run;
+* the top signed off again with the slice's next views once P13 is
+  routed clean (run record "Slice closure").

@@ -207,7 +207,7 @@ proc eco_put_guides {net guides} {
   }
 }
 
-proc eco_route {} {
+proc eco_clear_stray_wires {} {
   set block [ord::get_db_block]
   set wire_paths [odb::dbWirePathItr]
   set wire_path [odb::dbWirePath]
@@ -264,6 +264,12 @@ proc eco_route {} {
     incr cleared
   }
   puts "eco: destroyed the wires of $cleared nets that meet a pin away from its access point"
+  return $cleared
+}
+
+proc eco_route {} {
+  set block [ord::get_db_block]
+  eco_clear_stray_wires
 
   # Route the changes
   #

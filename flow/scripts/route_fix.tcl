@@ -182,6 +182,11 @@ proc xfb_route_fix {} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "route_fix: destroyed the wires of [dict size $nets] nets: [dict keys $nets]"
+    # Wires that meet a pin away from its access point stop an incremental
+    # detailed route with DRT-1231 on nets that it did not touch (P13's
+    # first repair, at u_in/g_entry[2].body[148]/D): they are routed again
+    # too (flow/scripts/eco_route.tcl)
+    eco_clear_stray_wires
     # XFB_ROUTE_FIX_DRY = 1 stops before routing, to read the moves alone
     if {[info exists ::env(XFB_ROUTE_FIX_DRY)] && $::env(XFB_ROUTE_FIX_DRY) eq "1"} {
       puts "route_fix: dry run, no routing"

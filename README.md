@@ -4,6 +4,8 @@ Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine
 
 ![Routed slice, run P11](runs/xfb_slice_route.png)
 
+![Routed slice, run P13 (4 router markers left)](runs/xfb_slice_p13_route.png)
+
 The design is not signed off. The RTL was frozen at commit `e679d8e`, and
 commit `16a224d` made two changes after the freeze, each with its reason
 from a report (run record "RTL freeze"). Both levels are routed to GDS with
@@ -32,24 +34,26 @@ Run T19 spread the attribute pins and cleared that overflow (5 tracks
 against 139) but came out slower elsewhere, and is not routed. T14, the
 top's previous layout, is kept in the table of runs.
 
-Two closure runs followed (run records "Top closure" and "Slice
-closure"). T20, an ECO on T18d's routed database, swapped the 304 delay
-cells on long wires for buffers and repaired slew, setup and hold on the
-sign-off parasitics: its own session read setup -63.0 ps at SS and hold
--30.9 ps at FF after legalization, against -1,152.5 and -24.2 ps as it
-read T18d. Its detailed routing stopped on DRT-0206 after four passes
-(one pin of `attr_data[244]` not reached; a second attempt repeated it pass
-for pass and was stopped before that point), because the ECO put back old guides on nets
-whose cells had moved; the script now keeps their new guides too and stops
-before routing on a pin outside its guides, and T20 is not yet routed. P13
-routes the slice again from P11's tree with hold repaired on the data legs
-of shared paths, registers moved off trunk nets and resistance-aware layer
-assignment: its global-routing stage ended at -7.0 ps of setup and -10.6 ps
-of hold, where P11's ended at -110.2 and -61.8 ps. Its detailed routing
-(10 threads, from P11's tree) went from 35,653 violations after the first
-pass to 4 after the 40th, 3 h 52 min in, where it still stood when this
-session ended it, so P13 has no routed database yet and P11 stays the
-slice's layout.
+Closure runs followed (run records "Top closure" and "Slice closure").
+P13 routes the slice again from P11's tree with hold repaired on the data
+legs of shared paths, registers moved off trunk nets and resistance-aware
+layer assignment. Its detailed routing ended after 34 passes with 4 router
+markers at one spot on M2 (pins B1 and B2 of one AO32x1), and its full
+sign-off run (not recorded, P13 as routed) read setup -72.5 ps at SS (29
+endpoints, 0.47 ns in all, against P11's -90.7 ps and 8.9 ns), hold -6.4 ps
+at FF (6 endpoints, against -63.3 ps and 43), 128 slew pins (against 164)
+and clock-pin slew within its limit; DRC, LVS and IR drop pass, and the
+routing check fails on the 4 markers. A scripted repair
+(`flow/scripts/route_fix.tcl`) moves the cell under a marker and routes
+its nets again; its first attempt stopped on DRT-1231 and its second was
+stopped by hand before it ended, so P11 stays the slice's layout. P13 also
+has 6 ports that meet logic with no buffer, against P11's one. T20, an ECO
+on T18d's routed database, has not reached a routed database in five
+attempts: routed on the fresh global route, its changed nets read -967.8 ps
+of setup and 50.2 ns in all, worse in total than T18d, since the attribute
+inputs still detour round the north strip. T21 (T19's wider pin field with
+the data-leg hold repair) stood at -175.1 ps in its repair at global
+routing when it was stopped by hand.
 
 ![Routed top, run T18d](runs/xfb_t18d_route.png)
 
@@ -101,7 +105,8 @@ back old guides on moved cells' nets), so P11 stays the slice's layout.
 | `make place` | takes both levels through placement |
 | `make layout` | takes both levels to GDS, the slice's timing views between them |
 | `make -f flow/flow.mk eco-slice` | runs the slice's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` |
-| `make -f flow/flow.mk eco-top` | runs the top's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` (T20; not yet routed clean) |
+| `make -f flow/flow.mk eco-top` | runs the top's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` (T20; not yet routed) |
+| `make -f flow/flow.mk route-fix-slice` | runs the slice's routing repair on a written detailed route (the stage runs it itself as a hook) |
 | `make handoff` | builds the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | rebuilds both levels from a clean checkout, then runs `signoff` at each level and the project's own checks |
 | `make ci` | runs what continuous integration runs |
