@@ -235,6 +235,55 @@ eco-slice-edit:
 	$(ORFS_SLICE) FLOW_VARIANT=eco2 ECO_BASE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_ECO_SPEF) \
 	  ECO_STOP_BEFORE_ROUTE=1 RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=5_4_eco_edit run
 
+# Closure ECO of a routed slice before fill (flow/scripts/eco_close.tcl):
+# from flow variant ECO_CLOSE_FROM to ECO_CLOSE_TO, on the parasitics of a
+# sign-off run of the former, then the flow's fill, final report and GDS
+ECO_CLOSE_FROM ?= base
+ECO_CLOSE_TO ?= close
+ECO_CLOSE_SPEF ?= $(XFB_ROOT)/build/signoff/xfb_slice.$(ECO_CLOSE_FROM)/parasitics
+ECO_CLOSE_BASE := $(SLICE_WORK)/results/asap7/xfb_slice/$(ECO_CLOSE_FROM)
+ECO_CLOSE_RESULTS := $(SLICE_WORK)/results/asap7/xfb_slice/$(ECO_CLOSE_TO)
+
+.PHONY: eco-close-slice eco-close-slice-edit
+eco-close-slice:
+	mkdir -p $(ECO_CLOSE_RESULTS)
+	cd $(ECO_CLOSE_BASE) && cp 1_2_yosys.v 1_2_yosys.sdc 4_cts.sdc 5_1_grt.sdc $(ECO_CLOSE_RESULTS)/
+	$(ORFS_SLICE) FLOW_VARIANT=$(ECO_CLOSE_TO) ECO_BASE_DIR=$(ECO_CLOSE_BASE) ECO_SPEF_DIR=$(ECO_CLOSE_SPEF) \
+	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=5_2_eco_close run
+	$(ORFS_SLICE) FLOW_VARIANT=$(ECO_CLOSE_TO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# The edits of the closure ECO alone, up to the guides, with no routing
+eco-close-slice-edit:
+	mkdir -p $(ECO_CLOSE_RESULTS)
+	$(ORFS_SLICE) FLOW_VARIANT=$(ECO_CLOSE_TO) ECO_BASE_DIR=$(ECO_CLOSE_BASE) ECO_SPEF_DIR=$(ECO_CLOSE_SPEF) \
+	  XFB_ECO_DRY=1 RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=5_2_eco_close_edit run
+
+# Flavour swaps alone on a routed slice, from variant ECO_CLOSE_FROM to
+# ECO_CLOSE_TO, with no new wires: the final report and the GDS follow
+.PHONY: eco-vt-slice
+eco-vt-slice:
+	mkdir -p $(ECO_CLOSE_RESULTS)
+	cd $(ECO_CLOSE_BASE) && cp 1_2_yosys.v 1_2_yosys.sdc 6_1_fill.sdc $(ECO_CLOSE_RESULTS)/
+	$(ORFS_SLICE) FLOW_VARIANT=$(ECO_CLOSE_TO) ECO_BASE_DIR=$(ECO_CLOSE_BASE) ECO_SPEF_DIR=$(ECO_CLOSE_SPEF) ECO_VT_ONLY=1 \
+	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
+	$(ORFS_SLICE) FLOW_VARIANT=$(ECO_CLOSE_TO) do-6_report do-gds
+	cp $(ECO_CLOSE_RESULTS)/6_1_fill.sdc $(ECO_CLOSE_RESULTS)/6_final.sdc
+
+# Flavour swaps alone on the routed top (flow/scripts/eco_close.tcl with
+# ECO_VT_ONLY = 1), as flow variant vt, on the parasitics of the base's
+# sign-off run, then the final report and the GDS
+TOP_VT_RESULTS := $(TOP_WORK)/results/asap7/xfb/vt
+TOP_VT_SPEF ?= $(XFB_ROOT)/build/signoff/xfb/parasitics
+
+.PHONY: eco-vt-top
+eco-vt-top:
+	mkdir -p $(TOP_VT_RESULTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/
+	$(ORFS_TOP) FLOW_VARIANT=vt ECO_BASE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_VT_SPEF) ECO_VT_ONLY=1 \
+	  RUN_SCRIPT=$(XFB_ROOT)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
+	$(ORFS_TOP) FLOW_VARIANT=vt do-6_report do-gds
+	cp $(TOP_VT_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
+
 # Closure ECO of the routed top as flow variant eco, from the base database
 # and the parasitics of its sign-off run (flow/scripts/eco_top.tcl). Delay
 # cells with over ECO_DELAY_SLEW_PS of output slew at SS become buffers.

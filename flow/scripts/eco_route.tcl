@@ -427,6 +427,39 @@ proc eco_route {} {
   eco_detail_route
 }
 
+# Incremental detailed routing
+#
+# An incremental detailed route can stop with DRT-1231 (a pin without
+# access point) on a net that the ECO did not touch (P13's first routing
+# repair, at u_in/g_entry[2].body[148]/D). That net's wires are destroyed
+# too and the route runs again, up to ECO_ROUTE_RETRIES times. Any other
+# error stops the stage.
+proc eco_detailed_route_retry {report iterations} {
+  set block [ord::get_db_block]
+  set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 12}]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} { error "eco: detailed routing failed: $message" }
+    if {$attempt >= $retries} { error "eco: DRT-1231 after $retries retries" }
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+      if {$inst eq "NULL"} { error "eco: cell of pin $pin not found" }
+      set term [$inst findITerm $term_name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco: pin $pin has no net" }
+      set net [$term getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "eco: retry [expr {$attempt + 1}], destroyed the wires of [$net getName] (DRT-1231 at $pin)"
+    }
+  }
+}
+
 # Detailed routing, fill and the variant's database
 #
 # Run at the end of eco_route, or on its own from the database that the

@@ -99,6 +99,86 @@ proc xfb_route_fix_place {inst min_sites max_sites} {
   return ""
 }
 
+# Move the cells under the markers of a violation report and destroy the
+# wires of their nets and of the markers' nets; returns the nets
+proc xfb_route_fix_move {report min_sites} {
+  global xfb_route_fix_moved
+  if {![info exists xfb_route_fix_moved]} { set xfb_route_fix_moved {} }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set markers [xfb_route_fix_markers $report]
+  set nets {}
+  set insts {}
+  foreach marker $markers {
+    lassign $marker type names layer box
+    lassign $box x0 y0 x1 y1
+    set mx0 [expr {round($x0 * $dbu) - 60}]
+    set my0 [expr {round($y0 * $dbu) - 60}]
+    set mx1 [expr {round($x1 * $dbu) + 60}]
+    set my1 [expr {round($y1 * $dbu) + 60}]
+    foreach name $names {
+      # The database keeps the escapes of bus bits (primitive_row\[1321\])
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+      if {$net eq "NULL"} { error "route_fix: marker net $name not found" }
+      if {[$net isSpecial]} continue
+      dict set nets $name $net
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set pbox [$term getBBox]
+        if {[$pbox xMin] <= $mx1 && [$pbox xMax] >= $mx0 && [$pbox yMin] <= $my1 && [$pbox yMax] >= $my0} {
+          dict set insts [$inst getName] $inst
+        }
+      }
+    }
+  }
+  if {[dict size $insts] == 0} {
+    puts "route_fix: no cell pin under the markers; their nets are routed again in place"
+  }
+  dict for {name inst} $insts {
+    if {[$inst isFixed]} continue
+    if {[dict exists $xfb_route_fix_moved $name]} continue
+    set x [xfb_route_fix_place $inst $min_sites [expr {$min_sites + 40}]]
+    if {$x eq ""} {
+      puts "route_fix: no free place in the row for $name"
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    set dx [expr {$x - [[$inst getBBox] xMin]}]
+    $inst setLocation [expr {$old_x + $dx}] $old_y
+    dict set xfb_route_fix_moved $name 1
+    puts [format "route_fix: moved %s (%s) by %.3f um to x %.3f" $name [[$inst getMaster] getName] \
+      [expr {$dx / double($dbu)}] [expr {($old_x + $dx) / double($dbu)}]]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+      # A guide that held the pin before the move is copied over the
+      # pin's new place, so that the pin stays inside its net's guides
+      set pbox [$term getBBox]
+      set old_pin [odb::new_Rect [expr {[$pbox xMin] - $dx}] [$pbox yMin] [expr {[$pbox xMax] - $dx}] [$pbox yMax]]
+      set boxes [lmap guide [$net getGuides] { $guide getBox }]
+      if {[eco_in_boxes $pbox $boxes]} continue
+      foreach guide [$net getGuides] {
+        set gbox [$guide getBox]
+        if {![eco_in_boxes $old_pin [list $gbox]]} continue
+        set shifted [odb::new_Rect [expr {min([$gbox xMin], [$gbox xMin] + $dx)}] [$gbox yMin] \
+          [expr {max([$gbox xMax], [$gbox xMax] + $dx)}] [$gbox yMax]]
+        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $shifted [$guide isCongested]
+      }
+      if {![eco_in_boxes $pbox [lmap guide [$net getGuides] { $guide getBox }]]} {
+        error "route_fix: pin [eco_pin_name $term] lies outside its guides after the move"
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "route_fix: destroyed the wires of [dict size $nets] nets: [dict keys $nets]"
+  return $nets
+}
+
 proc xfb_route_fix {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -107,96 +187,24 @@ proc xfb_route_fix {} {
   set rounds [expr {[info exists ::env(XFB_ROUTE_FIX_ROUNDS)] ? $::env(XFB_ROUTE_FIX_ROUNDS) : 2}]
   set min_sites [expr {[info exists ::env(XFB_ROUTE_FIX_SITES)] ? $::env(XFB_ROUTE_FIX_SITES) : 8}]
   set iterations [expr {[info exists ::env(XFB_ROUTE_FIX_ITER)] ? $::env(XFB_ROUTE_FIX_ITER) : 20}]
-  set moved {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set markers [xfb_route_fix_markers $report]
     puts "route_fix: round $round, [llength $markers] markers in [file tail $report]"
     if {[llength $markers] == 0} break
     file copy -force $report $::env(REPORTS_DIR)/5_route_drc_fix$round.rpt
-    set nets {}
-    set insts {}
-    foreach marker $markers {
-      lassign $marker type names layer box
-      lassign $box x0 y0 x1 y1
-      set mx0 [expr {round($x0 * $dbu) - 60}]
-      set my0 [expr {round($y0 * $dbu) - 60}]
-      set mx1 [expr {round($x1 * $dbu) + 60}]
-      set my1 [expr {round($y1 * $dbu) + 60}]
-      foreach name $names {
-        # The database keeps the escapes of bus bits (primitive_row\[1321\])
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-        if {$net eq "NULL"} { error "route_fix: marker net $name not found" }
-        if {[$net isSpecial]} continue
-        dict set nets $name $net
-        foreach term [$net getITerms] {
-          set inst [$term getInst]
-          if {[[$inst getMaster] isBlock]} continue
-          set pbox [$term getBBox]
-          if {[$pbox xMin] <= $mx1 && [$pbox xMax] >= $mx0 && [$pbox yMin] <= $my1 && [$pbox yMax] >= $my0} {
-            dict set insts [$inst getName] $inst
-          }
-        }
-      }
-    }
-    if {[dict size $insts] == 0} {
-      puts "route_fix: no cell pin under the markers; their nets are routed again in place"
-    }
-    dict for {name inst} $insts {
-      if {[$inst isFixed]} continue
-      if {[dict exists $moved $name]} continue
-      set x [xfb_route_fix_place $inst $min_sites [expr {$min_sites + 40}]]
-      if {$x eq ""} {
-        puts "route_fix: no free place in the row for $name"
-        continue
-      }
-      lassign [$inst getLocation] old_x old_y
-      set dx [expr {$x - [[$inst getBBox] xMin]}]
-      $inst setLocation [expr {$old_x + $dx}] $old_y
-      dict set moved $name 1
-      puts [format "route_fix: moved %s (%s) by %.3f um to x %.3f" $name [[$inst getMaster] getName] \
-        [expr {$dx / double($dbu)}] [expr {($old_x + $dx) / double($dbu)}]]
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set nets [$net getName] $net
-        # A guide that held the pin before the move is copied over the
-        # pin's new place, so that the pin stays inside its net's guides
-        set pbox [$term getBBox]
-        set old_pin [odb::new_Rect [expr {[$pbox xMin] - $dx}] [$pbox yMin] [expr {[$pbox xMax] - $dx}] [$pbox yMax]]
-        set boxes [lmap guide [$net getGuides] { $guide getBox }]
-        if {[eco_in_boxes $pbox $boxes]} continue
-        foreach guide [$net getGuides] {
-          set gbox [$guide getBox]
-          if {![eco_in_boxes $old_pin [list $gbox]]} continue
-          set shifted [odb::new_Rect [expr {min([$gbox xMin], [$gbox xMin] + $dx)}] [$gbox yMin] \
-            [expr {max([$gbox xMax], [$gbox xMax] + $dx)}] [$gbox yMax]]
-          odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $shifted [$guide isCongested]
-        }
-        if {![eco_in_boxes $pbox [lmap guide [$net getGuides] { $guide getBox }]]} {
-          error "route_fix: pin [eco_pin_name $term] lies outside its guides after the move"
-        }
-      }
-    }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "route_fix: destroyed the wires of [dict size $nets] nets: [dict keys $nets]"
-    # Wires that meet a pin away from its access point stop an incremental
-    # detailed route with DRT-1231 on nets that it did not touch (P13's
-    # first repair, at u_in/g_entry[2].body[148]/D): they are routed again
-    # too (flow/scripts/eco_route.tcl)
-    eco_clear_stray_wires
+    xfb_route_fix_move $report $min_sites
     # XFB_ROUTE_FIX_DRY = 1 stops before routing, to read the moves alone
     if {[info exists ::env(XFB_ROUTE_FIX_DRY)] && $::env(XFB_ROUTE_FIX_DRY) eq "1"} {
       puts "route_fix: dry run, no routing"
       return
     }
-    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+    eco_detailed_route_retry $report $iterations
   }
   set left [llength [xfb_route_fix_markers $report]]
   puts "route_fix: $left markers left after the repair"
 }
 
 source $::env(XFB_FLOW_SCRIPTS)/eco_route.tcl
-xfb_route_fix
+
+# The closure ECO (flow/scripts/eco_close.tcl) sources the procedures alone
+if {![info exists ::xfb_route_fix_procs_only]} { xfb_route_fix }
