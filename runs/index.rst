@@ -444,6 +444,26 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 16 tracks
      - not routed
      - -
+   * - P14
+     - slice
+     - commit c2e82db, closure ECO on P13's detailed route (``make -f flow/flow.mk eco-close-slice``): the routing repair's move, 7 port buffers, 162 faster and 27 slower flavours, 14 upsized slew drivers
+     - ECO session and detailed routing, stopped by hand in its fifteenth pass
+     - +0.7 (ECO session)
+     - 0 (ECO session)
+     - +30.0 / -4.6 (ECO session)
+     - -
+     - 753 after the twelfth pass, about 768 from the sixth on, in one routing window; two restarts on DRT-1231
+     - -
+   * - T22
+     - top
+     - commit c2e82db, T18d with 1,296 flavour swaps (``make -f flow/flow.mk eco-vt-top``), P11's views
+     - GDS, sign-off (recorded)
+     - -548.3 (sign-off, SS)
+     - -11,970 (sign-off)
+     - +21.2 / -11.8 (sign-off)
+     - T18d's
+     - T18d's wires; decks run in this session
+     - 5,426 um2 own cells (sign-off)
 
 Records:
 
@@ -460,9 +480,9 @@ Records:
 * Slice closure ECO: run P12.
 * RTL freeze: the freeze and the changes before and after it.
 * Top routing and sign-off: run T14 routed to GDS and signed off.
-* Top closure: runs T15, T18 to T18d, T19, T20 and T21, with their
+* Top closure: runs T15, T18 to T18d, T19, T20, T21 and T22, with their
   clock-tree, grid and route probes.
-* Slice closure: run P13.
+* Slice closure: runs P13 and P14.
 
 Pictures: ``xfb_slice_place.png`` (P5), ``xfb_place.png`` (T4),
 ``xfb_slice_route.png`` (P11, routed) and ``xfb_route.png`` (T14, routed);

@@ -11,11 +11,11 @@ xfb,core_area_um2,94783.5
 xfb,die_area_um2,95210.3
 xfb,excepted_endpoints,3310
 xfb,exceptions,18
-xfb,hold_slack_ns,-0.024156
+xfb,hold_slack_ns,-0.011824
 xfb,max_delays_ns,1
 xfb,period_ns,1
-xfb,power_mw,178.437
-xfb,setup_slack_ns,-1.13136
+xfb,power_mw,178.732
+xfb,setup_slack_ns,-0.548311
 xfb,synth_cells,27530
 xfb,timed_endpoints,31437
 xfb,wire_length_um,674455

@@ -197,15 +197,139 @@ checked, is the delay-cell removal before global routing
 (``xfb_hold_legs_unbuffer``), which can take out an input buffer that the
 hold repair had resized to a delay cell, so that the port then meets logic.
 
+P14: closure ECO on P13's route
+-------------------------------
+
+P14 is a scripted ECO on P13's detailed route before fill (``make -f
+flow/flow.mk eco-close-slice ECO_CLOSE_FROM=p13 ECO_CLOSE_TO=p13eco``,
+``flow/scripts/eco_close.tcl``). It reads ``5_2_route.odb`` with the
+parasitics of P13's sign-off run and makes these edits in one session:
+
+* the routing repair's move of ``u_gather/_18237_`` (0.432 um to the west,
+  6 nets routed again), with ``flow/scripts/route_fix.tcl``'s procedures;
+* a buffer on each of the 7 ports whose net meets a cell other than a
+  buffer (``cfg_addr[0]``, ``cfg_valid``, ``cmd_valid``,
+  ``ft_near_cmd_done``, ``in_vlast``, and the outputs
+  ``ft_near_out_data[59]`` and ``scan_out[2]``), BUFx2 on an input and
+  BUFx4 on an output, 2 um inside the core level with the pin; the port's
+  short net gets one guide box on the layers up to the pin's, and the
+  buffer's other net gets the old port net's guides;
+* threshold-voltage swaps: faster flavours along the setup misses at SS
+  where the pin's hold slack is 15 ps or more, a faster flavour or the
+  next drive strength for the drivers of slew misses, and slower flavours
+  along the hold misses at FF where the setup slack is 40 ps or more.
+
+The R, L and SL flavours of an ASAP7 cell share their outline and pin
+shapes (the script compares them before each swap), so a swap keeps its
+wires. Only the 7 port buffers and the 14 upsized drivers (21 cells; some
+were upsized twice) are legalized, with every other cell locked, and only
+the nets on them and on the moved cell (60) lose their wires. Detailed routing then runs from the kept guides. When
+it stops on DRT-1231 (a pin without access point) on a net that the ECO
+did not touch, that net's wires are destroyed too and the route runs again
+(``eco_detailed_route_retry`` in ``flow/scripts/eco_route.tcl``), as
+``signoff help closing`` advises for an ECO's detailed route. The routing
+repair's own hook uses the same retry in place of destroying every wire
+that meets a pin away from its access point (3,334 nets in its second
+attempt). On its own (``route-fix-slice``, flow variant ``p13fix``, 10
+threads) it got past the first stop, ``u_in/g_entry[2].body[148]/D``, and
+ended its first pass with 414 violations; it stopped a second time in its
+second pass, at ``u_in/u_fma/stage1_product_sum[6]/SE``, started again, and
+was then stopped by hand for P14, which makes the same move.
+
+After each pass of swaps the session reads the sign-off parasitics again.
+Without that, a trial session read -469.4 ps of setup at SS after 145
+swaps, and the same database read +0.7 ps once loaded afresh: a replaced
+cell's nets lose their parasitics in the session.
+
+The session's own figures, on the sign-off parasitics (changed nets on
+placement estimates after legalization):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Slew pins over 320 ps at SS
+   * - P13 as read
+     - -72.5 ps (TNS -576.2 ps)
+     - -13.2 ps
+     - 128
+   * - port buffers
+     - -72.5 ps
+     - -8.2 ps
+     - 128
+   * - setup swaps, 3 passes (152 cells)
+     - +0.7 ps
+     - -8.2 ps
+     - 122
+   * - slew changes, 4 passes (31 cells)
+     - +0.7 ps
+     - -8.2 ps
+     - 2 (worst 329.8 ps at ``u_gather/_18269_/A2``)
+   * - hold swaps, 1 pass (27 cells; the second found none)
+     - +0.7 ps
+     - -4.6 ps (``scan_in[1]`` to ``u_vstore/g_row[0].row[96]/SI``)
+     - 2
+   * - legalized
+     - +0.7 ps
+     - -4.6 ps
+     - 0
+
+In all, 210 cells changed: R to L 80, L to SL 78, R to SL 4, L to R 16,
+SL to L 11, and 21 steps of drive strength on 14 drivers, besides the 7 port
+buffers (``5_2_eco_close_changes.txt`` in the variant's reports). The
+session reads hold 6.8 ps worse than sign-off on P13's worst hold path
+(-13.2 ps against -6.4 ps at ``in_vlast``). The setup swaps stopped at
++0.7 ps, short of their 10 ps target, because the remaining cells on the
+worst path (``u_gather/lane_word[10]`` to ``u_gather/beat_data[112]``)
+had under 15 ps of hold slack.
+
+The first attempt stopped after its edits with a Tcl parse error
+("extra characters after close-quote"). The script had been edited while
+that attempt ran, and the second attempt, on the script as committed,
+passed the same place.
+
+Detailed routing of P14 (10 threads) stopped twice on DRT-1231 and
+started again each time, first at ``u_in/g_entry[2].body[148]/D`` in its
+first pass, then at ``u_in/u_fma/stage1_product_sum[6]/SE`` (the scan
+enable net ``net7854``) in its third, the same two pins as the routing
+repair's own run. After the second restart the passes read:
+
+::
+
+   2,105  1,058  969  780  774  768  768  768  768  767  754  753  753  753
+
+From the sixth pass on, the count stood still and each pass took as long in
+CPU time as in elapsed time (4 min 44 s), so a single routing window held
+the violations (M2 spacing 174, M3 shorts 99, M4 end-of-line keep-outs 69
+and the rest on M1 to M6). The route was stopped by hand in its fifteenth
+pass, to free its 17.9 GB for the sign-off runs, so it wrote no database
+and no marker report; where that window lies was not read. The likely
+candidates are the two pins without access points in ``u_in`` and the
+scan enable net rerouted to reach them, or the 21 cells that the ECO
+legalized. The routing repair's own run, which made the move alone, was
+still falling (414 violations after its first pass, 349 at 80% of its
+second) when it met the second of those pins. P14 has no routed database,
+and P11 stays the slice's layout.
+
 Status
 ------
 
-P11 stays the slice's layout of record, since P13's routing check fails
-on its 4 markers; ``signoff/pending`` keeps P11's figures and names P13's.
-P13 closes the clock-pin slew and takes setup, hold and slew most of the
-way. The committed slice configuration is P13's with the routing repair
-as a hook of the detailed-routing stage, which has not yet run to the end.
-The next steps: the routing repair to the end on ``5_2_route_drt.odb``
-(flow variant ``p13fix``) or a smaller one, with only the moved cell's
-neighbourhood's stray wires destroyed; the delay-cell removal to leave
-port buffers alone; then P13 signed off, recorded and its views written.
+P11 stays the slice's layout of record, since P13's routing check fails on
+its 4 markers and P14's detailed route did not converge. P11's full
+sign-off was run again and recorded in this session
+(``build/signoff/xfb_slice``: SIGNOFF OPEN on slack, clocks and
+electrical, 24 checks passed), so that the top's levels check reads a
+report newer than the top's last RTL changes. P14's session shows what a
+clean route of it would give: setup met at SS by its own estimate (+0.7
+ps), hold at -4.6 ps in a session that reads P13's hold 6.8 ps worse than
+sign-off, no slew miss and every port buffered. The next steps:
+
+* the window that held P14's 753 violations, read from a run that writes
+  its marker report at each pass (``-drc_report_iter_step``), and the two
+  pins in ``u_in`` whose access points the incremental route loses;
+* then P14 signed off, recorded and its views written, and the top signed
+  off again with them;
+* the delay-cell removal ahead of global routing to leave port buffers
+  alone, for the slice's next full run.

@@ -728,26 +728,126 @@ T21 wrote no database. Its repair is slower than T19's, and its setup at
 this point no better, so the pin field with this hold repair has not shown
 a gain at global route.
 
+T22: flavour swaps on T18d
+--------------------------
+
+T22 is T18d's routed database with threshold-voltage swaps alone (``make
+-f flow/flow.mk eco-vt-top``, ``flow/scripts/eco_close.tcl`` with
+``ECO_VT_ONLY=1``, flow variant ``vt``, 4 threads). Since every cell keeps
+its place, outline and pin shapes, no wire changes and the variant needs
+only the final report and a new GDS. The swaps follow the slice's closure
+ECO (P14): faster flavours along the setup misses at SS where hold keeps
+15 ps, faster drivers on slew misses, slower flavours along the hold misses
+at FF where setup keeps 40 ps. The session reads T18d's sign-off
+parasitics, again after each pass, with the slice's P11 views. It ran
+with the script as it stood before its setup and hold loops were folded
+into one procedure (commit c2e82db); the folded script repeated P14's 210
+changes exactly on the slice, and was not run again on the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (ECO session)
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at FF
+     - Slew / capacitance pins at SS
+   * - T18d as read
+     - -1,152.5 ps / -43.7 ns
+     - -24.2 ps / -279 ps
+     - 391 / 25
+   * - setup swaps, 2 passes (1,112 cells; the third found none)
+     - -569.5 ps / -12.7 ns
+     - -24.2 ps
+     - 364 / 25
+   * - slew swaps, 1 pass (96 cells)
+     - -569.5 ps / -12.7 ns
+     - -24.2 ps
+     - 303 / 25
+   * - hold swaps, 2 passes (88 cells; the third found none)
+     - -569.5 ps / -12.7 ns
+     - -11.8 ps / -40 ps
+     - 303 / 25
+
+In all 1,296 cells changed flavour: R to L 577, L to SL 611, R to SL 20,
+SL to L 65 and L to R 23. The worst setup path is still the attribute
+input through the hold repair's delay cells on the detoured net
+(``attr_data[205]``, run record above), now in SL; flavour swaps cannot
+shorten that wire, and the capacitance misses (up to 141.2 fF on
+``place10602``) need larger drivers and so new routing.
+
+T22 became the flow variant ``base`` (T18d moved to ``t18d``) and its
+GDS was merged again with the slice's (P11). ``signoff`` ran on it as two
+runs, the layout checks with ``--record`` (``build/signoff/xfb``) and the
+decks (``build/signoff/xfb.decks``), both with P11's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T22
+     - T18d
+   * - Setup, func, SS
+     - -548.3 ps (``attr_data[205]`` to ``u_attr_in/g_fifo[1].data_q[205]``),
+       259 of 15,325 endpoints, -11.97 ns in all
+     - -1,131.4 ps, 659 endpoints, -41.3 ns
+   * - Setup, func, TT / FF
+     - -248.8 ps (4) / -86.6 ps (2)
+     - -495.9 ps (30) / -207.4 ps (4)
+   * - Output setup, SS
+     - +111.9 ps
+     - passes
+   * - Hold, FF, both modes
+     - -11.8 ps (``u_merge/merge_data[42]`` to ``merge_data[62]/SI``, a
+       scan link with no cell between), 8 endpoints, -40.3 ps in all; TT
+       +4.6 ps
+     - -24.2 ps (38) / -11.2 ps at TT
+   * - Port skew, SS
+     - 58.8 ps on 228 of 852 port registers
+     - the same
+   * - Clock-pin slew, TT
+     - 74.9 ps on 2 of 5,660 pins
+     - the same
+   * - Slew pins over 320 ps, SS / TT / FF
+     - 305 / 126 / 87
+     - 391 / 154 / 93
+   * - Capacitance pins over the limit, SS / TT / FF
+     - 25 / 25 / 26
+     - 25 at every corner
+   * - Bench, gate-level simulation, equivalence, IR drop, power, routing,
+       goals
+     - pass (24 of 24 gate-level runs; 178.73 mW)
+     - pass
+   * - SLVT share (``make check-slvt``)
+     - 17.29% of 36,102 logic cells
+     - 15.7%
+
+The levels check read the slice's P11 run at first (``build/signoff/xfb_slice.full``)
+as older than the top's RTL changes; the slice's full run was repeated and
+recorded in this session (``build/signoff/xfb_slice``, P11, SIGNOFF OPEN on
+slack, clocks and electrical), and ``--only levels`` (``build/signoff/xfb.levels``)
+then read it as OPEN on its listed misses, with no older report.
+
 Status
 ------
 
-T18d is the top's layout of record: the flow variant ``base`` holds it, and
-the README table and ``signoff/pending`` give its figures. T14 is kept as
-the variant ``t14``. T15 and T19 have no routed database: T15's restarted
-detailed routing reached 3,463 violations halfway through its third pass
-after one hour, and was then stopped by the kernel's out-of-memory killer
-(signal 9, 23.7 GB peak) when a sign-off run of the slice with eight jobs
-started beside it.
+T22 is the top's layout of record: the flow variant ``base`` holds it, and
+the README table and ``signoff/pending`` give its figures. It is T18d with
+1,296 cells in another flavour, so T18d's placement, routing and picture
+(``xfb_t18d_route.png``) stand for it. T18d is kept as the variant ``t18d``
+and T14 as ``t14``. T15 and T19 have no routed database.
 
-T18d's setup misses come from the hold repair at global routing on the
-attribute inputs, whose nets detour round the north strip's overflow. In T20's
-ECO session, before routing, the worst setup slack went from -1,152.5 ps
-to -63.0 ps after legalization, and T19's slower core paths come from the
-same repair. The next runs:
+T22's setup misses are still the attribute inputs, through the hold
+repair's delay cells on nets that detour round the north strip's overflow;
+flavour swaps took the worst from -1,131.4 ps to -548.3 ps and the total
+from 41.3 ns to 11.97 ns, but cannot shorten the wire. Its hold misses (8
+endpoints at FF) are scan links between merge registers with no cell
+between them, which a flavour swap cannot slow. The next runs:
 
 * the north strip's crowding under the attribute pins, which neither the
   ECO (T20) nor the wider field with the data-leg hold repair (T21) has
   yet cleared, read again from T19's and T21's congestion maps before a
   new floorplan run;
-* the top signed off again with the slice's next views once P13 is
-  routed clean (run record "Slice closure").
+* a delay cell on each of the 8 scan links, and larger drivers for the 25
+  capacitance misses, both of which need new wires and so an ECO route;
+* the top signed off again with the slice's next views once a closure ECO
+  of the slice (P14) routes clean (run record "Slice closure").

@@ -437,9 +437,12 @@ proc eco_route {} {
 proc eco_detailed_route_retry {report iterations} {
   set block [ord::get_db_block]
   set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 12}]
+  # ECO_ROUTE_REPORT_STEP = N writes the marker report every N passes
+  set step {}
+  if {[info exists ::env(ECO_ROUTE_REPORT_STEP)]} { set step [list -drc_report_iter_step $::env(ECO_ROUTE_REPORT_STEP)] }
   for {set attempt 0} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations {*}$step -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} return
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]

@@ -9,62 +9,51 @@ Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine
 The design is not signed off. The RTL was frozen at commit `e679d8e`, and
 commit `16a224d` made two changes after the freeze, each with its reason
 from a report (run record "RTL freeze"). Both levels are routed to GDS with
-no routing violation, the slice in run P11 and the top in run T18d, and
-every `signoff` check has run on both. The slice fails three checks
-(slack, clocks, electrical); its structure check, which failed on the
-unread `scan_mode`, passes since the slice's sign-off configuration lists
-that input with its reason (the slice holds no reset synchronizer for it to
-bypass; run `xfb_slice.structure` on P11). The top
-fails on setup, hold, clocks and slew, and its levels check is open on the
-slice's misses; its IR drop and its goals pass. The
-figures below name their run, which the table of runs in `runs/` describes.
+no routing violation, the slice in run P11 and the top in run T22, and
+every `signoff` check has run on both and is recorded in
+`runs/signoff.csv`. The slice fails three checks (slack, clocks,
+electrical; run `build/signoff/xfb_slice`, repeated and recorded on P11 in
+the latest session). The top fails on setup, hold, clocks, slew and
+capacitance, and its levels check is open on the slice's misses; its IR
+drop and its goals pass. The figures below name their run, which the table
+of runs in `runs/` describes.
 
-T18d is the top's layout of record (run record "Top closure"). It repairs
-setup and hold after the clock tree and at global routing, and its global
-route puts the worst 10% of nets on low-resistance layers, which took
-setup before repair at global routing from -336.3 ps (T18b) to -183.1 ps.
-At sign-off its worst setup paths are attribute inputs in the north strip
-(96 endpoints, down to -1,131.4 ps), where the hold repair's delay cells
-drive nets that detour round the strip's global-routing overflow. The SRAM
-inputs (465 endpoints, down to -286.3 ps) and 98 other endpoints (down to
--305.3 ps) miss through nets whose routed load exceeds their drivers'
-limits, such as 102.4 fF on an AO21x2, which no repair after detailed
-routing has yet mended.
-Run T19 spread the attribute pins and cleared that overflow (5 tracks
-against 139) but came out slower elsewhere, and is not routed. T14, the
-top's previous layout, is kept in the table of runs.
+T22 is the top's layout of record (run record "Top closure"). It is T18d's
+routed database with 1,296 cells swapped to another threshold-voltage
+flavour along the setup, slew and hold misses (`make -f flow/flow.mk
+eco-vt-top`), which needs no new wire since the flavours share outline and
+pin shapes. Setup at SS went from -1,131.4 ps (659 endpoints, 41.3 ns in
+all) to -548.3 ps (259 endpoints, 11.97 ns) and hold at FF from -24.2 ps
+to -11.8 ps. The worst setup paths are still attribute inputs in the north
+strip, where the hold repair's delay cells drive nets that detour round the
+strip's global-routing overflow; the hold misses are 8 scan links between
+merge registers with no cell between them. Run T19 spread the attribute
+pins and cleared that overflow (5 tracks against 139) but came out slower
+elsewhere, and is not routed.
 
-Closure runs followed (run records "Top closure" and "Slice closure").
-P13 routes the slice again from P11's tree with hold repaired on the data
-legs of shared paths, registers moved off trunk nets and resistance-aware
-layer assignment. Its detailed routing ended after 34 passes with 4 router
-markers at one spot on M2 (pins B1 and B2 of one AO32x1), and its full
-sign-off run (not recorded, P13 as routed) read setup -72.5 ps at SS (29
-endpoints, 0.47 ns in all, against P11's -90.7 ps and 8.9 ns), hold -6.4 ps
-at FF (6 endpoints, against -63.3 ps and 43), 128 slew pins (against 164)
-and clock-pin slew within its limit; DRC, LVS and IR drop pass, and the
-routing check fails on the 4 markers. A scripted repair
-(`flow/scripts/route_fix.tcl`) moves the cell under a marker and routes
-its nets again; its first attempt stopped on DRT-1231 and its second was
-stopped by hand before it ended, so P11 stays the slice's layout. P13 also
-has 6 ports that meet logic with no buffer, against P11's one. T20, an ECO
-on T18d's routed database, has not reached a routed database in five
-attempts: routed on the fresh global route, its changed nets read -967.8 ps
-of setup and 50.2 ns in all, worse in total than T18d, since the attribute
-inputs still detour round the north strip. T21 (T19's wider pin field with
-the data-leg hold repair) stood at -175.1 ps in its repair at global
-routing when it was stopped by hand.
+Closure runs followed on the slice (run record "Slice closure"). P13 routes
+it again from P11's tree with hold repaired on the data legs of shared
+paths; its detailed routing left 4 router markers at one M2 spot, and its
+sign-off run as routed read setup -72.5 ps and hold -6.4 ps against P11's
+-90.7 ps and -63.3 ps. P14, a closure ECO on P13's route (`make -f
+flow/flow.mk eco-close-slice`), moves the cell under the markers, buffers 7
+ports that meet logic, swaps 189 cells' flavours and upsizes 14 slew
+drivers; its own session reads setup met (+0.7 ps), hold -4.6 ps and no
+slew miss, but its detailed route stood at about 760 violations in one
+routing window from its sixth pass and was stopped, so P11 stays the
+slice's layout. T20, an ECO with new wires on T18d, and T21, T19's pin
+field with the data-leg hold repair, have no routed database.
 
-![Routed top, run T18d](runs/xfb_t18d_route.png)
+![Routed top, run T18d (T22 has the same cells in place and the same wires)](runs/xfb_t18d_route.png)
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top 1.06% (VDD) and 0.92% (VSS) | P11 and T18d sign-off |
+| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.30% (VSS) at its M6 pins; top 1.09% (VDD) and 0.92% (VSS) | P11 and T22 sign-off |
 | Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | slice alone 0.32% (VDD) and 0.34% (VSS); both levels added 1.50% at `u_slice2/clkbuf_3_2_0_clk_regs` | P11, T18d, `scripts/ir_clock_cells.py` |
-| Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top -1,131.4 ps (659 endpoints, 41.3 ns in all) | P11 and T18d sign-off |
-| Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top -24.2 ps (38 endpoints) | P11 and T18d sign-off |
-| Setup, `shift` | closed on the final layout | slice met; top met (+199.4 ps at SS, flat) | P11 and T18d sign-off, flat timing |
-| SLVT share of cells | 28% or less at each level | slice 20.9% (8,118 of 38,868 cells); top 15.7% (5,675 of 36,102 cells) | P11 and T18d `6_final.odb`, `make check-slvt` |
+| Setup, `func`, slow corner | closed on the final layout | slice -90.7 ps (347 endpoints); top -548.3 ps (259 endpoints, 11.97 ns in all) | P11 and T22 sign-off |
+| Hold, fast corner, both modes | closed on the final layout | slice -63.3 ps (43 endpoints); top -11.8 ps (8 endpoints) | P11 and T22 sign-off |
+| Setup, `shift` | closed on the final layout | slice met; top met (+199.4 ps at SS) | P11 and T22 sign-off |
+| SLVT share of cells | 28% or less at each level | slice 20.9% (of 38,868 cells); top 17.3% (of 36,102 cells) | P11 and T22 `6_final.odb`, `make check-slvt` |
 | `latency_cycles` | 24 or less | 22 | sign-off bench, commit 16a224d |
 | `tri4_cycles` | 24 | 24 | sign-off bench, commit 16a224d |
 | `tri2_cycles` | 12 | 12 | sign-off bench, commit 16a224d |
@@ -107,6 +96,8 @@ back old guides on moved cells' nets), so P11 stays the slice's layout.
 | `make -f flow/flow.mk eco-slice` | runs the slice's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` |
 | `make -f flow/flow.mk eco-top` | runs the top's closure ECO on its routed database and the parasitics of its sign-off run, as flow variant `eco` (T20; not yet routed) |
 | `make -f flow/flow.mk route-fix-slice` | runs the slice's routing repair on a written detailed route (the stage runs it itself as a hook) |
+| `make -f flow/flow.mk eco-close-slice ECO_CLOSE_FROM=V ECO_CLOSE_TO=W` | runs the slice's closure ECO on variant V's detailed route and its sign-off parasitics (port buffers, flavour swaps, upsized slew drivers, the routing repair's move), routes the changed nets and takes variant W to GDS (P14) |
+| `make -f flow/flow.mk eco-vt-top` | swaps cell flavours on the routed top along its setup, slew and hold misses, with no new wires, as flow variant `vt` (T22) |
 | `make handoff` | builds the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | rebuilds both levels from a clean checkout, then runs `signoff` at each level and the project's own checks |
 | `make ci` | runs what continuous integration runs |
