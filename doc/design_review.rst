@@ -150,7 +150,9 @@ that the run is planned and has not been made.
        rails over 1.6%. Passes. The top's own drop at the slice pins reads
        1.05% to 1.18% on VDD, above the top's 1.0% share, so the split
        itself is not held; the sum is (run record "Project checks on the
-       routed levels", T18d)
+       routed levels", T18d). T22 with P11: the same worst, 1.500%, and 0
+       rails over 1.6%. Passes (run record "Project checks on the routed
+       levels", T22)
    * - Minor
      - A slice reset pipeline deeper than the top's could lose the first beat
        after reset.
@@ -172,8 +174,8 @@ that the run is planned and has not been made.
      - workload at 24 cycles a triangle (bench, commit e679d8e). Slice IR
        on it 0.30% against 1.2% (P11 sign-off). Top IR on it 1.06% (VDD)
        and 0.92% (VSS) against 1.2% (T18d sign-off, 178.4 mW), with the
-       reworked grid. Passes at both levels. T14's grid had read 3.44% and
-       4.94%
+       reworked grid, and 1.09% and 0.92% on T22 (178.7 mW). Passes at both
+       levels. T14's grid had read 3.44% and 4.94%
    * - DR-13
      - One view, 4-dword record, 16-dword triangles. The W backlog never
        holds the input, the slice's input buffer fills, and a new vertex
@@ -197,7 +199,7 @@ that the run is planned and has not been made.
      - ``+test=reset_both`` passes (bench, commit e679d8e). The slice's
        gate-level runs (24 of 24) and crossings pass (P11 sign-off). The
        top's gate-level runs on its synthesized and final netlists (24 of
-       24) and its crossings (8 of 8) pass (T18d sign-off)
+       24) and its crossings (8 of 8) pass (T18d and T22 sign-off)
    * - DR-15
      - Four views, one buffer, two vertices in. Clearing the enable stops the
        input at once, the third vertex never enters and the W burst never

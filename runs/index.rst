@@ -462,7 +462,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -11,970 (sign-off)
      - +21.2 / -11.8 (sign-off)
      - T18d's
-     - T18d's wires; decks run in this session
+     - T18d's wires; DRC and LVS pass (sign-off decks)
      - 5,426 um2 own cells (sign-off)
 
 Records:

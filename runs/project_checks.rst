@@ -120,3 +120,55 @@ since P11 is unchanged.
        SS; the slices' clock pins 351.2 to 410.6 ps and their registers
        578.7 to 808.6 ps at SS in place; 303.9 ps over all 28,036 sinks at
        SS (T14: 769.4 ps of skew on the top's registers at SS)
+
+Project checks on the routed top T22
+------------------------------------
+
+The same checks on run T22 (T18d with flavour swaps) with the slice of P11,
+read from T22's sign-off run (``build/signoff/xfb``) and from P11's sign-off
+run repeated in the same session (``build/signoff/xfb_slice``). The slice's
+own checks were not run again, since P11 is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Top (T22)
+   * - Floorplan rules
+     - ``make check-floorplan-top``
+     - 49 of 49 pass
+   * - Scan shift through every chain
+     - ``make check-scan-top``
+     - 20 chains pass, 1,124 s
+   * - SLVT share
+     - ``make check-slvt``
+     - 17.29% of 36,102 logic cells (slice 20.89% of 38,868)
+   * - IR drop at clock buffers and gates
+     - ``make check-ir-clock``
+     - passes: worst 9.45 mV (1.500% of 0.63 V) at
+       ``u_slice2/clkbuf_3_2_0_clk_regs``, both levels added, 0 of 9,410
+       clock-cell rails over 1.6%
+   * - IR maps
+     - ``make ir-maps``
+     - ``ir_t22_xfb_VDD.png`` (worst 7.65 mV at ``u_stage/place8935``) and
+       ``ir_t22_xfb_VSS.png`` (worst 6.46 mV at a filler on the south edge)
+   * - Flat timing across the levels
+     - ``make check-flat-timing``
+     - fails: setup -447.7 ps at SS (44.1 ns in all) and -34.6 ps at FF in
+       func, both at ``attr_data[205]``, and -322.9 ps across the boundary
+       from ``u_attr_in/bcast_data[57]`` into ``u_slice0``; +199.3 and +479.9
+       ps in shift; hold -23.5 ps at SS and -64.2 ps at FF (5.34 ns in all)
+       in both modes, the worst at FF inside the slices at their SRAM write
+       data, and -34.1 ps across the boundary from
+       ``u_slice1/u_out/out_data[191]`` to ``u_merge/merge_data[191]``
+   * - Clock skew and insertion delay
+     - ``make report-clocks``
+     - the same as T18d's, since no clock cell changed: the top's
+       registers 722.3 to 882.6 ps at SS (160.3 ps of skew) and 447.6 to
+       565.7 ps at FF (118.2 ps)
+
+The flat run reads hold at SS on the attribute inputs (-23.5 ps) where the
+top's own sign-off reads +21.2 ps: its port budgets count from the mean
+arrival over every level's registers, which the slices' earlier registers
+pull down.

@@ -817,6 +817,9 @@ decks (``build/signoff/xfb.decks``), both with P11's views:
        goals
      - pass (24 of 24 gate-level runs; 178.73 mW)
      - pass
+   * - DRC deck, LVS (``build/signoff/xfb.decks``)
+     - pass (DRC 4,082 s on 206 of the die's 1,027 windows, LVS 661 s)
+     - pass
    * - SLVT share (``make check-slvt``)
      - 17.29% of 36,102 logic cells
      - 15.7%

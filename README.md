@@ -63,19 +63,24 @@ field with the data-leg hold repair, have no routed database.
 | Utilization of the slice and of the top's own region | 53% | 54.2% and 52.1% placed | P11, T10 |
 
 Closed: the bench, coverage and mutants at both levels; DRC, LVS, routing,
-equivalence, the RTL match, gate-level simulation, power, structure and the
-SDC checks at the slice; LVS, routing, equivalence, the RTL match,
-structure, crossings, gate-level simulation, power, IR drop, the goals and
-the SDC checks at the top (T18d), and the clock cells' IR drop across the
-levels; the top's global routing (design review DR-1); DRC at the top
-(T18d). Open, each in `signoff/pending` with its figure: both levels' setup
-and hold, clock-pin slew and slew; the top's port skew; flat timing across
-the levels; the latency of one configuration (25 cycles against 24); the
-slice's placed utilization, 1.2 points above the 53% that its outline was
-derived from. The slice's closure ECO reached GDS three times (P12c with
-116 open nets, P12d and P12e with one open net and a slower gather
-crossbar, since the ECO sizes its new buffers without their wires and put
-back old guides on moved cells' nets), so P11 stays the slice's layout.
+equivalence, the RTL match, gate-level simulation, power, structure, IR
+drop and the SDC checks at the slice (P11, recorded again in the latest
+session); LVS, routing, equivalence, the RTL match, structure, crossings,
+gate-level simulation, power, IR drop, the goals and the SDC checks at the
+top (T22), and the clock cells' IR drop across the levels; the top's
+global routing (design review DR-1); DRC at the top (T22). Open, each in `signoff/pending` with its
+figure: both levels' setup and hold, the slice's clock-pin slew and slew,
+the top's port skew, clock-pin slew, slew and capacitance; flat timing
+across the levels; the latency of one configuration (25 cycles against
+24); the slice's placed utilization, 1.2 points above the 53% that its
+outline was derived from.
+
+Where the layouts of record come from: `make layout` rebuilds P13's flow
+for the slice (whose detailed-routing stage now runs the routing repair as
+a hook) and the top's flow on the slice's views. P11 and T18d were built by
+earlier commits of the same flow, and T22 by `make -f flow/flow.mk
+eco-vt-top` on T18d; the flow variants were then moved into `base` by
+hand, which no make target does.
 
 ## Tools
 
