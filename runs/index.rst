@@ -447,12 +447,12 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - P14
      - slice
      - commit c2e82db, closure ECO on P13's detailed route (``make -f flow/flow.mk eco-close-slice``): the routing repair's move, 7 port buffers, 162 faster and 27 slower flavours, 14 upsized slew drivers
-     - ECO session and detailed routing, stopped by hand in its fifteenth pass
+     - ECO session and detailed routing, stopped by hand in its fifteenth pass; a second run with a marker report after each pass, stopped after its seventh
      - +0.7 (ECO session)
      - 0 (ECO session)
      - +30.0 / -4.6 (ECO session)
      - -
-     - 753 after the twelfth pass, about 768 from the sixth on, in one routing window; two restarts on DRT-1231
+     - 753 after the twelfth pass, about 768 from the sixth on, spread over the slice on the ECO's changed nets; two restarts on DRT-1231
      - -
    * - T22
      - top

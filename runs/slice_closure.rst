@@ -300,18 +300,36 @@ repair's own run. After the second restart the passes read:
 
    2,105  1,058  969  780  774  768  768  768  768  767  754  753  753  753
 
-From the sixth pass on, the count stood still and each pass took as long in
-CPU time as in elapsed time (4 min 44 s), so a single routing window held
-the violations (M2 spacing 174, M3 shorts 99, M4 end-of-line keep-outs 69
-and the rest on M1 to M6). The route was stopped by hand in its fifteenth
-pass, to free its 17.9 GB for the sign-off runs, so it wrote no database
-and no marker report; where that window lies was not read. The likely
-candidates are the two pins without access points in ``u_in`` and the
-scan enable net rerouted to reach them, or the 21 cells that the ECO
-legalized. The routing repair's own run, which made the move alone, was
-still falling (414 violations after its first pass, 349 at 80% of its
-second) when it met the second of those pins. P14 has no routed database,
-and P11 stays the slice's layout.
+From the sixth pass on the count stood still. The route was stopped by
+hand in its fifteenth pass, to free its 17.9 GB for the sign-off runs, so
+it wrote no marker report. A second run of the same ECO (flow variant
+``p14diag``, 8 threads, ``ECO_ROUTE_REPORT_STEP=1``, which writes the
+marker report after every pass) repeated it pass for pass (the same two
+restarts, then 2,105, 1,058, 969, 780, 774, 768 and 768) and was stopped
+after its seventh pass. Its reports after the sixth and seventh passes
+share 657 of their 768 markers, and they are spread over the whole slice
+(x 27 to 133 um, y 3 to 100 um), not held in one window:
+
+::
+
+   Metal Spacing M2 175   Short M3 102   EolKeepOut M4 72   Metal Spacing M1 68
+   Short M2 58            EolKeepOut M3 49   Short M4 47    EolKeepOut M2 36
+
+   markers naming VSS or VDD: 214 of 768
+   nets named most: u_gather/net7205 41, u_gather/net6103 36,
+   u_gather/_06864_ 32, u_gather/_01444_ 30, u_in/u_fma/_00227_ 28,
+   u_vstore/even_data[19] 23, u_gather/net7206 23, u_gather/_10307_ 17
+
+Many of the nets named are the ECO's own: the moved cell's nets
+(``u_gather/_10307_``, ``u_gather/net6056``, ``primitive_row[1353]``,
+``u_gather/_11150_``, ``u_gather/net7112``) and those of upsized slew
+drivers (``u_gather/net6103`` of ``place6104``, ``u_vstore/even_data[19]``,
+``u_out/net7476``). A changed net routes only inside its guides, and where
+a pin left them the ECO added a box from the pin to the nearest guide with
+a margin of 0.1 um, much narrower than a 0.57 um global-routing cell; the
+likely cause, not yet proven, is that such narrow boxes and the old guides
+leave the router no clean path past the M1 and M2 rails. P14 has no routed
+database, and P11 stays the slice's layout.
 
 Status
 ------
@@ -326,8 +344,9 @@ clean route of it would give: setup met at SS by its own estimate (+0.7
 ps), hold at -4.6 ps in a session that reads P13's hold 6.8 ps worse than
 sign-off, no slew miss and every port buffered. The next steps:
 
-* the window that held P14's 753 violations, read from a run that writes
-  its marker report at each pass (``-drc_report_iter_step``), and the two
+* guides for P14's changed nets from the global router
+  (``global_route -start_incremental`` and ``-end_incremental``) or boxes
+  of whole global-routing cells, in place of the narrow boxes, and the two
   pins in ``u_in`` whose access points the incremental route loses;
 * then P14 signed off, recorded and its views written, and the top signed
   off again with them;

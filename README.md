@@ -39,8 +39,8 @@ sign-off run as routed read setup -72.5 ps and hold -6.4 ps against P11's
 flow/flow.mk eco-close-slice`), moves the cell under the markers, buffers 7
 ports that meet logic, swaps 189 cells' flavours and upsizes 14 slew
 drivers; its own session reads setup met (+0.7 ps), hold -4.6 ps and no
-slew miss, but its detailed route stood at about 760 violations in one
-routing window from its sixth pass and was stopped, so P11 stays the
+slew miss, but its detailed route stood at about 760 violations on its
+changed nets from its sixth pass and was stopped, so P11 stays the
 slice's layout. T20, an ECO with new wires on T18d, and T21, T19's pin
 field with the data-leg hold repair, have no routed database.
 
