@@ -1,10 +1,19 @@
 # Flavour swaps on the routed database
 
-# The last stage of the flow, run by the detailed-routing stage after the
-# route. The R, L and SL flavours of a cell share outline and pin shapes,
-# so a swap needs no new wire. Setup misses at SS get faster flavours with
-# a hold guard, slew drivers a faster flavour, and hold misses at FF slower
-# flavours with a setup guard, on parasitics extracted from the route.
+# The last change to the slice's and the top's cells, run before the filler
+# cells (flow/scripts/pre_fillcell.tcl) on the routed database. The R, L and
+# SL flavours of a cell share outline and pin shapes, so a swap needs no new
+# wire. Setup misses at SS get faster flavours with a hold guard, slew
+# drivers a faster flavour, and hold misses at FF slower flavours with a
+# setup guard, on parasitics extracted from the route.
+#
+# The route is extracted in a session of its own. In P16, extract_parasitics
+# in the session that then wrote the database changed the written wires:
+# sign-off's routing check failed on 27,903 spacing items and the DRC deck
+# on 10,419 V1.M2.EN.2 items, where the router's database passed, the same
+# database with the 797 swaps alone passed, and the same database after
+# extract_parasitics alone failed (runs p16drt, dbg_swp and dbg_rcx in
+# runs/slice_closure.rst, section "P16's written layout").
 
 # Cells that may change: logic and buffers off the clock network
 proc xfb_eco_cell {inst} {
@@ -55,6 +64,27 @@ proc xfb_eco_path_cells {path} {
     lappend cells [list [$term getInst] $pin]
   }
   return $cells
+}
+
+# Extract a routed database into a SPEF file in a session of its own, so
+# that the database of this session keeps its wires as the router wrote them
+proc xfb_eco_extract {odb spef} {
+  set script [file rootname $spef]_extract.tcl
+  set f [open $script w]
+  puts $f "read_db {$odb}"
+  puts $f "define_process_corner -ext_model_index 0 X"
+  puts $f "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+  puts $f "write_spef {$spef}"
+  close $f
+  file delete -force $spef
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) $script >& $log}]} {
+    error "eco_vt: extraction failed, see $log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "eco_vt: extraction wrote no $spef, see $log"
+  }
+  puts "eco_vt: route extracted in its own session into $spef"
 }
 
 # Read the parasitics again after a pass of swaps
@@ -110,17 +140,17 @@ proc xfb_eco_slew_pins {} {
 }
 
 proc xfb_eco_vt {} {
-  set setup_target 10
+  # Sign-off read P16's setup 5.7 ps worse than this extraction did (-12.8
+  # against -7.1 ps), so setup swaps aim 6 ps above the first target of 10
+  set setup_target 16
   set hold_target 6
   set hold_guard 15
   set setup_guard 40
   set ::xfb_eco_changes {}
 
-  # Extract the route once
+  # Extract the route once, in a session of its own
   set ::xfb_eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::xfb_eco_spef
+  xfb_eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::xfb_eco_spef
   xfb_eco_annotate route
 
   # Swap faster flavours along the setup misses at SS

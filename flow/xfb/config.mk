@@ -106,9 +106,9 @@ export SKIP_ANTENNA_REPAIR = 1
 
 export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_global_route.tcl
 
-# Detailed routing ends with flavour swaps on the route
-# (flow/scripts/eco_vt.tcl)
-export POST_DETAIL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_detail_route.tcl
+# Flavour swaps on the route (flow/scripts/eco_vt.tcl) before the filler
+# cells, in a stage that can be redone without routing again
+export PRE_FILLCELL_TCL = $(XFB_FLOW)/scripts/pre_fillcell.tcl
 
 # Repair after global routing, with a legalizer that reaches the rows beyond
 # a slice (the slice is 135 um wide and 110 um tall)

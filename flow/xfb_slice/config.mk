@@ -78,10 +78,12 @@ export XFB_CLOCK_SINK_UM = 12
 # and the scripted repair after it in the same stage
 # (flow/scripts/route_fix.tcl) moves a cell with a pin under a remaining
 # marker along its row and routes its nets and the markers' nets again.
-# The stage ends with flavour swaps on the route (flow/scripts/eco_vt.tcl).
 export DETAILED_ROUTE_END_ITERATION = 33
 export POST_DETAIL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_detail_route.tcl
 export XFB_ROUTE_FIX = 1
+# Flavour swaps on the route (flow/scripts/eco_vt.tcl) before the filler
+# cells, in a stage that can be redone without routing again
+export PRE_FILLCELL_TCL = $(XFB_FLOW)/scripts/pre_fillcell.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
