@@ -529,17 +529,15 @@ Records:
 
 * First synthesis: cells per level and unit, and the choice of
   ``GATHER_DWORDS``.
-* Slice placement: runs P1 to P5.
+* Slice placement and clock tree: runs P1 to P6.
 * Top placement: runs T1 to T4.
-* Slice clock tree: runs P4 to P6.
-* Slice routing: runs P7 to P10, the slice's global and detailed routing.
-* Slice routing and sign-off: run P11, the slice routed to GDS and signed off.
-* Project checks on the routed slice: the project's own scripts on P11.
+* Slice routing: runs P7 to P12, the slice's global and detailed routing,
+  P11 routed to GDS and signed off, and the closure ECO on P11 (P12).
+* Project checks on the routed levels: the project's own scripts on P11,
+  T14, T18d and T22.
 * Top routing: runs T7 to T14, the top's global routing, its center and its
-  clock tree.
-* Slice closure ECO: run P12.
+  clock tree, and T14 routed to GDS and signed off.
 * RTL freeze: the freeze and the changes before and after it.
-* Top routing and sign-off: run T14 routed to GDS and signed off.
 * Top closure: runs T15, T18 to T18d, T19, T20, T21 and T22, with their
   clock-tree, grid and route probes.
 * Slice closure: runs P13 to P16.
