@@ -12,7 +12,7 @@ SRAM_MODELS := $(sort $(wildcard rtl/models/*.v))
 TB := tb/xfb_axi_slave.sv tb/xfb_tb.sv
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',').lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all model sim sim-latency-views03 sim-latency-idle ci signoff-rtl synth place layout handoff handoff-views check-lef-bad signoff clean
+.PHONY: all model sim sim-latency-views03 sim-credit-wait sim-latency-idle ci signoff-rtl synth place layout handoff handoff-views check-lef-bad signoff clean
 .PHONY: prove-unreachable prove-unreachable-bad
 .PHONY: check-scan-slice check-scan-top check-scan-bad check-xprop check-xprop-bad
 .PHONY: check-slvt check-slvt-bad check-ir-clock check-ir-clock-bad ir-maps
@@ -55,6 +55,14 @@ sim-latency-views03: $(BUILD)/sim/Vxfb_tb
 	@log=$(BUILD)/sim/latency_views03.log; \
 	$(BUILD)/sim/Vxfb_tb +test=latency_views03 +period_ns=1 > $$log 2>&1; \
 	grep -E '^(FIGURE|BENCH)|MISMATCH' $$log; \
+	grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log
+
+# Outer slices out of input credits, with idle cycles inside primitives
+sim-credit-wait: $(BUILD)/sim/Vxfb_tb
+	@echo "sim: running +test=credit_wait"
+	@log=$(BUILD)/sim/credit_wait.log; \
+	$(BUILD)/sim/Vxfb_tb +test=credit_wait +period_ns=1 > $$log 2>&1; \
+	grep -E '^(summary|BENCH)|MISMATCH' $$log; \
 	grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log
 
 # Latency with idle input cycles inside primitives, for a few seeds. The

@@ -311,7 +311,7 @@ these figures in place. The ``workload`` run prints
 Runs outside the bench list
 ---------------------------
 
-Two more uses of the testbench are kept out of the bench list.
+Three more uses of the testbench are kept out of the bench list.
 
 ``+test=latency_views03`` measures the one configuration known to miss the
 latency bound: views 0 and 3 into one buffer of a 1-dword record, for
@@ -324,6 +324,17 @@ the sign-off's bench list holds its limit of twelve runs. On the RTL before
 the merge change of design review DR-18 the triangles of 16-dword vertices
 took 25 cycles from idle and in the stream (22 for 8-dword vertices, 24 for
 lines) and the run failed; with it they take 24 and the run passes.
+
+``+test=credit_wait`` runs the outer slices out of input credits. Its
+vectors give each beat a count of idle cycles that the attribute driver
+holds before it. The run sends 16-dword triangles into four views with the
+input idle for up to 14 cycles before one or two beats of each primitive,
+because the admission counts decay while the slices wait for late beats,
+and its last phase runs into the end of its buffer. The outer slices are at
+0 credits in 17 of its cycles (a monitor in a scratch copy of the
+testbench), and every transfer and the memory image match the model. You
+run it with ``make sim-credit-wait``, and continuous integration runs it
+beside ``latency_views03``.
 
 ``+inner_idle=N`` makes the attribute driver leave a cycle idle with N%
 probability before every beat of a primitive but its first, so that the
@@ -388,13 +399,14 @@ Not checked
 Mutants that survive
 --------------------
 
-``signoff``'s mutant check, with the default draw, on the RTL and bench of
-this tree (``signoff run ... --only lock,design,bench,mutants`` into
-``build/signoff/slice_mutants_after`` and
-``build/signoff/top_mutants_after``) passes at both levels, with the same
-result as before the runs and proofs below were added. In the slice the bench
-catches 29 of 30 mutants over all modules and 18 of 20 in control logic,
-and in the top 28 of 30 and 19 of 20. Three mutants survive at each level:
+``signoff``'s mutant check, with the default draw, passes at both levels on
+the RTL of this tree (``signoff run ... --only lock,design,bench,mutants``
+into ``build/signoff/slice_mutants`` and ``build/signoff/top_mutants``), and
+again at the top with the testbench change of the ``credit_wait`` run below
+(``build/signoff/top_mutants_after``).
+In the slice the bench catches 29 of 30 mutants over all modules and 18 of
+20 in control logic, and in the top 29 of 30 and 19 of 20. Five mutants
+survive:
 
 .. list-table::
    :header-rows: 1
@@ -410,29 +422,29 @@ and in the top 28 of 30 and 19 of 20. Three mutants survive at each level:
      - the same load condition stuck at 0
      - As slice 3
    * - slice 97
-     - ``rtl/xfb_gather.sv`` line 220, ``!rst_n`` stuck at 1 in
+     - ``rtl/xfb_gather.sv`` line 242, ``!rst_n`` stuck at 1 in
        ``gathered_load``, so the result register loads in every cycle
      - Changes no gather output, proved (``gather_load``)
-   * - top 11
-     - ``rtl/xfb_merge.sv`` line 97, ``beat_valid`` stuck at 0 in ``idle``
-     - Open, its proof (``merge_idle``) is undecided
    * - top 24
      - ``rtl/xfb_gather.sv`` line 42 in slice 3, the entry of lane 0 for
        a 1-dword record at alignment 2 in the table of the next beat's
        lane positions never matches
      - Never used, proved (``sched_first``)
-   * - top 93
+   * - top 92
      - ``rtl/xfb_attr_in.sv`` line 141, the room check also writes its
        result into entry 1 of the input FIFO
-     - Open, no test and no proof
+     - Open, no run reaches it and there is no proof
+
+The merge change of design review DR-18 removed the merge's join stage and
+its term of ``STATUS.IDLE``, so the earlier draw's top mutant 11 no longer
+exists, and its undecided proof ``merge_idle`` was removed with its harness.
 
 The proofs are in ``scripts/prove_unreachable.py`` with their harnesses in
 ``tests/cases/formal/``. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
-a bad input, which must fail. Both were run on this tree. Three proofs pass in
-about 100 s together, ``merge_idle`` ends undecided at its 10-minute limit,
-so the target fails, and each of the four bad inputs fails (9 minutes in
-all).
+a bad input, which must fail. Both were run on this tree, side by side. The
+three proofs pass in 197 s together (``gather_load`` 156 s), and each of the
+three bad inputs fails (111 s in all).
 
 .. list-table::
    :header-rows: 1
@@ -456,12 +468,6 @@ all).
        configuration, view 3's next command after a first beat of a
        1-dword record at alignment 2 is a first beat (SBY, abc pdr).
      - The same claim at alignment 6
-   * - ``merge_idle``
-     - In the scheduler, merge, staging store and AXI4 write master under
-       free stimulus and any constant configuration, a beat in the merge's
-       join stage never meets an otherwise idle unit (SBY, abc pdr).
-       Undecided.
-     - The same claim without the write master's terms
 
 The primitive-last flag (slices 3 and 108) is carried from ``in_plast``
 through the input register to ``ft_far_in_plast``, but no slice logic reads
@@ -491,27 +497,29 @@ layout registers hold while primitives flow. The configuration is held
 constant in the proof, because the shaping registers change only while the
 unit is disabled and idle, when the scheduler holds no primitive.
 
-Top 11 can change ``STATUS.IDLE`` only in a cycle in which the merge's
-join stage holds a beat while every other term of the idle condition in
-``xfb_axi_wr`` holds. ``merge_idle`` states that no such cycle exists,
-and abc pdr does not decide it within the 10-minute limit of
-``make prove-unreachable``. Longer attempts of 20 minutes, one of them with
-the room check and the addresses cut free, did not decide it either. The
-burst of such a beat is counted from its first command to the read of its
-last beat, by ``pending``, ``burst_valid`` and ``aw_req_valid`` in the
-scheduler, then ``req_count`` and ``order_used``. An induction needs those
-counts tied to the beats in flight, through the slot delay line, the merge,
-the staging rings and the write master's fetch, as assertions in the
-harness that the engine can prove first and then use.
+Top 92 shows only if, at the room check of a primitive whose first beat is
+in entry 0 of the input FIFO, entry 1 still holds the last beat of the
+primitive before, that beat waits for a slice credit in that cycle, and the
+checked primitive overflows. The mutant then drops that beat. A monitor in a
+scratch copy of the testbench found a slice without a credit in one cycle of
+the twelve bench runs, in ``write_rule``, which holds the input inside a
+primitive, and never at a room check. The outer slices return a credit 11 to 13
+cycles after its beat is sent, and the admission counts space the
+primitives so that 8 credits cover them. The ``credit_wait`` run (see Runs
+outside the bench list) leaves the outer slices without a credit.
 
-Top 93 shows only if, at the room check of a primitive whose first beat
-is in entry 0 of the input FIFO, entry 1 still holds the last beat of the
-primitive before, that beat waits for a slice credit in that cycle and the
-next, and the checked primitive overflows. The admission counts charge each
-kept primitive the store port's two cycles a beat. A monitor in a scratch
-copy of the RTL, run earlier on the bench runs and on 880 random
-configurations, never saw a beat of one primitive still waiting at the next
-primitive's room check. No test for it was written in this round. A proof
-would need the attribute input, the scheduler's admission figures and
-every slice's input buffer and store port together. It remains an open
-weakness of the bench.
+That run still does not reach top 92, and the mutant passes it (the
+sign-off's mutant bench in ``build/signoff/top_mutants_after``, run with
+``+test=credit_wait +signoff_mutant=92``). In 22 scratch runs of 30 random
+configurations each (10,560 room checks), with idle patterns of this kind
+and AXI profiles from ready to heavy backpressure, no room check found the
+other FIFO entry holding a beat that waited for a credit. Before the next
+boundary is admitted, the room check must lie 8 cycles back or more
+(``w_busy`` starts at ``L + T``, 31 cycles or more for 16-dword
+triangles), and by then the credits of the primitive's own early beats have
+returned. A waiting last beat therefore also needs the previous primitive's
+late beats still in the slices, which only the store port's reads at a
+slice's release can delay, and no run lined these up. A proof would need
+the attribute input, the scheduler's admission counts and every slice's
+input buffer and store port together. Top 92 stays open as a weakness of
+the bench.

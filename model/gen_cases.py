@@ -248,10 +248,11 @@ class Run:
     def view_offsets(self):
         return [f32(self.random.choice([-1, 1]) * self.random.uniform(0.01, 2.0)) for _ in range(4)]
 
-    def primitives(self, count, style=None, sideband=None, given=None):
+    def primitives(self, count, style=None, sideband=None, given=None, idle=None):
         """Append count primitives of the current configuration and run them through the model.
 
-        given is a list of vertices that are used first, in order, before random ones."""
+        given is a list of vertices that are used first, in order, before random ones. idle gives the
+        testbench's idle cycles ahead of a beat from the primitive and beat index."""
         beats = []
         per_vertex = 2 if self.model.vtx16() else 1
         length = self.model.beats_per_primitive()
@@ -268,11 +269,13 @@ class Run:
                     sop, eop = sideband(primitive, index, sop, eop)
                 beats.append((dwords[8 * index:8 * index + 8], sop, eop))
         info = self.model.send(beats)
-        for (data, sop, eop), item in zip(beats, info):
+        for number, ((data, sop, eop), item) in enumerate(zip(beats, info)):
             latency = item["latency_w"]
+            wait = idle(number // length, number % length) if idle else 0
+            assert 0 <= wait < 256
             # Index relative to the phase's first W beat
             self.inputs.append((data, sop, eop, int(item["prim_first"]), int(item["vtx_first"]),
-                                NO_LATENCY if latency is None else latency))
+                                NO_LATENCY if latency is None else latency, wait))
             self.phase["in_count"] += 1
 
     # Files
@@ -301,9 +304,9 @@ class Run:
         def dwords_hex(dwords):
             return "".join(f"{d:08x}" for d in reversed(dwords))
 
-        dump("in.hex", [f"{latency:04x}{prim_first << 3 | vtx_first << 2 | eop << 1 | sop:08x}"
+        dump("in.hex", [f"{latency:04x}{wait << 8 | prim_first << 3 | vtx_first << 2 | eop << 1 | sop:08x}"
                         f"{dwords_hex(data)}"
-                        for data, sop, eop, prim_first, vtx_first, latency in self.inputs])
+                        for data, sop, eop, prim_first, vtx_first, latency, wait in self.inputs])
         dump("aw.hex", [f"{address:010x}{length:02x}" for address, length in self.aw_entries])
         dump("w.hex", [f"{int(last):x}{strobes:08x}{data:064x}" for data, strobes, last in self.w_entries])
         dump("mem.hex", [f"{address:010x}{data:064x}" for address, data in self.mem])
@@ -522,6 +525,36 @@ def gen_latency_views03():
         sustained(run, 0x9, 1, layout=1, tag=TAG_LATENCY, verts=verts, vtx16=vtx16)
         sustained(run, 0x9, 36, layout=1, tag=TAG_LATENCY, verts=verts, vtx16=vtx16,
                   memory=verts == 2)
+    return run
+
+
+def gen_credit_wait():
+    run = Run("credit_wait", 728)
+    rng = run.random
+    bytes_per_primitive = 4 * 3 * 10 * 4
+
+    # Triangles of 16-dword vertices into four views, held idle before one or two beats of each, so that
+    # the outer slices run out of input credits; the last phase runs into the end of its buffer
+    for index, (count, room) in enumerate(((16, 16), (16, 16), (16, 11))):
+        waits = []
+        for _ in range(count):
+            spots = {}
+            for _ in range(rng.choice([1, 2])):
+                spots[rng.randint(1, 5)] = rng.randint(0, 14)
+            waits.append(spots)
+        run.begin(gap=0, axi=AXI_READY)
+        if index:
+            run.write(m.REG_STATUS, 0x0F0)
+        run.configure(0xF, 0x1, verts=3, vtx16=1, layouts=[10, 1, 1, 1], maps=[identity_map()] * 4,
+                      bases=[0x0A00000000 + 0x10000 * index, 0, 0, 0], sizes=[room * bytes_per_primitive, 0, 0, 0],
+                      offsets=[0] * 4, view_offsets=run.view_offsets())
+        run.enable()
+        run.primitives(count, idle=lambda primitive, beat: waits[primitive].get(beat, 0))
+        run.post()
+        run.poll_idle()
+        run.disable()
+        run.check_registers()
+        run.end(memory=index == 2)
     return run
 
 
@@ -1133,7 +1166,7 @@ def gen_reset_both():
     return run
 
 
-GENERATORS = [gen_workload, gen_throughput, gen_latency, gen_latency_views03, gen_buffers, gen_overflow, gen_axi,
+GENERATORS = [gen_workload, gen_throughput, gen_latency, gen_latency_views03, gen_credit_wait, gen_buffers, gen_overflow, gen_axi,
               gen_sideband, gen_write_rule, gen_counters, gen_reset_core, gen_reset_fabric, gen_reset_both]
 
 

@@ -72,7 +72,7 @@ def prove_cone(work, wires, count):
 
 # Proofs in SymbiYosys
 
-def prove_sby(work, name, engine, options, reads, top, files, chparam=None, slang_options=""):
+def prove_sby(work, name, engine, options, reads, top, files, chparam=None):
     """PASS when the engine proves every assertion, FAIL on a counterexample."""
     if os.path.isdir(work):
         shutil.rmtree(work)
@@ -84,7 +84,7 @@ def prove_sby(work, name, engine, options, reads, top, files, chparam=None, slan
             handle.write(f"{option}\n")
         handle.write(f"\n[engines]\n{engine}\n\n[script]\n")
         slang_files = [os.path.basename(f) for f in files if os.path.basename(f) not in reads]
-        handle.write(f"{SLANG} {slang_options}{' '.join(slang_files)}\n")
+        handle.write(f"{SLANG} {' '.join(slang_files)}\n")
         handle.write(f"read_verilog -sv -formal {' '.join(reads)}\n")
         if chparam:
             handle.write(f"chparam {chparam} {top}\n")
@@ -146,17 +146,6 @@ def prove_sched_first(work, align=2):
                      chparam)
 
 
-def prove_merge_idle(work, write_master=True):
-    rtl = ["xfb_clock_gate.sv", "xfb_sram_64x256.sv", "xfb_select_or.sv", "xfb_sched.sv", "xfb_merge.sv",
-           "xfb_stage.sv", "xfb_axi_wr.sv"]
-    files = [os.path.join(FORMAL, "icg_model.sv"), os.path.join(FORMAL, "sram_cut.sv")]
-    files += [os.path.join(ROOT, "rtl", name) for name in rtl]
-    files += [os.path.join(FORMAL, "idle_env.sv"), os.path.join(FORMAL, "idle_top.sv")]
-    slang_options = "--top idle_env " + ("" if write_master else "-G WRITE_MASTER=0 ")
-    return prove_sby(os.path.join(work, "sby"), "merge_idle", "abc pdr", ["timeout 600"], ["idle_top.sv"], "idle_top",
-                     files, slang_options=slang_options)
-
-
 # What each proof shows, and its bad input
 
 PROOFS = [
@@ -172,10 +161,6 @@ PROOFS = [
      lambda work: prove_sched_first(work),
      "the same claim at alignment 6, where such a replica continues",
      lambda work: prove_sched_first(work, align=6)),
-    ("merge_idle", "a beat in the merge's join stage never meets an otherwise idle unit",
-     lambda work: prove_merge_idle(work),
-     "the same claim without the write master's terms",
-     lambda work: prove_merge_idle(work, write_master=False)),
 ]
 
 

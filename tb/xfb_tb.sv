@@ -167,6 +167,7 @@ module xfb_tb;
   int           in_inner_gap;
   logic         in_extra;
   int           in_draw;
+  int           in_waited;
 
   // AXI slave controls
   logic [2:0]   axi_profile;
@@ -310,6 +311,7 @@ module xfb_tb;
         if (trace)
           $display("[%0d] input %0d sop %0d eop %0d", cycle, in_ptr, attr_sop, attr_eop);
         in_ptr = in_ptr + 1;
+        in_waited = 0;
       end
     end
     in_draw = in_draw + 1;
@@ -327,6 +329,10 @@ module xfb_tb;
     end else if (in_inner_gap != 0 && !in_beats[in_ptr][259] &&
                  int'(hash(seed ^ in_draw ^ 32'h5eed0000) % 100) < in_inner_gap) begin
       attr_valid <= 1'b0;
+    end else if (in_waited < int'(in_beats[in_ptr][271:264])) begin
+      // Idle cycles that the vectors ask for ahead of this beat
+      attr_valid <= 1'b0;
+      in_waited = in_waited + 1;
     end else begin
       attr_valid <= 1'b1;
       attr_data <= in_beats[in_ptr][255:0];
@@ -722,6 +728,7 @@ module xfb_tb;
     in_end = field(phase, 4) + field(phase, 5);
     in_gap = field(phase, 12);
     in_hold_at = -1;
+    in_waited = 0;
     axi_profile = 3'(field(phase, 13));
     axi_bresp_period = 32'(field(phase, 14));
   endtask
@@ -1228,6 +1235,7 @@ module xfb_tb;
     in_gap = 0;
     in_extra = 1'b0;
     in_draw = 0;
+    in_waited = 0;
     aw_ptr = 0;
     aw_limit = 0;
     w_ptr = 0;

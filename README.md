@@ -74,8 +74,8 @@ a sweep of 1,460 configurations measured. Open, each in `signoff/pending`
 with its figure: both levels' setup and hold, the slice's clock-pin slew and
 slew, the top's port skew, clock-pin slew, slew and capacitance, and the
 top's levels check; flat timing across the levels; the slice's placed
-utilization, above the 53% that its outline was derived from; two mutants
-without a decided test or proof.
+utilization, above the 53% that its outline was derived from; one top
+mutant (92) without a killing run or a proof.
 
 ## Tools
 
@@ -91,6 +91,7 @@ without a decided test or proof.
 | `make model` | runs the reference model and writes the bench's vectors to `tests/cases/` |
 | `make sim` | builds the testbench with Verilator and runs every bench run |
 | `make sim-latency-views03` | runs the bench's latency run for views 0 and 3 into one buffer of a 1-dword record, which fails over 24 cycles |
+| `make sim-credit-wait` | runs the bench's run that holds the input idle inside primitives until the outer slices run out of input credits |
 | `make sim-latency-idle` | prints the latency with idle cycles inside primitives (`IDLE_PERCENT`, `IDLE_SEEDS`) |
 | `make prove-unreachable` | proves that the logic of the mutants that no run sees stays unseen at the ports (`prove-unreachable-bad` shows each proof failing on a bad input) |
 | `make synth` | synthesizes both levels |
