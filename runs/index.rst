@@ -524,6 +524,36 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - not routed
      - 2 slew pins (global route)
+   * - P16fx
+     - slice
+     - commit 02823c4; P16's router database through the flavour swaps of commit 7782b16 (route extracted in a session of its own), fill and GDS
+     - GDS; full sign-off (not recorded)
+     - -12.8 (sign-off, SS)
+     - -142.6 (sign-off)
+     - met / met (sign-off)
+     - 0
+     - routing, DRC and LVS pass
+     - 1,114 swaps; only setup open at sign-off, on ``cfg_addr[0]`` to ``[3]`` and ``cfg_valid``
+   * - P16fe
+     - slice
+     - as P16fx, with the delay cells on setup misses made buffers and their nets routed again in the filler-cell stage
+     - stopped in the incremental detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 181 router violations after two passes, then DRT-1231 on an untouched net
+     - 1 delay cell (``input5``) made a buffer
+   * - P17b
+     - slice
+     - commit ef1ed84 (P17's flow with BUFx2 as the placer's port buffer)
+     - global route
+     - -29.4
+     - -200.0
+     - not read / -23.4
+     - 0
+     - not routed
+     - BUFx2 on 617 inputs and 779 outputs; the hold repair then put HB4xp67 ahead of feedthrough inputs
 
 Records:
 
@@ -540,7 +570,8 @@ Records:
 * RTL freeze: the freeze and the changes before and after it.
 * Top closure: runs T15, T18 to T18d, T19, T20, T21 and T22, with their
   clock-tree, grid and route probes.
-* Slice closure: runs P13 to P16.
+* Slice closure: runs P13 to P17, with P16's written layout (P16fx), the
+  port paths' delay cells and their clock cause (P16fe, P17b).
 * Slice views against flat timing: T22 with P11's views written again, the
   boundary paths beside flat timing, and the flat script's port budgets.
 * Top clock plan and north strip: runs T23a, T23b and T23, on P11's views

@@ -481,6 +481,120 @@ report (``6_finish.rpt``) reads -9.65 ps of setup at SS, from the input
 from ``ft_far_out_data[165]`` into ``u_out/ft_near_out_data[165]``. The
 routed slice is in ``runs/xfb_slice_p16_route.png``.
 
+P16's written layout
+--------------------
+
+The routing check was run on four databases of P16, each from the router's
+own database (``5_2_route_drt.odb``), in a clone of ``02823c4``
+(``signoff run signoff/xfb_slice.toml -D variant=NAME --only routing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Routing check
+   * - ``p16drt``
+     - the router's database
+     - pass, 6 of 6
+   * - ``dbg_swp``
+     - the router's database with the 797 swaps of the flow's list made by
+       ``swapMaster`` alone
+     - pass
+   * - ``dbg_rcx``
+     - the router's database after ``extract_parasitics`` alone, written
+       from the same session
+     - fail
+   * - ``dbg_r52``
+     - the stage's database after its hook (extraction and swaps)
+     - fail
+
+The swaps are therefore clean, and the extraction in the session that then
+writes the database changes the written wires. The hook had extracted the
+route for the swaps' timing in the session that wrote ``5_2_route.odb``.
+The swaps now run before the filler cells (``flow/scripts/pre_fillcell.tcl``,
+commit ``7782b16``), so that they can be redone without routing again, and
+the route is extracted into a SPEF file by a session of its own, whose
+database is thrown away.
+
+P16fx is P16's router database taken through that stage, fill and GDS
+(flow variant ``fx``, 8 threads) and signed off in full (run ``p16fx``, not
+recorded). Its swaps, aimed at 16 ps, made 1,065 setup, 7 slew and 42 hold
+swaps (1,114 in all), and the route's extraction read -7.1 ps of setup at SS
+after them.
+Routing, DRC and LVS (7 of 7) now pass, with every other check as in P16's
+first sign-off. Setup stays at -12.8 ps at SS (21 of 11,716 endpoints,
+-142.6 ps in all), from ``cfg_addr[0]`` to ``u_regs/view_offset[28]``.
+Every cell on that path is SL already, and its input buffer ``input5`` is
+the delay cell ``HB3xp67`` (47.7 ps). The placer's ``buffer_ports``, left to
+choose its cell, had put ``HB3xp67`` on 402 inputs and 408 outputs of P16.
+
+Port paths after P16fx
+----------------------
+
+Every path that misses at P16fx's sign-off starts at a configuration input
+whose buffer is a delay cell, and so do most of the slice's near misses.
+Read at sign-off's own parasitics (``signoff``'s SPEF of run ``p16fx``, a
+session a corner), the ports with a delay cell behind them are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and its buffer
+     - Setup at SS (ps)
+     - Hold through the buffer at FF (ps)
+   * - ``cfg_addr[0]``, ``input5`` (HB3xp67, SL)
+     - -12.8
+     - +22.1
+   * - ``cfg_addr[1]`` to ``[3]`` (HB3xp67, SL)
+     - -8.0 to -9.0
+     - +18.1 to +26.1
+   * - ``cfg_valid``, ``input41`` (HB2xp67, SL)
+     - -6.8
+     - +21.5
+   * - ``ft_far_out_data`` bits, ``hold*`` (HB4xp67 ahead of the port buffer)
+     - +10.5 and up
+     - +20.6 and up
+
+The delay cells are there for hold at FF. The input budgets count from the
+register clock pin at the mean arrival, which is a vertex-store row
+register behind its clock gate (172.9 ps at FF in P17's global routing).
+The port registers in ``u_regs``, ``u_in`` and ``u_out`` hang on the
+ungated register tree, which the tree builder delays by four BUFx24 cells at
+its root to balance it against the gated rows. The two branches are
+balanced at SS (``u_out/ft_near_out_data[24]`` at 322.4 ps against the
+reference pin's 335.2 ps) but not at FF, where the same registers are
+clocked about 78 ps after it (``u_out/ft_near_out_data[165]`` at 250.7 ps),
+both in P17's global routing, since the clock gate and the
+wires of the gated branch scale differently with the corner than the delay
+buffers do. Each input therefore needs about 80 ps of delay at FF, which a
+delay cell gives at nearly three times that at SS.
+
+Two attempts at the setup side did not close it:
+
+* P17b (commit ``ef1ed84``, the slice from synthesis with
+  ``BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R``, 6 threads) put
+  BUFx2 on all 779 outputs and 617 inputs. The hold repair then put an
+  HB4xp67 (105.9 ps at SS) ahead of the feedthrough inputs' buffers, and
+  global routing ended at -29.4 ps of setup (``ft_far_out_data[37]``) and
+  -23.4 ps of hold at FF (``cfg_data[3]`` into ``u_regs``), against -18.4 ps
+  and -12.8 ps for P17 on the same commit without the setting. It was not
+  taken further.
+* P16fe (P16's router database through the filler-cell stage with an extra
+  step, flow variant ``fe``, 3 threads) made each delay cell on a setup miss
+  with 15 ps of hold room the buffer of the same width and flavour
+  (``input5`` to BUFx3), destroyed the wires of its two nets and routed them
+  again in the same session. That detailed route took 30 minutes a pass,
+  stood at 181 violations after its first two passes, and then stopped on a
+  pin without an access point on a net it had not touched
+  (``u_out/out_data[31]`` SI, DRT-1231). It was stopped and the step is not
+  in the flow.
+
+The cause is the clock tree's balance across corners, so the fix belongs
+to the tree: balance the port registers to the reference pin at FF as well
+as at SS (for example, branch cells of the same kind in both branches in
+place of delay buffers), which removes the hold delay from every port path.
+
 Status
 ------
 
