@@ -558,6 +558,19 @@ a one-hot read select with one copy for each 64-bit word.
    * - SRAM clock pins
      - 55 ps before the mean
      - 55.2 to 58.2 ps before the mean
+   * - Port registers (``u_regs``, ``u_in``, ``u_out``)
+     - within 30 ps of the mean
+     - P17 at the tree stage (mean 177.0 ps): ``u_regs`` 188.0 to 198.5 ps,
+       ``u_out`` 167.2 to 222.0 ps; at global routing ``u_out`` reaches
+       250.7 ps against the reference pin's 172.9 ps
+
+The port registers miss the plan at FF. They hang on the ungated register
+tree, which the builder balances against the gated vertex-store rows at SS,
+where ``u_out`` is 13 ps before the reference pin at global routing. The
+two branches differ in their mix of buffers, clock gate and wire (59 ps of
+wire delay at FF on the path to ``u_out``, 26 ps on the gated path), so the
+balance at SS does not hold at FF (record "Slice closure", section "Port
+paths after P16fx").
 
 Resets
 ------

@@ -565,9 +565,10 @@ its root to balance it against the gated rows. The two branches are
 balanced at SS (``u_out/ft_near_out_data[24]`` at 322.4 ps against the
 reference pin's 335.2 ps) but not at FF, where the same registers are
 clocked about 78 ps after it (``u_out/ft_near_out_data[165]`` at 250.7 ps),
-both in P17's global routing, since the clock gate and the
-wires of the gated branch scale differently with the corner than the delay
-buffers do. Each input therefore needs about 80 ps of delay at FF, which a
+both in P17's global routing. The two branches differ in their mix of
+buffers, clock gate and wire (59 ps of wire delay at FF on the path to
+``u_out``, 26 ps on the gated path), so a balance at SS does not hold at
+FF. Each input therefore needs about 80 ps of delay at FF, which a
 delay cell gives at nearly three times that at SS.
 
 Two attempts at the setup side did not close it:
