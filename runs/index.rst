@@ -524,6 +524,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - not routed
      - 2 slew pins (global route)
+   * - T25
+     - top
+     - commit 7782b16, the flow of record from synthesis on a clean clone, on P16fx's views
+     - GDS; full sign-off (not recorded)
+     - -2.3 (sign-off, SS)
+     - -2.3 (sign-off)
+     - -13.6 / met (sign-off)
+     - 0
+     - router 2 markers after 62 passes; sign-off routing fails on them
+     - IR drop 1.27% on VDD; slew, capacitance, port skew and clock-pin slew met
    * - P16fx
      - slice
      - commit 02823c4; P16's router database through the flavour swaps of commit 7782b16 (route extracted in a session of its own), fill and GDS
@@ -575,7 +585,8 @@ Records:
 * Slice views against flat timing: T22 with P11's views written again, the
   boundary paths beside flat timing, and the flat script's port budgets.
 * Top clock plan and north strip: runs T23a, T23b and T23, on P11's views
-  as written before the view writer's fix, and T24 on the joined flow.
+  as written before the view writer's fix, T24 on the joined flow, and T25
+  routed to GDS and signed off on P16fx's views.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.
@@ -588,4 +599,5 @@ routed, by ``flow/scripts/save_layout.tcl`` with ``SHOW_ROUTING=1``) and IR
 maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``);
 ``xfb_slice_p13_route.png`` (P13, routed with its 4 markers, by
 ``flow/scripts/save_layout.tcl`` with ``SHOW_ROUTING=1``);
-``xfb_slice_p16_route.png`` (P16, routed, the same way).
+``xfb_slice_p16_route.png`` (P16, routed, the same way);
+``xfb_t25_route.png`` (T25, routed, the same way).

@@ -139,3 +139,56 @@ The inputs still get three delay cells each, now from the data-leg repair,
 for the reason given above. The port registers still reach 48.4 ps before
 the mean at SS, inside sign-off's 50 ps and outside the plan's 30 ps. T24
 was not routed.
+
+T25: the flow of record to GDS on P16fx's views
+-----------------------------------------------
+
+T25 is the top's flow of record from synthesis to GDS on a clean clone of
+commit ``7782b16`` (``make -f flow/flow.mk step-top STEP=grt``, then
+``finish-top``, 3 and 4 threads), with the RTL changes after the freeze and
+the views of P16fx written by the view writer, one corner a session
+(record "Slice closure"). Its flavour swaps ran before the filler cells, on
+an extraction made in a session of its own. Its sign-off (run ``t25``,
+``signoff run signoff/xfb.toml -D slice_variant=fx``, not recorded) reads
+the same views.
+
+================================================  ==============================================
+Figure                                            T25
+================================================  ==============================================
+Global routing: setup WNS, TNS (ps)               -10.3, -14.2
+Global routing: hold WNS at SS, FF (ps)           -0.4, +15.5
+Overflow, trunk nets on their rule                0 after extra passes, 24 of 24
+Port registers against the mean at SS, FF (ps)    -43.7 to +9.8, -19.2 to +4.0
+Inputs with 3, 2 and 1 delay cells on a path      244, 14 and 6
+Detailed routing                                  2 markers left after 62 passes (1 h 24 min)
+Route's extraction before and after 830 swaps     setup -35.5 to +5.4 ps; hold at SS -13.6 ps
+Sign-off setup at SS, func                        -2.3 ps, 1 of 14,804 endpoints
+Sign-off hold at SS, both modes                   -13.6 ps, 7 endpoints, -37.4 ps in all
+Sign-off hold at FF                               met
+Slew, capacitance, port skew, clock-pin slew      met
+IR drop, VDD and VSS                              1.27% (limit 1.2%) and met
+================================================  ==============================================
+
+Sign-off passes LVS, equivalence, the bench (16 of 16), gate-level
+simulation (24 of 24), crossings, mutants, power and the SDC checks. It
+fails on four items:
+
+* setup at ``u_axi_wr/u_out_cg/u_icg`` ENA from ``axi_wready``. The input
+  budget counts from a register behind that clock gate (0.79 ns), while the
+  gate's own clock pin is at 0.53 ns, so the enable logic has 260 ps less
+  than a register would. Every cell on the path is SL.
+* hold at SS from ``u_regs/u_reg_file/wdata[26]`` to ``write_data[26]``.
+  The two registers hang on different branches, ``spine_west`` (0.639 ns at
+  SS) and ``column_0`` (0.795 ns), and the spine's branch spreads from 696.8
+  to 796.9 ps at SS at global routing, against about 35 ps on the others.
+  The swaps repair hold at FF only.
+* IR drop on VDD at ``output1106``, an AXI4 port buffer on the south edge at
+  (397.5, 0.54) um, 30 um from the nearest bump row.
+* routing: two M2 spacing markers between ``u_axi_wr/in_data[71]`` and
+  ``u_stage/g_bank[4].u_sram``, which the router left after its stubborn-tile
+  passes. The top's flow has no routing repair after the router.
+
+The electrical and clock checks fail only on T22's pending rows, which
+nothing under them fails in T25. T25 is not the layout of record, since its
+slice views are P16fx's and not those of a slice rebuilt at the same
+commit. Its routed layout is in ``runs/xfb_t25_route.png``.

@@ -235,8 +235,11 @@ foreach key [lsort [array names branch_sinks]] {
 }
 puts "clock_tree: [llength $::trunk_nets] trunk nets, [llength $::xfb_taps] taps"
 
-# Give the trunk its wide, double-spaced rule
-create_ndr -name XFB_TRUNK -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M6 *2 M7 *2}
+# Give the trunk its double-spaced rule
+# The kit allows only 1, 5, 9, 13 and 17 times the minimum width on M6 and
+# M7 (LEF58_WIDTHTABLE), and T25's trunk at twice the width failed the deck
+# on 34 M6.W.3 and 2 M7.W.3 shapes, so the trunk keeps the minimum width.
+create_ndr -name XFB_TRUNK -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set trunk_rule [$block findNonDefaultRule XFB_TRUNK]
 foreach net $::trunk_nets { $net setNonDefaultRule $trunk_rule }
 
