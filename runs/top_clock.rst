@@ -167,11 +167,12 @@ Sign-off hold at SS, both modes                   -13.6 ps, 7 endpoints, -37.4 p
 Sign-off hold at FF                               met
 Slew, capacitance, port skew, clock-pin slew      met
 IR drop, VDD and VSS                              1.27% (limit 1.2%) and met
+DRC deck                                          36 width shapes on the trunk
 ================================================  ==============================================
 
 Sign-off passes LVS, equivalence, the bench (16 of 16), gate-level
 simulation (24 of 24), crossings, mutants, power and the SDC checks. It
-fails on four items:
+fails on five items:
 
 * setup at ``u_axi_wr/u_out_cg/u_icg`` ENA from ``axi_wready``. The input
   budget counts from a register behind that clock gate (0.79 ns), while the
@@ -187,6 +188,11 @@ fails on four items:
 * routing: two M2 spacing markers between ``u_axi_wr/in_data[71]`` and
   ``u_stage/g_bank[4].u_sram``, which the router left after its stubborn-tile
   passes. The top's flow has no routing repair after the router.
+* DRC: 34 M6.W.3 and 2 M7.W.3 shapes (a width that is an even multiple of
+  the minimum), on the trunk's nets, whose rule doubled the width on M6 and
+  M7. The deck ran on 206 of the die's 1,027 windows. The kit's width table
+  allows 1, 5, 9, 13 and 17 times the minimum there, so the rule now keeps
+  the minimum width with double spacing (not yet run).
 
 The electrical and clock checks fail only on T22's pending rows, which
 nothing under them fails in T25. T25 is not the layout of record, since its

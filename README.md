@@ -14,10 +14,11 @@ record, but not yet from one `make layout` at one commit:
   passes except setup at SS, which misses by 12.8 ps on 21 endpoints. All of
   them start at `cfg_addr[0]` to `[3]` or `cfg_valid`.
 * T25, the top. It is the flow of record from synthesis on a clean clone of
-  `7782b16`, on P16fx's views. Sign-off fails on four items: setup -2.3 ps
+  `7782b16`, on P16fx's views. Sign-off fails on five items: setup -2.3 ps
   at one clock-gate enable, hold -13.6 ps at SS on 7 endpoints, IR drop
-  1.27% on VDD at a south-edge port buffer, and two M2 spacing markers
-  beside an SRAM. Slew, capacitance, port skew and clock-pin slew all pass.
+  1.27% on VDD at a south-edge port buffer, two M2 spacing markers beside
+  an SRAM, and 36 DRC width shapes on the clock trunk's double-width rule.
+  Slew, capacitance, port skew and clock-pin slew all pass.
 
 Neither run is recorded. The record "Slice closure" covers P16 to P17, and
 section T25 of the record "Top clock plan and north strip" covers the top.
@@ -68,8 +69,8 @@ the bench and a sweep of 1,460 configurations measured. Open, each in
 port skew, clock-pin slew, slew and capacitance at T22 (all met at T25),
 and the top's levels check; flat timing across the levels; the slice's
 placed utilization, above the 53% that its outline was derived from; one
-top mutant (92) without a killing run or a proof. At T25, IR drop on VDD
-and two routing markers are open as well.
+top mutant (92) without a killing run or a proof. At T25, IR drop on VDD,
+two routing markers and the trunk's DRC width shapes are open as well.
 
 ## Tools
 
