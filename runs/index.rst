@@ -534,6 +534,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - router 2 markers after 62 passes; sign-off routing fails on them
      - IR drop 1.27% on VDD; slew, capacitance, port skew and clock-pin slew met
+   * - T26
+     - top
+     - commit 48f6de2 (the trunk at the minimum width with double spacing), T25's placement and views
+     - global route
+     - -13.6
+     - -22.8
+     - +7.6 / +15.5
+     - 0
+     - not routed
+     - 24 of 24 trunk nets on their rule
    * - P16fx
      - slice
      - commit 02823c4; P16's router database through the flavour swaps of commit 7782b16 (route extracted in a session of its own), fill and GDS
@@ -585,8 +595,9 @@ Records:
 * Slice views against flat timing: T22 with P11's views written again, the
   boundary paths beside flat timing, and the flat script's port budgets.
 * Top clock plan and north strip: runs T23a, T23b and T23, on P11's views
-  as written before the view writer's fix, T24 on the joined flow, and T25
-  routed to GDS and signed off on P16fx's views.
+  as written before the view writer's fix, T24 on the joined flow, T25
+  routed to GDS and signed off on P16fx's views, and T26 with the trunk's
+  rule at the minimum width.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.

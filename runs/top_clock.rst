@@ -192,9 +192,27 @@ fails on five items:
   the minimum), on the trunk's nets, whose rule doubled the width on M6 and
   M7. The deck ran on 206 of the die's 1,027 windows. The kit's width table
   allows 1, 5, 9, 13 and 17 times the minimum there, so the rule now keeps
-  the minimum width with double spacing (not yet run).
+  the minimum width with double spacing (T26, global routing only).
 
 The electrical and clock checks fail only on T22's pending rows, which
 nothing under them fails in T25. T25 is not the layout of record, since its
 slice views are P16fx's and not those of a slice rebuilt at the same
 commit. Its routed layout is in ``runs/xfb_t25_route.png``.
+
+T26 runs the tree and global-routing stages of the present flow (trunk at
+the minimum width with double spacing) on T25's placement and views (flow
+variant ``t26``, 4 threads), to see the rule change at global routing:
+
+================================================  ==============================  ==============================
+Figure (global routing, flow's own reports)       T25                             T26
+================================================  ==============================  ==============================
+Setup WNS, TNS (ps)                               -10.3, -14.2                    -13.6, -22.8
+Hold WNS at SS, FF (ps)                           -0.4, +15.5                     +7.6, +15.5
+Overflow, trunk nets on their rule                0, 24 of 24                     0, 24 of 24
+Register clock arrivals at SS (ps)                696.8 to 796.9, mean 745.3      707.5 to 813.1, mean 750.7
+Port registers against the mean at SS (ps)        -43.7 to +9.8                   -43.2 to +8.6
+================================================  ==============================  ==============================
+
+The narrower trunk adds about 5 ps of insertion at SS and leaves the
+overflow, the trunk's rule and the port registers as they were. T26 was not
+routed.
