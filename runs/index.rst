@@ -564,6 +564,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - not read
      - 181 router violations after two passes, then DRT-1231 on an untouched net
      - 1 delay cell (``input5``) made a buffer
+   * - P17
+     - slice
+     - commit 7782b16 (the flow files of the head of main at this landing), the flow of record from synthesis on a clean clone
+     - detailed routing, stopped with the landing
+     - -18.4 (global route)
+     - -172.0 (global route)
+     - not read / -12.8 (global route)
+     - 0
+     - 8 router violations after 34 passes when stopped
+     - no slew or capacitance miss (global route)
    * - P17b
      - slice
      - commit ef1ed84 (P17's flow with BUFx2 as the placer's port buffer)

@@ -596,42 +596,35 @@ to the tree: balance the port registers to the reference pin at FF as well
 as at SS (for example, branch cells of the same kind in both branches in
 place of delay buffers), which removes the hold delay from every port path.
 
+P17: the flow of record at one commit
+-------------------------------------
+
+P17 is the slice from synthesis on a clean clone of ``7782b16``, whose flow
+files are those of the head of main at this landing (``make -f
+flow/flow.mk step-slice STEP=grt`` on 6 threads, then ``finish-slice`` on
+10). Global routing ended with no overflow at -18.4 ps of setup
+(``ft_far_out_data[24]`` into ``u_out``) and -12.8 ps of hold at FF
+(``ft_far_out_data[165]``), against P16's -12.2 and -13.2 ps. Detailed
+routing converged more slowly than P16's:
+
+::
+
+   P17: 30,462 15,822 16,297 4,660 2,784 1,826 1,229 1,029 861 677 404 284 217 151 138 122 119 119 106 95 59 43 39 33 26 26 25 23 15 15 15 15 8 8
+
+It was still routing at this landing, after 4 hours, and was stopped with it,
+so P17 has no layout and no sign-off.
+
 Status
 ------
 
-P16 is the first layout of the flow of record, routed to GDS from a clean
-clone of ``02823c4`` with no marker in the router's own report. Its
-sign-off run (in the clone, ``signoff run signoff/xfb_slice.toml -j 12``,
-not recorded) was read as far as it had come at the landing:
-
-* slack OPEN on setup alone: -12.8 ps at SS in func, ``cfg_addr[0]`` to
-  ``u_regs/view_offset[28]``, 21 of 11,716 endpoints, -143.2 ps in all;
-  hold met at every corner and mode;
-* electrical and clocks pass on every item (slew, capacitance, port
-  buffers, clock-pin slew); they fail only on P11's pending rows, which
-  nothing under them fails;
-* placement, grid, macros, size, structure, design, crossings, equiv,
-  parasitics, corners, rtl, bench, exceptions, constrained, sdc,
-  coverage, gatesim and power pass;
-* routing fails on 27,903 items of its rule check (corner spacing on M2
-  to M6, 1,269 to 5,038 a layer, and end-of-line rules on M4), the DRC
-  deck on M2.S.6 (505), M3.S.6 (1,557), V1.M2.EN.2 (10,419) and V1.S.3
-  (2), and LVS on four M2 shapes of the database missing from the GDS.
-
-The router read no violation after its 23rd pass, and the same routing
-check on the stage's database from before its hook (``5_2_route_drt.odb``,
-run ``p16drt``) passes, 6 of 6 items. The misses therefore come after the
-router, from the hook's flavour swaps or from the fill that follows, and
-not from the route itself. T22's 1,296 swaps, made on a filled database
-in a session of their own, passed routing, DRC and LVS. Finding which step
-breaks the layout is the first work on P16. The rest of its sign-off:
-power 26.46 mW (over the whole bench run, since this clone's configuration
-predates the steady window) and IR drop 0.35% (2.45 mV). Its views from the fixed view writer and the top on those views come
-after it. P15 and P16 show the flow's changes at global routing: the
-SRAM clock offset as planned, no slew or capacitance miss, and the gather
-paths gone from the worst ten. The misses left there are the feedthrough
-port paths (``ft_near_out_data`` setup on a late leaf, ``ft_far_out_data``
-hold with no setup room for a delay cell).
+P11 stays the slice's recorded layout. P16fx is the best layout so far,
+with every sign-off check passing except setup at SS (-12.8 ps on the
+configuration inputs), and it was not built at one commit. The cause of its
+miss is the register tree's balance at FF (section "Port paths after
+P16fx"), and three attempts on the setup side did not close it. The next
+steps are a tree that keeps the port registers on the reference pin at FF
+as well as at SS, judged at global routing, and then P17's route, or that
+of its successor, to sign-off and record.
 
 Earlier status (before P15)
 ---------------------------
