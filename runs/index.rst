@@ -572,7 +572,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -172.0 (global route)
      - not read / -12.8 (global route)
      - 0
-     - 8 router violations after 34 passes when stopped
+     - 8 router markers after 34 passes; the routing repair's route at 74 after 5 passes when stopped
      - no slew or capacitance miss (global route)
    * - P17b
      - slice

@@ -611,8 +611,13 @@ routing converged more slowly than P16's:
 
    P17: 30,462 15,822 16,297 4,660 2,784 1,826 1,229 1,029 861 677 404 284 217 151 138 122 119 119 106 95 59 43 39 33 26 26 25 23 15 15 15 15 8 8
 
-It was still routing at this landing, after 4 hours, and was stopped with it,
-so P17 has no layout and no sign-off.
+The router ended after its 34 passes (3 h 56 min, as the configuration's
+last pass allows) with 8 markers, in ``u_gather`` and at the clock buffer
+``clkbuf_0_u_vstore/row_clk[0]``. The routing repair then moved three
+``u_gather`` cells, found no free place for two others, and destroyed the
+wires of 25 nets. Its incremental route read 558, 111, 92, 75 and 74
+violations after its first five passes, and was stopped with the landing.
+So P17 has no layout and no sign-off.
 
 Status
 ------
