@@ -33,7 +33,8 @@ balanced against the input budgets' reference pin at SS, but are clocked
 about 78 ps after it at FF. The hold repair therefore keeps delay cells on
 the configuration inputs. Three attempts on the setup side did not close
 it, and the fix left is in the clock tree. P17, the slice from a clean clone
-of `7782b16`, was still in detailed routing at this landing.
+of `7782b16`, was still in its routing repair after 34 passes of detailed
+routing when this stop landed.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
