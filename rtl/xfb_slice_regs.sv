@@ -29,27 +29,46 @@ module xfb_slice_regs (
   output logic [3:0][63:0]  map
 );
 
+  logic        write_valid;
+  logic [3:0]  write_addr;
+  logic [31:0] write_data;
   logic [13:0] write_enable;
   logic [12:0] view_control;
+
+  // Register the write port
+  // The top's logic and the channel take 650 ps of the period ahead of a
+  // slice input, so each port meets a register first, as the other slice
+  // ports do. The address decode behind the ports missed setup at SS by
+  // 12.8 ps (run p16fx). Writes land one cycle later, while the unit is
+  // disabled and idle, where nothing reads these registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= cfg_addr;
+    write_data <= cfg_data;
+  end
 
   // Decode write address
   always_comb begin
     for (int i = 0; i < 14; i++) begin
-      write_enable[i] = cfg_valid && (cfg_addr == 4'(i));
+      write_enable[i] = write_valid && (write_addr == 4'(i));
     end
   end
 
-  // Registers load on their write
-  // The write enables come from the register bus ports, which arrive too
-  // late for a clock gate's enable check, so these registers use load
-  // enables on the free clock.
+  // Registers load on their write, through load enables on the free clock
 
   // View offset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       view_offset <= 32'd0;
     end else if (write_enable[0]) begin
-      view_offset <= cfg_data;
+      view_offset <= write_data;
     end
   end
 
@@ -58,7 +77,7 @@ module xfb_slice_regs (
     if (!rst_n) begin
       view_control <= 13'd0;
     end else if (write_enable[1]) begin
-      view_control <= {cfg_data[20], cfg_data[17:16], cfg_data[15:12], cfg_data[8], cfg_data[7:4], cfg_data[0]};
+      view_control <= {write_data[20], write_data[17:16], write_data[15:12], write_data[8], write_data[7:4], write_data[0]};
     end
   end
 
@@ -79,7 +98,7 @@ module xfb_slice_regs (
       if (!rst_n) begin
         layout <= 4'd0;
       end else if (write_enable[2 + 3 * b]) begin
-        layout <= cfg_data[3:0];
+        layout <= write_data[3:0];
       end
     end
 
@@ -87,7 +106,7 @@ module xfb_slice_regs (
       if (!rst_n) begin
         map_low <= 32'd0;
       end else if (write_enable[3 + 3 * b]) begin
-        map_low <= cfg_data;
+        map_low <= write_data;
       end
     end
 
@@ -95,7 +114,7 @@ module xfb_slice_regs (
       if (!rst_n) begin
         map_high <= 32'd0;
       end else if (write_enable[4 + 3 * b]) begin
-        map_high <= cfg_data;
+        map_high <= write_data;
       end
     end
 

@@ -4,8 +4,8 @@
 # cells (flow/scripts/pre_fillcell.tcl) on the routed database. The R, L and
 # SL flavours of a cell share outline and pin shapes, so a swap needs no new
 # wire. Setup misses at SS get faster flavours with a hold guard, slew
-# drivers a faster flavour, and hold misses at FF slower flavours with a
-# setup guard, on parasitics extracted from the route.
+# drivers a faster flavour, and hold misses at FF and then at SS slower
+# flavours with a setup guard, on parasitics extracted from the route.
 #
 # The route is extracted in a session of its own. In P16, extract_parasitics
 # in the session that then wrote the database changed the written wires:
@@ -178,12 +178,16 @@ proc xfb_eco_vt {} {
     xfb_eco_annotate slew_$pass
   }
 
-  # Swap slower flavours along the hold misses at FF
-  for {set pass 1} {$pass <= 8} {incr pass} {
-    lassign [xfb_eco_swap_pass min fast $hold_target max $setup_guard slower] count changed
-    puts "eco_vt: hold pass $pass, $count endpoints under $hold_target ps, $changed swaps"
-    if {$changed == 0} break
-    xfb_eco_annotate hold_$pass
+  # Swap slower flavours along the hold misses at FF, then at SS. T25's
+  # route missed hold at SS only (-13.6 ps across two branches of the
+  # top's tree that are 156 ps apart at SS), which a pass at FF alone left.
+  foreach corner {fast slow} {
+    for {set pass 1} {$pass <= 8} {incr pass} {
+      lassign [xfb_eco_swap_pass min $corner $hold_target max $setup_guard slower] count changed
+      puts "eco_vt: hold pass $pass at $corner, $count endpoints under $hold_target ps, $changed swaps"
+      if {$changed == 0} break
+      xfb_eco_annotate hold_${corner}_$pass
+    }
   }
 
   # List the swaps
@@ -200,4 +204,5 @@ proc xfb_eco_vt {} {
   puts "eco_vt: [llength $::xfb_eco_changes] swaps: $counts"
   report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
   report_checks -path_delay min -corner fast -fields {slew cap} -digits 1
+  report_checks -path_delay min -corner slow -fields {slew cap} -digits 1
 }
