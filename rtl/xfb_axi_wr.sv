@@ -162,7 +162,9 @@ module xfb_axi_wr (
 
   assign aw_free     = !axi_awvalid || axi_awready;
   assign aw_done     = axi_awvalid && axi_awready;
-  assign aw_out_load = aw_free && (aw_skid_valid || aw_load);
+  // As at the W output register, AWREADY reaches the load select and not
+  // the clock gate's enable
+  assign aw_out_load = aw_skid_valid || aw_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,18 +202,22 @@ module xfb_axi_wr (
   always_ff @(posedge aw_out_clk) begin
     if (!rst_n) begin
       axi_awlen <= 8'd0;
-    end else if (aw_skid_valid) begin
-      axi_awlen <= aw_skid_len;
-    end else begin
-      axi_awlen <= 8'(part_beats) - 8'd1;
+    end else if (aw_free) begin
+      if (aw_skid_valid) begin
+        axi_awlen <= aw_skid_len;
+      end else begin
+        axi_awlen <= 8'(part_beats) - 8'd1;
+      end
     end
   end
 
   always_ff @(posedge aw_out_clk) begin
-    if (aw_skid_valid) begin
-      axi_awaddr <= aw_skid_addr;
-    end else begin
-      axi_awaddr <= head_addr;
+    if (aw_free) begin
+      if (aw_skid_valid) begin
+        axi_awaddr <= aw_skid_addr;
+      end else begin
+        axi_awaddr <= head_addr;
+      end
     end
   end
 
@@ -401,7 +407,12 @@ module xfb_axi_wr (
   logic       out_load;
   logic       out_clk;
 
-  assign out_load = out_free && (skid_any || in_valid);
+  // The gate opens on a beat to load and the register then takes it only
+  // when the output is free, so that WREADY reaches the register's load
+  // select and not the gate's enable. Its enable check sits at the gate's
+  // clock pin, 260 ps ahead of the register that the input budget counts
+  // from, and missed setup at SS by 2.3 ps (run T25).
+  assign out_load = skid_any || in_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -419,12 +430,14 @@ module xfb_axi_wr (
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_any) begin
-      axi_wdata <= skid_data[skid_read_ptr];
-      out_buf   <= skid_buf[skid_read_ptr];
-    end else begin
-      axi_wdata <= in_data;
-      out_buf   <= in_buf;
+    if (out_free) begin
+      if (skid_any) begin
+        axi_wdata <= skid_data[skid_read_ptr];
+        out_buf   <= skid_buf[skid_read_ptr];
+      end else begin
+        axi_wdata <= in_data;
+        out_buf   <= in_buf;
+      end
     end
   end
 
@@ -433,12 +446,14 @@ module xfb_axi_wr (
     if (!rst_n) begin
       out_dwen  <= 8'd0;
       axi_wlast <= 1'b0;
-    end else if (skid_any) begin
-      out_dwen  <= skid_dwen[skid_read_ptr];
-      axi_wlast <= skid_last[skid_read_ptr];
-    end else begin
-      out_dwen  <= in_dwen;
-      axi_wlast <= in_last;
+    end else if (out_free) begin
+      if (skid_any) begin
+        out_dwen  <= skid_dwen[skid_read_ptr];
+        axi_wlast <= skid_last[skid_read_ptr];
+      end else begin
+        out_dwen  <= in_dwen;
+        axi_wlast <= in_last;
+      end
     end
   end
 

@@ -53,7 +53,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(XFB_SLICE_VIEWS)/xfb_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(XFB_SLICE_VIEWS)/xfb_slice_fast.lib
-export HOLD_SLACK_MARGIN = 15
+# T25's route read hold at SS 13.2 ps below its global route's worst
+# (-13.6 against -0.4 ps), across two branches of the tree
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -61,6 +63,10 @@ export DIE_AREA = 0 0 783.624 121.5
 export CORE_AREA = 0 0.27 783.624 121.23
 export FOOTPRINT_TCL = $(XFB_FLOW)/xfb/pins.tcl
 export XFB_ATTR_PIN_TRACKS = 8
+# AXI pins four M5 tracks apart. At two, the output buffers under the W
+# data pins filled the first rows of about 35 um of the south edge, and
+# the worst drop on VDD was 1.27% there, at output1106 (run T25).
+export XFB_AXI_PIN_TRACKS = 4
 export MACRO_PLACEMENT_TCL = $(XFB_FLOW)/xfb/macros.tcl
 export XFB_SRAM_END_STRIP ?= 14
 export XFB_SRAM_CHANNEL ?= 20
@@ -105,6 +111,12 @@ export XFB_GRT_ALLOW_CONGESTION = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_global_route.tcl
+
+# The router's last markers are repaired in the detailed-routing stage
+# (flow/scripts/route_fix.tcl), as in the slice. T25 ended its detailed
+# route with 2 M2 spacing markers beside u_stage/g_bank[4].
+export POST_DETAIL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_detail_route.tcl
+export XFB_ROUTE_FIX = 1
 
 # Flavour swaps on the route (flow/scripts/eco_vt.tcl) before the filler
 # cells, in a stage that can be redone without routing again

@@ -74,7 +74,8 @@ edge_row [port_group $block {rst_n}] [expr {$center_x + 0.5}] $north_y
 
 # AXI4 centered on the south edge
 set axi [port_group $block {axi_aw* axi_b* axi_wvalid axi_wready axi_wlast axi_wstrb* axi_wdata*}]
-edge_row $axi [expr {$center_x - [llength $axi] * $slot / 2.0}] $inset
+set axi_tracks $::env(XFB_AXI_PIN_TRACKS)
+edge_row $axi [expr {$center_x - [llength $axi] * $axi_tracks * $::m5_pitch / 2.0}] $inset $axi_tracks
 
 # AHB-Lite, its clock and reset at the west end of the south edge
 set ahb [port_group $block {hclk hresetn ahb_*}]
