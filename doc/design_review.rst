@@ -270,4 +270,28 @@ that the run is planned and has not been made.
        setup at the slice's sign-off.
      - tree stage of P16: 55.5 to 58.3 ps before the mean. At placement the
        write data's worst setup slack is +409.5 ps against +239.1 ps on the
-       frozen RTL, for 29 more flops. Sign-off not run yet.
+       frozen RTL, for 29 more flops. P16fx's sign-off (not recorded) meets
+       hold at every corner, the SRAM inputs included.
+   * - DR-21
+     - The slice's configuration port drives its address decode directly.
+       With 650 ps of the period taken outside the slice, the decode and the
+       load enables took 270.6 ps at SS against 257.8 ps, and P16fx missed
+       setup by 12.8 ps at ``cfg_addr[0]``.
+     - serious
+     - The write port meets a register, as every other slice port does, and
+       the decode runs from it. A write lands one cycle later, while the
+       unit is disabled and idle.
+     - Every bench run, at both levels. Setup at the slice's sign-off of
+       its next full run (P18).
+     - bench passes at both levels with unchanged cycle figures. P18 not
+       signed off yet.
+   * - DR-22
+     - ``axi_wready`` and ``axi_awready`` reach the enables of the clock
+       gates of the W and AW output registers. A gate's enable is checked
+       at its clock pin, 260 ps ahead of the register that the input budget
+       counts from, and T25 missed setup by 2.3 ps at ``u_axi_wr/u_out_cg``.
+     - minor
+     - The gates open on a beat to load, and the ready signal selects the
+       load at the registers' D pins.
+     - Every bench run. Setup at the top's sign-off (T27).
+     - bench passes. T27 not signed off yet.

@@ -560,17 +560,25 @@ a one-hot read select with one copy for each 64-bit word.
      - 55.2 to 58.2 ps before the mean
    * - Port registers (``u_regs``, ``u_in``, ``u_out``)
      - within 30 ps of the mean
-     - P17 at the tree stage (mean 177.0 ps): ``u_regs`` 188.0 to 198.5 ps,
-       ``u_out`` 167.2 to 222.0 ps; at global routing ``u_out`` reaches
-       250.7 ps against the reference pin's 172.9 ps
+     - P16fx at sign-off, one corner a session (mean 206.5 ps at FF,
+       337.9 ps at SS): ``u_regs`` 7.6 to 23.3 ps after the mean at FF and
+       7.6 to 23.8 ps at SS, ``u_out`` up to 40.6 ps after it at FF and
+       40.1 ps at SS
 
-The port registers miss the plan at FF. They hang on the ungated register
-tree, which the builder balances against the gated vertex-store rows at SS,
-where ``u_out`` is 13 ps before the reference pin at global routing. The
-two branches differ in their mix of buffers, clock gate and wire (59 ps of
-wire delay at FF on the path to ``u_out``, 26 ps on the gated path), so the
-balance at SS does not hold at FF (record "Slice closure", section "Port
-paths after P16fx").
+Most port registers meet the plan, and the latest ``u_out`` registers miss
+it by about 10 ps at both corners, inside the sign-off's own bound of 50 ps.
+P17's global routing had put ``u_out`` 78 ps after the reference pin at FF.
+That figure compared one of the latest registers with a reference pin whose
+arrival the global route estimated 33.6 ps below the routed mean, so it
+does not describe the routed tree (record "Slice closure", section "The
+configuration write port").
+
+The configuration port meets a register before its address decode. Behind
+the bare ports the decode took 270 ps at SS, against the 258 ps that the
+650 ps input budget, the 30 ps uncertainty, the 5% derates and the flop's
+setup leave, and missed by 12.8 ps in P16fx. A write therefore lands one
+cycle later, which the configuration rule allows, since the slice registers
+are written only while the unit is disabled and idle.
 
 Resets
 ------

@@ -591,10 +591,10 @@ Two attempts at the setup side did not close it:
   (``u_out/out_data[31]`` SI, DRT-1231). It was stopped and the step is not
   in the flow.
 
-The cause is the clock tree's balance across corners, so the fix belongs
-to the tree: balance the port registers to the reference pin at FF as well
-as at SS (for example, branch cells of the same kind in both branches in
-place of delay buffers), which removes the hold delay from every port path.
+This section took the cause to be the clock tree's balance across corners.
+The routed tree read one corner a session does not bear that out, and the
+cause is the decode behind the port (section "The configuration write
+port").
 
 P17: the flow of record at one commit
 -------------------------------------
@@ -619,17 +619,79 @@ wires of 25 nets. Its incremental route read 558, 111, 92, 75 and 74
 violations after its first five passes, and was stopped with the landing.
 So P17 has no layout and no sign-off.
 
+The configuration write port
+----------------------------
+
+Read at P16fx's sign-off parasitics, one corner a session (the sign-off's
+own setup for ``timing/func/SS`` and ``FF``, commands in
+``report_checks -from cfg_addr[0]``), the port registers are not clocked
+78 ps late at FF. Late clock arrivals at the register clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - FF (ps)
+     - SS (ps)
+   * - all 5,695 (mean)
+     - 206.5
+     - 337.9
+   * - ``u_regs`` (354)
+     - 214.1 to 229.8
+     - 345.5 to 361.7
+   * - ``u_out`` (549)
+     - 194.9 to 247.1
+     - 327.7 to 378.0
+   * - ``vstore_rows`` (1,536)
+     - 184.3 to 225.6
+     - 314.1 to 366.5
+
+P17's 78 ps compared ``u_out/ft_near_out_data[165]`` (250.7 ps) with a
+reference pin at 172.9 ps, which its global route placed 33.6 ps below the
+routed mean. The routed tree keeps ``u_regs`` within 24 ps of the mean and
+``u_out`` within 41 ps at both corners.
+
+The worst path is the decode behind the bare port:
+
+::
+
+   Startpoint: cfg_addr[0] (input port clocked by clk)
+   Endpoint: u_regs/view_offset[28]$_SDFFE_PN0P_
+     650.0  988.2 v input external delay
+      47.7 1037.9 v input5/Y (HB3xp67_ASAP7_75t_SL)
+      74.3 1142.5 v u_regs/_1879_/Y (OR5x2_ASAP7_75t_SL)
+           1258.8   data arrival time
+           1301.4   clock at u_regs/view_offset[28] (ungated tree)
+     -30.0 1271.4   clock uncertainty
+     -25.4 1246.0   library setup time
+           -12.8    slack (VIOLATED)
+
+The data path takes 270.6 ps from the port, against 257.8 ps left after the
+650 ps budget, the uncertainty, the derates on the launch and capture clocks
+(the reference pin's late arrival is 338.2 ps, the capture register's early
+one 301.4 ps) and the setup time. The delay cell is 47.7 ps of that; hold at
+FF through it has 22.1 ps to spare. Every other slice input meets a register
+first, and the plan's port budget assumes it.
+
+So the write port now meets a register (``write_valid``, ``write_addr``,
+``write_data`` in ``xfb_slice_regs``, commit ``e4ac2e2``), and the decode
+runs from those registers. A write lands one cycle later, which the
+configuration rule allows. The slice and top benches pass on it
+(``signoff run ... --only lock,design,bench``, both levels), with the same
+cycle figures as before (6,577 bench cycles, latency 21).
+
+P18 is the slice from a clean clone of ``e4ac2e2`` (``make -f
+flow/flow.mk finish-slice`` on 11 threads, clone ``rel/r1``).
+
 Status
 ------
 
 P11 stays the slice's recorded layout. P16fx is the best layout so far,
 with every sign-off check passing except setup at SS (-12.8 ps on the
 configuration inputs), and it was not built at one commit. The cause of its
-miss is the register tree's balance at FF (section "Port paths after
-P16fx"), and three attempts on the setup side did not close it. The next
-steps are a tree that keeps the port registers on the reference pin at FF
-as well as at SS, judged at global routing, and then P17's route, or that
-of its successor, to sign-off and record.
+miss is the address decode behind the configuration port (section "The
+configuration write port"), which now meets a register first. P18 is the
+slice's flow of record at one commit with that change.
 
 Earlier status (before P15)
 ---------------------------

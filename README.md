@@ -28,13 +28,14 @@ cause was `extract_parasitics` run in the same session that then wrote the
 database. The closing swaps now run before the filler cells, on a SPEF
 from a session of their own (commit `7782b16`).
 
-The slice's remaining setup miss has a clock cause. Its port registers are
-balanced against the input budgets' reference pin at SS, but are clocked
-about 78 ps after it at FF. The hold repair therefore keeps delay cells on
-the configuration inputs. Three attempts on the setup side did not close
-it, and the fix left is in the clock tree. P17, the slice from a clean clone
-of `7782b16`, was still in its routing repair after 34 passes of detailed
-routing when this stop landed.
+The slice's remaining setup miss is the address decode behind its
+configuration port, which took 270.6 ps of the 257.8 ps that the port budget
+leaves at SS. An earlier reading put the cause in the clock tree, from a
+global-route estimate; read at sign-off, one corner a session, the port
+registers sit within 24 ps of the mean arrival. The write port now meets a
+register before the decode (commit `e4ac2e2`), and P18, the slice from a
+clean clone of that commit, is in its flow. The top's fixes for T25's misses
+are in commit `9b3efcc`, and T27 runs them on P16fx's views.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
