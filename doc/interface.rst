@@ -765,7 +765,12 @@ Slice registers
 ~~~~~~~~~~~~~~~
 
 The top copies register writes to the slices over ``cfg_``. The slices'
-registers are write-only.
+registers are write-only. A slice registers the write port and decodes the
+address in the next cycle, so a register takes its new value at the second
+clock edge after the write is presented, and at the third in an outer
+slice, whose writes pass the inner slice's feedthrough. These registers are
+written only while the unit is disabled and idle, so the delay is never
+visible.
 
 .. list-table::
    :header-rows: 1
