@@ -92,7 +92,7 @@ export XFB_SCAN_LINK_UM = 20
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/xfb/pre_global_route.tcl
 
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
 # Resistance-aware layer assignment for the worst 10% of nets. On T18b's
