@@ -7,9 +7,12 @@ source $::env(XFB_FLOW_SCRIPTS)/pre_global_route.tcl
 # once. In T27 that route stopped the stage on GRT-0183 (heap underflow in
 # the router's 3D maze, nets u_merge/net20467 and, with the timing repair's
 # cells legalized first, u_merge/net20460) at the start of this repair,
-# whose wire buffers can land over a slice before legalization. On
-# placement parasitics the new cells are legalized first, and the stage's
-# incremental route after the repair routes their nets.
+# whose wire buffers can land over a slice before legalization. The repair
+# therefore runs on placement parasitics inside an incremental route, so
+# that the router learns of its new nets, and its cells are legalized
+# before their nets are routed. Run outside an incremental route, the
+# next legalization crashed in the router's dirty-net update (T27, third
+# attempt).
 if {[info procs xfb_repair_design_stock] eq ""} {
   rename repair_design xfb_repair_design_stock
   proc repair_design {args} {
@@ -17,7 +20,12 @@ if {[info procs xfb_repair_design_stock] eq ""} {
       xfb_repair_design_stock {*}$args
       return
     }
+    set aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+    global_route -start_incremental
     estimate_parasitics -placement
     xfb_repair_design_stock {*}$args
+    detailed_placement
+    global_route -end_incremental {*}$aware
+    estimate_parasitics -global_routing
   }
 }
