@@ -523,3 +523,15 @@ slice's release can delay, and no run lined these up. A proof would need
 the attribute input, the scheduler's admission counts and every slice's
 input buffer and store port together. Top 92 stays open as a weakness of
 the bench.
+
+A second search in scratch copies of the testbench counted the credits
+outstanding at each room check. Over 1,350 random runs (56,700 room checks),
+hill climbs on the idle pattern (10,800 evaluations) and a grid of 1,694
+late-beat timings, at most 6 of the 8 credits were outstanding, where the
+mutant needs all 8, and no room check found the other FIFO entry valid.
+With ``u_attr_in.credit_ok`` forced low in a scratch bench from one
+primitive's last beat to the next primitive's overflowing room check, the
+unmutated RTL passed and the mutated copy dropped the beat (BENCH FAIL). So
+the mutant is visible once that state exists, and no port sequence found
+reaches it. Forcing an inner signal is outside what the sign-off bench
+allows, so none of this is a test.
