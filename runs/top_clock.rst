@@ -216,3 +216,50 @@ Port registers against the mean at SS (ps)        -43.7 to +9.8                 
 The narrower trunk adds about 5 ps of insertion at SS and leaves the
 overflow, the trunk's rule and the port registers as they were. T26 was not
 routed.
+
+T27: T25's misses fixed at their causes
+---------------------------------------
+
+T27 is the top from synthesis on a clean clone of ``9b3efcc`` on P16fx's
+views (``make -f flow/flow.mk finish-top``, 4 threads, clone ``rel/t27``).
+Against T25 it carries these changes:
+
+* ``axi_wready`` and ``axi_awready`` select the load at the AXI output
+  registers' D pins, and the clock gates open on a beat to load, so neither
+  ready signal reaches a gate's enable;
+* the AXI pins stand four M5 tracks apart, for the drop under the W data
+  port buffers;
+* a hold margin of 25 ps in the repairs, since T25's route read hold at SS
+  13.2 ps below its global route;
+* flavour swaps for hold at SS as well as at FF;
+* the routing repair after detailed routing, as in the slice.
+
+Its global-routing stage stopped three times before it ran through:
+
+* on GRT-0183 (heap underflow in the router's 3D maze, net
+  ``u_merge/net20467``) in the slew repair that follows the hold repair,
+  where the resizer routes each net it changes on global-route parasitics;
+* on GRT-0183 again (``u_merge/net20460``) with the timing repair's cells
+  legalized and routed before that repair (commit ``b9e9f9e``);
+* on a crash in the router's dirty-net update during the next
+  legalization, with the repair run on placement parasitics outside an
+  incremental route (commit ``c7a8673``).
+
+With the repair on placement parasitics inside an incremental route, its
+cells legalized before their nets are routed (``flow/xfb/pre_global_route.tcl``,
+commit ``1976597``), the stage ran through:
+
+================================================  ==============================  ==============================
+Figure (global routing, flow's own reports)       T25                             T27
+================================================  ==============================  ==============================
+Setup WNS, TNS (ps)                               -10.3, -14.2                    -3.9, -5.4
+Hold, worst (ps)                                  -0.4                            +22.0
+Overflow, trunk nets on their rule                0, 24 of 24                     0, 25 of 25
+Slew, capacitance, fanout pins over the limit     0, 0, 0                         0, 0, 0
+Register clock arrivals at SS (ps)                696.8 to 796.9, mean 745.3      715.4 to 821.6, mean 771.6
+Port registers against the mean at SS, FF (ps)    -43.7 to +9.8, -19.2 to +4.0    -20.2 to +14.0, -11.7 to +8.8
+================================================  ==============================  ==============================
+
+The ``spine_west`` branch is the one that differs across corners: its
+registers average 42 ps before the mean at SS and 8 ps after it at FF, and
+T25's SS hold misses launched from it.
