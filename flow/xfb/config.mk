@@ -111,6 +111,9 @@ export XFB_GRT_ALLOW_CONGESTION = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/post_global_route.tcl
+# Slew margin, in percent, of the repair after the hold repair, which runs
+# on placement parasitics (flow/xfb/pre_global_route.tcl)
+export XFB_GRT_SLEW_MARGIN = 25
 
 # The router's last markers are repaired in the detailed-routing stage
 # (flow/scripts/route_fix.tcl), as in the slice. T25 ended its detailed

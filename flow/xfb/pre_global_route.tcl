@@ -12,7 +12,10 @@ source $::env(XFB_FLOW_SCRIPTS)/pre_global_route.tcl
 # that the router learns of its new nets, and its cells are legalized
 # before their nets are routed. Run outside an incremental route, the
 # next legalization crashed in the router's dirty-net update (T27, third
-# attempt).
+# attempt). The placement estimate reads the slews low: with the stage's
+# 10% margin, T27's route left 6 pins up to 10% over the limit at SS
+# (u_merge/beat_data[189] QN at 339 ps), so this repair keeps a margin of
+# XFB_GRT_SLEW_MARGIN percent.
 if {[info procs xfb_repair_design_stock] eq ""} {
   rename repair_design xfb_repair_design_stock
   proc repair_design {args} {
@@ -21,6 +24,8 @@ if {[info procs xfb_repair_design_stock] eq ""} {
       return
     }
     set aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+    set index [lsearch -exact $args -slew_margin]
+    if {$index >= 0} { set args [lreplace $args $index+1 $index+1 $::env(XFB_GRT_SLEW_MARGIN)] }
     global_route -start_incremental
     estimate_parasitics -placement
     xfb_repair_design_stock {*}$args
