@@ -584,6 +584,46 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - not routed
      - BUFx2 on 617 inputs and 779 outputs; the hold repair then put HB4xp67 ahead of feedthrough inputs
+   * - P18
+     - slice
+     - commit e4ac2e2 (the configuration write port registered), the flow of record from synthesis on a clean clone
+     - detailed routing, stopped after 15 passes
+     - -6.1 (global route)
+     - -9.9 (global route)
+     - met (global route)
+     - 0
+     - 490 router violations after 15 passes (P16: 30, P17: 122), mostly in two parts of the gather crossbar
+     - no slew or capacitance miss (global route)
+   * - P18d
+     - slice
+     - commit 31c3e55 (branch h-density, P18 with a placement density of 0.56), from synthesis on a clean clone
+     - detailed routing, in progress at the landing
+     - -23.7 (global route)
+     - -167.2 (global route)
+     - met (global route)
+     - 0
+     - see the record "Slice closure"
+     - no slew or capacitance miss (global route)
+   * - T27
+     - top
+     - commits 9b3efcc to 1976597 (T25's misses fixed, the slew repair's route crash worked round), from synthesis on a clean clone, on P16fx's views
+     - GDS; full sign-off (not recorded)
+     - +19.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +6.0 / +13.6 (sign-off)
+     - 0
+     - no router violation after 22 passes; routing, DRC and LVS pass
+     - 6 slew pins over 320 ps at SS (worst 352.0 ps); IR drop 1.19% on VDD, 1.07% on VSS
+   * - T28
+     - top
+     - commit 013ee74 (a 25% slew margin in the repair after the hold repair), as T27
+     - in progress at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -600,14 +640,15 @@ Records:
 * RTL freeze: the freeze and the changes before and after it.
 * Top closure: runs T15, T18 to T18d, T19, T20, T21 and T22, with their
   clock-tree, grid and route probes.
-* Slice closure: runs P13 to P17, with P16's written layout (P16fx), the
-  port paths' delay cells and their clock cause (P16fe, P17b).
+* Slice closure: runs P13 to P18, with P16's written layout (P16fx), the
+  port paths' delay cells (P16fe, P17b), the configuration write port and
+  P18's routing.
 * Slice views against flat timing: T22 with P11's views written again, the
   boundary paths beside flat timing, and the flat script's port budgets.
 * Top clock plan and north strip: runs T23a, T23b and T23, on P11's views
   as written before the view writer's fix, T24 on the joined flow, T25
-  routed to GDS and signed off on P16fx's views, and T26 with the trunk's
-  rule at the minimum width.
+  routed to GDS and signed off on P16fx's views, T26 with the trunk's
+  rule at the minimum width, and T27 with T25's misses fixed.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.
@@ -621,4 +662,5 @@ maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``);
 ``xfb_slice_p13_route.png`` (P13, routed with its 4 markers, by
 ``flow/scripts/save_layout.tcl`` with ``SHOW_ROUTING=1``);
 ``xfb_slice_p16_route.png`` (P16, routed, the same way);
-``xfb_t25_route.png`` (T25, routed, the same way).
+``xfb_t25_route.png`` (T25, routed, the same way);
+``xfb_t27_route.png`` (T27, routed, the same way).

@@ -263,3 +263,35 @@ Port registers against the mean at SS, FF (ps)    -43.7 to +9.8, -19.2 to +4.0  
 The ``spine_west`` branch is the one that differs across corners: its
 registers average 42 ps before the mean at SS and 8 ps after it at FF, and
 T25's SS hold misses launched from it.
+
+Detailed routing on 4 threads took 1 h 10 min and ended with no violation
+after 22 passes, so the routing repair had nothing to do. The flavour swaps
+then read setup at SS from -56.8 to +19.0 ps (1,075 swaps) and, in their new
+pass at SS, hold at SS from -15.0 to +6.0 ps (80 slower flavours). The full
+sign-off (``build/signoff/xfb`` in the clone, ``-D slice_variant=fx``, not
+recorded) read:
+
+================================================  ==============================  ==============================
+Figure (sign-off)                                 T25                             T27
+================================================  ==============================  ==============================
+Setup at SS, func (ps)                            -2.3 (1 endpoint)               +19.5
+Hold at SS, FF (ps)                               -13.6, met                      +6.0, +13.6
+Setup at SS, shift (ps)                           met                             +247.3
+IR drop, VDD and VSS                              1.27%, not read                 1.19%, 1.07%
+Slew pins over 320 ps at SS                       0                               6 (worst 352.0 ps)
+Routing (router markers)                          fails (2)                       passes (0)
+DRC deck                                          fails (36 M6.W.3 and M7.W.3)    passes
+Port skew, clock-pin slew                         pass                            pass
+================================================  ==============================  ==============================
+
+Every other check passes as in T25 (LVS, equivalence, bench, gate-level
+simulation 24 of 24, coverage, mutants, crossings, power 179.3 mW). Three
+items fail only against the records: slack and clocks, whose open rows now
+describe no miss, and the record of figures, which holds T22's. The levels
+check stays open, since P16fx's own run fails.
+
+The six slew pins sit on the nets of ``u_merge/beat_data[189]`` (its QN at
+339.0 ps and three of its loads), ``scan_link_195/A`` and ``u_stage/_2982_/A``.
+The slew repair after the hold repair now runs on placement parasitics,
+which read these slews low, and its 10% margin left them. T28 keeps a 25%
+margin in that repair (commit ``013ee74``).

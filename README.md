@@ -2,7 +2,7 @@
 
 Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine. It makes a transformed copy of every vertex for up to four views, formats the copies into up to four stream-out buffers and writes them to memory over AXI4 in API order. It is built in ASAP7 at 1.0 GHz as two hardened levels, the slice `xfb_slice` (placed four times) and the top `xfb`.
 
-![Routed top with its four slices, run T25](runs/xfb_t25_route.png)
+![Routed top with its four slices, run T27](runs/xfb_t27_route.png)
 
 The design is not signed off. Neither level says SIGNOFF PASS. The layouts
 recorded in `runs/signoff.csv` are still P11 (slice) and T22 (top), which
@@ -13,43 +13,50 @@ record, but not yet from one `make layout` at one commit:
   through the closing flavour swaps of `7782b16`. Every sign-off check
   passes except setup at SS, which misses by 12.8 ps on 21 endpoints. All of
   them start at `cfg_addr[0]` to `[3]` or `cfg_valid`.
-* T25, the top. It is the flow of record from synthesis on a clean clone of
-  `7782b16`, on P16fx's views. Sign-off fails on five items: setup -2.3 ps
-  at one clock-gate enable, hold -13.6 ps at SS on 7 endpoints, IR drop
-  1.27% on VDD at a south-edge port buffer, two M2 spacing markers beside
-  an SRAM, and 36 DRC width shapes on the clock trunk's double-width rule.
-  Slew, capacitance, port skew and clock-pin slew all pass.
+* T27, the top. It is the flow of record from synthesis on a clean clone
+  (`9b3efcc` to `1976597`), on P16fx's views. Setup and hold are met at every
+  corner in both modes (+19.5 ps setup and +6.0 ps hold at SS), IR drop is
+  1.19% on VDD, and routing, DRC and LVS pass. It misses only on 6 slew
+  pins over the 320 ps limit at SS (worst 352.0 ps), besides the levels
+  check on P16fx's own miss.
 
-Neither run is recorded. The record "Slice closure" covers P16 to P17, and
-section T25 of the record "Top clock plan and north strip" covers the top.
+Neither run is recorded. The record "Slice closure" covers P16 to P18, and
+sections T25 and T27 of the record "Top clock plan and north strip" cover
+the top.
 
-The slice's written layout had failed routing, DRC and LVS in P16. The
-cause was `extract_parasitics` run in the same session that then wrote the
-database. The closing swaps now run before the filler cells, on a SPEF
-from a session of their own (commit `7782b16`).
+The slice's setup miss is the address decode behind its configuration port,
+which took 270.6 ps of the 257.8 ps that the port budget leaves at SS. An
+earlier reading put the cause in the clock tree, from a global-route
+estimate. Read at sign-off, one corner a session, the port registers sit
+within 24 ps of the mean arrival. The write port now meets a register
+before the decode (commit `e4ac2e2`). P18, the slice from a clean clone of
+that commit, met timing at global routing (-6.1 ps), but its detailed
+routing converged slowly in the gather crossbar and was stopped after 15
+passes at 490 violations. P18d tries a lower placement density there.
 
-The slice's remaining setup miss is the address decode behind its
-configuration port, which took 270.6 ps of the 257.8 ps that the port budget
-leaves at SS. An earlier reading put the cause in the clock tree, from a
-global-route estimate; read at sign-off, one corner a session, the port
-registers sit within 24 ps of the mean arrival. The write port now meets a
-register before the decode (commit `e4ac2e2`), and P18, the slice from a
-clean clone of that commit, is in its flow. The top's fixes for T25's misses
-are in commit `9b3efcc`, and T27 runs them on P16fx's views.
+T27 fixed T25's misses at their causes: the AXI ready inputs now select the
+output registers' loads instead of reaching clock-gate enables, the AXI
+pins stand twice as far apart for the drop under the W data buffers, the
+flavour swaps repair hold at SS as well as at FF, and the trunk's rule
+keeps the minimum width. Its global routing first stopped three times in
+the router (GRT-0183, a heap underflow) during the slew repair after the
+hold repair. That repair now runs on placement parasitics inside an
+incremental route (`flow/xfb/pre_global_route.tcl`), which left the 6 slew
+pins. T28 keeps a 25% margin in that repair (commit `013ee74`).
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.35% (VSS); top 1.27% on VDD, over its share | P16fx and T25 sign-off (not recorded) |
+| Static IR drop per rail, at 1.25 times power-virus power | 3% or less (1.2% a level at the workload's power) | slice 0.29% (VDD) and 0.35% (VSS); top 1.19% (VDD) and 1.07% (VSS) | P16fx and T27 sign-off (not recorded) |
 | | | slice 0.29% and 0.30%; top 1.09% and 0.92% | P11 and T22 sign-off (recorded) |
 | Static IR drop at every clock buffer and clock gate, same load | 2% or less (1.6% for both levels together) | slice alone 0.32% (VDD) and 0.34% (VSS); both levels added 1.50% at `u_slice2/clkbuf_3_2_0_clk_regs` | P11, T18d, `scripts/ir_clock_cells.py` |
-| Setup, `func`, slow corner | closed on the final layout | slice -12.8 ps (21 endpoints); top -2.3 ps (1 endpoint) | P16fx and T25 sign-off (not recorded) |
+| Setup, `func`, slow corner | closed on the final layout | slice -12.8 ps (21 endpoints); top +19.5 ps | P16fx and T27 sign-off (not recorded) |
 | | | slice -90.7 ps (347 endpoints); top -548.3 ps (259 endpoints) | P11 and T22 sign-off (recorded) |
-| Hold, every corner, both modes | closed on the final layout | slice met; top -13.6 ps at SS (7 endpoints), met at FF | P16fx and T25 sign-off (not recorded) |
+| Hold, every corner, both modes | closed on the final layout | slice met; top +6.0 ps at SS and +13.6 ps at FF | P16fx and T27 sign-off (not recorded) |
 | | | slice -63.3 ps (43 endpoints); top -11.8 ps (8 endpoints) | P11 and T22 sign-off (recorded) |
-| Setup, `shift` | closed on the final layout | slice met; top met | P16fx and T25 sign-off |
+| Setup, `shift` | closed on the final layout | slice met; top met (+247.3 ps) | P16fx and T27 sign-off |
 | SLVT share of cells | 28% or less at each level | slice 20.9% (of 38,868 cells); top 17.3% (of 36,102 cells) | P11 and T22 `6_final.odb`, `make check-slvt` |
 | `latency_cycles` | 24 or less | 21; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`) | bench, commit b9e95ef |
 | `tri4_cycles` | 24 | 24 | bench, commit b9e95ef |
@@ -68,11 +75,10 @@ top (T22); the clock cells' IR drop across the levels; the four-state reset
 check (`make check-xprop`); the latency bound in every configuration that
 the bench and a sweep of 1,460 configurations measured. Open, each in
 `signoff/pending` with its figure: both levels' setup and hold, the top's
-port skew, clock-pin slew, slew and capacitance at T22 (all met at T25),
-and the top's levels check; flat timing across the levels; the slice's
+port skew, clock-pin slew, slew and capacitance at T22 (all met at T25;
+6 slew pins over the limit at T27), and the top's levels check; flat timing across the levels; the slice's
 placed utilization, above the 53% that its outline was derived from; one
-top mutant (92) without a killing run or a proof. At T25, IR drop on VDD,
-two routing markers and the trunk's DRC width shapes are open as well.
+top mutant (92) without a killing run or a proof.
 
 ## Tools
 
