@@ -283,8 +283,10 @@ that the run is planned and has not been made.
        unit is disabled and idle.
      - Every bench run, at both levels. Setup at the slice's sign-off of
        its next full run (P18).
-     - bench passes at both levels with unchanged cycle figures. P18 not
-       signed off yet.
+     - bench passes at both levels with unchanged cycle figures. P18's
+       global routing ends at -6.1 ps of setup, with no configuration input
+       among the worst ten paths. P18 has no sign-off, since its detailed
+       routing was stopped.
    * - DR-22
      - ``axi_wready`` and ``axi_awready`` reach the enables of the clock
        gates of the W and AW output registers. A gate's enable is checked
@@ -294,4 +296,5 @@ that the run is planned and has not been made.
      - The gates open on a beat to load, and the ready signal selects the
        load at the registers' D pins.
      - Every bench run. Setup at the top's sign-off (T27).
-     - bench passes. T27 not signed off yet.
+     - bench passes. T27's sign-off (on P16fx's views, not recorded) meets
+       setup at SS by 19.5 ps, with no miss at a clock-gate enable.
