@@ -295,3 +295,17 @@ The six slew pins sit on the nets of ``u_merge/beat_data[189]`` (its QN at
 The slew repair after the hold repair now runs on placement parasitics,
 which read these slews low, and its 10% margin left them. T28 keeps a 25%
 margin in that repair (commit ``013ee74``).
+
+The project's own checks on T27 with P16fx in its clone (neither recorded)
+all pass:
+
+====================================================  ====================================================
+Check (make target)                                   T27 with four P16fx slices
+====================================================  ====================================================
+Flat timing (``check-flat-timing``)                   pass: func setup +19.5 ps at SS, hold +8.2 ps
+                                                      at SS and +4.3 ps at FF; shift +247.3 and +4.3 ps
+Clock cells' IR drop (``check-ir-clock``)             pass: 1.504% at ``u_slice2/clkbuf_3_6_0_clk_regs``
+Scan shift (``check-scan-top``)                       pass: 20 of 20 chains
+Floorplan and scan rules (``check-floorplan-top``)    pass: 49 of 49
+SLVT share (``check-slvt``)                           pass: top 13.8% of 38,733 logic cells
+====================================================  ====================================================
