@@ -597,12 +597,12 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - P18d
      - slice
      - commit 31c3e55 (branch h-density, P18 with a placement density of 0.56), from synthesis on a clean clone
-     - detailed routing, in progress at the landing
+     - detailed routing, stopped with the landing after 7 passes
      - -23.7 (global route)
      - -167.2 (global route)
      - met (global route)
      - 0
-     - see the record "Slice closure"
+     - 2,245 router violations after 7 passes (P18: 1,974)
      - no slew or capacitance miss (global route)
    * - T27
      - top
@@ -616,14 +616,14 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 6 slew pins over 320 ps at SS (worst 352.0 ps); IR drop 1.19% on VDD, 1.07% on VSS
    * - T28
      - top
-     - commit 013ee74 (a 25% slew margin in the repair after the hold repair), as T27
-     - in progress at the landing
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - commit 013ee74 (a 25% slew margin in the repair after the hold repair), as T27, 8 threads
+     - GDS; sign-off stopped with the landing after its first checks
+     - +17.9 (sign-off, SS)
+     - 0 (sign-off)
+     - +6.1 / +15.1 (sign-off)
+     - 0
+     - no router violation after 22 passes
+     - the same slew pins as T27 (7 over 320 ps at SS, worst 359.7 ps)
 
 Records:
 
@@ -648,7 +648,8 @@ Records:
 * Top clock plan and north strip: runs T23a, T23b and T23, on P11's views
   as written before the view writer's fix, T24 on the joined flow, T25
   routed to GDS and signed off on P16fx's views, T26 with the trunk's
-  rule at the minimum width, and T27 with T25's misses fixed.
+  rule at the minimum width, T27 with T25's misses fixed, and T28 with a
+  wider slew margin.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.

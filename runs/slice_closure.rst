@@ -710,6 +710,16 @@ P18d (branch ``h-density``, commit ``31c3e55``, clone ``rel/r2``, 4 threads
 to global routing and 6 in detailed routing) is P18 with a placement
 density of 0.56, to spread those parts. Its global routing ended with no
 overflow at -23.7 ps of setup (-167.2 ps in all), 17.6 ps worse than P18's.
+Its detailed routing, stopped with the landing, was no faster than P18's
+pass for pass:
+
+::
+
+   P18d: 33,255 17,094 18,418 7,111 3,931 2,713 2,245
+   P18:  32,128 17,832 18,429 6,109 3,664 2,360 1,974
+
+A lower density is therefore not the remedy for the crossbar's routing, and
+it costs setup. The branch is not merged.
 
 Status
 ------

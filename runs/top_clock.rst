@@ -309,3 +309,24 @@ Scan shift (``check-scan-top``)                       pass: 20 of 20 chains
 Floorplan and scan rules (``check-floorplan-top``)    pass: 49 of 49
 SLVT share (``check-slvt``)                           pass: top 13.8% of 38,733 logic cells
 ====================================================  ====================================================
+
+T28: the slew margin
+--------------------
+
+T28 is T27 with a 25% slew margin in the repair after the hold repair
+(commit ``013ee74``, a clean clone on P16fx's views, 8 threads). That repair
+found 25 slews over its tighter bound and buffered 24 nets (T27: 5), and
+global routing ended at -6.8 ps of setup with no overflow and no hold miss.
+Detailed routing ended with no violation after 22 passes (45 min), and the
+flavour swaps took setup at SS from -64.5 to +17.9 ps and hold at SS from
+-10.3 to +6.1 ps. Its sign-off, stopped with the landing after its first
+checks, read setup +17.9 ps and hold +6.1 ps at SS (+15.1 ps at FF), and the
+same slew pins as T27 (7 over 320 ps at SS, worst 359.7 ps at
+``u_merge/_1313_/A``).
+
+So the margin is not the cause. The repair leaves these nets on either
+parasitics estimate: the flop ``u_merge/beat_data[189]`` (SDFHx1, QN) drives
+three loads and the scan link's delay cell ``scan_link_195`` on one net, and
+the flavour swaps cannot change a flop. This miss has had two attempts
+(T27's 10% margin and T28's 25%); the next is to read why the repair passes
+over that net, at the stage's database.

@@ -32,7 +32,8 @@ within 24 ps of the mean arrival. The write port now meets a register
 before the decode (commit `e4ac2e2`). P18, the slice from a clean clone of
 that commit, met timing at global routing (-6.1 ps), but its detailed
 routing converged slowly in the gather crossbar and was stopped after 15
-passes at 490 violations. P18d tries a lower placement density there.
+passes at 490 violations. P18d, at a lower placement density, routed no
+faster and lost 17.6 ps of setup.
 
 T27 fixed T25's misses at their causes: the AXI ready inputs now select the
 output registers' loads instead of reaching clock-gate enables, the AXI
@@ -42,7 +43,9 @@ keeps the minimum width. Its global routing first stopped three times in
 the router (GRT-0183, a heap underflow) during the slew repair after the
 hold repair. That repair now runs on placement parasitics inside an
 incremental route (`flow/xfb/pre_global_route.tcl`), which left the 6 slew
-pins. T28 keeps a 25% margin in that repair (commit `013ee74`).
+pins. T28 kept a 25% margin in that repair (commit `013ee74`) and met setup
+(+17.9 ps) and hold (+6.1 ps) at SS again, but left the same slew pins, so
+the margin is not their cause.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
