@@ -1140,8 +1140,21 @@ module xfb_sched (
     end
   end
 
+  // The check holds once a reset has acted. Before that every register may
+  // hold any value, so it is armed by a key that only the reset writes:
+  // a start of random values or of all ones leaves the key elsewhere.
+  localparam logic [15:0] SETTLE_KEY = 16'hA5C3;
+
+  logic [15:0] settle_key;
+
   always_ff @(posedge clk) begin
-    assert (!prim_check || (config_age == CONFIG_SETTLE));
+    if (!rst_n) begin
+      settle_key <= SETTLE_KEY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert ((settle_key != SETTLE_KEY) || !prim_check || (config_age == CONFIG_SETTLE));
   end
 
 endmodule
