@@ -30,8 +30,7 @@ module xfb_gather #(
   output logic [7:0]        beat_dwen
 );
 
-  localparam int LANES  = GATHER_DWORDS;
-  localparam int PASSES = (GATHER_DWORDS == 8) ? 1 : 2;
+  localparam int LANES = GATHER_DWORDS;
 
   // Look up the vertex and slot of replica dword 0 to 15 for a record size.
   // Vertex 3 stands for any vertex past the last one.
@@ -215,121 +214,37 @@ module xfb_gather #(
     gathered_enable <= lane_enable;
   end
 
-  if (PASSES == 1) begin : g_single
+  // One pass a beat
+  logic gathered_valid;
 
-    logic gathered_valid;
-
-    // One pass a beat
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        lane_valid     <= 1'b0;
-        gathered_valid <= 1'b0;
-      end else begin
-        lane_valid     <= command_valid;
-        gathered_valid <= lane_valid;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid     <= 1'b0;
+      gathered_valid <= 1'b0;
+    end else begin
+      lane_valid     <= command_valid;
+      gathered_valid <= lane_valid;
     end
-
-    always_ff @(posedge clk) begin
-      lane_row_onehot  <= select_row_onehot;
-      lane_word_onehot <= select_word_onehot;
-      lane_enable      <= select_enable;
-    end
-
-    assign release_primitive = command_done;
-
-    // Reload after the last beat so that the register reads zero when idle
-    assign gathered_load = lane_valid || gathered_valid || !rst_n;
-
-    assign beat_valid = gathered_valid;
-    assign beat_data  = gathered_data;
-    assign beat_dwen  = gathered_enable;
-
-  end else begin : g_double
-
-    localparam int REST = 8 - LANES;
-
-    // Two passes a beat, the lanes below LANES first and the rest a cycle later
-    logic                 lane_second;
-    logic                 second_pending;
-    logic                 held_done;
-    logic [REST-1:0][2:0] held_row;
-    logic [REST-1:0][2:0] held_word;
-    logic [REST-1:0]      held_keep;
-    logic [REST-1:0]      held_enable;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        second_pending <= 1'b0;
-        held_done      <= 1'b0;
-        lane_valid     <= 1'b0;
-        lane_second    <= 1'b0;
-      end else begin
-        second_pending <= command_valid;
-        held_done      <= command_done;
-        lane_valid     <= command_valid || second_pending;
-        lane_second    <= !command_valid && second_pending;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      held_row    <= select_row[7:LANES];
-      held_word   <= select_word[7:LANES];
-      held_keep   <= select_keep[7:LANES];
-      held_enable <= select_enable[7:LANES];
-    end
-
-    // The held lanes keep their binary select and are decoded on the way
-    // into the lane registers
-    always_ff @(posedge clk) begin
-      if (command_valid) begin
-        lane_row_onehot  <= select_row_onehot[LANES-1:0];
-        lane_word_onehot <= select_word_onehot[LANES-1:0];
-        lane_enable      <= select_enable[LANES-1:0];
-      end else begin
-        lane_row_onehot  <= '0;
-        lane_word_onehot <= '0;
-        lane_enable      <= '0;
-        if (second_pending) begin
-          for (int i = 0; i < REST; i++) begin
-            lane_row_onehot[i]  <= row_onehot(held_keep[i], held_row[i]);
-            lane_word_onehot[i] <= word_onehot(held_word[i]);
-          end
-          lane_enable[REST-1:0] <= held_enable;
-        end
-      end
-    end
-
-    assign release_primitive = second_pending && held_done;
-    assign gathered_load     = lane_valid && !lane_second;
-
-    // Join the held first pass with the second pass from the crossbar
-    logic second_valid;
-
-    assign second_valid = lane_valid && lane_second;
-
-    assign beat_valid = second_valid;
-
-    always_comb begin
-      beat_data = '0;
-      beat_dwen = '0;
-      if (second_valid) begin
-        for (int i = 0; i < LANES; i++) begin
-          beat_data[32 * i +: 32] = gathered_data[i];
-          beat_dwen[i]            = gathered_enable[i];
-        end
-        for (int i = 0; i < REST; i++) begin
-          beat_data[32 * (LANES + i) +: 32] = lane_data[i];
-          beat_dwen[LANES + i]              = lane_enable[i];
-        end
-      end
-    end
-
   end
 
-  // The width is set once for the design, 4 to 8
-  if ((GATHER_DWORDS < 4) || (GATHER_DWORDS > 8)) begin : g_width_range
-    $error("xfb_gather: GATHER_DWORDS is %0d, outside 4 to 8", GATHER_DWORDS);
+  always_ff @(posedge clk) begin
+    lane_row_onehot  <= select_row_onehot;
+    lane_word_onehot <= select_word_onehot;
+    lane_enable      <= select_enable;
+  end
+
+  assign release_primitive = command_done;
+
+  // Reload after the last beat so that the register reads zero when idle
+  assign gathered_load = lane_valid || gathered_valid || !rst_n;
+
+  assign beat_valid = gathered_valid;
+  assign beat_data  = gathered_data;
+  assign beat_dwen  = gathered_enable;
+
+  // Refuse any width but 8, since the scheduler issues a command every cycle
+  if (GATHER_DWORDS != 8) begin : g_width_check
+    $error("xfb_gather: GATHER_DWORDS is %0d, and only 8 is supported", GATHER_DWORDS);
   end
 
 endmodule

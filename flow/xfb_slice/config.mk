@@ -39,7 +39,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+# F3's sign-off read hold at FF of -4.1 ps on scan links after routing,
+# 14.1 ps below the flow's margin of 10 ps, and flat timing reads hold inside a
+# slice 4 to 6 ps worse than the slice alone
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
