@@ -478,7 +478,7 @@ share of the slow corner's 0.63 V:
      - Measured, both levels (T22, P11)
    * - Every cell, per rail
      - 8.4 mV (1.33%)
-     - 6.7 mV (1.07%)
+     - 6.65 mV (1.06%)
      - 9.45 mV (1.50%) on VDD and 8.31 mV (1.32%) on VSS, at the slices'
        worst points
    * - Clock buffers and gates

@@ -1261,9 +1261,9 @@ the 3% limit at 1.25 times the power-virus power is 2.4% at that power, and
 the 2% limit at clock buffers and gates is 1.6%. Every figure here is in mV
 and as a share of the slow corner's 0.63 V, on which the limits are set. The
 two levels' drops add, so the limits are shared. The sign-off analysis feeds
-0.70 V and holds each level to 1.2% of that feed, which is 8.4 mV. The top,
-whose grid carries the whole block's current from the bumps, takes that
-much, and the slice takes the rest:
+0.70 V. It holds the top, whose grid carries the whole block's current from
+the bumps, to 1.2% of that feed (8.4 mV), and the slice to 0.95% (6.65 mV),
+the rest of the 2.4%:
 
 .. list-table::
    :header-rows: 1
@@ -1274,8 +1274,8 @@ much, and the slice takes the rest:
      - Sum
    * - Every cell (per rail)
      - 1.33% (8.4 mV), bumps to the slice pins and its own cells
-     - 1.07% (6.7 mV), inside
-     - 2.4% (15.1 mV)
+     - 1.06% (6.65 mV), inside
+     - 2.4% (15.05 mV)
    * - Clock buffers and clock gates
      - 1.2% (7.56 mV) at the slice pins
      - 0.4% (2.52 mV), inside

@@ -6,8 +6,9 @@ kit = "asap7"
 # Planned size of the top's own logic about 17,000 cells; the bar is twice that
 cells = 34000
 
-# 3% per rail at 1.25 times power-virus power is 2.4% at that power,
-# shared as 1.2% for the top and 1.2% for the slice
+# 3% per rail at 1.25 times power-virus power is 2.4% of the slow corner's
+# 0.63 V (15.1 mV) at that power, shared as 8.4 mV for the top and 6.65 mV
+# for the slice: 1.2% and 0.95% of the 0.70 V supply that sign-off takes
 [limits]
 ir_drop_pct = 1.2
 

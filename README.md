@@ -46,7 +46,7 @@ describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Static IR drop per rail, at 1.25 times power-virus power | 3% or less; at the workload's power, of 0.63 V, 8.4 mV (1.33%) for the top and 6.7 mV (1.07%) for the slice | slice 2.03 mV (0.32%, VDD) and 2.45 mV (0.39%, VSS); top 8.33 mV (1.32%) and 7.49 mV (1.19%) | P16fx and T27 sign-off (not recorded) |
+| Static IR drop per rail, at 1.25 times power-virus power | 3% or less; at the workload's power, of 0.63 V, 8.4 mV (1.33%) for the top and 6.65 mV (1.06%) for the slice | slice 2.03 mV (0.32%, VDD) and 2.45 mV (0.39%, VSS); top 8.33 mV (1.32%) and 7.49 mV (1.19%) | P16fx and T27 sign-off (not recorded) |
 | | | slice 2.88 mV (0.46%, VDD) and 2.69 mV (0.43%, VSS) at 27.74 mW, power window inside one long draw; 2.88 mV and 2.68 mV at 27.43 mW with the earlier window over all four draws | F3 sign-off (recorded), runs f3 and f3_win_before |
 | | | top 7.65 mV (1.21%) and 6.46 mV (1.03%) | T22 sign-off (recorded) |
 | Static IR drop at every clock buffer and clock gate, same load | 2% or less; 10.1 mV (1.6% of 0.63 V) for both levels together at the workload's power | slice alone 2.04 mV (0.32%, VDD) and 2.11 mV (0.335%, VSS); both levels added 9.45 mV (1.50%) at `u_slice2/clkbuf_3_2_0_clk_regs` | P11, T22, `scripts/ir_clock_cells.py` |
