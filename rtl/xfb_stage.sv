@@ -26,7 +26,6 @@ module xfb_stage (
   logic         hold_valid;
   logic [1:0]   hold_buf;
   logic [7:0]   hold_ptr;
-  logic [255:0] hold_data;
 
   // Find what can be read from registered state, so that rd_avail is shallow
   logic [3:0] ring_empty;
@@ -125,9 +124,30 @@ module xfb_stage (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_buf  <= beat_buf;
-    hold_ptr  <= beat_ptr;
-    hold_data <= beat_data;
+    hold_buf <= beat_buf;
+    hold_ptr <= beat_ptr;
+  end
+
+  // Hold the data in the pin channel of the beat's banks
+  // Each channel keeps its own copy, loaded only by beats for its two
+  // buffers, so that one write bus reaches each channel. A single copy
+  // shared by both channels sends a second 256-bit bus to every bank,
+  // which overflowed global routing between the channels (run T31).
+  logic [1:0][255:0] hold_data;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_hold
+    logic channel_clk;
+
+    xfb_clock_gate u_data_cg (
+      .clk     (clk),
+      .enable  (beat_to_hold && (beat_buf[1] == 1'(channel))),
+      .scan_en (scan_en),
+      .gclk    (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      hold_data[channel] <= beat_data;
+    end
   end
 
   // Two banks for each buffer
@@ -144,7 +164,7 @@ module xfb_stage (
   // bank m is being read, so no beat is written to it either.
   for (genvar m = 0; m < 8; m++) begin : g_write_data
     assign hold_target[m] = hold_valid && (hold_buf == 2'(m / 2)) && (hold_ptr[0] == 1'(m % 2));
-    assign bank_wdata[m]  = hold_target[m] ? hold_data : beat_data;
+    assign bank_wdata[m]  = hold_target[m] ? hold_data[m / 4] : beat_data;
   end
 
   always_comb begin

@@ -175,7 +175,9 @@ SLICE_ABSTRACT_SOURCE=4_cts``), on 4 threads unless said.
   register stages with the settle check and proof ``sched_settle``, command
   fields without the slice status, the register file's enables from each
   register's select; F3's views): the clock-tree repair ends at +0.2 ps
-  with no failing endpoint (start -196.5 ps on 534). T32GRT
+  with no failing endpoint (start -196.5 ps on 534). Its global route still
+  held overflow in the center in its extra iterations when the session
+  ended, and its databases were lost with the machine, so it has no result.
 
 The top is therefore not laid out on this RTL. What stands in its way is
 the center's congestion from the staging banks' own write selects, and the

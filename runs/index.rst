@@ -738,13 +738,13 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - T32
      - top
      - commit 970717f (scheduler tables over two stages, command fields without the slice status, register file enables), on F3's clock-tree views, 4 threads
-     - T32STAGE
+     - global route, in its extra iterations when the session ended; no result kept
      - +0.2 (clock-tree repair)
      - 0 (clock-tree repair)
      - met (clock-tree repair)
-     - T32OVER
+     - overflow in the center while running, as T31
      - not routed
-     - T32NOTE
+     - the clock-tree repair started at -196.5 ps on 534 endpoints
 
 Records:
 

@@ -39,7 +39,8 @@ The top has run on F3's early views only, as trials: T31 with each staging
 bank's write data selected by registers, and T32 with the scheduler's
 configuration tables over two register stages, its command fields free of
 the slice status, and the register file's enables from each register's
-own select. T32 meets setup at its clock-tree stage; TOPLINE
+own select. T32 meets setup at its clock-tree stage, but its global route
+kept overflow in the center between the staging SRAMs.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
