@@ -371,7 +371,7 @@ held idle before each beat but the first of a primitive
    * - Idle cycles inside a primitive
      - Worst latency (cycles)
    * - 10% of the beats after the first
-     - 25
+     - 26
    * - 20%
      - 30
    * - 30%
