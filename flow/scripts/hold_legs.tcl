@@ -53,7 +53,7 @@ proc xfb_hold_legs_unbuffer {keep} {
 }
 
 # Hold delay on the pin with the most setup slack of each failing path
-proc xfb_hold_legs {corner margin keep cell rounds {pattern *}} {
+proc xfb_hold_legs {corner margin keep cell rounds} {
   global xfb_hold_legs_count xfb_hold_legs_bad
   if {![info exists xfb_hold_legs_count]} { set xfb_hold_legs_count 0 }
   if {![info exists xfb_hold_legs_bad]} { set xfb_hold_legs_bad [dict create] }
@@ -65,8 +65,7 @@ proc xfb_hold_legs {corner margin keep cell rounds {pattern *}} {
     set ends {}
     foreach path_end [find_timing_paths -path_delay min {*}$corner_args -group_path_count 100000 \
                         -endpoint_path_count 1 -slack_max $margin] {
-      set end [get_full_name [get_property $path_end endpoint]]
-      if {[string match $pattern $end]} { lappend ends $end }
+      lappend ends [get_full_name [get_property $path_end endpoint]]
     }
     set inserted 0
     set left 0
@@ -153,10 +152,6 @@ proc xfb_hold_legs_repair {args} {
   xfb_hold_legs "" $::env(HOLD_SLACK_MARGIN) 40 HB4xp67_ASAP7_75t_R 4
   xfb_repair_timing_stock {*}$args
   xfb_hold_legs "" $::env(HOLD_SLACK_MARGIN) 20 HB4xp67_ASAP7_75t_R 4
-  # Scan links get a margin of their own (XFB_SCAN_HOLD_MARGIN)
-  if {[info exists ::env(XFB_SCAN_HOLD_MARGIN)]} {
-    xfb_hold_legs "" $::env(XFB_SCAN_HOLD_MARGIN) 20 HB4xp67_ASAP7_75t_R 4 */SI
-  }
   if {[info exists ::env(XFB_SIGNAL_WIRE_MAX)]} {
     repair_design -max_wire_length $::env(XFB_SIGNAL_WIRE_MAX) -slew_margin 10 -cap_margin 10
   } else {

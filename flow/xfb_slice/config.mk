@@ -40,12 +40,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
-# Scan links get 20 ps. F3's sign-off read hold at FF of -4.1 ps on scan
-# links after routing, 14.1 ps below the flow's margin of 10 ps. A margin
-# of 20 ps on every endpoint (F5) left 377 endpoints under it after the
-# clock-tree repair, at -28.7 ps at worst, on feedthrough registers whose
-# setup room a delay cell would use up.
-export XFB_SCAN_HOLD_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
