@@ -9,3 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(XFB_FLOW_SDC)
 set_propagated_clock [all_clocks]
 xfb_eco_vt
+
+# Hold delay cells where the swaps left misses
+if {[info exists ::env(XFB_ECO_HOLD)] && $::env(XFB_ECO_HOLD)} {
+  source $::env(XFB_FLOW_SCRIPTS)/eco_hold.tcl
+  xfb_eco_hold
+}

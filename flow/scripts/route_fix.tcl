@@ -259,5 +259,3 @@ proc xfb_route_fix {} {
   set left [llength [xfb_route_fix_markers $report]]
   puts "route_fix: $left markers left after the repair"
 }
-
-xfb_route_fix

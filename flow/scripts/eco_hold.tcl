@@ -1,0 +1,118 @@
+# Hold delay cells on the routed database
+#
+# Run before the filler cells, after the flavour swaps (flow/scripts/eco_vt.tcl),
+# where XFB_ECO_HOLD is 1. Hold misses that no flavour swap can mend, such
+# as a scan link from a flop's output straight to the next flop's SI, get a
+# delay cell beside their endpoint, and only the touched nets are routed
+# again. F3's sign-off missed hold at FF by 4.1 ps on 5 scan links after
+# the swaps had left them above 6 ps on the route's own extraction.
+
+source $::env(XFB_FLOW_SCRIPTS)/route_fix.tcl
+
+# Endpoints under target at either corner, worst first
+proc xfb_eco_hold_ends {target} {
+  set ends [dict create]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $target \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path_end slack]
+      if {![dict exists $ends $name] || [dict get $ends $name] > $slack} { dict set ends $name $slack }
+    }
+  }
+  return [lsort -real -stride 2 -index 1 [dict get $ends]]
+}
+
+proc xfb_eco_hold {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set target $::env(XFB_ECO_HOLD_TARGET)
+  set most $::env(XFB_ECO_HOLD_MAX)
+  set cell $::env(XFB_ECO_HOLD_CELL)
+  # A cell must leave its endpoint this much setup slack at SS (ps)
+  set keep 40
+
+  set ends [xfb_eco_hold_ends $target]
+  set count [expr {[llength $ends] / 2}]
+  puts "eco_hold: $count endpoints under $target ps of hold at FF or SS"
+  if {$count > $most} {
+    puts "eco_hold: more than $most, only the worst $most get a cell"
+    set ends [lrange $ends 0 [expr {2 * $most - 1}]]
+  }
+  if {$count == 0} return
+
+  # Keep every cell where it stands; only the new cells are placed
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+
+  global_route -start_incremental
+  set nets [dict create]
+  set inserted {}
+  set index 0
+  foreach {name slack} $ends {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "eco_hold: $name is a port, left"
+      continue
+    }
+    set before [get_property $pin slack_max]
+    if {$before eq "" || $before < $keep + 30} {
+      puts [format "eco_hold: %s at %.1f ps, setup slack %s ps, left" $name $slack $before]
+      continue
+    }
+    set old_net [[sta::sta_to_db_pin $pin] getNet]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getOrigin] x y
+    incr index
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name xfb_eco_hold_$index -net_name xfb_eco_hold_net_$index
+    # The cell's full name takes the load's module as its scope, so it is
+    # found through the endpoint's new net
+    set new_net [get_nets -of_objects [get_pins $name]]
+    set buffer [get_cells -quiet -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]
+    if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $cell} {
+      error "eco_hold: no $cell found at $name after insert_buffer"
+    }
+    set buffer_name [get_full_name $buffer]
+    # Take the cell out again where it leaves too little setup slack
+    set after [get_property [get_pins $name] slack_max]
+    if {$after eq "" || $after < $keep} {
+      set before_count [llength [$block getInsts]]
+      remove_buffers $buffer_name
+      if {[llength [$block getInsts]] != $before_count - 1} { error "eco_hold: remove_buffers did not take out $buffer_name alone" }
+      puts [format "eco_hold: %s at %.1f ps, setup slack %.1f ps with a cell, left" $name $slack $after]
+      continue
+    }
+    dict set nets [$old_net getName] $old_net
+    set db_net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    dict set nets [$db_net getName] $db_net
+    lappend inserted $buffer_name
+    puts [format "eco_hold: %s at %.1f ps, setup slack %.1f ps, %s added, %.1f ps after" $name $slack $before $buffer_name \
+      [get_property [get_pins $name] slack_min]]
+  }
+  puts "eco_hold: [llength $inserted] delay cells added"
+
+  # Place the new cells, then free the others again
+  detailed_placement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+
+  # Route the touched nets again
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set report $::env(REPORTS_DIR)/5_route_drc_eco_hold.rpt
+  xfb_route_fix_detail $report 20
+  set left [llength [xfb_route_fix_markers $report]]
+  puts "eco_hold: $left router markers after the incremental route"
+  if {$left} { error "eco_hold: $left router markers left, see $report" }
+}
