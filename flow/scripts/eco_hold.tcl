@@ -67,6 +67,8 @@ proc xfb_eco_hold {} {
       continue
     }
     set old_net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set driver_before [expr {[llength $driver] == 1 ? [get_property $driver slack_max] : ""}]
     set inst [[sta::sta_to_db_pin $pin] getInst]
     lassign [$inst getOrigin] x y
     incr index
@@ -82,12 +84,15 @@ proc xfb_eco_hold {} {
     }
     set buffer_name [get_full_name $buffer]
     # Take the cell out again where it leaves too little setup slack
+    # or slows the driver's other paths into a setup miss
     set after [get_property [get_pins $name] slack_max]
-    if {$after eq "" || $after < $keep} {
+    set driver_after [expr {$driver_before eq "" ? "" : [get_property $driver slack_max]}]
+    set driver_miss [expr {$driver_after ne "" && $driver_after < 0 && $driver_after < $driver_before - 0.5}]
+    if {$after eq "" || $after < $keep || $driver_miss} {
       set before_count [llength [$block getInsts]]
       remove_buffers $buffer_name
       if {[llength [$block getInsts]] != $before_count - 1} { error "eco_hold: remove_buffers did not take out $buffer_name alone" }
-      puts [format "eco_hold: %s at %.1f ps, setup slack %.1f ps with a cell, left" $name $slack $after]
+      puts [format "eco_hold: %s at %.1f ps, setup slack %.1f ps with a cell (driver %s ps), left" $name $slack $after $driver_after]
       continue
     }
     dict set nets [$old_net getName] $old_net

@@ -4,16 +4,8 @@
 # upper layers, which reach no cell pins. At 25% on M5 the slice overflowed
 # in 14 gcells, where wires cross its SRAMs on M5 alone. The floorplan stage
 # stores the platform's setting, so it is replaced here.
-# A level may set its own as pairs of layers and adjustment in
-# XFB_GRT_LAYER_ADJUST.
-if {[info exists ::env(XFB_GRT_LAYER_ADJUST)]} {
-  foreach {layers adjustment} $::env(XFB_GRT_LAYER_ADJUST) {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-} else {
-  set_global_routing_layer_adjustment M2-M4 0.25
-  set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
-}
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 
 # Let every global route end with overflow
 # The stock script's incremental routes after repair take the router's

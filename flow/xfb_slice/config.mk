@@ -63,13 +63,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/pre_global_route.tcl
-# Half of M2's tracks and 40% of M3's kept from global routing. F2 and F3
-# (two free sites beside the crossbar's multiplexers) held 46 and 127
-# markers after 32 and 12 passes, all in the gather crossbar at x 70 to
-# 110 um, y 20 to 60 um, on M2 to M4, where global routing had found no
-# overflow at 25%: pin access and the grid's M2-to-M5 via stacks take
-# tracks there that global routing counts as free.
-export XFB_GRT_LAYER_ADJUST = M2 0.5 M3 0.4 M4 0.25 M5-M6 0.15
 
 # Global routing. Resistance-aware layer assignment for the worst 10% of
 # nets, as at the top. Registers more than 12 um from a trunk's driver move
