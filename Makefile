@@ -12,7 +12,7 @@ SRAM_MODELS := $(sort $(wildcard rtl/models/*.v))
 TB := tb/xfb_axi_slave.sv tb/xfb_tb.sv
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',').lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all model sim sim-latency-views03 sim-credit-wait sim-latency-idle sim-latency-sweep sim-gather4 ci signoff-rtl synth place layout handoff handoff-views check-lef-bad signoff clean
+.PHONY: all model sim sim-latency-views03 sim-credit-wait sim-latency-idle sim-latency-sweep ci signoff-rtl synth place layout handoff handoff-views check-lef-bad signoff clean
 .PHONY: prove-unreachable prove-unreachable-bad
 .PHONY: check-scan-slice check-scan-top check-scan-bad check-xprop check-xprop-bad
 .PHONY: check-slvt check-slvt-bad check-ir-clock check-ir-clock-bad ir-maps
@@ -32,14 +32,6 @@ $(BUILD)/sim/Vxfb_tb: $(RTL) $(SRAM_MODELS) $(TB)
 	  --top-module xfb_tb -Mdir $(BUILD)/sim -o Vxfb_tb \
 	  $(SRAM_MODELS) $(KIT_SEQ) $(RTL) $(TB) > $(BUILD)/sim/build.log 2>&1 \
 	  || { tail -30 $(BUILD)/sim/build.log; exit 1; }
-
-# The same bench on a build with the slices' gather width at 4 dwords
-$(BUILD)/sim_gather4/Vxfb_tb: $(RTL) $(SRAM_MODELS) $(TB)
-	mkdir -p $(BUILD)/sim_gather4
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+XFB_GATHER_DWORDS=4 \
-	  --top-module xfb_tb -Mdir $(BUILD)/sim_gather4 -o Vxfb_tb \
-	  $(SRAM_MODELS) $(KIT_SEQ) $(RTL) $(TB) > $(BUILD)/sim_gather4/build.log 2>&1 \
-	  || { tail -30 $(BUILD)/sim_gather4/build.log; exit 1; }
 
 sim: $(BUILD)/sim/Vxfb_tb
 	@pass=0; fail=0; \
@@ -111,23 +103,6 @@ sim-latency-sweep: $(BUILD)/sim/Vxfb_tb
 	echo "sim: latency sweep worst $${worst%% *} cycles with $${worst#* }"; \
 	echo "sim: $$fail of $(words $(SWEEP_RUNS)) sweep runs failed"; \
 	test $$fail -eq 0 && test $${worst%% *} -le 24
-
-# Transfers and memory image at a gather width of 4, where rates and latency
-# are printed and not judged
-GATHER4_RUNS := gather4 workload
-
-sim-gather4: $(BUILD)/sim_gather4/Vxfb_tb
-	@fail=0; \
-	for run in $(GATHER4_RUNS); do \
-	  log=$(BUILD)/sim_gather4/$$run.log; \
-	  echo "sim: running +test=$$run at a gather width of 4"; \
-	  $(BUILD)/sim_gather4/Vxfb_tb +test=$$run +period_ns=1 > $$log 2>&1; \
-	  grep -m 4 -E 'MISMATCH|watchdog' $$log; \
-	  grep -E '^(summary|FIGURE|BENCH)' $$log; \
-	  grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || fail=$$((fail+1)); \
-	done; \
-	echo "sim: $$fail of $(words $(GATHER4_RUNS)) runs failed at a gather width of 4"; \
-	test $$fail -eq 0
 
 # Sign-off of the function checks on the RTL
 signoff-rtl:

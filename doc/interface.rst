@@ -194,9 +194,7 @@ and a primitive that is written is charged to both counts there:
 * ``w_busy`` becomes ``max(w_busy, L) + T``. It is not decremented in the
   cycle after one in which ``axi_wvalid`` is 1 and ``axi_wready`` is 0, nor
   in the cycle after one in which the scheduler closes no line for the merge
-  while a further primitive waits behind the one that it emits. Below 8
-  dwords a cycle in which the next command waits because its view's slice
-  took a command in the cycle before is exempt, because ``E`` counts it.
+  while a further primitive waits behind the one that it emits.
 * ``port_busy`` grows by ``2B``, one write and one read of each input beat
   in every slice.
 
@@ -214,10 +212,7 @@ nothing to either count.
 The terms are computed from the configuration and from the offsets at which
 the primitive is written. ``R`` is ``LAYOUT.DWORDS`` of the lowest enabled
 buffer, ``V`` the vertices of a primitive and ``C`` the beats of a vertex (1,
-or 2 with ``CONFIG.VTX16``). ``P`` is the cycles of one command at the
-slices' gather, 1 when ``GATHER_DWORDS`` is 8 and 2 below 8 (see Slice
-timing). An outer view is view 2 or 3, and ``n`` is the number of enabled
-views.
+or 2 with ``CONFIG.VTX16``). An outer view is view 2 or 3.
 
 .. list-table::
    :header-rows: 1
@@ -228,13 +223,6 @@ views.
      - Input beats of a primitive, ``C * V``.
    * - ``N``
      - W beats of the primitive at its own offsets.
-   * - ``E``
-     - Command cycles of the primitive. ``N`` when ``GATHER_DWORDS`` is 8.
-       Below 8 dwords with two or more buffers, ``2N - n``, or ``2N`` with
-       one view. Below 8 dwords with one buffer, ``N`` plus the lines that
-       the ``n`` replicas cover at their own offsets, minus ``n``, plus 1
-       with one view, or with two views whose second replica lies whole in
-       the line in which the first one ends.
    * - ``K``
      - W beats of a primitive at the worst offsets, the sum over the enabled
        buffers of ``floor((views * V * DWORDS[b] + 14) / 8)``.
@@ -254,20 +242,20 @@ views.
        ``v(k) = min(V - 1, floor((8k + 7 - a) / R))``, for a replica in the
        lowest enabled buffer whose first dword is dword ``a`` of its line.
    * - ``X``
-     - The largest of 0, ``P floor((7 + R) / 8) - C`` if ``V`` is 2 or 3,
-       and ``P floor((7 + 2R) / 8) - 2C`` if ``V`` is 3.
+     - The largest of 0, ``floor((7 + R) / 8) - C`` if ``V`` is 2 or 3,
+       and ``floor((7 + 2R) / 8) - 2C`` if ``V`` is 3.
    * - ``L``
      - ``14 + H(a)`` of the lowest view's replica, plus 4 when the lowest
-       enabled view is outer, or else plus ``P + 2`` when an outer view is
+       enabled view is outer, or else plus 3 when an outer view is
        enabled. With one buffer enabled, ``L`` is at least ``18 + H(a)`` of
        each outer view whose replica starts in the primitive's first line,
        and ``17 + H(a)`` of one that starts in its second line.
    * - ``T``
-     - The largest of ``E`` and ``P M + 5 + G``, and, when an outer view
-       is enabled, ``P S + 6 + G``. With one buffer enabled, when the first
+     - The largest of ``N`` and ``M + 5 + G``, and, when an outer view
+       is enabled, ``S + 6 + G``. With one buffer enabled, when the first
        line of the next primitive, at the offset after this one, also holds
        the record of an outer view that is not the lowest, ``T`` is at least
-       ``P K + 6 + G``.
+       ``K + 6 + G``.
 
 ``L`` is the start-up time that ``w_busy`` allows for a primitive that
 finds the unit idle, whose first W beat then leaves within ``L + 2`` cycles
@@ -277,17 +265,10 @@ register in the inner slice each way, so its slice starts a primitive 4
 cycles later than an inner one and restarts 7 cycles after its last beat
 instead of 5. An inner view's command that follows an outer one within two
 cycles takes a path 2 cycles longer, and a primitive that starts on the
-direct path leaves ``P + 2`` W cycles empty where it changes to the longer
-one. Below 8 dwords a command waits a cycle when its view's slice took a
-command in the cycle before. ``E`` counts that wait once for each line of a
-replica past its first, since a replica's lines go to one slice in
-consecutive commands, and once where a primitive's first command goes to a
-slice that took the previous primitive's last command. With several buffers
-each W beat is one command. With one buffer a line that holds the end of one
-replica and the start of the next is one command to both slices.
-``P M + 5 + G`` and ``P S + 6 + G`` are the cycles that the busiest
+direct path leaves up to 3 W cycles empty where it changes to the longer
+one. ``M + 5 + G`` and ``S + 6 + G`` are the cycles that the busiest
 slice needs for its own beats and to reload its primitive register, and
-``P K + 6 + G`` the restart of an outer slice whose record opens the next
+``K + 6 + G`` the restart of an outer slice whose record opens the next
 primitive's first line. ``X`` is the number of cycles by which the record
 of a later vertex can trail its first input beat.
 
@@ -295,11 +276,10 @@ Throughput
 ~~~~~~~~~~
 
 The admission rule accepts a primitive at most every ``max(T, 2B)`` cycles,
-and the W channel carries its ``N`` beats in that time. With
-``GATHER_DWORDS`` at 8 and the input not the limit, the W channel carries
-one beat per cycle exactly when every primitive's ``N`` is at least ``2B``
-and at least ``M + 5 + G`` and, with an outer view enabled, at least
-``S + 6 + G``. The last term is the outer slice's restart. For example,
+and the W channel carries its ``N`` beats in that time. With the input not
+the limit, the W channel carries one beat per cycle exactly when every
+primitive's ``N`` is at least ``2B`` and at least ``M + 5 + G`` and, with an
+outer view enabled, at least ``S + 6 + G``. The last term is the outer slice's restart. For example,
 views 0 and 2 with points of 16-dword vertices into buffers 0 and 1 at
 dword 1 of a line meet it exactly with 16-dword records in both buffers
 (``N = 12``, ``S = 6``), while an 8-dword record in buffer 0 (``N = 10``,
@@ -330,17 +310,6 @@ In the other cases a primitive takes ``max(T, 2B)`` cycles or more. The
 cycles that the scheduler loses while a further primitive waits are added
 to ``w_busy`` a second time, so such streams can run a little slower.
 
-Below 8 dwords no stream reaches one W beat per cycle. A primitive carries
-its ``N`` beats in ``N`` cycles only if ``E = N``, so every replica lies in
-one line and ``N`` is at most 4, while ``P M + 5 + G`` is at least 7. A
-stream takes ``max(T, 2B)`` cycles a primitive or a little more, as above,
-and the triangles above take 44, 33, 22 and 19 cycles. A stream that runs at
-full rate at 8 dwords takes ``E`` cycles a primitive, which lies between
-``2N - n`` and ``2N``, except triangles whose first enabled buffer has a
-record of 13 dwords or more. Their ``X`` of 4 or 6 holds the next primitive
-back for the latency of its later vertices, and they can take up to 2
-cycles a primitive more.
-
 Latency
 ~~~~~~~
 
@@ -350,12 +319,6 @@ within 24 cycles of the cycle in which the vertex's first beat was accepted.
 With view 0 enabled this is view 0's record. The bound assumes that the
 geometry engine offers each primitive's beats in consecutive cycles, since a
 first W beat that holds records of later vertices waits for them.
-
-With ``GATHER_DWORDS`` below 8 the bound holds except where view 2 or 3 is
-the lowest enabled view, a primitive has three 8-dword vertices, and the
-record of the first enabled buffer is 13 dwords or more. The third vertex's
-record then leaves up to 25 cycles after its first beat, because it lies in
-beat 4 of the replica, two cycles a beat behind the first.
 
 With idle cycles inside a primitive the bound does not hold, and no fixed
 bound replaces it. A vertex then waits for the primitive's later beats, and
@@ -878,20 +841,13 @@ Slice timing
 
 * The input buffer holds 8 beats. The top starts with 8 credits for each
   slice and sends a beat only while every slice has a credit.
+* The slice's gather width ``GATHER_DWORDS`` is 8 dwords, and any other
+  value stops elaboration. A slice gathers one beat a cycle and takes a
+  command in every cycle.
 * A command beat present on ``cmd_`` in cycle ``t`` gives its read bus beat
-  on ``out_`` in cycle ``t + 4``, at every ``GATHER_DWORDS``. The top issues
-  an outer slice's commands two cycles earlier, so that beats from all
-  slices reach the merge in issue order.
-* With ``GATHER_DWORDS`` at 8 a slice takes a command in every cycle. Below
-  8 dwords it gathers a beat in two cycles, so commands may come at most
-  every second cycle. A command in the cycle after another makes the slice
-  drop the earlier command's beat. The slice also releases its primitive a
-  cycle later than at 8.
-* Below 8 dwords the top holds a command whose slice sees a command in the
-  cycle before the one in which this command would reach it, and can issue
-  a command to another slice in that cycle. Each slice then takes at most
-  one command every second cycle, while the top can issue one in every
-  cycle.
+  on ``out_`` in cycle ``t + 4``. The top issues an outer slice's commands
+  two cycles earlier, so that beats from all slices reach the merge in issue
+  order.
 * Command beat ``k`` of a replica with alignment ``a`` and record size ``R``
   carries replica dwords ``8k - a`` to ``8k + 7 - a``. Lane ``j`` of the beat
   holds replica dword ``d = 8k + j - a`` if ``0 <= d < VERTS * R``, which is

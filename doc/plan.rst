@@ -98,18 +98,11 @@ Every macro and special cell sits behind a wrapper: ``xfb_sram_256x64``,
 ``xfb_sram_64x256``, ``xfb_clock_gate`` (an ASAP7 ICG with its test enable on
 ``scan_en``), ``xfb_sync`` and ``xfb_reset_sync``.
 
-``GATHER_DWORDS`` sets the gather width. It is planned at 8 dwords a cycle,
-set at the first synthesis within 4 to 8 in the package ``xfb_pkg``, which
-the top's scheduler reads as well, and never overridden at instantiation.
-Below 8 the gather takes two cycles a beat, so the scheduler sends each
-slice at most one command every second cycle, and a command to another
-slice may go in between. The replicas still leave in API order, one view's
-replica from one slice, so consecutive lines of a replica wait for the same
-slice: a four-view triangle of 16-dword vertices takes 44 cycles, and no
-stream reaches one W beat a cycle (at most two beats in three cycles).
-The requirements' full rate at 4 dwords with four views is not met; it
-would need slices that gather different views at once and staging written
-out of order.
+``GATHER_DWORDS`` sets the gather width. It is 8 dwords a cycle, set in the
+package ``xfb_pkg`` and never overridden at instantiation, and any other
+value stops elaboration of ``xfb_gather``. A slice therefore gathers one
+beat a cycle and takes a command in every cycle, which the scheduler's
+command timing and admission terms assume.
 
 Pipeline and latency
 --------------------
@@ -128,8 +121,7 @@ drives them on W.
 
 The table follows the first beat of a vertex for view 0 from the cycle in
 which it is accepted (cycle 0), with no wait anywhere, as the bench's
-``latency`` run shows it for the first triangle of a stream. The cycles are
-the same at every gather width.
+``latency`` run shows it for the first triangle of a stream.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +292,8 @@ the store backlog that a new primitive finds. A new primitive's first beat
 needs 7 cycles to reach the store (three registers and the multiply-add), so
 with at most 7 store cycles owed it finds the port free. The streams below
 are phases of the bench's ``latency`` run, with 16-dword vertices, one
-buffer at a line-aligned offset, the input offering a beat in every cycle
-and ``GATHER_DWORDS`` at 8. Each starts from idle. A triangle's ``w_busy``
+buffer at a line-aligned offset and the input offering a beat in every
+cycle. Each starts from idle. A triangle's ``w_busy``
 and ``port_busy`` are the counts of the cycle in which its first beat is
 accepted, and its latency runs from that cycle to its first view-0 W beat.
 
@@ -473,14 +465,6 @@ runs the part of that set with records of 1 to 4 dwords and of a whole
 vertex. The latency guarantee also assumes that the geometry engine offers a
 primitive's beats back to back (interface specification, section
 "Latency").
-
-With ``GATHER_DWORDS`` below 8 the counts take each primitive's command
-cycles as the interface specification's Admission section gives them. Over
-the same one-buffer set, 86 configurations leave in 25 cycles,
-and a lone primitive from idle already does: with view 2 or 3 as the lowest
-view, three 8-dword vertices and a record of 13 dwords or more in the first
-buffer, the third vertex's record leaves in beat 4 of the replica, 8 cycles
-after the first beat.
 
 Memories
 --------

@@ -461,10 +461,10 @@ times its triangles.
 Runs outside the bench list
 ---------------------------
 
-Five more uses of the testbench are kept out of the bench list, which holds
+Four more uses of the testbench are kept out of the bench list, which holds
 the sign-off's limit of twelve runs. Continuous integration runs
-``make sim-latency-sweep``, ``sim-gather4``, ``sim-latency-views03`` and
-``sim-credit-wait`` beside the sign-off's function checks.
+``make sim-latency-sweep``, ``sim-latency-views03`` and ``sim-credit-wait``
+beside the sign-off's function checks.
 
 The latency sweep runs every view set at every line alignment (dword 0 to
 7 of the first buffer's offset) with records of 1 to 4 dwords and one whole
@@ -478,18 +478,6 @@ each of which prints every configuration over 24 cycles and
 ``make sim-latency-sweep`` runs the six on ``THREADS`` at a time, prints the
 worst figure over all with its configuration, and fails when a run fails or
 the figure is over 24.
-
-``make sim-gather4`` builds the testbench with the slices' gather width at 4
-dwords (``+define+XFB_GATHER_DWORDS=4``) into ``build/sim_gather4`` and runs
-``+test=gather4`` and ``+test=workload`` on it. The ``gather4`` run holds one
-view into one buffer of 16-dword records with 16-dword triangles, two and
-four views, outer views alone, records of 3, 5, 7, 9 and 12 dwords at odd
-alignments, points and lines of 8-dword vertices, the viewport index and all
-four buffers at once. The testbench takes the width from the same define,
-and below 8 dwords it checks every AW and W transfer, the memory image and the
-registers, but prints the rates, latency and power window without judging
-them: below 8 dwords the W channel does not run at the full-rate rule's
-rate (interface specification, section "Throughput").
 
 ``+test=latency_views03`` measures the one configuration known to miss the
 latency bound: views 0 and 3 into one buffer of a 1-dword record, for
@@ -569,10 +557,6 @@ Not checked
   its valid is 0.
 * A random start state other than Verilator's random initial values in the
   ``reset_both`` run.
-* The rates, the latency and the power window at a gather width below 8
-  dwords. Only the transfers are checked there. The requirements' full rate
-  at 4 dwords with four views is not met (design plan, section "Units"; open
-  item ``gather4_full_rate``), so no run judges it.
 * The latency of other record sizes at every alignment and view set, and of
   several buffers at once, beyond the ``latency`` and ``buffers`` runs. The
   sweep enables one buffer at a time.

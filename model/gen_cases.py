@@ -639,46 +639,6 @@ SWEEP_GENERATORS = [lambda vtx16=vtx16, verts=verts: gen_latency_sweep(vtx16, ve
                     for vtx16 in (1, 0) for verts in (1, 2, 3)]
 
 
-def gen_gather4():
-    """Streams for the build with a gather width of 4 dwords."""
-    run = Run("gather4", 1414)
-    rng = run.random
-
-    # One view, one buffer of 16-dword records, 16-dword triangles
-    run.begin(axi=AXI_READY)
-    run.configure(0x1, 0x1, layouts=[16, 1, 1, 1], maps=[identity_map()] * 4,
-                  bases=[0x0C00000000 + b * 0x100000 for b in range(4)], sizes=[0x40000] * 4, offsets=[0] * 4,
-                  view_offsets=run.view_offsets())
-    run.enable()
-    run.primitives(12)
-    run.post()
-    run.poll_idle()
-    run.disable()
-    run.check_registers()
-    run.end()
-
-    # Two and four views, outer views alone, odd records at odd alignments, several buffers
-    cases = [(0x3, 0x2, 3, 1, [1, 16, 1, 1], [0, 0, 0, 0], 12),
-             (0xF, 0x1, 3, 1, [16, 1, 1, 1], [0, 0, 0, 0], 12),
-             (0xC, 0x5, 3, 1, [5, 1, 12, 1], [4, 0, 20, 0], 8),
-             (0x4, 0x8, 1, 0, [1, 1, 1, 3], [0, 0, 0, 28], 16),
-             (0xA, 0x5, 2, 0, [7, 1, 9, 1], [12, 0, 8, 0], 10),
-             (0xF, 0xF, 3, 1, [4, 12, 16, 5], [36, 8, 0, 4092], 6)]
-    for views, buffers, verts, vtx16, layouts, offsets, count in cases:
-        run.begin(axi=AXI_READY)
-        run.configure(views, buffers, verts=verts, vtx16=vtx16, layouts=layouts,
-                      maps=[random_map(rng) for _ in range(4)], offsets=offsets, view_offsets=run.view_offsets(),
-                      vpis=[rng.randrange(16) for _ in range(4)], vp_en=1, vp_dword=rng.randrange(8))
-        run.enable()
-        run.primitives(count)
-        run.post()
-        run.poll_idle()
-        run.disable()
-        run.check_registers()
-        run.end(memory=views == 0xF and buffers == 0xF)
-    return run
-
-
 def gen_latency_views03():
     run = Run("latency_views03", 313)
 
@@ -1358,8 +1318,7 @@ def gen_reset_both():
 
 
 GENERATORS = [gen_workload, gen_throughput, gen_latency, gen_latency_views03, gen_credit_wait, gen_buffers, gen_overflow, gen_axi,
-              gen_sideband, gen_write_rule, gen_counters, gen_reset_core, gen_reset_fabric, gen_reset_both,
-              gen_gather4] + SWEEP_GENERATORS
+              gen_sideband, gen_write_rule, gen_counters, gen_reset_core, gen_reset_fabric, gen_reset_both] + SWEEP_GENERATORS
 
 
 def main():

@@ -239,8 +239,8 @@ class Xfb:
             total += max(((first + index * replica) % 8 + replica + 7) // 8 for index in range(len(views)))
         return total
 
-    # Terms L, T and X of the next primitive at the present offsets, with P cycles a command
-    def admission_charge(self, pace=1):
+    # Terms L, T and X of the next primitive at the present offsets
+    def admission_charge(self):
         views = self.views()
         buffers = self.buffers()
         verts = self.verts()
@@ -254,7 +254,7 @@ class Xfb:
 
         # Lead of the lowest view, and of outer views in the first two lines of one buffer
         first = (self.base[buffers[0]] + self.offset[buffers[0]]) // 4 % 8
-        lead = 14 + wait(first) + (4 if views[0] >= 2 else pace + 2 if outer else 0)
+        lead = 14 + wait(first) + (4 if views[0] >= 2 else 3 if outer else 0)
         replica = verts * record
         if len(buffers) == 1:
             for index, view in enumerate(views[1:], 1):
@@ -274,21 +274,21 @@ class Xfb:
             offsets[buffer] += dwords
 
         # Charge
-        charge = max(pace * w_beats, pace * terms["M"] + 5 + terms["G"])
+        charge = max(w_beats, terms["M"] + 5 + terms["G"])
         if outer:
-            charge = max(charge, pace * self.longest_view_beats() + 6 + terms["G"])
+            charge = max(charge, self.longest_view_beats() + 6 + terms["G"])
         if len(buffers) == 1:
             worst = (len(views) * replica + 14) // 8
             after = (first + len(views) * replica) % 8
             if any(view >= 2 and after + index * replica < 8 for index, view in enumerate(views) if index):
-                charge = max(charge, pace * worst + 6 + terms["G"])
+                charge = max(charge, worst + 6 + terms["G"])
 
         # Excess of later vertices
         excess = 0
         if verts >= 2:
-            excess = max(excess, pace * ((7 + record) // 8) - beats)
+            excess = max(excess, (7 + record) // 8 - beats)
         if verts == 3:
-            excess = max(excess, pace * ((7 + 2 * record) // 8) - 2 * beats)
+            excess = max(excess, (7 + 2 * record) // 8 - 2 * beats)
         return {"B": self.beats_per_primitive(), "L": lead, "T": charge, "X": excess}
 
     def full_rate(self, w_beats, view_beats):

@@ -54,8 +54,6 @@ module xfb_sched (
   output logic             idle
 );
 
-  // Below 8 dwords the gather takes two cycles a beat
-  localparam int         PACE        = (xfb_pkg::GATHER_DWORDS == 8) ? 1 : 2;
   localparam int         SLOT_DELAY  = 7;
   localparam logic [6:0] LEAD_BASE   = 7'd14;
   localparam logic [4:0] RELOAD_BASE = 5'd3;
@@ -313,9 +311,9 @@ module xfb_sched (
   // the first beat waits gap = max(2 v(k) - k) cycles behind its first vertex.
   // A slice needs that gap plus its first vertex and three cycles to reload
   // its primitive register from the store. Vertex x leaves in beat
-  // floor((7 + x R) / 8) at the worst alignment, a beat every PACE cycles,
-  // but arrives x times the beats of a vertex after vertex 0, and the
-  // admission limit is lowered by the excess.
+  // floor((7 + x R) / 8) at the worst alignment but arrives x times the beats
+  // of a vertex after vertex 0, and the admission limit is lowered by the
+  // excess.
   logic [4:0] first_record;
   logic [2:0] lead_gap;
   logic [4:0] reload;
@@ -350,8 +348,8 @@ module xfb_sched (
     end
     lead_gap <= 3'(worst);
 
-    beat_one = 4'(((6'd7 + 6'(first_record)) >> 3) * PACE);
-    beat_two = 4'(((7'd7 + {1'b0, first_record, 1'b0}) >> 3) * PACE);
+    beat_one = 4'((6'd7 + 6'(first_record)) >> 3);
+    beat_two = 4'((7'd7 + {1'b0, first_record, 1'b0}) >> 3);
     late_one = ((verts > 2'd1) && (beat_one > step)) ? 3'(beat_one - step) : 3'd0;
     late_two = ((verts > 2'd2) && (beat_two > {step, 1'b0})) ? 3'(beat_two - {step, 1'b0}) : 3'd0;
     prim_excess <= (late_two > late_one) ? late_two : late_one;
@@ -361,7 +359,7 @@ module xfb_sched (
                   + (cfg_buf_en[1] ? 7'(view_span(replica_dwords[1])) : 7'd0)
                   + (cfg_buf_en[2] ? 7'(view_span(replica_dwords[2])) : 7'd0)
                   + (cfg_buf_en[3] ? 7'(view_span(replica_dwords[3])) : 7'd0);
-    prim_floor <= 8'(view_beats * PACE) + 8'(reload);
+    prim_floor <= 8'(view_beats) + 8'(reload);
   end
 
   // Beats of a replica at its worst alignment
@@ -375,8 +373,7 @@ module xfb_sched (
   // inner slice's feedthrough, so it starts a primitive 4 cycles later than
   // an inner one and restarts 7 cycles after its last beat instead of 5.
   // An inner slice that follows an outer one within two cycles also restarts
-  // after 7, because its commands then take the delayed path. With two
-  // cycles a beat a slice releases its primitive a cycle later.
+  // after 7, because its commands then take the delayed path.
   logic            outer_any;
   logic [3:1]      outer_at;
   logic [6:0]      worst_beats;
@@ -393,7 +390,7 @@ module xfb_sched (
                      || (cfg_view_en[3] && (2'(cfg_view_en[0]) + 2'(cfg_view_en[1]) + 2'(cfg_view_en[2]) == 2'(i)));
     end
     worst_beats   <= beats_worst(prim_dwords, cfg_buf_en);
-    shared_floor  <= 8'(worst_beats * PACE) + 8'(restart_extra);
+    shared_floor  <= 8'(worst_beats) + 8'(restart_extra);
     restart_extra <= 5'd6 + 5'(lead_gap);
   end
 
@@ -432,7 +429,7 @@ module xfb_sched (
                                   || (outer_at[3] && (8'(a) + 8'(replica_dwords[b]) + {1'b0, replica_dwords[b], 1'b0} < 8'd8)));
         restart_most[b][a]  <= most;
         restart_table[b][a] <= (outer_any && cfg_buf_en[b])
-                               ? 5'(restart_most[b][a] * PACE) + ((first_buf == 2'(b)) ? restart_extra : 5'd0) : 5'd0;
+                               ? 5'(restart_most[b][a]) + ((first_buf == 2'(b)) ? restart_extra : 5'd0) : 5'd0;
       end
     end
   end
@@ -463,14 +460,13 @@ module xfb_sched (
   //
   // A view's first beat waits for the vertices that it needs at the view's
   // own alignment. An outer view starts 4 cycles later than an inner one.
-  // When any outer view is enabled, an inner view adds 3, or 4 with two
-  // cycles a beat: inner commands that follow an outer one take the delayed
-  // path, and a primitive that starts on the direct path leaves that many W
-  // cycles empty where it changes to the delayed one. The lead covers the
-  // latest view relative to its first beat's place in the primitive. With
-  // one buffer, an outer view that starts in the first or second line can
-  // set it, and with more buffers every later view starts two beats on or
-  // more and never does.
+  // When any outer view is enabled, an inner view adds 3: inner commands
+  // that follow an outer one take the delayed path, and a primitive that
+  // starts on the direct path leaves up to three W cycles empty where it
+  // changes to the delayed one. The lead covers the latest view relative to
+  // its first beat's place in the primitive. With one buffer, an outer view
+  // that starts in the first or second line can set it, and with more
+  // buffers every later view starts two beats on or more and never does.
   logic [3:0]      vertex_beats;
   logic [7:0][2:0] wait_table;
   logic [7:0][6:0] lead_table;
@@ -513,7 +509,7 @@ module xfb_sched (
     always_ff @(posedge clk) begin
       logic [7:0] start;
 
-      late[0] <= 4'(wait_table[a]) + (first_view[1] ? 4'd4 : outer_any ? 4'(PACE + 2) : 4'd0);
+      late[0] <= 4'(wait_table[a]) + (first_view[1] ? 4'd4 : outer_any ? 4'd3 : 4'd0);
       for (int i = 1; i < 4; i++) begin
         start = 8'(a) + first_step[i];
         late[i] <= 4'd0;
@@ -546,73 +542,10 @@ module xfb_sched (
     prim_lead <= lead_table[prim_keep ? first_align_adv : first_align_now];
   end
 
-  // Count the command cycles of a primitive
-  //
-  // Below 8 dwords a command waits a cycle when its slice took one in the
-  // cycle before. That happens once for each line that a view's replica
-  // covers past its first, and once between primitives with one view, or
-  // with two views into one buffer whose last line holds both replicas.
-  logic [7:0] charge_now;
-  logic [7:0] charge_adv;
-
-  if (PACE == 1) begin : g_full_charge
-    assign charge_now = 8'(beats_now);
-    assign charge_adv = 8'(beats_adv);
-  end else begin : g_half_charge
-    logic [3:0][7:0][4:0] lines_table;
-    logic [3:0][4:0]      lines_now_at;
-    logic [3:0][4:0]      lines_adv_at;
-    logic [6:0]           lines_now;
-    logic [6:0]           lines_adv;
-    logic [2:0]           free_views;
-
-    // Tabulate the lines of every view's replica in one buffer with the wait between primitives
-    for (genvar b = 0; b < 4; b++) begin : g_lines
-      for (genvar a = 0; a < 8; a++) begin : g_align
-        logic [4:0] lines;
-        logic       wrap;
-
-        always_comb begin
-          lines = 5'd0;
-          for (int i = 0; i < 4; i++) begin
-            logic [2:0] start;
-            start = 3'(a) + 3'(i * replica_dwords[b]);
-            if (3'(i) < view_count) begin
-              lines = lines + 5'((7'(start) + 7'(replica_dwords[b]) + 7'd7) >> 3);
-            end
-          end
-          wrap = (view_count == 3'd1)
-                 || ((view_count == 3'd2)
-                     && (((8'(a) + 8'(replica_dwords[b]) - 8'd1) >> 3) == ((8'(a) + {1'b0, replica_dwords[b], 1'b0} - 8'd1) >> 3)));
-        end
-
-        always_ff @(posedge clk) begin
-          lines_table[b][a] <= (single_buf && cfg_buf_en[b]) ? lines + 5'(wrap) : 5'd0;
-        end
-      end
-
-      assign lines_now_at[b] = lines_table[b][align_now[b]];
-      assign lines_adv_at[b] = lines_table[b][align_adv[b]];
-    end
-
-    always_ff @(posedge clk) begin
-      free_views <= view_count - 3'(view_count == 3'd1);
-    end
-
-    assign lines_now = 7'(lines_now_at[0]) + 7'(lines_now_at[1]) + 7'(lines_now_at[2]) + 7'(lines_now_at[3]);
-    assign lines_adv = 7'(lines_adv_at[0]) + 7'(lines_adv_at[1]) + 7'(lines_adv_at[2]) + 7'(lines_adv_at[3]);
-
-    // With several buffers every W beat is a command of one view
-    assign charge_now = single_buf ? 8'(beats_now) + 8'(lines_now) - 8'(view_count)
-                                   : {beats_now, 1'b0} - 8'(free_views);
-    assign charge_adv = single_buf ? 8'(beats_adv) + 8'(lines_adv) - 8'(view_count)
-                                   : {beats_adv, 1'b0} - 8'(free_views);
-  end
-
-  // Count a primitive as the cycles of its commands, as the cycles that its
-  // busiest slice needs for its own beats and the reload after them, or,
-  // when an outer slice's record opens the next primitive's first line, as
-  // its W beats and that slice's restart.
+  // Count a primitive as its W beats, as the cycles that its busiest slice
+  // needs for its own beats and the reload after them, or, when an outer
+  // slice's record opens the next primitive's first line, as its W beats
+  // and that slice's restart.
   logic [7:0] floor_shared;
   logic [7:0] cycles_now;
   logic [7:0] cycles_adv;
@@ -628,8 +561,8 @@ module xfb_sched (
     return (floor >= restart) ? floor : restart;
   endfunction
 
-  assign cycles_now = most_of(charge_now, shared_adv ? floor_shared : prim_floor, 8'(restart_now));
-  assign cycles_adv = most_of(charge_adv, shared_far ? floor_shared : prim_floor, 8'(restart_adv));
+  assign cycles_now = most_of(8'(beats_now), shared_adv ? floor_shared : prim_floor, 8'(restart_now));
+  assign cycles_adv = most_of(8'(beats_adv), shared_far ? floor_shared : prim_floor, 8'(restart_adv));
 
   always_ff @(posedge clk) begin
     prim_wbeats <= prim_keep ? cycles_adv : cycles_now;
@@ -677,20 +610,10 @@ module xfb_sched (
   logic [2:0] after_align;
 
   // Inner slices take their commands directly once the outer ones have drained
-  //
-  // With two cycles a beat the direct path waits a cycle longer, so that a
-  // slice never sees a direct command right behind a delayed one.
-  localparam logic [1:0] FAST_AGE = 2'(PACE + 1);
-
   logic [1:0] slow_age;
   logic       fast;
 
-  assign fast = (slow_age == FAST_AGE) && !cur_view[1];
-
-  // Slices that take a command in the cycle before a command issued now
-  // would reach them, and whether that holds the current view
-  logic [3:0] pace_busy;
-  logic       pace_free;
+  assign fast = (slow_age == 2'd2) && !cur_view[1];
 
   // Next state
   logic       seq_end;
@@ -731,7 +654,7 @@ module xfb_sched (
 
     main_new_line    = !(cur_first && line_open);
     main_burst_start = cur_first && !line_open && (!single_buf || first_rep);
-    main_issue       = (pending != 8'd0) && !pace_busy[cur_view] && main_ready && (!main_new_line || (stage_current < 8'd128))
+    main_issue       = (pending != 8'd0) && main_ready && (!main_new_line || (stage_current < 8'd128))
                        && (!main_burst_start || aw_req_ready);
     main_done        = main_last && !has_next_buf[cur_buf];
 
@@ -745,7 +668,7 @@ module xfb_sched (
     join_vertex[0] = (5'(join_end) > record_size) && (replica_size > 6'(record_size)) && !join_vertex[1];
     join_ready     = (slice_stat_seq[join_view] == expect_seq[join_view])
                      && (slice_stat_vcount[join_view] > join_vertex);
-    join_issue     = main_issue && join_candidate && join_ready && !pace_busy[join_view] && !(fast && join_view[1]);
+    join_issue     = main_issue && join_candidate && join_ready && !(fast && join_view[1]);
     after_align    = join_align + replica_size[2:0];
 
     seq_end       = 1'b0;
@@ -1019,7 +942,7 @@ module xfb_sched (
       inner_valid     <= '0;
       inner_first     <= '0;
       inner_done      <= '0;
-      slow_age        <= FAST_AGE;
+      slow_age        <= 2'd2;
     end else begin
       slice_cmd_valid[3:2] <= cmd_valid[3:2];
       slice_cmd_first[3:2] <= cmd_first[3:2];
@@ -1035,7 +958,7 @@ module xfb_sched (
       slice_cmd_done[1:0]  <= fast ? cmd_done[1:0] : inner_done[1];
       if (main_issue && !fast) begin
         slow_age <= 2'd0;
-      end else if (slow_age != FAST_AGE) begin
+      end else if (slow_age != 2'd2) begin
         slow_age <= slow_age + 2'd1;
       end
     end
@@ -1050,23 +973,6 @@ module xfb_sched (
     inner_align[1]       <= inner_align[0];
     slice_cmd_buf[1:0]   <= fast ? cmd_buf[1:0] : inner_buf[1];
     slice_cmd_align[1:0] <= fast ? cmd_align[1:0] : inner_align[1];
-  end
-
-  // Hold a command whose slice takes one in the cycle before
-  //
-  // Below 8 dwords a slice drops a beat when it sees commands in consecutive
-  // cycles. An outer slice sees a command two cycles after its issue, and an
-  // inner one a cycle after on the direct path or three on the delayed one,
-  // so the register of the previous cycle's command on the same path shows
-  // it. A cycle in which the current view waits for its slice is counted in
-  // the primitive's charge and never as a stall.
-  if (PACE == 1) begin : g_full_pace
-    assign pace_busy = 4'd0;
-    assign pace_free = 1'b0;
-  end else begin : g_half_pace
-    assign pace_busy[3:2] = slice_cmd_valid[3:2];
-    assign pace_busy[1:0] = fast ? slice_cmd_valid[1:0] : inner_valid[0];
-    assign pace_free      = (pending != 8'd0) && pace_busy[cur_view];
   end
 
   // Delay the beat framing to the merge
@@ -1106,7 +1012,7 @@ module xfb_sched (
     if (!rst_n) begin
       seq_stall <= 1'b0;
     end else begin
-      seq_stall <= (pending > 8'd1) && !pace_free && !(main_issue && main_close);
+      seq_stall <= (pending > 8'd1) && !(main_issue && main_close);
     end
   end
 
