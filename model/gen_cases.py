@@ -525,7 +525,7 @@ def full_rate_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=
     info = run.primitives(count)
     for item in info:
         if item["prim_first"]:
-            assert run.model.full_rate(item["w_beats"], item["view_beats"]), (hex(views), layouts, item["w_beats"])
+            assert run.model.full_rate(item["w_beats"], item["restart"]), (hex(views), layouts, item["w_beats"])
     assert len(run.inputs) - first == count * run.model.beats_per_primitive()
     run.post()
     run.poll_idle()

@@ -228,16 +228,55 @@ class Xfb:
         gather_wait = max(2 * min(verts - 1, (8 * k + 7) // record) - k for k in range(6))
         return {"B": beats, "M": view_beats, "G": gather_wait}
 
-    # Term S: lines of the longest view at the offsets where the next primitive is written
-    def longest_view_beats(self):
+    # W beats of each replica of the next primitive at the present offsets (one burst with one buffer), and
+    # of the primitive after it
+    def _replica_beats(self, after=0):
         views = self.views()
+        buffers = self.buffers()
         verts = self.verts()
-        total = 0
-        for buffer in self.buffers():
+        beats = []
+        if len(buffers) == 1:
+            buffer = buffers[0]
             replica = verts * self.dwords(buffer)
-            first = (self.base[buffer] + self.offset[buffer]) // 4
-            total += max(((first + index * replica) % 8 + replica + 7) // 8 for index in range(len(views)))
-        return total
+            first = (self.base[buffer] + self.offset[buffer]) // 4 % 8 + after * len(views) * replica
+            first %= 8
+            for index in range(len(views)):
+                beats.append((first + index * replica, first + (index + 1) * replica))
+            return beats, True
+        for index in range(len(views)):
+            for buffer in buffers:
+                replica = verts * self.dwords(buffer)
+                start = ((self.base[buffer] + self.offset[buffer]) // 4 + (after * len(views) + index) * replica) % 8
+                beats.append((index, (start + replica + 7) // 8))
+        return beats, False
+
+    # Term S: the restart of the busiest outer slice between the next primitive and the one after it
+    def outer_restart(self):
+        views = self.views()
+        buffers = self.buffers()
+        verts = self.verts()
+        beats = 2 if self.vtx16() else 1
+        record = self.dwords(buffers[0])
+        replica = verts * record
+        now, single = self._replica_beats(0)
+        then, _ = self._replica_beats(1)
+        first = ((self.base[buffers[0]] + self.offset[buffers[0]]) // 4 + len(views) * replica) % 8
+
+        def wait(align):
+            return max(beats * min(verts - 1, max(0, 8 * k + 7 - align) // record) - k for k in range(6))
+
+        restart = 0
+        for index, view in enumerate(views):
+            if view < 2:
+                continue
+            if single:
+                through = (now[index][1] + 7) // 8
+                ahead = then[index][0] // 8
+            else:
+                through = sum(count for position, count in now if position <= index)
+                ahead = sum(count for position, count in then if position < index)
+            restart = max(restart, through - ahead + 4 + beats + wait((first + index * replica) % 8))
+        return restart
 
     # Terms L, T and X of the next primitive at the present offsets
     def admission_charge(self):
@@ -274,14 +313,7 @@ class Xfb:
             offsets[buffer] += dwords
 
         # Charge
-        charge = max(w_beats, terms["M"] + 5 + terms["G"])
-        if outer:
-            charge = max(charge, self.longest_view_beats() + 6 + terms["G"])
-        if len(buffers) == 1:
-            worst = (len(views) * replica + 14) // 8
-            after = (first + len(views) * replica) % 8
-            if any(view >= 2 and after + index * replica < 8 for index, view in enumerate(views) if index):
-                charge = max(charge, worst + 6 + terms["G"])
+        charge = max(w_beats, terms["M"] + 5 + terms["G"], self.outer_restart())
 
         # Excess of later vertices
         excess = 0
@@ -291,13 +323,11 @@ class Xfb:
             excess = max(excess, (7 + 2 * record) // 8 - 2 * beats)
         return {"B": self.beats_per_primitive(), "L": lead, "T": charge, "X": excess}
 
-    def full_rate(self, w_beats, view_beats):
-        """True when a primitive of w_beats W beats whose longest view covers view_beats lines meets the
-        full-rate rule of the specification."""
+    def full_rate(self, w_beats, restart):
+        """True when a primitive of w_beats W beats whose outer slices restart in restart cycles (term S) meets
+        the full-rate rule of the specification."""
         terms = self.admission_terms()
-        outer = any(view >= 2 for view in self.views())
-        return (w_beats >= 2 * terms["B"] and w_beats >= terms["M"] + 5 + terms["G"]
-                and (not outer or w_beats >= view_beats + 6 + terms["G"]))
+        return w_beats >= 2 * terms["B"] and w_beats >= terms["M"] + 5 + terms["G"] and w_beats >= restart
 
     def slot(self, buffer, index):
         if index < 8:
@@ -440,7 +470,7 @@ class Xfb:
     def _primitive(self, beats):
         per_vertex = 2 if self.vtx16() else 1
         info = [{"prim_first": index == 0, "vtx_first": index % per_vertex == 0, "latency_w": None,
-                 "w_beats": 0, "view_beats": 0} for index in range(len(beats))]
+                 "w_beats": 0, "restart": 0} for index in range(len(beats))]
 
         # Sideband check
         for index, (_, sop, eop) in enumerate(beats):
@@ -487,7 +517,7 @@ class Xfb:
 
         first_w = {}
         w_start = len(self.w)
-        info[0]["view_beats"] = self.longest_view_beats()
+        info[0]["restart"] = self.outer_restart()
         if len(buffers) == 1:
             buffer = buffers[0]
             data = []

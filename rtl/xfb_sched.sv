@@ -274,10 +274,9 @@ module xfb_sched (
   end
 
   // Follow each buffer's line alignment beside its offset, for this
-  // primitive and the two after it
+  // primitive and the one after it
   logic [3:0][2:0] align_now;
   logic [3:0][2:0] align_adv;
-  logic [3:0][2:0] align_far;
   logic [3:0][2:0] extra_now;
   logic [3:0][2:0] extra_adv;
   logic [6:0]      beats_now;
@@ -287,12 +286,10 @@ module xfb_sched (
     always_ff @(posedge clk) begin
       if (prim_keep && cfg_buf_en[b]) begin
         align_now[b] <= align_adv[b];
-        align_adv[b] <= align_far[b];
-        align_far[b] <= align_far[b] + prim_dwords[b][2:0];
+        align_adv[b] <= align_adv[b] + prim_dwords[b][2:0];
       end else begin
         align_now[b] <= cfg_base[b][4:2] + offset[b][4:2];
         align_adv[b] <= cfg_base[b][4:2] + offset[b][4:2] + prim_dwords[b][2:0];
-        align_far[b] <= cfg_base[b][4:2] + offset[b][4:2] + {prim_dwords[b][1:0], 1'b0};
       end
     end
 
@@ -367,21 +364,9 @@ module xfb_sched (
     return 4'((7'(dwords) + 7'd14) >> 3);
   endfunction
 
-  // Find where outer slices gate W
-  //
-  // An outer slice takes its commands and returns its status through the
-  // inner slice's feedthrough, so it starts a primitive 4 cycles later than
-  // an inner one and restarts 7 cycles after its last beat instead of 5.
-  // An inner slice that follows an outer one within two cycles also restarts
-  // after 7, because its commands then take the delayed path.
-  logic            outer_any;
-  logic [3:1]      outer_at;
-  logic [6:0]      worst_beats;
-  logic [7:0]      shared_floor;
-  logic [4:0]      restart_extra;
-  logic [3:0][7:0] shared_table;
-  logic [3:0][7:0][2:0] restart_most;
-  logic [3:0][7:0][4:0] restart_table;
+  // Find the outer views
+  logic       outer_any;
+  logic [3:1] outer_at;
 
   always_ff @(posedge clk) begin
     outer_any <= cfg_view_en[2] || cfg_view_en[3];
@@ -389,72 +374,7 @@ module xfb_sched (
       outer_at[i] <= (cfg_view_en[2] && (2'(cfg_view_en[0]) + 2'(cfg_view_en[1]) == 2'(i)))
                      || (cfg_view_en[3] && (2'(cfg_view_en[0]) + 2'(cfg_view_en[1]) + 2'(cfg_view_en[2]) == 2'(i)));
     end
-    worst_beats   <= beats_worst(prim_dwords, cfg_buf_en);
-    shared_floor  <= 8'(worst_beats) + 8'(restart_extra);
-    restart_extra <= 5'd6 + 5'(lead_gap);
   end
-
-  function automatic logic [6:0] beats_worst(input logic [3:0][7:0] dwords, input logic [3:0] enable);
-    beats_worst = 7'd0;
-    for (int b = 0; b < 4; b++) begin
-      if (enable[b]) begin
-        beats_worst = beats_worst + 7'((9'(dwords[b]) + 9'd14) >> 3);
-      end
-    end
-  endfunction
-
-  // Tabulate over the eight alignments of each buffer whether the first line
-  // also holds an outer view's record, and the most beats of one view
-  for (genvar b = 0; b < 4; b++) begin : g_outer
-    for (genvar a = 0; a < 8; a++) begin : g_align
-      logic [2:0] most;
-
-      always_comb begin
-        most = 3'd0;
-        for (int i = 0; i < 4; i++) begin
-          logic [2:0] start;
-          logic [2:0] span;
-          start = 3'(a) + 3'(i * replica_dwords[b]);
-          span  = 3'((7'(start) + 7'(replica_dwords[b]) + 7'd7) >> 3);
-          if ((3'(i) < view_count) && (span > most)) begin
-            most = span;
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        shared_table[b][a] <= single_buf && cfg_buf_en[b]
-                              && ((outer_at[1] && (8'(a) + 8'(replica_dwords[b]) < 8'd8))
-                                  || (outer_at[2] && (8'(a) + {1'b0, replica_dwords[b], 1'b0} < 8'd8))
-                                  || (outer_at[3] && (8'(a) + 8'(replica_dwords[b]) + {1'b0, replica_dwords[b], 1'b0} < 8'd8)));
-        restart_most[b][a]  <= most;
-        restart_table[b][a] <= (outer_any && cfg_buf_en[b])
-                               ? 5'(restart_most[b][a]) + ((first_buf == 2'(b)) ? restart_extra : 5'd0) : 5'd0;
-      end
-    end
-  end
-
-  logic            shared_adv;
-  logic            shared_far;
-  logic [6:0]      restart_now;
-  logic [6:0]      restart_adv;
-  logic [3:0]      shared_adv_at;
-  logic [3:0]      shared_far_at;
-  logic [3:0][4:0] restart_now_at;
-  logic [3:0][4:0] restart_adv_at;
-
-  // Look up each buffer at its own alignment
-  for (genvar b = 0; b < 4; b++) begin : g_lookup
-    assign shared_adv_at[b]  = shared_table[b][align_adv[b]];
-    assign shared_far_at[b]  = shared_table[b][align_far[b]];
-    assign restart_now_at[b] = restart_table[b][align_now[b]];
-    assign restart_adv_at[b] = restart_table[b][align_adv[b]];
-  end
-
-  assign shared_adv  = |shared_adv_at;
-  assign shared_far  = |shared_far_at;
-  assign restart_now = 7'(restart_now_at[0]) + 7'(restart_now_at[1]) + 7'(restart_now_at[2]) + 7'(restart_now_at[3]);
-  assign restart_adv = 7'(restart_adv_at[0]) + 7'(restart_adv_at[1]) + 7'(restart_adv_at[2]) + 7'(restart_adv_at[3]);
 
   // Lead a primitive by its start-up
   //
@@ -542,27 +462,127 @@ module xfb_sched (
     prim_lead <= lead_table[prim_keep ? first_align_adv : first_align_now];
   end
 
+  // Tabulate the outer slices' restart
+  //
+  // An outer slice takes its commands and returns its status through the
+  // inner slice's feedthrough, so it shows the next primitive's first vertex
+  // 5 cycles plus one a vertex beat after its last command, and the first
+  // beats of its next replica wait for the vertices that they need. W
+  // carries the rest of this primitive and the next primitive's beats ahead
+  // of the view in between, so the view's restart costs this primitive its
+  // W beats through the view's last beat, less the next primitive's beats
+  // ahead of the view's first, plus 4, the vertex beats and that wait. The
+  // next primitive's alignment is this one's plus the primitive's dwords,
+  // so each buffer's part is a table over its own alignment.
+  logic [3:2]               outer_on;
+  logic [3:2][1:0]          outer_rank;
+  logic [3:0][3:2][7:0]     rank_dwords;
+  logic [6:0]               restart_lines [2:3][4][8];
+  logic [2:0]               restart_align [2:3][4][8];
+  logic [6:0]               restart_table [2:3][4][8];
+
+  always_ff @(posedge clk) begin
+    outer_on      <= cfg_view_en[3:2];
+    outer_rank[2] <= 2'(cfg_view_en[0]) + 2'(cfg_view_en[1]);
+    outer_rank[3] <= 2'(cfg_view_en[0]) + 2'(cfg_view_en[1]) + 2'(cfg_view_en[2]);
+    for (int b = 0; b < 4; b++) begin
+      for (int v = 2; v < 4; v++) begin
+        rank_dwords[b][v] <= 8'(outer_rank[v] * replica_dwords[b]);
+      end
+    end
+  end
+
+  // Count the beats through the view and ahead of it in the next primitive
+  for (genvar v = 2; v < 4; v++) begin : g_restart
+    for (genvar b = 0; b < 4; b++) begin : g_buf
+      for (genvar a = 0; a < 8; a++) begin : g_align
+        always_ff @(posedge clk) begin
+          logic [2:0] next;
+          logic [2:0] place;
+          logic [2:0] place_next;
+          logic [4:0] through;
+          logic [4:0] ahead;
+
+          next = 3'(a) + prim_dwords[b][2:0];
+          if (single_buf) begin
+            through = 5'((9'(a) + 9'(rank_dwords[b][v]) + 9'(replica_dwords[b]) + 9'd7) >> 3);
+            ahead   = 5'((9'(next) + 9'(rank_dwords[b][v])) >> 3);
+          end else begin
+            through = 5'd0;
+            ahead   = 5'd0;
+            for (int i = 0; i < 4; i++) begin
+              place      = 3'(a) + 3'(i * replica_dwords[b]);
+              place_next = next + 3'(i * replica_dwords[b]);
+              if (2'(i) <= outer_rank[v]) begin
+                through = through + 5'((7'(place) + 7'(replica_dwords[b]) + 7'd7) >> 3);
+              end
+              if (2'(i) < outer_rank[v]) begin
+                ahead = ahead + 5'((7'(place_next) + 7'(replica_dwords[b]) + 7'd7) >> 3);
+              end
+            end
+          end
+          restart_lines[v][b][a] <= 7'(through) - 7'(ahead);
+          restart_align[v][b][a] <= next + rank_dwords[b][v][2:0];
+        end
+
+        // Add the restart and the vertex wait in the lowest buffer
+        always_ff @(posedge clk) begin
+          if (!(outer_on[v] && cfg_buf_en[b])) begin
+            restart_table[v][b][a] <= 7'd0;
+          end else if (first_buf == 2'(b)) begin
+            restart_table[v][b][a] <= restart_lines[v][b][a] + 7'd4 + 7'(vertex_beats) + 7'(wait_table[restart_align[v][b][a]]);
+          end else begin
+            restart_table[v][b][a] <= restart_lines[v][b][a];
+          end
+        end
+      end
+    end
+  end
+
+  // Look up each buffer at its own alignment and add the parts, which are
+  // two's complement because a buffer's part can be negative
+  logic [3:2][8:0] restart_sum_now;
+  logic [3:2][8:0] restart_sum_adv;
+  logic [3:2][7:0] restart_now;
+  logic [3:2][7:0] restart_adv;
+
+  function automatic logic [8:0] widen(input logic [6:0] part);
+    return {{2{part[6]}}, part};
+  endfunction
+
+  for (genvar v = 2; v < 4; v++) begin : g_lookup
+    assign restart_sum_now[v] = widen(restart_table[v][0][align_now[0]]) + widen(restart_table[v][1][align_now[1]])
+                                + widen(restart_table[v][2][align_now[2]]) + widen(restart_table[v][3][align_now[3]]);
+    assign restart_sum_adv[v] = widen(restart_table[v][0][align_adv[0]]) + widen(restart_table[v][1][align_adv[1]])
+                                + widen(restart_table[v][2][align_adv[2]]) + widen(restart_table[v][3][align_adv[3]]);
+    assign restart_now[v]     = restart_sum_now[v][8] ? 8'd0 : restart_sum_now[v][7:0];
+    assign restart_adv[v]     = restart_sum_adv[v][8] ? 8'd0 : restart_sum_adv[v][7:0];
+  end
+
   // Count a primitive as its W beats, as the cycles that its busiest slice
-  // needs for its own beats and the reload after them, or, when an outer
-  // slice's record opens the next primitive's first line, as its W beats
-  // and that slice's restart.
-  logic [7:0] floor_shared;
+  // needs for its own beats and the reload after them, or as an outer
+  // slice's restart.
   logic [7:0] cycles_now;
   logic [7:0] cycles_adv;
 
-  always_ff @(posedge clk) begin
-    floor_shared <= (shared_floor > prim_floor) ? shared_floor : prim_floor;
-  end
+  function automatic logic [7:0] most_of(input logic [7:0] beats, input logic [7:0] floor, input logic [7:0] restart_two,
+                                         input logic [7:0] restart_three);
+    logic beats_top;
+    logic floor_top;
 
-  function automatic logic [7:0] most_of(input logic [7:0] beats, input logic [7:0] floor, input logic [7:0] restart);
-    if ((beats >= floor) && (beats >= restart)) begin
+    beats_top = (beats >= floor) && (beats >= restart_two) && (beats >= restart_three);
+    floor_top = (floor >= restart_two) && (floor >= restart_three);
+    if (beats_top) begin
       return beats;
     end
-    return (floor >= restart) ? floor : restart;
+    if (floor_top) begin
+      return floor;
+    end
+    return (restart_two >= restart_three) ? restart_two : restart_three;
   endfunction
 
-  assign cycles_now = most_of(8'(beats_now), shared_adv ? floor_shared : prim_floor, 8'(restart_now));
-  assign cycles_adv = most_of(8'(beats_adv), shared_far ? floor_shared : prim_floor, 8'(restart_adv));
+  assign cycles_now = most_of(8'(beats_now), prim_floor, restart_now[2], restart_now[3]);
+  assign cycles_adv = most_of(8'(beats_adv), prim_floor, restart_adv[2], restart_adv[3]);
 
   always_ff @(posedge clk) begin
     prim_wbeats <= prim_keep ? cycles_adv : cycles_now;
