@@ -223,16 +223,9 @@ or 2 with ``CONFIG.VTX16``). An outer view is view 2 or 3.
      - Input beats of a primitive, ``C * V``.
    * - ``N``
      - W beats of the primitive at its own offsets.
-   * - ``K``
-     - W beats of a primitive at the worst offsets, the sum over the enabled
-       buffers of ``floor((views * V * DWORDS[b] + 14) / 8)``.
    * - ``M``
      - Beats of one view at the worst alignment, the sum over the enabled
        buffers of ``floor((V * DWORDS[b] + 14) / 8)``.
-   * - ``S``
-     - Beats of the longest view of the primitive: for each enabled buffer,
-       the most lines that one view's replica covers at the offset where it
-       is written, added over the buffers.
    * - ``G``
      - The largest ``2 v(k) - k`` for ``k`` from 0 to 5, where
        ``v(k) = min(V - 1, floor((8k + 7) / R))`` is the last vertex that
@@ -241,6 +234,16 @@ or 2 with ``CONFIG.VTX16``). An outer view is view 2 or 3.
      - The largest ``C v(k) - k`` for ``k`` from 0 to 5, with
        ``v(k) = min(V - 1, floor((8k + 7 - a) / R))``, for a replica in the
        lowest enabled buffer whose first dword is dword ``a`` of its line.
+   * - ``P(v)``
+     - The restart of view ``v``'s slice after the primitive: the W beats
+       of the primitive up to and including the last one that holds a
+       record of view ``v``, less the W beats of the next primitive ahead of
+       the first one that holds a record of view ``v``, plus ``4 + C`` and
+       plus ``H(a)`` of view ``v``'s replica in the next primitive. The next
+       primitive is the one written at the offsets after this one.
+   * - ``S``
+     - The largest ``P(v)`` of the enabled outer views, or 0 when no outer
+       view is enabled.
    * - ``X``
      - The largest of 0, ``floor((7 + R) / 8) - C`` if ``V`` is 2 or 3,
        and ``floor((7 + 2R) / 8) - 2C`` if ``V`` is 3.
@@ -251,39 +254,46 @@ or 2 with ``CONFIG.VTX16``). An outer view is view 2 or 3.
        each outer view whose replica starts in the primitive's first line,
        and ``17 + H(a)`` of one that starts in its second line.
    * - ``T``
-     - The largest of ``N`` and ``M + 5 + G``, and, when an outer view
-       is enabled, ``S + 6 + G``. With one buffer enabled, when the first
-       line of the next primitive, at the offset after this one, also holds
-       the record of an outer view that is not the lowest, ``T`` is at least
-       ``K + 6 + G``.
+     - The largest of ``N``, ``M + 5 + G`` and ``S``.
 
 ``L`` is the start-up time that ``w_busy`` allows for a primitive that
 finds the unit idle, whose first W beat then leaves within ``L + 2`` cycles
 of its first beat. ``H`` covers the wait for the vertices that a view's
 first beats need. An outer view's broadcast, commands and status pass one
 register in the inner slice each way, so its slice starts a primitive 4
-cycles later than an inner one and restarts 7 cycles after its last beat
-instead of 5. An inner view's command that follows an outer one within two
-cycles takes a path 2 cycles longer, and a primitive that starts on the
-direct path leaves up to 3 W cycles empty where it changes to the longer
-one. ``M + 5 + G`` and ``S + 6 + G`` are the cycles that the busiest
-slice needs for its own beats and to reload its primitive register, and
-``K + 6 + G`` the restart of an outer slice whose record opens the next
-primitive's first line. ``X`` is the number of cycles by which the record
-of a later vertex can trail its first input beat.
+cycles later than an inner one. After its last command of a primitive it
+shows the next primitive's first vertex loaded ``5 + C`` cycles later,
+where an inner slice on the direct path takes ``3 + C``. An inner view's
+command that follows an outer one within two cycles takes a path 2 cycles
+longer, and a primitive that starts on the direct path leaves up to 3 W
+cycles empty where it changes to the longer one. ``M + 5 + G`` is the
+cycles that the busiest slice needs for its own beats and to reload its
+primitive register on the direct path. ``P(v)`` is the cycles from view
+``v``'s first beat of the primitive to its first beat of the next one that
+its slice needs, since W carries the beats between its last beat and the
+next first one while the slice reloads, and the first beats of its next
+replica then wait for their vertices. ``X`` is the number of cycles by
+which the record of a later vertex can trail its first input beat.
 
 Throughput
 ~~~~~~~~~~
 
 The admission rule accepts a primitive at most every ``max(T, 2B)`` cycles,
 and the W channel carries its ``N`` beats in that time. With the input not
-the limit, the W channel carries one beat per cycle exactly when every
-primitive's ``N`` is at least ``2B`` and at least ``M + 5 + G`` and, with an
-outer view enabled, at least ``S + 6 + G``. The last term is the outer slice's restart. For example,
-views 0 and 2 with points of 16-dword vertices into buffers 0 and 1 at
-dword 1 of a line meet it exactly with 16-dword records in both buffers
-(``N = 12``, ``S = 6``), while an 8-dword record in buffer 0 (``N = 10``,
-``S = 5``) leaves at least one W cycle of every 11 empty. For triangles of
+the limit, the W channel carries one beat per cycle when every primitive's
+``N`` is at least ``2B``, at least ``M + 5 + G`` and at least ``S``, the
+outer slices' restart. For example, views 0 and 2 with points of 16-dword
+vertices into buffers 0 and 1 at dword 1 of a line meet it exactly with
+16-dword records in both buffers (``N = 12``, ``S = 12``), while an 8-dword
+record in buffer 0 (``N = 10``, ``S = 11``) leaves at least one W cycle of
+every 11 empty. Views 1 and 2 with lines of 8-dword vertices into buffers 0
+and 1 at byte offsets 4 and 20, with records of 14 and 6 dwords, give
+``N = 14`` and ``S = 14`` and run at one beat per cycle.
+
+With an outer view enabled, the inner slices take their commands on the
+longer path and restart as late as an outer slice, but ``T`` counts only
+the outer slices. Where an inner view's ``P(v)`` exceeds ``N``, the W
+channel can lose cycles that ``T`` does not count. For triangles of
 16-dword vertices into one buffer with a 16-dword record ``G`` is 0, and
 the rule holds with any two or more views. Such triangles run at:
 

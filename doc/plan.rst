@@ -282,7 +282,8 @@ primitive accepted now, set to max(``w_busy``, L) + T when a primitive is
 checked, and ``port_busy``, the store cycles still owed, which grows by 2B.
 L is the start-up latency of the primitive (14 cycles for 16-dword vertices
 with a 16-dword record and views 0 and 1 only, 17 with four views) and T its
-W cycles, at least its beats and at least the restart of its busiest slice.
+W cycles, at least its beats, the reload of its busiest slice and the
+restart of each outer slice.
 A primitive is accepted only while ``w_busy`` is at most 24 less the trail X
 of its later vertices (0 for 16-dword vertices) and ``port_busy`` is at most
 7, both read in the cycle in which its first beat would be accepted.
@@ -438,13 +439,21 @@ The counts hold only if the datapath provides these things:
   bubble on W that ``w_busy`` does not see lets the latency grow from
   primitive to primitive.
 * The primitive register, not the store port, limits a slice's restart.
-  T therefore includes the busiest slice's beats and its restart after its
-  last command of a primitive: 5 cycles for an inner slice on the direct
-  path and 7 for an outer slice, whose commands and status pass the inner
-  slice's feedthrough, or for an inner one on the delayed path. L includes
-  the input cycles until the vertices that the first beat of each view needs
-  are loaded, which records under 8 dwords need, and the 4 cycles by which an
-  outer slice starts later than an inner one.
+  A slice shows the next primitive's first vertex loaded 3 + C cycles
+  after its last command on the direct path, and 5 + C cycles for an outer
+  slice, whose commands and status pass the inner slice's feedthrough (C is
+  the beats of a vertex). T includes the busiest slice's beats and reload
+  on the direct path (M + 5 + G), and for each outer view the W beats that
+  its slice needs from its first beat of the primitive to its first beat of
+  the next: the beats through its last one, less the next primitive's beats
+  ahead of its first one, plus 4 + C and the wait for the vertices that its
+  next first beats need. That window follows the view's own replicas, so a
+  view with fewer lines than another is charged for its own. An inner slice
+  on the delayed path restarts as late as an outer one and is not counted,
+  so such a stream can lose W cycles where an inner view's window exceeds
+  its beats. L includes the input cycles until the vertices that the first
+  beat of each view needs are loaded, which records under 8 dwords need,
+  and the 4 cycles by which an outer slice starts later than an inner one.
 * Where an outer view's record shares a line with the lowest view's, that W
   beat waits for the outer slice. With one buffer, L covers an outer view
   that starts in the first or second line of a primitive, and T covers the

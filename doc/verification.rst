@@ -61,11 +61,10 @@ beyond the standard library. It covers:
   ``BRESP_COUNT`` and ``STATUS.BRESP`` that follow,
 * the register map with its field masks, read-only and write-one-to-clear
   bits and the ERROR cases of the AHB-Lite slave,
-* the admission terms ``B``, ``M``, ``G``, ``E`` and ``L`` of the interface
+* the admission terms ``B``, ``M``, ``G``, ``S`` and ``L`` of the interface
   specification and its full-rate rule (one W beat a cycle when ``N`` is at
-  least ``2B`` and at least ``M + 5 + G`` and, with an outer view enabled,
-  at least ``S + 6 + G``), which the generator asserts for every primitive
-  of a full-rate stream,
+  least ``2B``, at least ``M + 5 + G`` and at least ``S``), which the
+  generator asserts for every primitive of a full-rate stream,
 * the terms ``L``, ``T`` and ``X`` of each primitive and, from them, the
   cycles at which the admission rule lets in the first three primitives
   offered from idle (see Admission from idle).
@@ -405,9 +404,9 @@ primitive 4 and that of primitive 36. Offsets are bytes into a 32-byte line.
      - 16
 
 The last stream puts buffer 3 at dword 3 of its line, behind buffer 0. There
-a slice with an outer view needs 15 cycles to emit its replicas and restart,
-one cycle short of ``N``, so an admission charge that adds to a later
-buffer's share shows as idle cycles on W.
+each outer slice's restart ``P(v)`` is 14 cycles, two short of ``N``, while
+a charge that took each buffer's longest replica of any view would be 15,
+so a charge that adds to a later buffer's share shows as idle cycles on W.
 
 Admission from idle
 ~~~~~~~~~~~~~~~~~~~
@@ -542,6 +541,12 @@ Not checked
   and disable rules and the first primitives from idle of the ``latency``
   run, and the admission counts themselves. Elsewhere they are seen only
   through the latency and rate figures.
+* The latency of streams in which an inner view's restart ``P(v)`` exceeds
+  ``N`` with an outer view enabled. The W cycles that such a slice loses are
+  not in ``T``, and no bench run holds such a stream. Streams of this kind
+  run outside the bench while the charge was changed (22 configurations of
+  26 primitives and 15 of 150, every one with 16-dword vertices) left every
+  vertex within 24 cycles.
 * The slice ports. The slices are tested in place through the top level,
   whose merge masks each read bus with its dword enables and loads it only
   in cycles in which the scheduler expects a beat. A read bus that is not 0

@@ -466,14 +466,20 @@ module xfb_sched (
   //
   // An outer slice takes its commands and returns its status through the
   // inner slice's feedthrough, so it shows the next primitive's first vertex
-  // 5 cycles plus one a vertex beat after its last command, and the first
-  // beats of its next replica wait for the vertices that they need. W
-  // carries the rest of this primitive and the next primitive's beats ahead
-  // of the view in between, so the view's restart costs this primitive its
-  // W beats through the view's last beat, less the next primitive's beats
-  // ahead of the view's first, plus 4, the vertex beats and that wait. The
-  // next primitive's alignment is this one's plus the primitive's dwords,
-  // so each buffer's part is a table over its own alignment.
+  // loaded 5 cycles and the beats of a vertex after its last command, and
+  // the first beats of its next replica wait for the vertices that they
+  // need. W carries the rest of this primitive and the next primitive's
+  // beats ahead of the view in between, so the view's restart costs this
+  // primitive its W beats through the view's last beat, less the next
+  // primitive's beats ahead of the view's first, plus 4, the vertex beats
+  // and that wait. The next primitive's alignment is this one's plus the
+  // primitive's dwords, so each buffer's part is a table over its own
+  // alignment.
+  //
+  // An inner slice on the delayed path restarts as late but is not charged.
+  // Where its next primitive arrives after the release it loads the rows by
+  // capture a cycle sooner, and a charge for it would take full rate from
+  // such streams.
   logic [3:2]               outer_on;
   logic [3:2][1:0]          outer_rank;
   logic [3:0][3:2][7:0]     rank_dwords;
