@@ -1,0 +1,80 @@
+Outer slices' restart charge and the gather width of 8
+======================================================
+
+The admission mend of the earlier design fixes charged an outer slice's
+restart as ``S + 6 + G``, where ``S`` added, over the buffers, the most
+lines that any view's replica covered. The sum can exceed what any one
+slice covers, and the constant 6 holds only for 16-dword vertices, so
+streams that met the earlier full-rate rule (``N >= 2B``,
+``N >= M + 5 + G``) and ran at one W beat a cycle before that mend lost a
+cycle a primitive after it. Views 1 and 2 into buffers 0 and 1 at byte
+offsets 4 and 20 with records of 14 and 6 dwords and lines of 8-dword
+vertices give ``S = 8`` while each slice has 7 lines a primitive.
+
+The charge now follows each outer view's own window: the W beats through
+the view's last beat, less the next primitive's beats ahead of its first
+beat, plus ``4 + C`` and the vertex wait ``H`` of its next replica
+(``P(v)`` in the interface specification, section Admission). The
+scheduler keeps it as a table over each buffer's alignment, two register
+stages from the configuration, and the model computes the same. The
+one-buffer term ``K + 6 + G`` was a worst-case bound of the same restart
+and went with it. The same change fixed the gather width at 8: the pacing
+for narrower gathers, its terms and the ``gather4`` build left the RTL, the
+model, the Makefile and the documents.
+
+Streams run outside the bench
+-----------------------------
+
+A copy of the testbench, built with the RTL before the first admission
+mend (``cb7a428``), before this change (``cb198bc``), after it, and with
+the admission removed, ran streams of 26 primitives back to back with AXI
+always ready. The configurations were drawn at random from those whose
+every primitive meets the earlier rule, most with an outer view.
+
+=====================================================  ==============  ==============  ==========
+Streams (4,200 in all), full rate on each RTL          Before mend     Before change   Now
+=====================================================  ==============  ==============  ==========
+full rate on both earlier RTLs (3,524)                 3,524           3,524           3,524
+full rate before the mend only (270)                   270             0               262
+full rate with the admission removed only (7)          0               0               6
+worst vertex latency over every stream (cycles)        24              24              24
+=====================================================  ==============  ==============  ==========
+
+The admission charge of the RTL equalled the model's for every primitive
+of these streams, of 900 one-buffer streams of 1- to 6-dword records, of
+900 unrestricted ones and of 15 streams of 150 primitives.
+
+The three streams of the report that found the fault:
+
+=====================================================  ==============  ==========
+Stream                                                 Before change   Now
+=====================================================  ==============  ==========
+views 0x6, buffers 0x3, 14/6 dwords, lines, 8-dword    448 W in 480    448 in 448
+views 0x6, buffers 0x3, 16/12 dwords, points, 8-dword  352 W in 383    352 in 352
+views 0x7, buffers 0x9, 4/3 dwords at byte 28, tri.    432 W in 445    432 in 432
+=====================================================  ==============  ==========
+
+What still misses
+-----------------
+
+Nine streams ran at full rate only before the first mend. One does now;
+the other eight lose 4 to 18 W cycles in 18 primitives, as they do with the
+admission removed. All have 16-dword vertices. In them an inner slice on
+the delayed path, or an outer one in alternate primitives, restarts one
+cycle later than ``N`` allows when its next primitive is already in the
+store. The earliest RTL admitted later, so the rows arrived after the
+release and were captured a cycle sooner. A fixed charge cannot follow
+that, and the inner slices are not charged. In 22 of the streams an inner
+view's ``P(v)`` exceeds ``N``, and they lose cycles that ``T`` does not
+count. Their vertices still left within 24 cycles, also over 150
+primitives, but no bench run holds such a stream.
+
+Runs of the tree
+----------------
+
+``make model``: MODEL PASS. ``make sim THREADS=4``: 12 of 12 pass
+(``tri4_cycles`` 24, ``tri2_cycles`` 12, ``tri1_cycles`` 12,
+``tri2_views23_cycles`` 12, ``latency_cycles`` 24, power window 2,976 W
+beats in 2,976 cycles). ``make sim-latency-views03``: 24, pass.
+``make sim-credit-wait``: pass. ``make sim-latency-sweep THREADS=4``: 3,600
+configurations, worst 24, none over. The top is not laid out with this RTL.
