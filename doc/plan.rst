@@ -98,18 +98,11 @@ Every macro and special cell sits behind a wrapper: ``xfb_sram_256x64``,
 ``xfb_sram_64x256``, ``xfb_clock_gate`` (an ASAP7 ICG with its test enable on
 ``scan_en``), ``xfb_sync`` and ``xfb_reset_sync``.
 
-``GATHER_DWORDS`` sets the gather width. It is planned at 8 dwords a cycle,
-set at the first synthesis within 4 to 8 in the package ``xfb_pkg``, which
-the top's scheduler reads as well, and never overridden at instantiation.
-Below 8 the gather takes two cycles a beat, so the scheduler sends each
-slice at most one command every second cycle, and a command to another
-slice may go in between. The replicas still leave in API order, one view's
-replica from one slice, so consecutive lines of a replica wait for the same
-slice: a four-view triangle of 16-dword vertices takes 44 cycles, and no
-stream reaches one W beat a cycle (at most two beats in three cycles).
-The requirements' full rate at 4 dwords with four views is not met; it
-would need slices that gather different views at once and staging written
-out of order.
+``GATHER_DWORDS`` sets the gather width. It is 8 dwords a cycle, set in the
+package ``xfb_pkg`` and never overridden at instantiation, and any other
+value stops elaboration of ``xfb_gather``. A slice therefore gathers one
+beat a cycle and takes a command in every cycle, which the scheduler's
+command timing and admission terms assume.
 
 Pipeline and latency
 --------------------
@@ -128,8 +121,7 @@ drives them on W.
 
 The table follows the first beat of a vertex for view 0 from the cycle in
 which it is accepted (cycle 0), with no wait anywhere, as the bench's
-``latency`` run shows it for the first triangle of a stream. The cycles are
-the same at every gather width.
+``latency`` run shows it for the first triangle of a stream.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +282,8 @@ primitive accepted now, set to max(``w_busy``, L) + T when a primitive is
 checked, and ``port_busy``, the store cycles still owed, which grows by 2B.
 L is the start-up latency of the primitive (14 cycles for 16-dword vertices
 with a 16-dword record and views 0 and 1 only, 17 with four views) and T its
-W cycles, at least its beats and at least the restart of its busiest slice.
+W cycles, at least its beats, the reload of its busiest slice and the
+restart of each outer slice.
 A primitive is accepted only while ``w_busy`` is at most 24 less the trail X
 of its later vertices (0 for 16-dword vertices) and ``port_busy`` is at most
 7, both read in the cycle in which its first beat would be accepted.
@@ -300,8 +293,8 @@ the store backlog that a new primitive finds. A new primitive's first beat
 needs 7 cycles to reach the store (three registers and the multiply-add), so
 with at most 7 store cycles owed it finds the port free. The streams below
 are phases of the bench's ``latency`` run, with 16-dword vertices, one
-buffer at a line-aligned offset, the input offering a beat in every cycle
-and ``GATHER_DWORDS`` at 8. Each starts from idle. A triangle's ``w_busy``
+buffer at a line-aligned offset and the input offering a beat in every
+cycle. Each starts from idle. A triangle's ``w_busy``
 and ``port_busy`` are the counts of the cycle in which its first beat is
 accepted, and its latency runs from that cycle to its first view-0 W beat.
 
@@ -446,13 +439,21 @@ The counts hold only if the datapath provides these things:
   bubble on W that ``w_busy`` does not see lets the latency grow from
   primitive to primitive.
 * The primitive register, not the store port, limits a slice's restart.
-  T therefore includes the busiest slice's beats and its restart after its
-  last command of a primitive: 5 cycles for an inner slice on the direct
-  path and 7 for an outer slice, whose commands and status pass the inner
-  slice's feedthrough, or for an inner one on the delayed path. L includes
-  the input cycles until the vertices that the first beat of each view needs
-  are loaded, which records under 8 dwords need, and the 4 cycles by which an
-  outer slice starts later than an inner one.
+  A slice shows the next primitive's first vertex loaded 3 + C cycles
+  after its last command on the direct path, and 5 + C cycles for an outer
+  slice, whose commands and status pass the inner slice's feedthrough (C is
+  the beats of a vertex). T includes the busiest slice's beats and reload
+  on the direct path (M + 5 + G), and for each outer view the W beats that
+  its slice needs from its first beat of the primitive to its first beat of
+  the next: the beats through its last one, less the next primitive's beats
+  ahead of its first one, plus 4 + C and the wait for the vertices that its
+  next first beats need. That window follows the view's own replicas, so a
+  view with fewer lines than another is charged for its own. An inner slice
+  on the delayed path restarts as late as an outer one and is not counted,
+  so such a stream can lose W cycles where an inner view's window exceeds
+  its beats. L includes the input cycles until the vertices that the first
+  beat of each view needs are loaded, which records under 8 dwords need,
+  and the 4 cycles by which an outer slice starts later than an inner one.
 * Where an outer view's record shares a line with the lowest view's, that W
   beat waits for the outer slice. With one buffer, L covers an outer view
   that starts in the first or second line of a primitive, and T covers the
@@ -473,14 +474,6 @@ runs the part of that set with records of 1 to 4 dwords and of a whole
 vertex. The latency guarantee also assumes that the geometry engine offers a
 primitive's beats back to back (interface specification, section
 "Latency").
-
-With ``GATHER_DWORDS`` below 8 the counts take each primitive's command
-cycles as the interface specification's Admission section gives them. Over
-the same one-buffer set, 86 configurations leave in 25 cycles,
-and a lone primitive from idle already does: with view 2 or 3 as the lowest
-view, three 8-dword vertices and a record of 13 dwords or more in the first
-buffer, the third vertex's record leaves in beat 4 of the replica, 8 cycles
-after the first beat.
 
 Memories
 --------

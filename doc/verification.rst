@@ -61,11 +61,10 @@ beyond the standard library. It covers:
   ``BRESP_COUNT`` and ``STATUS.BRESP`` that follow,
 * the register map with its field masks, read-only and write-one-to-clear
   bits and the ERROR cases of the AHB-Lite slave,
-* the admission terms ``B``, ``M``, ``G``, ``E`` and ``L`` of the interface
+* the admission terms ``B``, ``M``, ``G``, ``S`` and ``L`` of the interface
   specification and its full-rate rule (one W beat a cycle when ``N`` is at
-  least ``2B`` and at least ``M + 5 + G`` and, with an outer view enabled,
-  at least ``S + 6 + G``), which the generator asserts for every primitive
-  of a full-rate stream,
+  least ``2B``, at least ``M + 5 + G`` and at least ``S``), which the
+  generator asserts for every primitive of a full-rate stream,
 * the terms ``L``, ``T`` and ``X`` of each primitive and, from them, the
   cycles at which the admission rule lets in the first three primitives
   offered from idle (see Admission from idle).
@@ -405,9 +404,9 @@ primitive 4 and that of primitive 36. Offsets are bytes into a 32-byte line.
      - 16
 
 The last stream puts buffer 3 at dword 3 of its line, behind buffer 0. There
-a slice with an outer view needs 15 cycles to emit its replicas and restart,
-one cycle short of ``N``, so an admission charge that adds to a later
-buffer's share shows as idle cycles on W.
+each outer slice's restart ``P(v)`` is 14 cycles, two short of ``N``, while
+a charge that took each buffer's longest replica of any view would be 15,
+so a charge that adds to a later buffer's share shows as idle cycles on W.
 
 Admission from idle
 ~~~~~~~~~~~~~~~~~~~
@@ -461,10 +460,10 @@ times its triangles.
 Runs outside the bench list
 ---------------------------
 
-Five more uses of the testbench are kept out of the bench list, which holds
+Four more uses of the testbench are kept out of the bench list, which holds
 the sign-off's limit of twelve runs. Continuous integration runs
-``make sim-latency-sweep``, ``sim-gather4``, ``sim-latency-views03`` and
-``sim-credit-wait`` beside the sign-off's function checks.
+``make sim-latency-sweep``, ``sim-latency-views03`` and ``sim-credit-wait``
+beside the sign-off's function checks.
 
 The latency sweep runs every view set at every line alignment (dword 0 to
 7 of the first buffer's offset) with records of 1 to 4 dwords and one whole
@@ -478,18 +477,6 @@ each of which prints every configuration over 24 cycles and
 ``make sim-latency-sweep`` runs the six on ``THREADS`` at a time, prints the
 worst figure over all with its configuration, and fails when a run fails or
 the figure is over 24.
-
-``make sim-gather4`` builds the testbench with the slices' gather width at 4
-dwords (``+define+XFB_GATHER_DWORDS=4``) into ``build/sim_gather4`` and runs
-``+test=gather4`` and ``+test=workload`` on it. The ``gather4`` run holds one
-view into one buffer of 16-dword records with 16-dword triangles, two and
-four views, outer views alone, records of 3, 5, 7, 9 and 12 dwords at odd
-alignments, points and lines of 8-dword vertices, the viewport index and all
-four buffers at once. The testbench takes the width from the same define,
-and below 8 dwords it checks every AW and W transfer, the memory image and the
-registers, but prints the rates, latency and power window without judging
-them: below 8 dwords the W channel does not run at the full-rate rule's
-rate (interface specification, section "Throughput").
 
 ``+test=latency_views03`` measures the one configuration known to miss the
 latency bound: views 0 and 3 into one buffer of a 1-dword record, for
@@ -554,6 +541,12 @@ Not checked
   and disable rules and the first primitives from idle of the ``latency``
   run, and the admission counts themselves. Elsewhere they are seen only
   through the latency and rate figures.
+* The latency of streams in which an inner view's restart ``P(v)`` exceeds
+  ``N`` with an outer view enabled. The W cycles that such a slice loses are
+  not in ``T``, and no bench run holds such a stream. Streams of this kind
+  run outside the bench while the charge was changed (22 configurations of
+  26 primitives and 15 of 150, every one with 16-dword vertices) left every
+  vertex within 24 cycles.
 * The slice ports. The slices are tested in place through the top level,
   whose merge masks each read bus with its dword enables and loads it only
   in cycles in which the scheduler expects a beat. A read bus that is not 0
@@ -569,10 +562,6 @@ Not checked
   its valid is 0.
 * A random start state other than Verilator's random initial values in the
   ``reset_both`` run.
-* The rates, the latency and the power window at a gather width below 8
-  dwords. Only the transfers are checked there. The requirements' full rate
-  at 4 dwords with four views is not met (design plan, section "Units"; open
-  item ``gather4_full_rate``), so no run judges it.
 * The latency of other record sizes at every alignment and view set, and of
   several buffers at once, beyond the ``latency`` and ``buffers`` runs. The
   sweep enables one buffer at a time.
