@@ -229,7 +229,7 @@ Runs
    * - ``+test=throughput``
      - 40 triangles of 16-dword vertices into one buffer with a 16-dword
        record, with four, two and one views, input offered in every cycle and
-       AXI always ready. Then six full-rate streams of 40 primitives (see
+       AXI always ready. Then nine full-rate streams of 40 primitives (see
        below), each of which must carry a W beat in every cycle from its
        fifth primitive to its fourth from last.
      - DR-3, DR-6, DR-16
@@ -403,11 +403,41 @@ primitive 4 and that of primitive 36. Offsets are bytes into a 32-byte line.
      - 0, 12
      - triangles of 16-dword vertices
      - 16
+   * - 0x6
+     - 0, 1
+     - 14, 6
+     - 4, 20
+     - lines of 8-dword vertices
+     - 14
+   * - 0x6
+     - 0, 1
+     - 16, 12
+     - 4, 20
+     - points of 8-dword vertices
+     - 11
+   * - 0x7
+     - 0, 3
+     - 4, 3
+     - 28, 28
+     - triangles of 8-dword vertices
+     - 13 or 14
 
-The last stream puts buffer 3 at dword 3 of its line, behind buffer 0. There
+The sixth stream puts buffer 3 at dword 3 of its line, behind buffer 0. There
 a slice with an outer view needs 15 cycles to emit its replicas and restart,
 one cycle short of ``N``, so an admission charge that adds to a later
 buffer's share shows as idle cycles on W.
+
+In the last three streams ``S`` counts more lines than the outer view's
+replicas cover. In the first, view 2's replica covers 5 lines of buffer 0
+and view 1's covers 3 lines of buffer 1, so ``S`` is 8, while each view
+covers 7 lines a primitive. In the second, inner view 1 covers 6 lines and
+outer view 2 covers 5. In the third, every second primitive has an ``N`` of
+13, and there view 1 covers 5 lines and view 2 covers 4. For these three
+streams the generator asserts that every primitive's ``N`` is at least
+``2B`` and at least ``M + 5 + G``, and that ``S + 6 + G`` is above ``N`` in
+at least one primitive. An admission charge of ``S + 6 + G`` therefore shows
+as idle cycles on W. Every vertex of these streams is also held to the
+24-cycle latency.
 
 Admission from idle
 ~~~~~~~~~~~~~~~~~~~

@@ -535,6 +535,29 @@ def full_rate_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=
     run.end()
 
 
+def restart_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=40):
+    """A stream of count primitives with an outer view, each with N of at least 2B and M + 5 + G, in which
+    S + 6 + G is above N for some primitive."""
+    run.begin(tag=TAG_FULL_RATE)
+    run.configure(views, buffers, verts=verts, vtx16=vtx16, layouts=layouts, maps=[identity_map()] * 4,
+                  bases=[0x0200000000 + b * 0x40000 for b in range(4)], sizes=[0x40000] * 4, offsets=offsets,
+                  view_offsets=run.view_offsets())
+    run.enable()
+    terms = run.model.admission_terms()
+    assert any(view >= 2 for view in run.model.views())
+    info = run.primitives(count)
+    primitives = [item for item in info if item["prim_first"]]
+    assert len(primitives) == count
+    for item in primitives:
+        assert item["w_beats"] >= 2 * terms["B"] and item["w_beats"] >= terms["M"] + 5 + terms["G"], (hex(views), item)
+    assert any(item["w_beats"] < item["view_beats"] + 6 + terms["G"] for item in primitives), hex(views)
+    run.post()
+    run.poll_idle()
+    run.disable()
+    run.check_registers()
+    run.end()
+
+
 def gen_throughput():
     run = Run("throughput", 202)
     for views in (0xF, 0x3, 0x1):
@@ -552,6 +575,12 @@ def gen_throughput():
 
     # Views 0 and 2 into two buffers, where the outer slice's restart takes exactly N cycles
     full_rate_stream(run, 0x5, 0x3, [16, 16, 1, 1], [4, 4, 0, 0], 1, 1)
+
+    # Views 1 and 2 into buffers 0 and 1, and views 0 to 2 into buffers 0 and 3, where S counts more lines
+    # than the outer view's replicas cover
+    restart_stream(run, 0x6, 0x3, [14, 6, 1, 1], [4, 20, 0, 0], 2, 0)
+    restart_stream(run, 0x6, 0x3, [16, 12, 1, 1], [4, 20, 0, 0], 1, 0)
+    restart_stream(run, 0x7, 0x9, [4, 1, 1, 3], [28, 0, 0, 28], 3, 0)
     return run
 
 
