@@ -17,6 +17,7 @@ BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',
 .PHONY: check-scan-slice check-scan-top check-scan-bad check-xprop check-xprop-bad
 .PHONY: check-slvt check-slvt-bad check-ir-clock check-ir-clock-bad ir-maps
 .PHONY: check-flat-timing check-flat-timing-bad report-clocks prove-unreachable prove-unreachable-bad
+.PHONY: check-gather-width check-gather-width-bad
 
 all: model sim
 
@@ -128,6 +129,58 @@ sim-gather4: $(BUILD)/sim_gather4/Vxfb_tb
 	done; \
 	echo "sim: $$fail of $(words $(GATHER4_RUNS)) runs failed at a gather width of 4"; \
 	test $$fail -eq 0
+
+# Elaboration of the slice at gather widths of 4 and 8 dwords, in Verilator
+# and in the synthesis reader. Width 4 must stop on the gather's own error
+# and 8 must elaborate. GATHER_RTL names the gather that is checked.
+# Verilator's -Wno-fatal would let an elaboration $error through as a
+# warning, so USERERROR is made an error.
+GATHER_RTL ?= rtl/xfb_gather.sv
+GATHER_WIDTH_DIR := $(BUILD)/gather_width
+GATHER_REFUSAL := xfb_gather: GATHER_DWORDS is 4, and only 8 is supported
+SLICE_RTL = $(patsubst rtl/xfb_gather.sv,$(GATHER_RTL),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/xfb_slice.json'))['files']))"))
+
+check-gather-width:
+	@mkdir -p $(GATHER_WIDTH_DIR); \
+	fail=0; \
+	for width in 4 8; do \
+	  for tool in verilator yosys; do \
+	    log=$(GATHER_WIDTH_DIR)/$${tool}_$$width.log; \
+	    echo "check-gather-width: elaborating xfb_slice with GATHER_DWORDS $$width in $$tool"; \
+	    if [ $$tool = verilator ]; then \
+	      verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR --top-module xfb_slice \
+	        -GGATHER_DWORDS=$$width rtl/models/fakeram_256x64.v $(KIT_SEQ) $(SLICE_RTL) > $$log 2>&1; \
+	    else \
+	      yosys -p "read_slang --top xfb_slice -G GATHER_DWORDS=$$width --single-unit --ignore-timing \
+	        --unroll-limit 100000 tests/cases/formal/icg_model.sv rtl/models/fakeram_256x64.v $(SLICE_RTL)" > $$log 2>&1; \
+	    fi; \
+	    status=$$?; \
+	    if [ $$width = 8 ] && [ $$status -eq 0 ]; then \
+	      echo "check-gather-width: $$tool elaborates width 8"; \
+	    elif [ $$width = 4 ] && [ $$status -ne 0 ] && grep -qF '$(GATHER_REFUSAL)' $$log; then \
+	      echo "check-gather-width: $$tool refuses width 4 with the gather's error"; \
+	    else \
+	      fail=$$((fail+1)); \
+	      echo "check-gather-width: FAIL $$tool at width $$width, status $$status, see $$log"; \
+	      grep -m 3 -E '%Error|error:|ERROR:' $$log; \
+	    fi; \
+	  done; \
+	done; \
+	echo "check-gather-width: $$fail of 4 elaborations failed"; \
+	test $$fail -eq 0
+
+# The same check on the gather with its width check taken out, which must fail
+check-gather-width-bad:
+	@mkdir -p $(GATHER_WIDTH_DIR)/bad
+	sed '/g_width_check/,/^  end/d' rtl/xfb_gather.sv > $(GATHER_WIDTH_DIR)/bad/xfb_gather.sv
+	@! cmp -s rtl/xfb_gather.sv $(GATHER_WIDTH_DIR)/bad/xfb_gather.sv || { echo "check-gather-width-bad: the width check was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory check-gather-width GATHER_RTL=$(GATHER_WIDTH_DIR)/bad/xfb_gather.sv \
+	    GATHER_WIDTH_DIR=$(GATHER_WIDTH_DIR)/bad > $(GATHER_WIDTH_DIR)/bad/check.log 2>&1; then \
+	  cat $(GATHER_WIDTH_DIR)/bad/check.log; echo "check-gather-width-bad: the check passed a gather without its width check"; exit 1; \
+	fi; \
+	grep -E 'FAIL|failed' $(GATHER_WIDTH_DIR)/bad/check.log; \
+	test $$(grep -c '^check-gather-width: FAIL .* at width 4' $(GATHER_WIDTH_DIR)/bad/check.log) -eq 2 && \
+	  ! grep -q '^check-gather-width: FAIL .* at width 8' $(GATHER_WIDTH_DIR)/bad/check.log
 
 # Sign-off of the function checks on the RTL
 signoff-rtl:

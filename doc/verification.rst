@@ -575,6 +575,18 @@ vertex latencies for seeds 1 to 8, with the merge change of DR-18:
 Every transfer of these runs matched the model (``make sim-latency-idle``
 with ``IDLE_SEEDS="1 2 3 4 5 6 7 8"``).
 
+Gather width
+------------
+
+``make check-gather-width`` elaborates the slice with ``GATHER_DWORDS`` at 4
+and at 8, in Verilator (``--lint-only``) and in the synthesis reader
+(Yosys ``read_slang``). It passes only if both refuse 4 with the gather's
+own error message and both elaborate 8. Verilator reports an elaboration
+``$error`` as a warning under ``-Wno-fatal``, so the check makes that
+warning an error. ``make check-gather-width-bad`` runs the same check on a
+copy of the gather without its width check and passes only if the check
+fails at width 4 in both tools and at no other point.
+
 Not checked
 -----------
 

@@ -98,6 +98,7 @@ killing run or a proof.
 | `make sim-latency-views03` | runs the bench's latency run for views 0 and 3 into one buffer of a 1-dword record, which fails over 24 cycles |
 | `make sim-credit-wait` | runs the bench's run that holds the input idle inside primitives until the outer slices run out of input credits |
 | `make sim-latency-idle` | prints the latency with idle cycles inside primitives (`IDLE_PERCENT`, `IDLE_SEEDS`) |
+| `make check-gather-width` | elaborates the slice with a gather width of 4 and of 8 in Verilator and Yosys, and fails unless both refuse 4 with the gather's error and elaborate 8 (`check-gather-width-bad` shows it failing on a gather without its width check) |
 | `make prove-unreachable` | proves that the logic of the mutants that no run sees stays unseen at the ports, and that the staging SRAMs get the same requests and written data as with one shared write bus (`prove-unreachable-bad` shows each proof failing on a bad input) |
 | `make synth` | synthesizes both levels |
 | `make place` | takes both levels through placement |
