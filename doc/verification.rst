@@ -228,7 +228,7 @@ Runs
    * - ``+test=throughput``
      - 40 triangles of 16-dword vertices into one buffer with a 16-dword
        record, with four, two and one views, input offered in every cycle and
-       AXI always ready. Then six full-rate streams of 40 primitives (see
+       AXI always ready. Then nine full-rate streams of 40 primitives (see
        below), each of which must carry a W beat in every cycle from its
        fifth primitive to its fourth from last.
      - DR-3, DR-6, DR-16
@@ -402,11 +402,42 @@ primitive 4 and that of primitive 36. Offsets are bytes into a 32-byte line.
      - 0, 12
      - triangles of 16-dword vertices
      - 16
+   * - 0x6
+     - 0, 1
+     - 14, 6
+     - 4, 20
+     - lines of 8-dword vertices
+     - 14
+   * - 0x6
+     - 0, 1
+     - 16, 12
+     - 4, 20
+     - points of 8-dword vertices
+     - 11
+   * - 0x7
+     - 0, 3
+     - 4, 3
+     - 28, 28
+     - triangles of 8-dword vertices
+     - 13 or 14
 
-The last stream puts buffer 3 at dword 3 of its line, behind buffer 0. There
+The sixth stream puts buffer 3 at dword 3 of its line, behind buffer 0. There
 each outer slice's restart ``P(v)`` is 14 cycles, two short of ``N``, while
 a charge that took each buffer's longest replica of any view would be 15,
 so a charge that adds to a later buffer's share shows as idle cycles on W.
+
+In the last three streams a charge that added, over the buffers, the most
+lines that any view's replica covers would exceed what any outer slice
+needs. In the first, view 2's replica covers 5 lines of buffer 0 and view
+1's covers 3 lines of buffer 1, so that sum is 8, while each view covers 7
+lines a primitive. In the second, inner view 1 covers 6 lines and outer
+view 2 covers 5. In the third, every second primitive has an ``N`` of 13,
+and there view 1 covers 5 lines and view 2 covers 4. For these three
+streams the generator asserts that every primitive's ``N`` is at least
+``2B`` and at least ``M + 5 + G``, and that the summed charge plus 6 and
+``G`` is above ``N`` in at least one primitive, so such a charge shows as
+idle cycles on W. Every vertex of these streams is also held to the
+24-cycle latency.
 
 Admission from idle
 ~~~~~~~~~~~~~~~~~~~
@@ -531,6 +562,18 @@ vertex latencies for seeds 1 to 8, with the merge change of DR-18:
 
 Every transfer of these runs matched the model (``make sim-latency-idle``
 with ``IDLE_SEEDS="1 2 3 4 5 6 7 8"``).
+
+Gather width
+------------
+
+``make check-gather-width`` elaborates the slice with ``GATHER_DWORDS`` at 4
+and at 8, in Verilator (``--lint-only``) and in the synthesis reader
+(Yosys ``read_slang``). It passes only if both refuse 4 with the gather's
+own error message and both elaborate 8. Verilator reports an elaboration
+``$error`` as a warning under ``-Wno-fatal``, so the check makes that
+warning an error. ``make check-gather-width-bad`` runs the same check on a
+copy of the gather without its width check and passes only if the check
+fails at width 4 in both tools and at no other point.
 
 Not checked
 -----------
