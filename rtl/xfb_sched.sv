@@ -491,8 +491,12 @@ module xfb_sched (
     outer_on      <= cfg_view_en[3:2];
     outer_rank[2] <= 2'(cfg_view_en[0]) + 2'(cfg_view_en[1]);
     outer_rank[3] <= 2'(cfg_view_en[0]) + 2'(cfg_view_en[1]) + 2'(cfg_view_en[2]);
-    for (int b = 0; b < 4; b++) begin
-      for (int v = 2; v < 4; v++) begin
+  end
+
+  // Place each outer view's replica behind the views ahead of it
+  for (genvar b = 0; b < 4; b++) begin : g_rank
+    for (genvar v = 2; v < 4; v++) begin : g_view
+      always_ff @(posedge clk) begin
         rank_dwords[b][v] <= 8'(outer_rank[v] * replica_dwords[b]);
       end
     end
