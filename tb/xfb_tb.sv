@@ -59,16 +59,6 @@ module xfb_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
 
-  // Rates and latency are judged only at the planned gather width. At 4
-  // dwords the emission rate halves, so such a build is checked for its
-  // transfers alone. The width comes from the build's define rather than
-  // from xfb_pkg, because a netlist has no package.
-`ifdef XFB_GATHER_DWORDS
-  localparam bit JUDGE_TIMING = `XFB_GATHER_DWORDS >= 8;
-`else
-  localparam bit JUDGE_TIMING = 1'b1;
-`endif
-
   // Ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -853,7 +843,7 @@ module xfb_tb;
       full_rate = output_beats >= store;
     end
     // The bound holds only for primitives offered in consecutive cycles
-    if (judge && JUDGE_TIMING && worst > LATENCY_LIMIT && in_inner_gap == 0)
+    if (judge && worst > LATENCY_LIMIT && in_inner_gap == 0)
       complain($sformatf("phase %0d: vertex latency %0d cycles, limit %0d", phase, worst, LATENCY_LIMIT));
   endtask
 
@@ -1195,7 +1185,7 @@ module xfb_tb;
              beats, cycles, first, last, real'(cycles) / real'(last - first));
     if (field(phase, 16) == 1)
       tri2_views23 = real'(cycles) / real'(last - first);
-    if (JUDGE_TIMING && cycles != beats)
+    if (cycles != beats)
       complain($sformatf("phase %0d: %0d W beats in %0d cycles, full rate is a beat every cycle", phase, beats,
                          cycles));
   endtask
@@ -1343,7 +1333,7 @@ module xfb_tb;
             bound = {bound, " or later"};
           seen = $sformatf("%s, %0d", seen, offset);
           rule = {rule, ", ", bound};
-          if (JUDGE_TIMING && in_inner_gap == 0 && (exact ? offset != expected : offset < expected))
+          if (in_inner_gap == 0 && (exact ? offset != expected : offset < expected))
             complain($sformatf("phase %0d: primitive %0d accepted %0d cycles after the first, the admission rule gives %s",
                                phase, found, offset, bound));
         end
@@ -1391,7 +1381,7 @@ module xfb_tb;
       else
         $display("  phase %0d: %0.2f cycles a primitive (store limit %0.2f), worst vertex latency %0d", phase,
                  per_primitive, expected, worst);
-      if (JUDGE_TIMING && full_rate && per_primitive > expected + 0.01 &&
+      if (full_rate && per_primitive > expected + 0.01 &&
           (field(phase, 15) == TAG_RATE || field(phase, 15) == TAG_WORKLOAD))
         complain($sformatf("phase %0d: %0.2f cycles a primitive, full rate is %0.2f", phase, per_primitive,
                            expected));
@@ -1508,8 +1498,6 @@ module xfb_tb;
     progress_cycle = 0;
     $display("test %s, seed %0d, clk period %0.3f ns, %0d%% idle inside primitives", test_name, seed, period_ns,
              in_inner_gap);
-    if (!JUDGE_TIMING)
-      $display("gather width below 8 dwords: rates, latency and power window are printed, not judged");
     load_vectors();
     ahb_mix = test_name == "sideband";
 
@@ -1547,7 +1535,7 @@ module xfb_tb;
       print_figure("tri2_cycles", tri_cycles[2]);
       print_figure("tri1_cycles", tri_cycles[1]);
       print_figure("tri2_views23_cycles", tri2_views23);
-      if (JUDGE_TIMING && (tri_cycles[4] > 24.0 || tri_cycles[2] > 12.0 || tri_cycles[1] > 12.0))
+      if (tri_cycles[4] > 24.0 || tri_cycles[2] > 12.0 || tri_cycles[1] > 12.0)
         complain("a triangle rate is over its limit");
     end
     if (test_name == "latency" || test_name == "latency_views03") begin
@@ -1556,14 +1544,14 @@ module xfb_tb;
       if (in_inner_gap != 0)
         figure = {test_name, "_idle_cycles"};
       $display("FIGURE %s %0d", figure, latency_worst);
-      if (JUDGE_TIMING && latency_worst > LATENCY_LIMIT && in_inner_gap == 0)
+      if (latency_worst > LATENCY_LIMIT && in_inner_gap == 0)
         complain($sformatf("%s_cycles over its limit", test_name));
     end
     if (sweep_count != 0) begin
       $display("sweep: %0d configurations, %0d over %0d cycles, worst %0d cycles with %s", sweep_count, sweep_over,
                LATENCY_LIMIT, sweep_worst, sweep_worst_case);
       $display("FIGURE latency_sweep_cycles %0d", sweep_worst);
-      if (JUDGE_TIMING && sweep_over != 0)
+      if (sweep_over != 0)
         complain($sformatf("%0d of %0d sweep configurations over the latency limit", sweep_over, sweep_count));
     end
 
@@ -1583,7 +1571,7 @@ module xfb_tb;
       $display("FIGURE workload_window_cycles %0d", cycles);
       if (window_triangles < 32)
         complain($sformatf("power window holds %0d triangles", window_triangles));
-      else if (JUDGE_TIMING && (beats != cycles || cycles != 24 * window_triangles))
+      else if (beats != cycles || cycles != 24 * window_triangles)
         complain($sformatf("power window: %0d W beats in %0d cycles for %0d triangles, expected %0d in %0d", beats,
                            cycles, window_triangles, 24 * window_triangles, 24 * window_triangles));
     end

@@ -51,8 +51,8 @@ proc xfb_eco_hold {} {
     }
   }
 
-  global_route -start_incremental
   set nets [dict create]
+  set links {}
   set inserted {}
   set index 0
   foreach {name slack} $ends {
@@ -95,9 +95,11 @@ proc xfb_eco_hold {} {
       puts [format "eco_hold: %s at %.1f ps, setup slack %.1f ps with a cell (driver %s ps), left" $name $slack $after $driver_after]
       continue
     }
+    set end_term [sta::sta_to_db_pin [get_pins $name]]
+    set new_net [$end_term getNet]
     dict set nets [$old_net getName] $old_net
-    set db_net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    dict set nets [$db_net getName] $db_net
+    dict set nets [$new_net getName] $new_net
+    lappend links [list $end_term $old_net $new_net [[sta::sta_to_db_pin [get_pins -of_objects $buffer -filter "direction==input"]] getInst]]
     lappend inserted $buffer_name
     puts [format "eco_hold: %s at %.1f ps, setup slack %.1f ps, %s added, %.1f ps after" $name $slack $before $buffer_name \
       [get_property [get_pins $name] slack_min]]
@@ -110,11 +112,38 @@ proc xfb_eco_hold {} {
   check_placement -verbose
   global_connect
 
+  # Give each split net guides over its new pins
+  # The old net's guides held the endpoint, and the cell stands beside it,
+  # so every guide that meets the endpoint is widened over the cell's pins
+  # for the old net and copied, widened, to the new one. An incremental
+  # global route in this session stopped on a floating-point exception.
+  foreach link $links {
+    lassign $link end_term old_net new_net buffer
+    set end_box [$end_term getBBox]
+    foreach term [$buffer getITerms] {
+      if {[$term getNet] eq $old_net} { set in_box [$term getBBox] }
+      if {[$term getNet] eq $new_net} { set out_box [$term getBBox] }
+    }
+    set widened 0
+    foreach guide [$old_net getGuides] {
+      set box [$guide getBox]
+      if {![xfb_route_fix_in_boxes $end_box [list $box]]} continue
+      foreach {net pin_box} [list $old_net $in_box $new_net $out_box] {
+        set rect [odb::new_Rect [expr {min([$box xMin], [$pin_box xMin], [$end_box xMin])}] \
+          [expr {min([$box yMin], [$pin_box yMin], [$end_box yMin])}] \
+          [expr {max([$box xMax], [$pin_box xMax], [$end_box xMax])}] \
+          [expr {max([$box yMax], [$pin_box yMax], [$end_box yMax])}]]
+        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect [$guide isCongested]
+      }
+      incr widened
+    }
+    if {!$widened} { error "eco_hold: no guide of [$old_net getName] meets [xfb_route_fix_pin_name $end_term]" }
+  }
+
   # Route the touched nets again
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
   set report $::env(REPORTS_DIR)/5_route_drc_eco_hold.rpt
   xfb_route_fix_detail $report 20
   set left [llength [xfb_route_fix_markers $report]]
