@@ -336,7 +336,9 @@ the admission counts charge a primitive's W beats at its room check, before
 its late beats arrive. Size the geometry engine's primitive-order FIFO from
 the figures below, measured by the bench's ``latency`` run with the input
 held idle before each beat but the first of a primitive
-(``make sim-latency-idle``, 8 seeds each).
+(``make sim-latency-idle``, 8 seeds each). The 10% row also covers
+16-dword triangles into views 0x8, 0xC or 0xD with a short record in
+buffer 1, which reach 26 cycles there.
 
 .. list-table::
    :header-rows: 1

@@ -539,7 +539,8 @@ run with it for the seeds in ``IDLE_SEEDS`` (1 to 5 by default) at
 ``IDLE_PERCENT`` (30 by default).
 
 The ``latency`` run with idle cycles inside primitives gave these worst
-vertex latencies for seeds 1 to 8, with the merge change of DR-18:
+vertex latencies for seeds 1 to 8 on the RTL with the outer slices' restart
+charge:
 
 .. list-table::
    :header-rows: 1
@@ -548,20 +549,25 @@ vertex latencies for seeds 1 to 8, with the merge change of DR-18:
      - Worst latency for each seed (cycles)
      - Worst over the seeds
    * - 10%
-     - 25, 23, 24, 24, 26, 23, 24, 23
-     - 26
+     - 24, 25, 24, 24, 24, 24, 24, 24
+     - 25
    * - 20%
-     - 24, 26, 25, 25, 28, 26, 25, 25
-     - 28
-   * - 30%
-     - 26, 30, 28, 28, 28, 27, 29, 29
+     - 26, 30, 27, 26, 25, 25, 26, 27
      - 30
+   * - 30%
+     - 27, 29, 28, 28, 29, 28, 28, 29
+     - 29
    * - 50%
-     - 37, 39, 38, 40, 34, 39, 33, 34
-     - 40
+     - 38, 34, 37, 32, 34, 35, 36, 34
+     - 38
 
 Every transfer of these runs matched the model (``make sim-latency-idle``
-with ``IDLE_SEEDS="1 2 3 4 5 6 7 8"``).
+with ``IDLE_SEEDS="1 2 3 4 5 6 7 8"``). At 10% the ``latency`` run's
+mixed stream stays at 25. Streams of 16-dword triangles into views 0x8
+or 0xC with a 2-dword record in buffer 1, or into views 0xD with a 1-dword
+record in buffer 1 alone, were found outside the bench to reach 26 there,
+so the interface specification gives 26 for that row. No bench run holds
+those streams, so the figure is not checked here.
 
 Gather width
 ------------
