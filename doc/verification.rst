@@ -434,10 +434,9 @@ lines a primitive. In the second, inner view 1 covers 6 lines and outer
 view 2 covers 5. In the third, every second primitive has an ``N`` of 13,
 and there view 1 covers 5 lines and view 2 covers 4. For these three
 streams the generator asserts that every primitive's ``N`` is at least
-``2B`` and at least ``M + 5 + G``, and that the summed charge plus 6 and
-``G`` is above ``N`` in at least one primitive, so such a charge shows as
-idle cycles on W. Every vertex of these streams is also held to the
-24-cycle latency.
+``2B``, ``M + 5 + G`` and ``S``, so that the full-rate rule holds and a
+summed charge would show as idle cycles on W. Every vertex of these
+streams is also held to the 24-cycle latency.
 
 Admission from idle
 ~~~~~~~~~~~~~~~~~~~

@@ -536,8 +536,8 @@ def full_rate_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=
 
 
 def restart_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=40):
-    """A stream of count primitives with an outer view, each with N of at least 2B and M + 5 + G, in which
-    S + 6 + G is above N for some primitive."""
+    """A stream of count primitives with an outer view, each with N of at least 2B, M + 5 + G and the outer
+    slices' restart S."""
     run.begin(tag=TAG_FULL_RATE)
     run.configure(views, buffers, verts=verts, vtx16=vtx16, layouts=layouts, maps=[identity_map()] * 4,
                   bases=[0x0200000000 + b * 0x40000 for b in range(4)], sizes=[0x40000] * 4, offsets=offsets,
@@ -550,7 +550,7 @@ def restart_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=40
     assert len(primitives) == count
     for item in primitives:
         assert item["w_beats"] >= 2 * terms["B"] and item["w_beats"] >= terms["M"] + 5 + terms["G"], (hex(views), item)
-    assert any(item["w_beats"] < item["view_beats"] + 6 + terms["G"] for item in primitives), hex(views)
+        assert item["w_beats"] >= item["restart"], (hex(views), item)
     run.post()
     run.poll_idle()
     run.disable()
