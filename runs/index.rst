@@ -745,6 +745,36 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - overflow in the center while running, as T31
      - not routed
      - the clock-tree repair started at -196.5 ps on 534 endpoints
+   * - F5
+     - slice
+     - commit cb198bc (gather width fixed at 8, hold margin 20 ps), clean clone, 10 threads
+     - global route, stopped
+     - not read
+     - not read
+     - -28.7 at the clock-tree repair (377 endpoints under 20 ps)
+     - not reached
+     - not routed
+     - margin too wide for the feedthrough registers; record "Slice F5 to F7 and top T33"
+   * - F6
+     - slice
+     - commit 519ac0c (10 ps, and 20 ps on scan links), F5's placement, 10 threads
+     - global route, stopped in extra iterations
+     - not read
+     - not read
+     - 4,235 delay cells on 4,323 scan links at the clock-tree repair
+     - extra iterations
+     - not routed
+     - a scan margin costs thousands of cells for five misses
+   * - T33
+     - top
+     - commit 97f7751 (staging held-data copy in each pin channel), on F7's clock-tree views, 4 threads
+     - global route, stopped in its second round of extra iterations
+     - -67.3 (clock-tree repair)
+     - -1,647.9 (clock-tree repair)
+     - +10.6 (clock-tree repair)
+     - 9,647 gcells (20,303 tracks) at the 15th extra iteration, 8,602 on the spine at x 190 to 300 um
+     - not routed
+     - center calmed (957 gcells at x 350 to 450 um); register file drawn along the west spine
 
 Records:
 

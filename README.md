@@ -12,7 +12,7 @@ is not laid out; the recorded top is still T22, built from earlier RTL.
 The record "Design fixes for one layout" gives what changed and how far
 its layout has come.
 
-The RTL mends three faults that the ports showed, each with a bench run
+The RTL mends these faults that the ports showed, each with a bench run
 that fails before the mend and passes after it:
 
 * The AHB-Lite slave holds an address phase that it samples in the last
@@ -20,17 +20,16 @@ that fails before the mend and passes after it:
   reset ends. Before, a transfer at the first edge that an AHB-Lite master
   may use after `hresetn` rises was answered OKAY and lost.
 * The admission compares the counts of its own cycle with the limit, and
-  its terms cover the outer slices' start-up and restart. Every
-  configuration that meets the full-rate rule now carries a W beat in
-  every cycle, and no vertex of the bench's runs and latency sweeps leaves
-  after more than 24 cycles.
-* A top built with `GATHER_DWORDS` below 8 works: the scheduler holds a
-  command for a cycle when its slice took one in the cycle before, since the
-  gather then takes two cycles a beat. Before, W carried zeros
-  (`make sim-gather4`). The W channel then runs below one beat a cycle (a
-  four-view triangle of 16-dword vertices in 44 cycles), so the
-  requirements' full rate at 4 dwords with four views is not met (open item
-  `gather4_full_rate`). At 8 dwords the scheduler is proved unchanged.
+  its terms cover the outer slices' start-up and each outer slice's own
+  restart window. Every stream of the bench that meets the full-rate rule
+  carries a W beat in every cycle, and no vertex of the bench's runs and
+  latency sweeps leaves after more than 24 cycles. Of 4,200 sampled streams
+  that met the earlier rule, 8 still lose W cycles that they did not lose
+  before the first admission mend (open item `restart_full_rate`).
+* The slices' gather width is fixed at 8 dwords, and any other
+  `GATHER_DWORDS` stops elaboration (`make check-gather-width`). Before, a
+  slice built at 4 put zeros on W, and at 4 the requirements' rate and
+  latency were not met.
 
 The slice for this RTL (F3, a clean clone of `4dba975`, whose slice logic
 is that of `ec2bd1c`) leaves two free sites beside the gather crossbar's
