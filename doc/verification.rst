@@ -619,10 +619,9 @@ Mutants that survive
 
 ``signoff``'s mutant check, with the default draw, passes at both levels
 on the RTL of this tree (``signoff run ... --only
-lock,design,bench,coverage,mutants`` into ``build/signoff/fn.slice`` and
-``build/signoff/fn.top5``). In the slice the bench catches 29 of 30 mutants
-over all modules and 18 of 20 in control logic, and in the top 29 of 30
-and 19 of 20. Five mutants survive:
+lock,design,bench,mutants,coverage`` as CI runs it, into
+``build/signoff/ci.xfb`` and ``build/signoff/ci.xfb_slice``, run ci_dry2 on
+``514a32a``). Seven mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -634,22 +633,33 @@ and 19 of 20. Five mutants survive:
      - ``rtl/xfb_slice_in.sv`` line 60, the value loaded into
        ``input_plast`` inverted
      - Reaches no top port, proved (``plast_unread``)
-   * - slice 109
+   * - slice 108
      - the same load condition stuck at 0
      - As slice 3
    * - slice 96
-     - ``rtl/xfb_gather.sv`` line 242, ``!rst_n`` stuck at 1 in
+     - ``rtl/xfb_gather.sv`` line 239, ``!rst_n`` stuck at 1 in
        ``gathered_load``, so the result register loads in every cycle
      - Changes no gather output, proved (``gather_load``)
-   * - top 26
-     - ``rtl/xfb_gather.sv`` line 42 in slice 3, the entry of lane 0 for
-       a 1-dword record at alignment 2 in the table of the next beat's
-       lane positions never matches
-     - Never used, proved (``sched_first``)
+   * - slice 32
+     - ``rtl/xfb_gather.sv`` line 221, the reset of ``gathered_valid``
+       removed
+     - Open. ``gathered_valid`` follows ``lane_valid``, which the reset
+       clears, so after two cycles of reset it is 0 either way; there is
+       no proof yet
+   * - top 24
+     - ``rtl/xfb_gather.sv`` line 41 in slice 3, bit 2 of the dword
+       after the first eight stuck at 0 in the lookup of the next beat's
+       lane positions
+     - Open. It sits in the same table as the earlier draw's top 26,
+       which ``sched_first`` proves never used; whether that proof covers
+       this entry is not checked
    * - top 92
      - ``rtl/xfb_attr_in.sv`` line 142, the room check also writes its
        result into entry 1 of the input FIFO
      - Open, no run reaches it and there is no proof
+
+The gather width's fixing at 8 moved the gather's lines, so the draw of
+this tree differs from the earlier one in the gather.
 
 The merge change of design review DR-18 removed the merge's join stage and
 its term of ``STATUS.IDLE``, so the earlier draw's top mutant 11 no longer
