@@ -84,14 +84,11 @@ foreach name $srams {
 }
 puts "macros: 1 um placement halo around [llength $srams] SRAMs"
 
-# Keep global placement off the spine under the slices, away from the
-# AHB-Lite and scan pins at its ends. Every net between the die's ends and
-# the center runs along the spine, since only M7, which runs north-south,
-# crosses a slice. Unheld, the placer drew the register file along the spine
-# toward the AHB-Lite pins and its wires overflowed the spine's horizontal
-# tracks (run T7); held to 20%, the grown register file still put 1,042
-# cells there, and 8,602 gcells overflowed at x 190 to 300 um (run T33).
-set spine_density 0
+# Hold the spine under the slices to 20% cells during global placement,
+# away from the AHB-Lite and scan pins at its ends. Unheld, the placer drew
+# the register file along the spine toward the AHB-Lite pins, and its wires
+# overflowed the spine's horizontal tracks (run T7).
+set spine_density 20
 set end_zone [expr {int(40.0 * [$block getDefUnits])}]
 set core [$block getCoreArea]
 set slice_boxes {}
