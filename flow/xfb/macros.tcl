@@ -110,26 +110,6 @@ foreach {x1 x2} [list [expr {[$core xMin] + $end_zone}] $center_west $center_eas
 }
 puts "macros: spine held to $spine_density% cells from [expr {$end_zone / [$block getDefUnits]}] um off the die's ends"
 
-# Keep the register file in the center
-# Only its AHB-Lite side needs the die's west end. Held to the spine's 20%,
-# it still put 1,042 cells on the spine under the west slices, whose
-# horizontal tracks carry every net between the west end and the center,
-# and 8,602 gcells overflowed there (run T33). With the spine closed to
-# all cells instead, the center could not hold them (run T34, DPL-0036).
-set dbu [$block getDefUnits]
-set region [odb::dbRegion_create $block reg_file_center]
-odb::dbBox_create $region [expr {int($center_x1 * $dbu)}] [$core yMin] [expr {int(499.16 * $dbu)}] [$core yMax]
-set group [odb::dbGroup_create $region reg_file_center]
-set kept 0
-foreach inst [$block getInsts] {
-  if {[string match "u_regs/u_reg_file/*" [$inst getName]]} {
-    $group addInst $inst
-    incr kept
-  }
-}
-if {$kept == 0} { error "macros: no register file cells found" }
-puts "macros: $kept register file cells kept in the center"
-
 # Hold the north strip over the SRAM array to the placement density during
 # global placement. The input registers are drawn to the attribute pins
 # above them, and in T18b they filled the strip to 74% to 95% under the pin
