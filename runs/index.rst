@@ -754,7 +754,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -28.7 at the clock-tree repair (377 endpoints under 20 ps)
      - not reached
      - not routed
-     - margin too wide for the feedthrough registers; record "Slice F5 to F7 and top T33"
+     - margin too wide for the feedthrough registers; record "Slice F5 to F7 and top T33 to T35"
    * - F6
      - slice
      - commit 519ac0c (10 ps, and 20 ps on scan links), F5's placement, 10 threads
@@ -775,6 +775,26 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 9,647 gcells (20,303 tracks) at the 15th extra iteration, 8,602 on the spine at x 190 to 300 um
      - not routed
      - center calmed (957 gcells at x 350 to 450 um); register file drawn along the west spine
+   * - T34
+     - top
+     - T33 with no global placement on the spine under the slices (56fae40), 4 threads
+     - detailed placement, DPL-0036
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - global placement ended at 0.193 overflow
+   * - T35
+     - top
+     - T33 with the register file in a region of the center (4740f90), 4 threads
+     - global placement, GPL-0301
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - utilization 187.9% outside the region
 
 Records:
 

@@ -1,5 +1,5 @@
-Slice F5 to F7 and top T33
-==========================
+Slice F5 to F7 and top T33 to T35
+=================================
 
 These runs follow the design fixes for one layout (record "Design fixes for
 one layout") on RTL with the gather width fixed at 8 and each staging pin
@@ -84,9 +84,25 @@ second round of extra iterations.
 
 .. image:: xfb_t33_cts.png
 
-The register file has to be kept in the center, beside the slices' pins,
-with only the AHB-Lite bus along the spine: a lower spine density under
-the west slices, or a region for the register file, is the next trial. The
-scheduler of this commit's RTL is larger (about 1,100 more flops for the
-restart tables, record "Outer slices' restart charge and the gather width
-of 8"), so the next top run also has to time it.
+Two trials on T33's synthesis and F7's views then tried to keep the
+register file off the spine (branch ``h-spine``, reverted and merged, so
+that neither setting is in the flow):
+
+=====  ==========================================  ===============================================
+Run    Change                                      Result
+=====  ==========================================  ===============================================
+T34    no global placement on the spine under the  global placement ended at 0.193 overflow (GPL
+       slices (``56fae40``)                        reverted to iteration 1,155), then DPL-0036 in
+                                                   detailed placement: the center cannot hold the
+                                                   spine's cells
+T35    spine at 20% again, and a region of the     GPL-0301, utilization 187.9%: the placer keeps
+       center for the register file's 4,659 cells  every other cell out of a region, so the rest
+       (``4740f90``)                               of the top had to fit outside the center
+=====  ==========================================  ===============================================
+
+The top's own logic has outgrown what the center and a spine at 20% hold
+without overflow. The scheduler of this commit's RTL is larger still
+(about 1,100 more flops for the restart tables, record "Outer slices'
+restart charge and the gather width of 8"). What remains to be tried is a
+spine density between the two, chosen from the spine's horizontal
+capacity and the nets that must cross it, or a smaller register file.
