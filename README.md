@@ -4,13 +4,15 @@ Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine
 
 ![Routed top with its four slices, run T27](runs/xfb_t27_route.png)
 
-The design is not signed off. Neither level says SIGNOFF PASS. The slice
-of this RTL, F3, is routed to GDS and recorded in `runs/signoff.csv`: its
-full sign-off passes every check but hold at FF, which misses by 4.1 ps on
-5 scan-link endpoints (open item `xfb_slice:slack`). The top of this RTL
-is not laid out; the recorded top is still T22, built from earlier RTL.
-The record "Design fixes for one layout" gives what changed and how far
-its layout has come.
+The design is not signed off. Neither level says SIGNOFF PASS. The
+recorded slice, F3 in `runs/signoff.csv`, passes every check of its full
+sign-off but hold at FF, which misses by 4.1 ps on 5 scan-link endpoints
+(open item `xfb_slice:slack`). It was built from the slice RTL before the
+gather width was fixed at 8, with the same logic at 8, and its databases
+were lost with the machine that built it. The top of this RTL is not laid
+out; the recorded top is still T22, built from earlier RTL. The records
+"Design fixes for one layout" and "Slice F5 to F7 and top T33 to T35" give
+what changed and how far the layouts have come.
 
 The RTL mends these faults that the ports showed, each with a bench run
 that fails before the mend and passes after it:
@@ -31,15 +33,20 @@ that fails before the mend and passes after it:
   slice built at 4 put zeros on W, and at 4 the requirements' rate and
   latency were not met.
 
-The slice for this RTL (F3, a clean clone of `4dba975`, whose slice logic
-is that of `ec2bd1c`) leaves two free sites beside the gather crossbar's
-multiplexer cells; its detailed route reached no marker after 31 passes.
-The top has run on F3's early views only, as trials: T31 with each staging
-bank's write data selected by registers, and T32 with the scheduler's
-configuration tables over two register stages, its command fields free of
-the slice status, and the register file's enables from each register's
-own select. T32 meets setup at its clock-tree stage, but its global route
-kept overflow in the center between the staging SRAMs.
+F7, the slice of this RTL from a clean clone, repeats F3 stage for stage
+through global routing (+0.73 ps, no overflow) and pass for pass through
+the first 14 passes of detailed routing. The hold misses go to a
+scripted ECO on the routed database (`flow/scripts/eco_hold.tcl`, before
+the filler cells), which puts a delay cell beside each endpoint still under
+10 ps of hold; it has run only as a trial on F7's global route. F7 was
+still in detailed routing when this landed, so it has no sign-off.
+
+The top has run only as trials to global routing. With each staging pin
+channel holding its own copy of the held write data (T33), the overflow
+left the center between the staging SRAMs and moved to the spine under
+the west slices, where the placer draws the register file toward the
+AHB-Lite pins; a spine without cells (T34) and a region for the register
+file (T35) both stopped in placement.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
@@ -56,10 +63,10 @@ describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 | | | slice -4.1 ps at FF (5 scan-link endpoints), +15.5 ps at SS; top -11.8 ps (8 endpoints) | F3 and T22 sign-off (recorded) |
 | Setup, `shift` | closed on the final layout | slice met; top met (+247.3 ps) | P16fx and T27 sign-off |
 | SLVT share of cells | 28% or less at each level | slice 14.2% (of 36,822 cells); top 17.3% (of 36,102 cells) | F3 and T22 `6_final.odb`, `scripts/slvt_share.py` |
-| `latency_cycles` | 24 or less | 24; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep`) | bench, this commit (run fn.top5) |
-| `tri4_cycles` | 24 | 24 | bench, this commit (run fn.top5) |
-| `tri2_cycles` | 12 | 12; 12 with views 2 and 3 alone (`tri2_views23_cycles`) | bench, this commit (run fn.top5) |
-| `tri1_cycles` | 12 | 12 | bench, this commit (run fn.top5) |
+| `latency_cycles` | 24 or less | 24; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep` on `d97f406`) | bench of `514a32a` (CI run ci_dry2) |
+| `tri4_cycles` | 24 | 24 | bench of `514a32a` (CI run ci_dry2) |
+| `tri2_cycles` | 12 | 12; 12 with views 2 and 3 alone (`tri2_views23_cycles`) | bench of `514a32a` (CI run ci_dry2) |
+| `tri1_cycles` | 12 | 12 | bench of `514a32a` (CI run ci_dry2) |
 | Cells in a slice | about 23,000 (estimate) | 32,877 synthesized, 36,822 placed | F3 sign-off |
 | Cells in the top, its own | about 17,000 (estimate) | 27,530 synthesized; 151,294 at all levels | T14 sign-off |
 | Utilization of the slice and of the top's own region | 53% | 58.1% (5,581 um2 of cells and 2,809 um2 of SRAMs on 14,589 um2) and 52.1% placed | F3 sign-off, T10 |
@@ -78,9 +85,9 @@ skew, clock-pin slew, slew and capacitance at T22 and the top's levels
 check, and the top of this RTL, which is not laid out, so that its RTL
 match, power and drops before and after the power window's change are not
 measured; flat timing across the levels; the slice's placed utilization,
-above the 53% that its outline was derived from; the requirements' full
-rate at a gather width of 4 with four views; one top mutant (92) without a
-killing run or a proof.
+above the 53% that its outline was derived from; 8 sampled streams that
+the restart charge leaves below full rate; three mutants (slice 32, top 24
+and top 92) without a killing run or a proof.
 
 ## Tools
 
