@@ -87,11 +87,8 @@ puts "macros: 1 um placement halo around [llength $srams] SRAMs"
 # Hold the spine under the slices to 20% cells during global placement,
 # away from the AHB-Lite and scan pins at its ends. Unheld, the placer drew
 # the register file along the spine toward the AHB-Lite pins, and its wires
-# overflowed the spine's horizontal tracks (run T7). At 20% the grown
-# register file still put 1,042 cells there and 8,602 gcells overflowed at
-# x 190 to 300 um (run T33); with no cells the center could not hold them
-# (run T34, DPL-0036).
-set spine_density 10
+# overflowed the spine's horizontal tracks (run T7).
+set spine_density 20
 set end_zone [expr {int(40.0 * [$block getDefUnits])}]
 set core [$block getCoreArea]
 set slice_boxes {}
