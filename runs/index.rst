@@ -754,7 +754,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - -28.7 at the clock-tree repair (377 endpoints under 20 ps)
      - not reached
      - not routed
-     - margin too wide for the feedthrough registers; record "Slice F5 to F7 and top T33 to T35"
+     - margin too wide for the feedthrough registers; record "Slice F5 to F7 and top T33 to T36"
    * - F6
      - slice
      - commit 519ac0c (10 ps, and 20 ps on scan links), F5's placement, 10 threads
@@ -795,6 +795,26 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - not reached
      - not routed
      - utilization 187.9% outside the region
+   * - T36
+     - top
+     - T34's RTL with the spine held to 10% (23ffd4a), 4 threads
+     - global placement, GPL-0305
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - diverged at 0.194 overflow
+   * - F7
+     - slice
+     - commits a7f2698 to 7413d2a (F3's flow with the hold ECO), clean clone, 10 threads
+     - detailed routing, stopped after pass 17 for the landing
+     - +0.73 (global route)
+     - 0 (global route)
+     - +1.2 at the global-route repair
+     - 0
+     - 11 markers after pass 17, as F3
+     - repeats F3 pass for pass
 
 Records:
 

@@ -1,4 +1,4 @@
-Slice F5 to F7 and top T33 to T35
+Slice F5 to F7 and top T33 to T36
 =================================
 
 These runs follow the design fixes for one layout (record "Design fixes for
@@ -59,7 +59,17 @@ stopped on GRT-0183, a heap underflow on clock net
 
 The slice therefore went back to F3's layer adjustment (``b3add71``), and
 F7 ran again from global routing. It repeats F3 there: worst setup slack
-+0.73 ps, no overflow, 2 minutes for the first route.
++0.73 ps, no overflow, 2 minutes for the first route. Its detailed route
+then repeated F3's markers pass for pass:
+
+::
+
+   F7: 30,672 15,530 16,802 5,090 2,458 1,787 1,345 962 712 519 293 153 127 75 72 64 11
+
+Passes 12 to 17 took 8 to 13 minutes each at about 1.3 cores of 10, so
+the route ran well behind F3's 3 h 11 min. It was stopped after pass 17
+for the landing, so F7 has no routed database, and the hold ECO has not
+run on a routed slice.
 
 Top T33
 -------
@@ -98,9 +108,12 @@ T34    no global placement on the spine under the  global placement ended at 0.1
 T35    spine at 20% again, and a region of the     GPL-0301, utilization 187.9%: the placer keeps
        center for the register file's 4,659 cells  every other cell out of a region, so the rest
        (``4740f90``)                               of the top had to fit outside the center
+T36    spine at 10% (``23ffd4a``), on the RTL with  GPL-0305, global placement diverged at 0.194
+       the restart tables                          overflow (iteration 1,831)
 =====  ==========================================  ===============================================
 
-The top's own logic has outgrown what the center and a spine at 20% hold
+T34 to T36 ran on the RTL with the outer slices' restart tables, T33 on
+the RTL before them. The top's own logic has outgrown what the center and a spine at 20% hold
 without overflow. The scheduler of this commit's RTL is larger still
 (about 1,100 more flops for the restart tables, record "Outer slices'
 restart charge and the gather width of 8"). What remains to be tried is a

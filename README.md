@@ -11,7 +11,7 @@ sign-off but hold at FF, which misses by 4.1 ps on 5 scan-link endpoints
 gather width was fixed at 8, with the same logic at 8, and its databases
 were lost with the machine that built it. The top of this RTL is not laid
 out; the recorded top is still T22, built from earlier RTL. The records
-"Design fixes for one layout" and "Slice F5 to F7 and top T33 to T35" give
+"Design fixes for one layout" and "Slice F5 to F7 and top T33 to T36" give
 what changed and how far the layouts have come.
 
 The RTL mends these faults that the ports showed, each with a bench run
@@ -35,7 +35,7 @@ that fails before the mend and passes after it:
 
 F7, the slice of this RTL from a clean clone, repeats F3 stage for stage
 through global routing (+0.73 ps, no overflow) and pass for pass through
-the first 14 passes of detailed routing. The hold misses go to a
+the first 17 passes of detailed routing. The hold misses go to a
 scripted ECO on the routed database (`flow/scripts/eco_hold.tcl`, before
 the filler cells), which puts a delay cell beside each endpoint still under
 10 ps of hold; it has run only as a trial on F7's global route. F7 was
@@ -46,7 +46,8 @@ channel holding its own copy of the held write data (T33), the overflow
 left the center between the staging SRAMs and moved to the spine under
 the west slices, where the placer draws the register file toward the
 AHB-Lite pins; a spine without cells (T34) and a region for the register
-file (T35) both stopped in placement.
+file (T35) both stopped in placement, and at 10% (T36) global placement
+diverged on the RTL with the restart tables.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
