@@ -39,7 +39,7 @@ the first 17 passes of detailed routing. The hold misses go to a
 scripted ECO on the routed database (`flow/scripts/eco_hold.tcl`, before
 the filler cells), which puts a delay cell beside each endpoint still under
 10 ps of hold; it has run only as a trial on F7's global route. F7 was
-still in detailed routing when this landed, so it has no sign-off.
+stopped in detailed routing for this landing, so it has no sign-off.
 
 The top has run only as trials to global routing. With each staging pin
 channel holding its own copy of the held write data (T33), the overflow
