@@ -20,6 +20,12 @@ SRAM_MODELS = ["rtl/models/fakeram_256x64.v", "rtl/models/fakeram7_64x256.v"]
 GATHER_LOAD = "assign gathered_load = lane_valid || gathered_valid || !rst_n;"
 GATHER_LOAD_BAD = "assign gathered_load = lane_valid || !rst_n;"
 
+# The reset of the gather's valid flag, and the same flag loading in reset
+# as when the reset is removed
+GATHER_MODULE = "module xfb_gather #("
+GATHER_VALID_RESET = "gathered_valid <= 1'b0;"
+GATHER_VALID_FREE = "gathered_valid <= lane_valid;"
+
 # The select of each bank's write data, and the same with the bank parity
 # inverted
 STAGE_SELECT = "(hold_ptr[0] == 1'(m % 2));\n    assign bank_wdata[m]"
@@ -85,6 +91,10 @@ def prove_sby(work, name, engine, options, reads, top, files, chparam=None):
     config = os.path.join(work, f"{name}.sby")
     with open(config, "w") as handle:
         handle.write("[options]\nmode prove\nmulticlock on\n")
+
+        # Replay a counterexample in the Yosys simulator. yosys-smtbmc, the
+        # default, takes over 40 minutes to rebuild the scheduler's trace.
+        handle.write("vcd_sim on\n")
         for option in options:
             handle.write(f"{option}\n")
         handle.write(f"\n[engines]\n{engine}\n\n[script]\n")
@@ -114,7 +124,9 @@ def prove_sby(work, name, engine, options, reads, top, files, chparam=None):
         return "PASS", f"proved by {engine} in {seconds}"
     if verdict == "FAIL":
         failed = re.findall(r"failed assertion \S+ at (\S+)", text)
-        return "FAIL", f"counterexample by {engine} against {failed[0] if failed else 'an assertion'}"
+        if not failed:
+            raise ProofError(f"{engine} reported a counterexample that fails no assertion in simulation, see {log}")
+        return "FAIL", f"counterexample by {engine} against {failed[0]}"
     if verdict == "TIMEOUT":
         return "UNDECIDED", f"{engine} gave no decision in {seconds}"
     raise ProofError(f"sby ended {verdict} (status {status}), see {log}")
@@ -142,6 +154,32 @@ def prove_gather_load(work, bad=False):
              os.path.join(FORMAL, "gather_env.sv")]
     return prove_sby(os.path.join(work, "sby"), "gather_load", "smtbmc yices", ["depth 16"], ["gather_env.sv"],
                      "gather_env", files)
+
+
+def gather_unreset_copy(work):
+    """xfb_gather.sv as a second module whose valid flag keeps loading in reset."""
+    os.makedirs(work, exist_ok=True)
+    with open(os.path.join(ROOT, "rtl", "xfb_gather.sv")) as handle:
+        text = handle.read()
+    if text.count(GATHER_MODULE) != 1 or text.count(GATHER_VALID_RESET) != 1:
+        raise ProofError("the gather's module line or the reset of its valid flag is not found exactly once in "
+                         "rtl/xfb_gather.sv")
+    text = text.replace(GATHER_MODULE, "module xfb_gather_valid_unreset #(")
+    text = text.replace(GATHER_VALID_RESET, GATHER_VALID_FREE)
+    path = os.path.join(work, "xfb_gather_valid_unreset.sv")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def prove_gather_reset(work, reset_cycles=2):
+    unreset = gather_unreset_copy(os.path.join(work, "source"))
+    files = [os.path.join(FORMAL, "icg_model.sv"), os.path.join(ROOT, "rtl", "xfb_clock_gate.sv"),
+             os.path.join(ROOT, "rtl", "xfb_slice_out.sv"), os.path.join(ROOT, "rtl", "xfb_gather.sv"), unreset,
+             os.path.join(FORMAL, "gather_reset_env.sv")]
+    chparam = f"-set RESET_CYCLES {reset_cycles}" if reset_cycles != 2 else None
+    return prove_sby(os.path.join(work, "sby"), "gather_reset", "abc pdr", [], [],
+                     "gather_reset_env", files, chparam)
 
 
 def prove_sched_first(work, align=2, quiet=8):
@@ -203,6 +241,11 @@ PROOFS = [
      lambda work: prove_gather_load(work),
      "the gather without its reload after the last beat",
      lambda work: prove_gather_load(work, bad=True)),
+    ("gather_reset", "the gather whose valid flag is not reset drives the same read bus as the gather, and the same "
+     "beats out of reset, when every reset lasts 2 cycles or more",
+     lambda work: prove_gather_reset(work),
+     "resets of one cycle, after which a cut command's beat leaves the flag that is not reset",
+     lambda work: prove_gather_reset(work, reset_cycles=1)),
     ("sched_first", "view 3's command after a first beat of a 1-dword record at alignment 2 is a first beat",
      lambda work: prove_sched_first(work),
      "the same claim at alignment 6, where such a replica continues",
