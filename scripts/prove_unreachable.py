@@ -83,7 +83,7 @@ def prove_cone(work, wires, count):
 
 # Proofs in SymbiYosys
 
-def prove_sby(work, name, engine, options, reads, top, files, chparam=None):
+def prove_sby(work, name, engine, options, reads, top, files, chparam=None, overrides=None):
     """PASS when the engine proves every assertion, FAIL on a counterexample."""
     if os.path.isdir(work):
         shutil.rmtree(work)
@@ -99,7 +99,8 @@ def prove_sby(work, name, engine, options, reads, top, files, chparam=None):
             handle.write(f"{option}\n")
         handle.write(f"\n[engines]\n{engine}\n\n[script]\n")
         slang_files = [os.path.basename(f) for f in files if os.path.basename(f) not in reads]
-        handle.write(f"{SLANG} {' '.join(slang_files)}\n")
+        overrides = "".join(f" -G {override}" for override in overrides or [])
+        handle.write(f"{SLANG}{overrides} {' '.join(slang_files)}\n")
         if reads:
             handle.write(f"read_verilog -sv -formal {' '.join(reads)}\n")
         if chparam:
@@ -177,9 +178,8 @@ def prove_gather_reset(work, reset_cycles=2):
     files = [os.path.join(FORMAL, "icg_model.sv"), os.path.join(ROOT, "rtl", "xfb_clock_gate.sv"),
              os.path.join(ROOT, "rtl", "xfb_slice_out.sv"), os.path.join(ROOT, "rtl", "xfb_gather.sv"), unreset,
              os.path.join(FORMAL, "gather_reset_env.sv")]
-    chparam = f"-set RESET_CYCLES {reset_cycles}" if reset_cycles != 2 else None
-    return prove_sby(os.path.join(work, "sby"), "gather_reset", "abc pdr", [], [],
-                     "gather_reset_env", files, chparam)
+    return prove_sby(os.path.join(work, "sby"), "gather_reset", "abc pdr", [], [], "gather_reset_env", files,
+                     overrides=[f"RESET_CYCLES={reset_cycles}"])
 
 
 def prove_sched_first(work, align=2, quiet=8):

@@ -142,9 +142,9 @@ module gather_reset_env #(
     end
   end
 
-
   // Hold every other register and clock gate latch equal, and the valid
-  // flags equal out of reset, so that k-induction closes
+  // flags equal out of reset. These claims also hold, and they give the
+  // engine its invariant: without them abc pdr took 31 minutes.
   always_comb begin
     if (rst_n) begin
       assert (u_free_gather.gathered_valid == u_gather.gathered_valid);
