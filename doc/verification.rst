@@ -643,16 +643,13 @@ lock,design,bench,mutants,coverage`` as CI runs it, into
    * - slice 32
      - ``rtl/xfb_gather.sv`` line 221, the reset of ``gathered_valid``
        removed
-     - Open. ``gathered_valid`` follows ``lane_valid``, which the reset
-       clears, so after two cycles of reset it is 0 either way; there is
-       no proof yet
+     - Changes no read bus output when every reset lasts 2 cycles or
+       more, proved (``gather_reset``)
    * - top 24
-     - ``rtl/xfb_gather.sv`` line 41 in slice 3, bit 2 of the dword
-       after the first eight stuck at 0 in the lookup of the next beat's
-       lane positions
-     - Open. It sits in the same table as the earlier draw's top 26,
-       which ``sched_first`` proves never used; whether that proof covers
-       this entry is not checked
+     - ``rtl/xfb_gather.sv`` line 41 in slice 3, the entry of lane 0 for
+       a 1-dword record at alignment 2 in the table of the next beat's
+       lane positions never matches
+     - Never used, proved (``sched_first``)
    * - top 92
      - ``rtl/xfb_attr_in.sv`` line 142, the room check also writes its
        result into entry 1 of the input FIFO
@@ -668,9 +665,11 @@ exists, and its undecided proof ``merge_idle`` was removed with its harness.
 The proofs are in ``scripts/prove_unreachable.py`` with their harnesses in
 ``tests/cases/formal/``. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
-a bad input, which must fail. Both were run on this tree. The five proofs
-pass in 461 s together (``gather_load`` 241 s, ``stage_write`` 130 s), and
-each of the five bad inputs fails (277 s in all).
+a bad input, which must fail. Both were run on this tree. The six proofs
+pass in 1,209 s together (``gather_reset`` 709 s, ``gather_load`` 208 s,
+``stage_write`` 162 s), and each of the six bad inputs fails (238 s in all). A counterexample counts
+only when the Yosys simulator, replaying it, reports the assertion that it
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -689,6 +688,14 @@ each of the five bad inputs fails (277 s in all).
        equal what the register holds, by k-induction over 16 solver steps,
        8 clock cycles (SBY, smtbmc).
      - The gather without its reload after the last beat
+   * - ``gather_reset``
+     - A slice command register, gather and read bus register, and a second
+       set whose gather loads ``gathered_valid`` from ``lane_valid`` in
+       reset as well, side by side on one free stimulus with every reset
+       lasting 2 cycles or more, give the same read bus in every cycle and
+       the same gathered beat whenever the reset is not in effect (SBY,
+       abc pdr).
+     - Resets of one cycle
    * - ``sched_first``
      - In the scheduler under free stimulus and any constant
        configuration, view 3's next command after a first beat of a
@@ -727,7 +734,7 @@ mutant check judges equivalence at the slice's own ports, where
 ``ft_far_in_plast`` is an output, so it cannot set these mutants aside,
 while the bench, which runs the slices inside the top, cannot see them.
 
-For slice 97 the proof covers every clock: the gated register and the
+For slice 96 the proof covers every clock: the gated register and the
 mutant's free-running load hold the same value in every cycle, so no
 output changes. The proof needs the slice's reset to last four cycles or
 more (the slice sees at least 16 at the specification's minimum). With a
@@ -736,9 +743,26 @@ lanes while ``beat_valid`` is 0, and the mutant would clear them, as a
 first run of the proof with a two-cycle reset showed. The clock gate is
 modelled by the kit cell's function in ``tests/cases/formal/icg_model.sv``.
 
-Top 24 changes only the lane positions that a first beat leaves for the
-next beat of the same replica, and the gather reads them only for a beat
-whose ``command_first`` is 0. Slice 3's commands pass through registers
+Slice 32 leaves ``gathered_valid`` loading ``lane_valid`` while the reset
+is in effect. Since the reset clears ``lane_valid``, the flag can differ
+only in the first cycle of a reset that cuts a command, and there
+``rst_n`` is still 0, so both the gather's result register and the read
+bus register load and ``out_valid`` is cleared. After a reset of one cycle
+the mutant puts the cut command's beat on the read bus, which is what the
+bad input of ``gather_reset`` finds. The slice's reset passes a register
+in the top and one in the slice and lasts as long as ``rst_n``, at least
+16 cycles at the specification's minimum. The proof's harness also claims
+that every other register and both clock gate latches of the two sets are
+equal. Those claims hold as well and let abc pdr finish in about 12
+minutes, where the bare comparison of the outputs took 31.
+
+Top 24 is the comparison of lane 0's dword after the first eight
+(8 less the alignment) with 6 for a 1-dword record. Dword 6 has bit 2
+set, so with that bit stuck at 0 the entry never matches, and lane 0 gets
+vertex 0 in place of vertex 3, past the last, for the next beat. Only
+alignment 2 gives dword 6 in lane 0. The mutant changes only the lane
+positions that a first beat leaves for the next beat of the same replica,
+and the gather reads them only for a beat whose ``command_first`` is 0. Slice 3's commands pass through registers
 alone, in order, from the scheduler, so the proof on the scheduler's
 outputs covers the gather. The proof takes the record size from the
 scheduler's own configuration input, which is the value that the slices'

@@ -801,6 +801,9 @@ Records:
   routed to GDS and signed off on P16fx's views, T26 with the trunk's
   rule at the minimum width, T27 with T25's misses fixed, and T28 with a
   wider slew margin.
+* Proofs of unseen logic on the gather width of 8: ``gather_reset`` for
+  slice mutant 32, top 24 traced to ``sched_first``'s entry, and the
+  counterexample replay that ends the bad-input run in minutes.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.
