@@ -87,8 +87,8 @@ check, and the top of this RTL, which is not laid out, so that its RTL
 match, power and drops before and after the power window's change are not
 measured; flat timing across the levels; the slice's placed utilization,
 above the 53% that its outline was derived from; 8 sampled streams that
-the restart charge leaves below full rate; three mutants (slice 32, top 24
-and top 92) without a killing run or a proof.
+the restart charge leaves below full rate; one top mutant (92) without a
+killing run or a proof.
 
 ## Tools
 
