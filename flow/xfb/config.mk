@@ -73,11 +73,6 @@ export XFB_SRAM_CHANNEL ?= 20
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-# Densities, in percent, of the spine under the slices, the spine's ends and
-# the gaps beside the slices during global placement (flow/xfb/macros.tcl)
-export XFB_SPINE_DENSITY ?= 5
-export XFB_SPINE_END_DENSITY ?= 20
-export XFB_SLICE_GAP_DENSITY ?= 10
 export TAPCELL_TCL = $(XFB_FLOW)/scripts/tapcell.tcl
 export PDN_TCL = $(XFB_FLOW)/xfb/pdn.tcl
 export POST_PDN_TCL = $(XFB_FLOW)/xfb/pdn_trim.tcl
@@ -135,13 +130,7 @@ export PRE_FILLCELL_TCL = $(XFB_FLOW)/scripts/pre_fillcell.tcl
 export XFB_DPL_MAX_DISPLACEMENT = 80 60
 
 # Placement
-# The center holds nearly all of the top's cells, 7,109 um2 at the start of
-# global placement with 813 um2 of pin-density allowance and about 650 um2
-# of timing-driven buffers, on 13,247 um2 of free rows. At 0.65 (T34) the
-# placer raised its target to 0.696, the whole free area, and stopped at
-# 0.193 overflow with 1,000 um2 pushed into the die's ends and the gaps.
-# 0.78 leaves about 10% over that demand.
-export PLACE_DENSITY = 0.78
+export PLACE_DENSITY = 0.65
 export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
 export POST_GLOBAL_PLACE_TCL = $(XFB_FLOW)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl

@@ -84,19 +84,12 @@ foreach name $srams {
 }
 puts "macros: 1 um placement halo around [llength $srams] SRAMs"
 
-# Hold the spine and the gaps beside the slices during global placement
-# The slices block M1 to M6, so every horizontal wire between the die's ends
-# and the center runs in the spine, about 440 tracks of M2, M4 and M6 after
-# the router's derating. The register bus, resets, scan and slice clocks
-# take about 105 of them. The spine under the slices is held to
-# XFB_SPINE_DENSITY percent, so that the cells drawn onto it add at most
-# about 240 more, at the 2.1 wires a um2 that the register file's cells
-# brought across x 278 um in T33 (555 wires, 8,602 gcells of overflow at
-# 20%). The ends hold the AHB-Lite slave (about 60 um2 with its synchronizers
-# and port buffers, 16% of the west end) and the scan ports. The gaps beside
-# the slices hold only the tie cells of the outer slices' unused inputs,
-# 5.3% of a die-end gap. In T34 the placer pushed 1,000 um2 of the
-# scheduler, register file and write master into the ends and gaps.
+# Hold the spine under the slices to 20% cells during global placement,
+# away from the AHB-Lite and scan pins at its ends. Unheld, the placer drew
+# the register file along the spine toward the AHB-Lite pins, and its wires
+# overflowed the spine's horizontal tracks (run T7).
+set spine_density 20
+set end_zone [expr {int(40.0 * [$block getDefUnits])}]
 set core [$block getCoreArea]
 set slice_boxes {}
 foreach inst [$block getInsts] {
@@ -104,60 +97,18 @@ foreach inst [$block getInsts] {
     lappend slice_boxes [$inst getBBox]
   }
 }
-set slice_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_boxes]
 set spine_top [[lindex $slice_boxes 0] yMin]
-set center_west [[lindex $slice_boxes 1] xMax]
-set center_east [[lindex $slice_boxes 2] xMin]
-set end_zone [expr {int(40.0 * [$block getDefUnits])}]
-set west_end [expr {[$core xMin] + $end_zone}]
-set east_end [expr {[$core xMax] - $end_zone}]
-
-# Hold the spine under the slices, short of the AHB-Lite slave's fence if any
-set fence_um [expr {[info exists ::env(XFB_AHB_FENCE_UM)] ? $::env(XFB_AHB_FENCE_UM) : 0}]
-set fence_west [expr {$center_west - int($fence_um * [$block getDefUnits])}]
-set spine_density $::env(XFB_SPINE_DENSITY)
-foreach {x1 x2} [list $west_end $fence_west $center_east $east_end] {
+set center_west 0
+set center_east [$core xMax]
+foreach box $slice_boxes {
+  if {[$box xMax] < [$core xMax] / 2 && [$box xMax] > $center_west} { set center_west [$box xMax] }
+  if {[$box xMin] > [$core xMax] / 2 && [$box xMin] < $center_east} { set center_east [$box xMin] }
+}
+foreach {x1 x2} [list [expr {[$core xMin] + $end_zone}] $center_west $center_east [expr {[$core xMax] - $end_zone}]] {
   set held [odb::dbBlockage_create $block $x1 [$core yMin] $x2 $spine_top]
   $held setMaxDensity $spine_density
 }
-
-# Hold the spine's ends
-set end_density $::env(XFB_SPINE_END_DENSITY)
-foreach {x1 x2} [list [$core xMin] $west_end $east_end [$core xMax]] {
-  set held [odb::dbBlockage_create $block $x1 [$core yMin] $x2 $spine_top]
-  $held setMaxDensity $end_density
-}
-
-# Hold the gaps beside the slices, outside the center
-set gap_density $::env(XFB_SLICE_GAP_DENSITY)
-set edges [list [$core xMin]]
-foreach box $slice_boxes { lappend edges [$box xMin] [$box xMax] }
-lappend edges [$core xMax]
-foreach {x1 x2} $edges {
-  if {$x1 == $center_west || $x2 <= $x1} { continue }
-  set held [odb::dbBlockage_create $block $x1 $spine_top $x2 [$core yMax]]
-  $held setMaxDensity $gap_density
-}
-puts "macros: spine held to $spine_density% cells under the slices, $end_density% at the die's ends, gaps beside the slices to $gap_density%"
-
-# Fence the AHB-Lite slave at the center end of the west spine
-# (XFB_AHB_FENCE_UM long, off at 0). The register file then sees its
-# register bus from beside the center, and the AHB-Lite ports' wires run
-# the spine instead.
-if {$fence_um > 0} {
-  set region [odb::dbRegion_create $block ahb_slave]
-  odb::dbBox_create $region $fence_west [$core yMin] $center_west $spine_top
-  set group [odb::dbGroup_create $region ahb_slave]
-  set fenced 0
-  foreach inst [$block getInsts] {
-    if {[string match "u_regs/u_ahb_slave/*" [$inst getName]] || [string match "u_rst_*fabric/*" [$inst getName]]} {
-      $group addInst $inst
-      incr fenced
-    }
-  }
-  if {$fenced == 0} { error "macros: no AHB-Lite slave cells found" }
-  puts "macros: $fenced AHB-Lite slave cells fenced in the last $fence_um um of the west spine"
-}
+puts "macros: spine held to $spine_density% cells from [expr {$end_zone / [$block getDefUnits]}] um off the die's ends"
 
 # Hold the north strip over the SRAM array to the placement density during
 # global placement. The input registers are drawn to the attribute pins
