@@ -815,6 +815,26 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - 11 markers after pass 17, as F3
      - repeats F3 pass for pass
+   * - T37
+     - top
+     - main's RTL (restart tables), placement density 0.78, spine under the slices at 5%, its ends at 20%, the gaps beside the slices at 10% (c39b382, reverted), 4 threads
+     - global placement, GPL-0305
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - 10,901 um2 of cells on 13,194 um2 of free rows; diverged after iteration 7,050
+   * - T38
+     - top
+     - T37 with the AHB-Lite slave fenced in the last 40 um of the west spine (c39b382, reverted), 2 threads
+     - global placement, GPL-0304
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - diverged at its first iteration
 
 Records:
 
