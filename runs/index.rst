@@ -835,6 +835,26 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - not reached
      - not routed
      - diverged at its first iteration
+   * - F8e
+     - slice
+     - F7's clone at d62f270, routed again from F7's global route, 10 threads, with the hold ECO
+     - hold ECO's incremental route, stopped
+     - +16.1 (flow's timing after the swaps)
+     - 0
+     - +7.0 / -18.6 before the ECO (flow's timing)
+     - 0
+     - detailed route 0 markers after 31 passes, as F3; 608 after the ECO's sixth pass
+     - 234 delay cells added by the ECO
+   * - F8
+     - slice
+     - F8e's router database without the hold ECO (XFB_ECO_HOLD=0), second clone, 2 threads
+     - GDS; full sign-off (recorded, run f8)
+     - +9.3 (sign-off, SS)
+     - 0
+     - +15.5 / -4.1 (sign-off; 5 scan links)
+     - 0
+     - routing, DRC and LVS pass
+     - 5,580.9 um2; every figure equal to F3's
 
 Records:
 
@@ -864,6 +884,10 @@ Records:
 * Proofs of unseen logic on the gather width of 8: ``gather_reset`` for
   slice mutant 32, top 24 traced to ``sched_first``'s entry, and the
   counterexample replay that ends the bad-input run in minutes.
+* Slice F5 to F7 and top T33 to T36: hold margins, the hold ECO's first
+  trial, F7 repeating F3, and the top on the spine.
+* Slice F8 and top T37 to T38: the slice routed again and signed off, the
+  hold ECO's stalled route, and two top placements that did not converge.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.
@@ -879,4 +903,5 @@ maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``);
 ``xfb_slice_p16_route.png`` (P16, routed, the same way);
 ``xfb_t25_route.png`` (T25, routed, the same way);
 ``xfb_t27_route.png`` (T27, routed, the same way);
-``xfb_slice_f3_route.png`` (F3, routed, the final report's routing picture).
+``xfb_slice_f3_route.png`` (F3, routed, the final report's routing picture;
+F8's is the same file); ``xfb_t33_density.png`` (T33's placement density).

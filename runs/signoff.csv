@@ -19,22 +19,25 @@ xfb,setup_slack_ns,-0.548311
 xfb,synth_cells,27530
 xfb,timed_endpoints,31437
 xfb,wire_length_um,674455
-xfb_slice,bench_cycles,6577
-xfb_slice,bench_latency_cycles,22
+xfb_slice,bench_cycles,7638
+xfb_slice,bench_latency_cycles,24
 xfb_slice,bench_tri1_cycles,12
 xfb_slice,bench_tri2_cycles,12
+xfb_slice,bench_tri2_views23_cycles,12
 xfb_slice,bench_tri4_cycles,24
-xfb_slice,bench_workload_from_ns,763.8
-xfb_slice,bench_workload_to_ns,5587.8
-xfb_slice,cell_area_um2,5555.1
+xfb_slice,bench_workload_from_ns,3672.8
+xfb_slice,bench_workload_to_ns,6648.8
+xfb_slice,bench_workload_window_beats,2976
+xfb_slice,bench_workload_window_cycles,2976
+xfb_slice,cell_area_um2,5580.86
 xfb_slice,core_area_um2,14589.5
 xfb_slice,die_area_um2,14871.1
 xfb_slice,excepted_endpoints,0
 xfb_slice,exceptions,4
-xfb_slice,hold_slack_ns,-0.063314
+xfb_slice,hold_slack_ns,-0.004076
 xfb_slice,period_ns,1
-xfb_slice,power_mw,26.4409
-xfb_slice,setup_slack_ns,-0.090728
-xfb_slice,synth_cells,34921
-xfb_slice,timed_endpoints,24784
-xfb_slice,wire_length_um,459328
+xfb_slice,power_mw,27.7503
+xfb_slice,setup_slack_ns,0.009295
+xfb_slice,synth_cells,32877
+xfb_slice,timed_endpoints,25272
+xfb_slice,wire_length_um,433415

@@ -4,7 +4,64 @@ Slice F8 and top T37 to T38
 Slice F8
 --------
 
-F8_PLACEHOLDER
+F8 is F7 carried on: the same clone, pulled to ``d62f270`` (no change to
+the slice's RTL, constraints or flow since F7), routed again from F7's
+global route with 10 threads. Detailed routing repeated F3 and F7 pass for
+pass (30,672, 15,530, 16,802 ... 11, 11, 4, 2, 2, 1 ... 0 markers) and
+ended clean after 31 passes in 3 h 23 min; the routing repair found
+nothing to do. The flavour swaps then made 274 swaps, as in F3.
+
+The hold ECO (F8e) ran next, before the filler cells, on the route's own
+extraction with the flow's constraints, which also time ``scan_en`` into
+the SE pins:
+
+====================================================  ==================================
+Step                                                  Result
+====================================================  ==================================
+endpoints under 10 ps of hold at FF or SS             257, worst -18.6 ps (SE pins of
+                                                      ``u_vstore/g_row[0]``)
+delay cells added                                     234
+left for setup (under 70 ps before, 40 ps after)      23 feedthrough and ``cfg`` registers
+worst four after one cell                             -2.8 to -5.7 ps (flow's timing)
+incremental route                                     DRT-1231 twice (a flop pin beside
+                                                      a new cell had no access point);
+                                                      then 1,312, 856 ... 616, 608 markers
+====================================================  ==================================
+
+The markers lay on every layer from M1 to M6 (shorts, spacing and
+end-of-line rules) and stopped falling after the fourth pass, so F8e was
+stopped. The cause was not found in this session. The ECO destroys the
+wires of every net that it splits and routes them inside guides widened
+from the old net's, and the second retry also freed a scan-enable net.
+An ECO on the routed database is therefore not the slice's hold repair;
+the flow keeps it off by default until that is mended
+(``XFB_ECO_HOLD``).
+
+F8 is the same route without the ECO (``XFB_ECO_HOLD=0``, a copy of the
+router's database in a second clone), through the filler cells, fill and
+GDS, and then the full sign-off:
+
+=====================================  =================================================
+Check                                  F8 (run f8, recorded)
+=====================================  =================================================
+verdict                                SIGNOFF OPEN, 26 checks pass, open: slack
+setup, func, SS                        +9.3 ps (``ft_near_cfg_valid`` to
+                                       ``u_regs/ft_far_cfg_data[25]``)
+hold, func and shift, FF               -4.1 ps on 5 of 11,790 endpoints (-9.8 ps in
+                                       all), ``scan_in[1]`` to
+                                       ``u_vstore/g_row[3].row[230]`` SI
+hold, func, SS                         +15.5 ps
+static IR drop (0.95% bar)             VDD 2.88 mV (0.412%), VSS 2.69 mV (0.385%)
+power, ``test=workload``, TT           27.75 mW (SRAMs 19.35 mW)
+cells, areas, wire                     32,877 synthesized; 5,580.9 um2 of cells;
+                                       433,415 um of wire
+=====================================  =================================================
+
+Every figure equals F3's, and the final report's routing picture is the
+same file byte for byte as F3's (``xfb_slice_f3_route.png``), so F8 is F3
+rebuilt on a clean clone of the current flow. Its run wrote the slice's
+figures into ``runs/signoff.csv``. The five scan links remain the slice's
+only open item.
 
 Top T37 and T38
 ---------------

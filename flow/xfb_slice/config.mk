@@ -84,10 +84,10 @@ export XFB_ROUTE_FIX = 1
 # Flavour swaps on the route (flow/scripts/eco_vt.tcl) before the filler
 # cells, in a stage that can be redone without routing again
 export PRE_FILLCELL_TCL = $(XFB_FLOW)/scripts/pre_fillcell.tcl
-# Then a delay cell beside each endpoint still under 10 ps of hold at FF or
-# SS (flow/scripts/eco_hold.tcl), for up to 300 endpoints. F3's sign-off
-# missed hold at FF by 4.1 ps on 5 scan links that no swap could mend.
-export XFB_ECO_HOLD = 1
+# Delay cells on the route's last hold misses (flow/scripts/eco_hold.tcl)
+# are off. On F8's route the ECO added 234 cells, and its incremental route
+# stalled at about 600 markers on M1 to M6 (run F8e).
+export XFB_ECO_HOLD = 0
 export XFB_ECO_HOLD_TARGET = 10
 export XFB_ECO_HOLD_MAX = 300
 export XFB_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R

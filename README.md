@@ -5,14 +5,14 @@ Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine
 ![Routed top with its four slices, run T27](runs/xfb_t27_route.png)
 
 The design is not signed off. Neither level says SIGNOFF PASS. The
-recorded slice, F3 in `runs/signoff.csv`, passes every check of its full
-sign-off but hold at FF, which misses by 4.1 ps on 5 scan-link endpoints
-(open item `xfb_slice:slack`). It was built from the slice RTL before the
-gather width was fixed at 8, with the same logic at 8, and its databases
-were lost with the machine that built it. The top of this RTL is not laid
-out; the recorded top is still T22, built from earlier RTL. The records
-"Design fixes for one layout" and "Slice F5 to F7 and top T33 to T36" give
-what changed and how far the layouts have come.
+recorded slice, F8 in `runs/signoff.csv`, is the slice of this RTL from
+a clean clone, routed to GDS by the flow of this commit. It passes every
+check of its full sign-off but hold at FF, which misses by 4.1 ps on 5
+scan-link endpoints (open item `xfb_slice:slack`); it repeats F3 figure
+for figure. The top of this RTL is not laid out; the recorded top is still
+T22, built from earlier RTL. The records "Design fixes for one layout",
+"Slice F5 to F7 and top T33 to T36" and "Slice F8 and top T37 to T38"
+give what changed and how far the layouts have come.
 
 The RTL mends these faults that the ports showed, each with a bench run
 that fails before the mend and passes after it:
@@ -33,21 +33,20 @@ that fails before the mend and passes after it:
   slice built at 4 put zeros on W, and at 4 the requirements' rate and
   latency were not met.
 
-F7, the slice of this RTL from a clean clone, repeats F3 stage for stage
-through global routing (+0.73 ps, no overflow) and pass for pass through
-the first 17 passes of detailed routing. The hold misses go to a
-scripted ECO on the routed database (`flow/scripts/eco_hold.tcl`, before
-the filler cells), which puts a delay cell beside each endpoint still under
-10 ps of hold; it has run only as a trial on F7's global route. F7 was
-stopped in detailed routing for this landing, so it has no sign-off.
+A scripted hold ECO on the routed slice (`flow/scripts/eco_hold.tcl`,
+before the filler cells) added 234 delay cells on F8's route, but its
+incremental route stalled at about 600 markers (run F8e), so the flow
+leaves it off (`XFB_ECO_HOLD = 0`) and the script stays in the tree.
 
 The top has run only as trials to global routing. With each staging pin
 channel holding its own copy of the held write data (T33), the overflow
 left the center between the staging SRAMs and moved to the spine under
 the west slices, where the placer draws the register file toward the
-AHB-Lite pins; a spine without cells (T34) and a region for the register
-file (T35) both stopped in placement, and at 10% (T36) global placement
-diverged on the RTL with the restart tables.
+AHB-Lite pins. On the RTL with the outer slices' restart tables no
+placement converged (T34 to T38): at the first routability pass the top's
+own cells take 10,901 um2 against 13,194 um2 of free rows (T37), so the
+top's logic must shrink before it can be laid out in the specification's
+area.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
@@ -55,25 +54,25 @@ describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Static IR drop per rail, at 1.25 times power-virus power | 3% or less; at the workload's power, of 0.63 V, 8.4 mV (1.33%) for the top and 6.65 mV (1.06%) for the slice | slice 2.03 mV (0.32%, VDD) and 2.45 mV (0.39%, VSS); top 8.33 mV (1.32%) and 7.49 mV (1.19%) | P16fx and T27 sign-off (not recorded) |
-| | | slice 2.88 mV (0.46%, VDD) and 2.69 mV (0.43%, VSS) at 27.74 mW, power window inside one long draw; 2.88 mV and 2.68 mV at 27.43 mW with the earlier window over all four draws | F3 sign-off (recorded), runs f3 and f3_win_before |
+| | | slice 2.88 mV (0.46%, VDD) and 2.69 mV (0.43%, VSS) at 27.75 mW, power window inside one long draw; 2.88 mV and 2.68 mV at 27.43 mW with the earlier window over all four draws | F8 sign-off (recorded, run f8) and F3 (run f3_win_before, the same layout) |
 | | | top 7.65 mV (1.21%) and 6.46 mV (1.03%) | T22 sign-off (recorded) |
 | Static IR drop at every clock buffer and clock gate, same load | 2% or less; 10.1 mV (1.6% of 0.63 V) for both levels together at the workload's power | slice alone 2.04 mV (0.32%, VDD) and 2.11 mV (0.335%, VSS); both levels added 9.45 mV (1.50%) at `u_slice2/clkbuf_3_2_0_clk_regs` | P11, T22, `scripts/ir_clock_cells.py` |
 | Setup, `func`, slow corner | closed on the final layout | slice -12.8 ps (21 endpoints); top +19.5 ps | P16fx and T27 sign-off (not recorded) |
-| | | slice +9.3 ps; top -548.3 ps (259 endpoints) | F3 and T22 sign-off (recorded) |
+| | | slice +9.3 ps; top -548.3 ps (259 endpoints) | F8 and T22 sign-off (recorded) |
 | Hold, every corner, both modes | closed on the final layout | slice met; top +6.0 ps at SS and +13.6 ps at FF | P16fx and T27 sign-off (not recorded) |
-| | | slice -4.1 ps at FF (5 scan-link endpoints), +15.5 ps at SS; top -11.8 ps (8 endpoints) | F3 and T22 sign-off (recorded) |
+| | | slice -4.1 ps at FF (5 scan-link endpoints), +15.5 ps at SS; top -11.8 ps (8 endpoints) | F8 and T22 sign-off (recorded) |
 | Setup, `shift` | closed on the final layout | slice met; top met (+247.3 ps) | P16fx and T27 sign-off |
-| SLVT share of cells | 28% or less at each level | slice 14.2% (of 36,822 cells); top 17.3% (of 36,102 cells) | F3 and T22 `6_final.odb`, `scripts/slvt_share.py` |
+| SLVT share of cells | 28% or less at each level | slice 14.2% (of 36,822 cells); top 17.3% (of 36,102 cells) | F8 and T22 `6_final.odb`, `scripts/slvt_share.py` |
 | `latency_cycles` | 24 or less | 24; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep` on `d97f406`) | bench of `514a32a` (CI run ci_dry2) |
 | `tri4_cycles` | 24 | 24 | bench of `514a32a` (CI run ci_dry2) |
 | `tri2_cycles` | 12 | 12; 12 with views 2 and 3 alone (`tri2_views23_cycles`) | bench of `514a32a` (CI run ci_dry2) |
 | `tri1_cycles` | 12 | 12 | bench of `514a32a` (CI run ci_dry2) |
-| Cells in a slice | about 23,000 (estimate) | 32,877 synthesized, 36,822 placed | F3 sign-off |
+| Cells in a slice | about 23,000 (estimate) | 32,877 synthesized, 36,822 placed | F8 sign-off |
 | Cells in the top, its own | about 17,000 (estimate) | 27,530 synthesized; 151,294 at all levels | T14 sign-off |
-| Utilization of the slice and of the top's own region | 53% | 58.1% (5,581 um2 of cells and 2,809 um2 of SRAMs on 14,589 um2) and 52.1% placed | F3 sign-off, T10 |
+| Utilization of the slice and of the top's own region | 53% | 58.1% (5,581 um2 of cells and 2,809 um2 of SRAMs on 14,589 um2) and 52.1% placed | F8 sign-off, T10 |
 
 Closed at the recorded layouts: the bench, coverage and mutants at both
-levels; at the slice (F3) DRC, LVS, routing, equivalence, the RTL match,
+levels; at the slice (F8) DRC, LVS, routing, equivalence, the RTL match,
 gate-level simulation, power, structure, IR drop, clocks, electrical,
 crossings, setup and the SDC checks; LVS, routing, DRC, equivalence,
 structure, crossings, gate-level simulation, power, IR drop, the goals and
