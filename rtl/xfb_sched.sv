@@ -480,12 +480,10 @@ module xfb_sched (
   // Where its next primitive arrives after the release it loads the rows by
   // capture a cycle sooner, and a charge for it would take full rate from
   // such streams.
-  logic [3:2]               outer_on;
-  logic [3:2][1:0]          outer_rank;
-  logic [3:0][3:2][7:0]     rank_dwords;
-  logic [6:0]               restart_lines [2:3][4][8];
-  logic [2:0]               restart_align [2:3][4][8];
-  logic [6:0]               restart_table [2:3][4][8];
+  logic [3:2]           outer_on;
+  logic [3:2][1:0]      outer_rank;
+  logic [3:2][7:0][3:0] restart_wait;
+  logic [6:0]           restart_table [2:3][4][8];
 
   always_ff @(posedge clk) begin
     outer_on      <= cfg_view_en[3:2];
@@ -493,56 +491,69 @@ module xfb_sched (
     outer_rank[3] <= 2'(cfg_view_en[0]) + 2'(cfg_view_en[1]) + 2'(cfg_view_en[2]);
   end
 
-  // Place each outer view's replica behind the views ahead of it
-  for (genvar b = 0; b < 4; b++) begin : g_rank
-    for (genvar v = 2; v < 4; v++) begin : g_view
-      always_ff @(posedge clk) begin
-        rank_dwords[b][v] <= 8'(outer_rank[v] * replica_dwords[b]);
+  // Rotate the vertex wait of each outer view's next first beat
+  for (genvar v = 2; v < 4; v++) begin : g_restart_wait
+    logic [2:0] wait_shift;
+
+    assign wait_shift = prim_dwords[first_buf][2:0] + 3'(outer_rank[v] * replica_dwords[first_buf][2:0]);
+
+    always_ff @(posedge clk) begin
+      for (int a = 0; a < 8; a++) begin
+        restart_wait[v][a] <= 4'd4 + vertex_beats + 4'(wait_table[3'(a) + wait_shift]);
       end
     end
   end
 
-  // Count the beats through the view and ahead of it in the next primitive
+  // Count the lines through the view less those ahead of it in the next
+  // primitive
+  //
+  // Both counts telescope over the replicas, so their difference is the
+  // replica's whole lines plus one, corrected by two line carries and by the
+  // replica edges that fall on a line boundary. Only these corrections
+  // depend on the alignment, each through a 3-bit compare. With one buffer
+  // the view's replicas form one burst and only its last edge counts.
   for (genvar v = 2; v < 4; v++) begin : g_restart
     for (genvar b = 0; b < 4; b++) begin : g_buf
+      logic [2:0]      replica_low;
+      logic [2:0]      rank_low;
+      logic [2:0]      through_low;
+      logic [3:0]      lines_base;
+      logic [3:1][2:0] edge_step;
+
+      assign replica_low = replica_dwords[b][2:0];
+      assign rank_low    = 3'(outer_rank[v] * replica_low);
+      assign through_low = rank_low + replica_low;
+      assign lines_base  = 4'(replica_dwords[b][5:3]) + 4'(({1'b0, rank_low} + {1'b0, replica_low}) >> 3) + 4'd1;
+
+      for (genvar i = 1; i < 4; i++) begin : g_step
+        assign edge_step[i] = 3'(i * replica_low);
+      end
+
       for (genvar a = 0; a < 8; a++) begin : g_align
         always_ff @(posedge clk) begin
           logic [2:0] next;
-          logic [2:0] place;
-          logic [2:0] place_next;
-          logic [4:0] through;
-          logic [4:0] ahead;
+          logic [6:0] lines;
 
-          next = 3'(a) + prim_dwords[b][2:0];
-          if (single_buf) begin
-            through = 5'((9'(a) + 9'(rank_dwords[b][v]) + 9'(replica_dwords[b]) + 9'd7) >> 3);
-            ahead   = 5'((9'(next) + 9'(rank_dwords[b][v])) >> 3);
-          end else begin
-            through = 5'd0;
-            ahead   = 5'd0;
-            for (int i = 0; i < 4; i++) begin
-              place      = 3'(a) + 3'(i * replica_dwords[b]);
-              place_next = next + 3'(i * replica_dwords[b]);
+          next  = 3'(a) + prim_dwords[b][2:0];
+          lines = 7'(lines_base)
+                  + 7'(4'(a) + 4'(through_low) >= 4'd8)
+                  - 7'(4'(next) + 4'(rank_low) >= 4'd8)
+                  - 7'(3'(a) + through_low == 3'd0);
+          if (!single_buf) begin
+            for (int i = 1; i < 4; i++) begin
               if (2'(i) <= outer_rank[v]) begin
-                through = through + 5'((7'(place) + 7'(replica_dwords[b]) + 7'd7) >> 3);
-              end
-              if (2'(i) < outer_rank[v]) begin
-                ahead = ahead + 5'((7'(place_next) + 7'(replica_dwords[b]) + 7'd7) >> 3);
+                lines = lines - 7'(3'(a) + edge_step[i] == 3'd0) + 7'(next + edge_step[i] == 3'd0);
               end
             end
           end
-          restart_lines[v][b][a] <= 7'(through) - 7'(ahead);
-          restart_align[v][b][a] <= next + rank_dwords[b][v][2:0];
-        end
 
-        // Add the restart and the vertex wait in the lowest buffer
-        always_ff @(posedge clk) begin
+          // Add the restart and the vertex wait in the lowest buffer
           if (!(outer_on[v] && cfg_buf_en[b])) begin
             restart_table[v][b][a] <= 7'd0;
           end else if (first_buf == 2'(b)) begin
-            restart_table[v][b][a] <= restart_lines[v][b][a] + 7'd4 + 7'(vertex_beats) + 7'(wait_table[restart_align[v][b][a]]);
+            restart_table[v][b][a] <= lines + 7'(restart_wait[v][a]);
           end else begin
-            restart_table[v][b][a] <= restart_lines[v][b][a];
+            restart_table[v][b][a] <= lines;
           end
         end
       end
