@@ -483,7 +483,7 @@ module xfb_sched (
   logic [3:2]           outer_on;
   logic [3:2][1:0]      outer_rank;
   logic [3:2][7:0][3:0] restart_wait;
-  logic [6:0]           restart_table [2:3][4][8];
+  logic [4:0]           restart_table [2:3][4][8];
 
   always_ff @(posedge clk) begin
     outer_on      <= cfg_view_en[3:2];
@@ -507,11 +507,13 @@ module xfb_sched (
   // Count the lines through the view less those ahead of it in the next
   // primitive
   //
-  // Both counts telescope over the replicas, so their difference is the
-  // replica's whole lines plus one, corrected by two line carries and by the
-  // replica edges that fall on a line boundary. Only these corrections
-  // depend on the alignment, each through a 3-bit compare. With one buffer
-  // the view's replicas form one burst and only its last edge counts.
+  // Both counts telescope over the replicas, so their difference is a
+  // replica's whole lines, corrected by the line carries at the view's end
+  // and at the next primitive's start and by the replica edges that fall on
+  // a line boundary. Only these corrections depend on the alignment, each
+  // through a 3-bit compare. With one buffer the view's replicas form one
+  // burst and only its last edge counts. A part is 0 to 8 lines, and at most
+  // 21 with the restart and wait of the lowest buffer.
   for (genvar v = 2; v < 4; v++) begin : g_restart
     for (genvar b = 0; b < 4; b++) begin : g_buf
       logic [2:0]      replica_low;
@@ -523,7 +525,7 @@ module xfb_sched (
       assign replica_low = replica_dwords[b][2:0];
       assign rank_low    = 3'(outer_rank[v] * replica_low);
       assign through_low = rank_low + replica_low;
-      assign lines_base  = 4'(replica_dwords[b][5:3]) + 4'(({1'b0, rank_low} + {1'b0, replica_low}) >> 3) + 4'd1;
+      assign lines_base  = 4'(replica_dwords[b][5:3]) + 4'(({1'b0, rank_low} + {1'b0, replica_low}) >> 3);
 
       for (genvar i = 1; i < 4; i++) begin : g_step
         assign edge_step[i] = 3'(i * replica_low);
@@ -532,52 +534,47 @@ module xfb_sched (
       for (genvar a = 0; a < 8; a++) begin : g_align
         always_ff @(posedge clk) begin
           logic [2:0] next;
-          logic [6:0] lines;
+          logic [3:0] added;
+          logic [2:0] taken;
+          logic [3:0] lines;
 
           next  = 3'(a) + prim_dwords[b][2:0];
-          lines = 7'(lines_base)
-                  + 7'(4'(a) + 4'(through_low) >= 4'd8)
-                  - 7'(4'(next) + 4'(rank_low) >= 4'd8)
-                  - 7'(3'(a) + through_low == 3'd0);
+          added = 4'(4'(a) + 4'(through_low) > 4'd8) + 4'((3'(a) | through_low) != 3'd0);
+          taken = 3'(4'(next) + 4'(rank_low) >= 4'd8);
           if (!single_buf) begin
             for (int i = 1; i < 4; i++) begin
-              if (2'(i) <= outer_rank[v]) begin
-                lines = lines - 7'(3'(a) + edge_step[i] == 3'd0) + 7'(next + edge_step[i] == 3'd0);
-              end
+              added = added + 4'((2'(i) <= outer_rank[v]) && (next + edge_step[i] == 3'd0));
+              taken = taken + 3'((2'(i) <= outer_rank[v]) && (3'(a) + edge_step[i] == 3'd0));
             end
           end
+          lines = lines_base + added - 4'(taken);
 
           // Add the restart and the vertex wait in the lowest buffer
           if (!(outer_on[v] && cfg_buf_en[b])) begin
-            restart_table[v][b][a] <= 7'd0;
+            restart_table[v][b][a] <= 5'd0;
           end else if (first_buf == 2'(b)) begin
-            restart_table[v][b][a] <= lines + 7'(restart_wait[v][a]);
+            restart_table[v][b][a] <= 5'(lines) + 5'(restart_wait[v][a]);
           end else begin
-            restart_table[v][b][a] <= lines;
+            restart_table[v][b][a] <= 5'(lines);
           end
         end
       end
     end
   end
 
-  // Look up each buffer at its own alignment and add the parts, which are
-  // two's complement because a buffer's part can be negative
-  logic [3:2][8:0] restart_sum_now;
-  logic [3:2][8:0] restart_sum_adv;
+  // Look up each buffer at its own alignment and add the parts
+  logic [3:2][5:0] restart_sum_now;
+  logic [3:2][5:0] restart_sum_adv;
   logic [3:2][7:0] restart_now;
   logic [3:2][7:0] restart_adv;
 
-  function automatic logic [8:0] widen(input logic [6:0] part);
-    return {{2{part[6]}}, part};
-  endfunction
-
   for (genvar v = 2; v < 4; v++) begin : g_lookup
-    assign restart_sum_now[v] = widen(restart_table[v][0][align_now[0]]) + widen(restart_table[v][1][align_now[1]])
-                                + widen(restart_table[v][2][align_now[2]]) + widen(restart_table[v][3][align_now[3]]);
-    assign restart_sum_adv[v] = widen(restart_table[v][0][align_adv[0]]) + widen(restart_table[v][1][align_adv[1]])
-                                + widen(restart_table[v][2][align_adv[2]]) + widen(restart_table[v][3][align_adv[3]]);
-    assign restart_now[v]     = restart_sum_now[v][8] ? 8'd0 : restart_sum_now[v][7:0];
-    assign restart_adv[v]     = restart_sum_adv[v][8] ? 8'd0 : restart_sum_adv[v][7:0];
+    assign restart_sum_now[v] = 6'(restart_table[v][0][align_now[0]]) + 6'(restart_table[v][1][align_now[1]])
+                                + 6'(restart_table[v][2][align_now[2]]) + 6'(restart_table[v][3][align_now[3]]);
+    assign restart_sum_adv[v] = 6'(restart_table[v][0][align_adv[0]]) + 6'(restart_table[v][1][align_adv[1]])
+                                + 6'(restart_table[v][2][align_adv[2]]) + 6'(restart_table[v][3][align_adv[3]]);
+    assign restart_now[v]     = 8'(restart_sum_now[v]);
+    assign restart_adv[v]     = 8'(restart_sum_adv[v]);
   end
 
   // Count a primitive as its W beats, as the cycles that its busiest slice
