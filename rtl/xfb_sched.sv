@@ -493,11 +493,10 @@ module xfb_sched (
 
   // Rotate the vertex wait of each outer view's next first beat
   for (genvar v = 2; v < 4; v++) begin : g_restart_wait
-    logic [2:0] wait_shift;
-
-    assign wait_shift = prim_dwords[first_buf][2:0] + 3'(outer_rank[v] * replica_dwords[first_buf][2:0]);
-
     always_ff @(posedge clk) begin
+      logic [2:0] wait_shift;
+
+      wait_shift = 3'(prim_dwords[first_buf]) + 3'(outer_rank[v] * replica_dwords[first_buf]);
       for (int a = 0; a < 8; a++) begin
         restart_wait[v][a] <= 4'd4 + vertex_beats + 4'(wait_table[3'(a) + wait_shift]);
       end
