@@ -78,3 +78,68 @@ Runs of the tree
 beats in 2,976 cycles). ``make sim-latency-views03``: 24, pass.
 ``make sim-credit-wait``: pass. ``make sim-latency-sweep THREADS=4``: 3,600
 configurations, worst 24, none over. The top is not laid out with this RTL.
+
+Restart table from shared terms
+-------------------------------
+
+The restart table made the scheduler about 1,100 flops and 64 copies of
+the through and ahead loops larger, one for each outer view, buffer and
+alignment, and the top no longer placed with it. Both counts telescope over
+the replicas. The lines through view ``v`` less those ahead of it in the
+next primitive come to a replica's whole lines (``floor(R / 8)`` plus the
+carry of ``(r R mod 8) + (R mod 8)``, with ``r`` the views ahead of
+``v``), corrected by the line carry at the view's end, the carry at the
+next primitive's start and, with more than one buffer, the replica edges
+that fall on a line boundary. Each correction is a 3-bit compare with the
+entry's alignment, so every entry is now formed in one stage from the
+record, replica and primitive sizes. The vertex wait of the next first
+beat is rotated once for each view, a stage earlier. ``restart_lines``,
+``restart_align`` and ``rank_dwords`` are gone. The table stays five
+register stages from the configuration, so ``CONFIG_SETTLE``, the settle
+assertion and the interface's timing are unchanged.
+
+A scratch script compared the new terms with the loops of the previous RTL
+over every record of 1 to 16 dwords, 1 to 3 vertices, 1 to 4 views, 0 to 3
+views ahead, one or more buffers and each alignment (12,288 inputs). They
+agree, and every part is 0 to 8 lines, or at most 21 with the restart and
+vertex wait of the lowest buffer. The entries are therefore 5 bits
+unsigned, and the lookup adds them without the sign extension and the
+clamp at 0. The cycle's path from the alignment registers to
+``prim_wbeats`` is the same table read and four-part sum, only narrower.
+
+Main's scheduler and the new one ran side by side in a scratch Verilator
+bench on the same random stimulus: 20,000 configurations, each held 9
+cycles before its first room check, with offset writes, overflows, slice
+status and AW backpressure drawn at random. Over 339,703 room checks no
+output of the two differed in any cycle after the settle time, the charge
+``prim_wbeats`` included, and the restart set or tied the charge in
+103,287 of them. With one edge compare removed from the new RTL the same
+bench reported 1,978 differing cycles in 2,000 configurations.
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+The area comes from a quick Yosys synthesis of the scheduler alone, run
+the same way on each RTL: ``read_slang rtl/xfb_pkg.sv
+rtl/xfb_clock_gate.sv rtl/xfb_sched.sv --top xfb_sched``, ``synth -top
+xfb_sched``, ``flatten``, ``dfflibmap`` and ``abc -liberty`` with the
+ASAP7 RVT SS Liberty files (SIMPLE, AO, OA, INVBUF, SEQ), and ``stat
+-liberty``. It maps every flop to DFFHQx4 and sizes nothing, so it reads
+higher than the top's synthesis (3,741 and 1,796 um2), and only the
+differences compare.
+
+=====================================================  ==========  ==========  ==========
+``xfb_sched``, quick synthesis                         Before the  Main        Now
+                                                       tables
+=====================================================  ==========  ==========  ==========
+Cell area (um2)                                        1,649       2,859       1,976
+Flops                                                  2,076       2,678       2,136
+Longest path into ``prim_wbeats``, unsized (ps)        not run     1,395       1,156
+=====================================================  ==========  ==========  ==========
+
+"Before the tables" is the RTL ahead of the restart windows (``67c2813``),
+which still had the earlier restart term. The restart tabulation added
+1,210 um2 there and adds 327 um2 now. The path figure is OpenSTA on the
+same unsized netlists at 1 GHz with ideal clocks, where the alignment
+registers drive about 100 loads unbuffered. It shows only that the cycle's
+path did not grow.
