@@ -241,10 +241,12 @@ Runs
        single 16-dword vertices from idle into buffer 2 of a 1-dword record
        with views 0, 2 and 3 at offset 24, views 1 to 3 at offset 24 and all
        four views at offset 20, where the first line holds the records of
-       outer views beside the lowest view's. Last, three points of a
-       1-dword record from idle into buffer 1 and into buffer 0. The first
-       beats of the primitives of these five streams are held to the
-       admission rule.
+       outer views beside the lowest view's. Then three points of a
+       1-dword record from idle into buffer 1 and into buffer 0. Last, four
+       streams of three primitives from idle whose charge is view 3's
+       restart ``P(3)``, with buffer 0 at dword 4 or 5 of its line, alone or
+       beside buffer 1 or 2. The first beats of the primitives of these nine
+       streams are held to the admission rule.
      - DR-3, DR-4, DR-6, DR-13 and DR-16
    * - ``+test=buffers +seed=4``
      - Several buffers with 4-, 5-, 12- and 16-dword records, 8-dword

@@ -614,6 +614,13 @@ def gen_latency():
     # charge is the floor M + 5 + G of 6 cycles, so the third point is let in at its first boundary.
     one_buffer(run, 0x1, 1, 1, 1, 0, 0, 3)
     one_buffer(run, 0x3, 0, 1, 1, 1, 28, 3)
+
+    # Three primitives from idle whose charge is view 3's restart, with buffer 0 at dword 4 or 5 of its
+    # line, alone and beside another buffer, so that every part of that restart moves a first beat
+    restart_from_idle(run, 0x9, 0x1, [5, 10, 10, 11], [16, 0, 0, 0], 3, 1)
+    restart_from_idle(run, 0xF, 0x3, [2, 1, 1, 2], [16, 4, 0, 0], 2, 1)
+    restart_from_idle(run, 0xF, 0x3, [1, 3, 15, 11], [20, 16, 0, 0], 1, 1)
+    restart_from_idle(run, 0xF, 0x5, [1, 15, 3, 14], [20, 0, 24, 0], 3, 1)
     return run
 
 
@@ -630,6 +637,22 @@ def one_buffer(run, views, buffer, record, verts, vtx16, offset, count, memory=F
     run.disable()
     run.check_registers()
     run.end(memory=memory)
+
+
+def restart_from_idle(run, views, buffers, layouts, offsets, verts, vtx16, count=3):
+    """count primitives from idle whose charge is an outer slice's restart S."""
+    run.begin(tag=TAG_LATENCY)
+    run.configure(views, buffers, verts=verts, vtx16=vtx16, layouts=layouts, maps=[identity_map()] * 4,
+                  bases=[0x0B00000000 + b * 0x100000 for b in range(4)], sizes=[0x40000] * 4, offsets=offsets,
+                  view_offsets=run.view_offsets())
+    run.enable()
+    assert run.model.admission_charge()["T"] == run.model.outer_restart()
+    run.primitives_from_idle(count)
+    run.post()
+    run.poll_idle()
+    run.disable()
+    run.check_registers()
+    run.end()
 
 
 def gen_latency_sweep(vtx16, verts):
