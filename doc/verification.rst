@@ -243,9 +243,9 @@ Runs
        four views at offset 20, where the first line holds the records of
        outer views beside the lowest view's. Then three points of a
        1-dword record from idle into buffer 1 and into buffer 0. Last, four
-       streams of three primitives from idle whose charge is view 3's
-       restart ``P(3)``, with buffer 0 at dword 4 or 5 of its line, alone or
-       beside buffer 1 or 2. The first beats of the primitives of these nine
+       streams of three primitives from idle with view 3 enabled whose
+       charge is the outer slices' restart ``S``, with buffer 0 at dword 4
+       or 5 of its line, alone or beside buffer 1 or 2. The first beats of the primitives of these nine
        streams are held to the admission rule.
      - DR-3, DR-4, DR-6, DR-13 and DR-16
    * - ``+test=buffers +seed=4``

@@ -615,8 +615,8 @@ def gen_latency():
     one_buffer(run, 0x1, 1, 1, 1, 0, 0, 3)
     one_buffer(run, 0x3, 0, 1, 1, 1, 28, 3)
 
-    # Three primitives from idle whose charge is view 3's restart, with buffer 0 at dword 4 or 5 of its
-    # line, alone and beside another buffer, so that every part of that restart moves a first beat
+    # Three primitives from idle with view 3 enabled whose charge is the outer slices' restart, with buffer 0
+    # at dword 4 or 5 of its line, alone and beside another buffer, so that the restart moves a first beat
     restart_from_idle(run, 0x9, 0x1, [5, 10, 10, 11], [16, 0, 0, 0], 3, 1)
     restart_from_idle(run, 0xF, 0x3, [2, 1, 1, 2], [16, 4, 0, 0], 2, 1)
     restart_from_idle(run, 0xF, 0x3, [1, 3, 15, 11], [20, 16, 0, 0], 1, 1)
