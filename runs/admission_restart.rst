@@ -143,3 +143,60 @@ which still had the earlier restart term. The restart tabulation added
 same unsized netlists at 1 GHz with ideal clocks, where the alignment
 registers drive about 100 loads unbuffered. It shows only that the cycle's
 path did not grow.
+
+Mutants in the new entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/xfb.toml --only lock,design,bench,mutants -j 4`` on
+this RTL passed the mutant check, but two of its survivors were in the new
+entries:
+
+.. code-block:: none
+
+   survivor 21 (all): rtl/xfb_sched.sv:545: 'next + edge_step[i] == 3'd0' inverted, in the logic of u_sched.restart_table
+   survivor 109 (control): rtl/xfb_sched.sv:553: the value after 'restart_table[v][b][a] <= 5'd0;' stuck at 1, in the logic of u_sched.restart_table
+
+Both sit in view 3's entries for buffer 0, at alignment 5 (an edge compare
+of the multi-buffer count) and at alignment 4 (the restart and vertex wait
+dropped). No bench run held a first beat to a charge set there. The
+``latency`` run now ends with four streams of three primitives from idle
+with view 3 enabled, whose charge ``T`` is the outer slices' restart, with
+buffer 0 at dword 4 or 5 of its line, alone or beside buffer 1 or 2. The
+model places each second primitive at the exact cycle, which moves when
+``T`` moves by one cycle either way. The mutated netlist of that run fails
+the new streams with each mutant and passes without one:
+
+.. code-block:: none
+
+   mutant 21:  MISMATCH phase 22: primitive 1 accepted 13 cycles after the first, the admission rule gives 12
+   mutant 109: MISMATCH phase 19: primitive 1 accepted 9 cycles after the first, the admission rule gives 10
+
+With the new streams the same mutant check leaves only the two survivors
+that the verification guide already lists: the gather's entry at
+``rtl/xfb_gather.sv`` line 41 in slice 3 (drawn as top 25 now, proved
+unused by ``sched_first``) and top 92.
+
+Runs of this change
+~~~~~~~~~~~~~~~~~~~
+
+=====================================================  =====================================================
+Command                                                Result
+=====================================================  =====================================================
+``make model``                                         MODEL PASS
+``make sim THREADS=4``                                 12 of 12 pass, ``tri4_cycles`` 24, ``tri2_cycles``
+                                                       12, ``tri1_cycles`` 12, ``tri2_views23_cycles`` 12,
+                                                       ``latency_cycles`` 24, power window 2,976 W beats
+                                                       in 2,976 cycles
+``make sim-latency-views03``                           24 cycles, BENCH PASS
+``make sim-credit-wait``                               46 AW and 645 W beats checked, BENCH PASS
+``make sim-latency-sweep THREADS=4``                   0 of 6 runs failed, 3,600 configurations, worst 24
+``make check-xprop``                                   XPROP PASS, 7 control outputs known after reset
+``make check-gather-width``                            0 of 4 elaborations failed
+``make prove-unreachable``                             6 of 6 proofs passed, 977 s (``sched_settle`` 25 s)
+``make prove-unreachable-bad``                         6 of 6 bad inputs failed, 265 s
+``signoff run signoff/xfb.toml --only                  mutants PASS, survivors top 25 and 92, 621 s
+lock,design,bench,mutants -j 4``
+=====================================================  =====================================================
+
+The top's synthesis, placement and timing were not run with this RTL, so
+whether the top now places is not known.
