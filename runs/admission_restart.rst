@@ -194,9 +194,10 @@ Command                                                Result
 ``make check-gather-width``                            0 of 4 elaborations failed
 ``make prove-unreachable``                             6 of 6 proofs passed, 977 s (``sched_settle`` 25 s)
 ``make prove-unreachable-bad``                         6 of 6 bad inputs failed, 265 s
-``signoff run signoff/xfb.toml --only                  mutants PASS, survivors top 25 and 92, 621 s
-lock,design,bench,mutants -j 4``
+``signoff run`` of the top, mutants (above)            mutants PASS, survivors top 25 and 92, 621 s
 =====================================================  =====================================================
 
-The top's synthesis, placement and timing were not run with this RTL, so
-whether the top now places is not known.
+The ``signoff run`` line is ``signoff run signoff/xfb.toml --only
+lock,design,bench,mutants -j 4``. The top's synthesis, placement and
+timing were not run with this RTL, so whether the top now places is not
+known.
