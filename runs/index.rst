@@ -855,6 +855,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - routing, DRC and LVS pass
      - 5,580.9 um2; every figure equal to F3's
+   * - F8h
+     - slice
+     - F8's router database with the hold ECO on the five pins of F8's sign-off (XFB_ECO_HOLD_PINS), third clone, 8 threads
+     - hold ECO's incremental route, stopped for the landing
+     - not read
+     - not read
+     - five endpoints +10.4 to +14.3 on the flow's timing, one at -2.8
+     - 0
+     - DRT-1231 at two pins away from the new cells; 431 markers after the first pass
+     - 5 delay cells
 
 Records:
 

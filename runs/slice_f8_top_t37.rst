@@ -37,6 +37,17 @@ An ECO on the routed database is therefore not the slice's hold repair;
 the flow keeps it off by default until that is mended
 (``XFB_ECO_HOLD``).
 
+A second trial (F8h) gave the ECO only the five endpoints that F8's
+sign-off names (``XFB_ECO_HOLD_PINS``): one delay cell each, which took
+them from -14.2 to -2.8 ps and from -2.4 to -0.5 ps to +10.4 to +14.3 ps
+on the flow's timing. Its incremental route stopped on DRT-1231 at the
+same two pins as F8e (``u_in/g_entry[4].body[123]`` D and
+``u_in/g_entry[5].body[151]`` SE), neither beside a new cell, and after the
+retry that freed their nets, one of them a scan-enable net, the first
+pass left 431 markers. So the stall comes from routing in a new session
+on this database and from the retries, not from the number of cells.
+F8h was stopped for the landing.
+
 F8 is the same route without the ECO (``XFB_ECO_HOLD=0``, a copy of the
 router's database in a second clone), through the filler cells, fill and
 GDS, and then the full sign-off:
@@ -98,6 +109,8 @@ timing inflation) against 13,194 um2 of free rows, 83% of what the center
 and the held spine can take. The top's cells no longer fit the center as
 floorplanned, whatever the spine's hold, and the die is at the
 specification's area. The scheduler's restart tables took the scheduler
-from 1,796 um2 to 3,741 um2 in synthesis; they are being made smaller in
-the RTL, with the same charge in every cycle, before the next top
-trial.
+from 1,796 um2 to 3,741 um2 in synthesis. They are now computed from a
+few shared terms a view and buffer, with the same charge at every room
+check (record "Outer slices' restart charge and the gather width of 8"),
+which takes the scheduler alone from 2,859 to 1,976 um2 in a quick
+synthesis. The top has not been synthesized or placed with them.

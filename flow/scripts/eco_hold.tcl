@@ -33,7 +33,19 @@ proc xfb_eco_hold {} {
   # A cell must leave its endpoint this much setup slack at SS (ps)
   set keep 40
 
-  set ends [xfb_eco_hold_ends $target]
+  # Take the given pins alone where XFB_ECO_HOLD_PINS names them, since the
+  # flow's constraints also time scan_en into every SE pin and find
+  # hundreds of endpoints that sign-off does not
+  if {[info exists ::env(XFB_ECO_HOLD_PINS)] && [llength $::env(XFB_ECO_HOLD_PINS)]} {
+    set ends {}
+    foreach name $::env(XFB_ECO_HOLD_PINS) {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { error "eco_hold: $name names [llength $pin] pins, not one" }
+      lappend ends [get_full_name $pin] [get_property $pin slack_min]
+    }
+  } else {
+    set ends [xfb_eco_hold_ends $target]
+  }
   set count [expr {[llength $ends] / 2}]
   puts "eco_hold: $count endpoints under $target ps of hold at FF or SS"
   if {$count > $most} {

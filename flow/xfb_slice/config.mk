@@ -86,7 +86,9 @@ export XFB_ROUTE_FIX = 1
 export PRE_FILLCELL_TCL = $(XFB_FLOW)/scripts/pre_fillcell.tcl
 # Delay cells on the route's last hold misses (flow/scripts/eco_hold.tcl)
 # are off. On F8's route the ECO added 234 cells, and its incremental route
-# stalled at about 600 markers on M1 to M6 (run F8e).
+# stalled at about 600 markers on M1 to M6 (run F8e); with five cells on
+# the pins named by XFB_ECO_HOLD_PINS it left 431 after its first pass
+# (run F8h).
 export XFB_ECO_HOLD = 0
 export XFB_ECO_HOLD_TARGET = 10
 export XFB_ECO_HOLD_MAX = 300

@@ -35,8 +35,11 @@ that fails before the mend and passes after it:
 
 A scripted hold ECO on the routed slice (`flow/scripts/eco_hold.tcl`,
 before the filler cells) added 234 delay cells on F8's route, but its
-incremental route stalled at about 600 markers (run F8e), so the flow
-leaves it off (`XFB_ECO_HOLD = 0`) and the script stays in the tree.
+incremental route stalled at about 600 markers (run F8e). With cells on
+the five endpoints of F8's sign-off alone (F8h) the route again stopped
+on pins away from the new cells and left 431 markers after its first
+pass, so the flow leaves the ECO off (`XFB_ECO_HOLD = 0`) and the script
+stays in the tree.
 
 The top has run only as trials to global routing. With each staging pin
 channel holding its own copy of the held write data (T33), the overflow
@@ -46,7 +49,9 @@ AHB-Lite pins. On the RTL with the outer slices' restart tables no
 placement converged (T34 to T38): at the first routability pass the top's
 own cells take 10,901 um2 against 13,194 um2 of free rows (T37), so the
 top's logic must shrink before it can be laid out in the specification's
-area.
+area. The restart tables are now computed from shared terms, with the
+same charge, which takes the scheduler alone from 2,859 to 1,976 um2 in a
+quick synthesis; the top has not been placed with them.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
