@@ -622,8 +622,8 @@ Mutants that survive
 ``signoff``'s mutant check, with the default draw, passes at both levels
 on the RTL of this tree (``signoff run ... --only
 lock,design,bench,mutants,coverage`` as CI runs it, into
-``build/signoff/ci.xfb`` and ``build/signoff/ci.xfb_slice``, run ci_dry2 on
-``514a32a``). Seven mutants survive:
+``build/signoff/ci.xfb`` and ``build/signoff/ci.xfb_slice``, run ci_dry4 on
+``ce85717``). Six mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +647,7 @@ lock,design,bench,mutants,coverage`` as CI runs it, into
        removed
      - Changes no read bus output when every reset lasts 2 cycles or
        more, proved (``gather_reset``)
-   * - top 24
+   * - top 25
      - ``rtl/xfb_gather.sv`` line 41 in slice 3, the entry of lane 0 for
        a 1-dword record at alignment 2 in the table of the next beat's
        lane positions never matches
@@ -658,7 +658,9 @@ lock,design,bench,mutants,coverage`` as CI runs it, into
      - Open, no run reaches it and there is no proof
 
 The gather width's fixing at 8 moved the gather's lines, so the draw of
-this tree differs from the earlier one in the gather.
+this tree differs from the earlier one in the gather, and the smaller
+restart tables renumbered the top's draw (the gather entry was top 24 in
+run ci_dry2 on ``514a32a``).
 
 The merge change of design review DR-18 removed the merge's join stage and
 its term of ``STATUS.IDLE``, so the earlier draw's top mutant 11 no longer
@@ -667,9 +669,10 @@ exists, and its undecided proof ``merge_idle`` was removed with its harness.
 The proofs are in ``scripts/prove_unreachable.py`` with their harnesses in
 ``tests/cases/formal/``. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
-a bad input, which must fail. Both were run on this tree. The six proofs
-pass in 1,209 s together (``gather_reset`` 709 s, ``gather_load`` 208 s,
-``stage_write`` 162 s), and each of the six bad inputs fails (238 s in all). A counterexample counts
+a bad input, which must fail. On the scheduler with the smaller restart
+tables the six proofs pass in 977 s together, and each of the six bad
+inputs fails (265 s in all); ``plast_unread``, ``gather_load`` and
+``gather_reset`` ran one commit earlier, on the same function. A counterexample counts
 only when the Yosys simulator, replaying it, reports the assertion that it
 fails.
 

@@ -113,4 +113,7 @@ from 1,796 um2 to 3,741 um2 in synthesis. They are now computed from a
 few shared terms a view and buffer, with the same charge at every room
 check (record "Outer slices' restart charge and the gather width of 8"),
 which takes the scheduler alone from 2,859 to 1,976 um2 in a quick
-synthesis. The top has not been synthesized or placed with them.
+synthesis. The top's own synthesis of ``ce85717`` (run T39, synthesis
+only) gives the scheduler 2,237 um2 and the top 50,462 um2 at all levels,
+against 3,741 and 51,966 um2 for T36's RTL and 1,796 and 50,021 um2 for
+T33's. The top has not been placed with them.

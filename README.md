@@ -50,8 +50,9 @@ placement converged (T34 to T38): at the first routability pass the top's
 own cells take 10,901 um2 against 13,194 um2 of free rows (T37), so the
 top's logic must shrink before it can be laid out in the specification's
 area. The restart tables are now computed from shared terms, with the
-same charge, which takes the scheduler alone from 2,859 to 1,976 um2 in a
-quick synthesis; the top has not been placed with them.
+same charge. In the top's synthesis (T39) the scheduler takes 2,237 um2,
+against 3,741 um2 for T36's RTL and 1,796 um2 before the tables; the top
+has not been placed with them.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
@@ -68,10 +69,10 @@ describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 | | | slice -4.1 ps at FF (5 scan-link endpoints), +15.5 ps at SS; top -11.8 ps (8 endpoints) | F8 and T22 sign-off (recorded) |
 | Setup, `shift` | closed on the final layout | slice met; top met (+247.3 ps) | P16fx and T27 sign-off |
 | SLVT share of cells | 28% or less at each level | slice 14.2% (of 36,822 cells); top 17.3% (of 36,102 cells) | F8 and T22 `6_final.odb`, `scripts/slvt_share.py` |
-| `latency_cycles` | 24 or less | 24; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep` on `d97f406`) | bench of `514a32a` (CI run ci_dry2) |
-| `tri4_cycles` | 24 | 24 | bench of `514a32a` (CI run ci_dry2) |
-| `tri2_cycles` | 12 | 12; 12 with views 2 and 3 alone (`tri2_views23_cycles`) | bench of `514a32a` (CI run ci_dry2) |
-| `tri1_cycles` | 12 | 12 | bench of `514a32a` (CI run ci_dry2) |
+| `latency_cycles` | 24 or less | 24; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep` on the RTL of `f3436be`) | bench of `ce85717` (CI run ci_dry4) |
+| `tri4_cycles` | 24 | 24 | bench of `ce85717` (CI run ci_dry4) |
+| `tri2_cycles` | 12 | 12; 12 with views 2 and 3 alone (`tri2_views23_cycles`) | bench of `ce85717` (CI run ci_dry4) |
+| `tri1_cycles` | 12 | 12 | bench of `ce85717` (CI run ci_dry4) |
 | Cells in a slice | about 23,000 (estimate) | 32,877 synthesized, 36,822 placed | F8 sign-off |
 | Cells in the top, its own | about 17,000 (estimate) | 27,530 synthesized; 151,294 at all levels | T14 sign-off |
 | Utilization of the slice and of the top's own region | 53% | 58.1% (5,581 um2 of cells and 2,809 um2 of SRAMs on 14,589 um2) and 52.1% placed | F8 sign-off, T10 |
