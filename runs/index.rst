@@ -863,7 +863,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - not read
      - five endpoints +10.4 to +14.3 on the flow's timing, one at -2.8
      - 0
-     - DRT-1231 at two pins away from the new cells; 431 markers after the first pass
+     - DRT-1231 at two pins away from the new cells; 431 markers after the first pass, 381 after the second
      - 5 delay cells
 
 Records:

@@ -44,7 +44,7 @@ on the flow's timing. Its incremental route stopped on DRT-1231 at the
 same two pins as F8e (``u_in/g_entry[4].body[123]`` D and
 ``u_in/g_entry[5].body[151]`` SE), neither beside a new cell, and after the
 retry that freed their nets, one of them a scan-enable net, the first
-pass left 431 markers. So the stall comes from routing in a new session
+pass left 431 markers and the second 381. So the stall comes from routing in a new session
 on this database and from the retries, not from the number of cells.
 F8h was stopped for the landing.
 
