@@ -93,7 +93,7 @@ export XFB_ECO_HOLD = 0
 export XFB_ECO_HOLD_TARGET = 10
 export XFB_ECO_HOLD_MAX = 300
 export XFB_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
-# Delay cells at global routing (flow/scripts/post_global_route.tcl) on the
+# Delay cells at global routing (flow/scripts/hold_pins.tcl) on the
 # five scan links that F8's sign-off found 4.1 ps short of hold at FF. The
 # flow's own timing read the worst of them 14.2 ps short on F8's route, and
 # one HB1xp67 gained 11.4 ps there (run F8h), so each gets an HB3xp67. Every
@@ -101,6 +101,7 @@ export XFB_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export XFB_HOLD_PINS = u_vstore/g_row?3?.row?230?*/SI u_vstore/g_row?5?.row?48?*/SI \
   u_vstore/g_row?5?.row?144?*/SI u_vstore/g_row?0?.row?162?*/SI u_vstore/g_row?4?.row?252?*/SI
 export XFB_HOLD_PIN_CELL = HB3xp67_ASAP7_75t_R
+export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/hold_pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
