@@ -24,14 +24,12 @@ module xfb_vstore (
   logic [8:0]   write_pointer;
   logic [8:0]   load_pointer;
   logic [2:0]   rows_issued;
-  logic [2:0]   rows_landed;
   logic         read_pending;
   logic [2:0]   read_row;
 
   logic [2:0]   rows_per_primitive;
   logic [2:0]   issued_base;
-  logic [2:0]   landed_base;
-  logic [2:0]   landed_next;
+  logic [2:0]   issued_next;
   logic         want;
   logic         stored;
   logic         full;
@@ -56,7 +54,6 @@ module xfb_vstore (
 
   // Start the next primitive at the release
   assign issued_base = release_primitive ? 3'd0 : rows_issued;
-  assign landed_base = release_primitive ? 3'd0 : rows_landed + {2'd0, read_pending};
 
   // Arbitrate the store port, loads first
   assign want   = issued_base < rows_per_primitive;
@@ -72,14 +69,13 @@ module xfb_vstore (
   assign issue   = read || capture;
 
   assign head_pop    = write;
-  assign landed_next = landed_base + {2'd0, capture};
+  assign issued_next = issued_base + {2'd0, issue};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 9'd0;
       load_pointer  <= 9'd0;
       rows_issued   <= 3'd0;
-      rows_landed   <= 3'd0;
       read_pending  <= 1'b0;
       stat_seq      <= 1'b0;
       stat_vcount   <= 2'd0;
@@ -90,13 +86,16 @@ module xfb_vstore (
       if (issue) begin
         load_pointer <= load_pointer + 9'd1;
       end
-      rows_issued  <= issued_base + {2'd0, issue};
-      rows_landed  <= landed_next;
+      rows_issued  <= issued_next;
       read_pending <= read;
       if (release_primitive) begin
         stat_seq <= !stat_seq;
       end
-      stat_vcount <= vtx16 ? landed_next[2:1] : landed_next[1:0];
+      // A row counts when it is issued, by a read or a capture alike. A
+      // read lands in the row a cycle after the count shows, and every
+      // command that the count lets through reaches the gather at least two
+      // cycles after the count changed.
+      stat_vcount <= vtx16 ? issued_next[2:1] : issued_next[1:0];
     end
   end
 

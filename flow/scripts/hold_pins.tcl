@@ -1,11 +1,17 @@
-# Delay cells on named scan links after global routing
+# Delay cells on scan links after global routing
 #
-# The slice's POST_GLOBAL_ROUTE_TCL. Each pin that XFB_HOLD_PINS names gets
-# a delay cell beside it. These are scan links whose hold the global routes overrate by about 15 ps
-# at FF, so the stage's repair passes them and the routed slice misses.
-# A delay cell added on the routed database could not be routed in a new
-# session (DRT-1231 at pins away from the cells), so it goes in here, with
-# only the touched nets routed again.
+# The slice's POST_GLOBAL_ROUTE_TCL. A scan link runs from a flop's output
+# straight to the next flop's SI, so its hold rests on the repair's margin
+# alone, and the global routes overrate it at FF: on F8's route five links
+# that global routing had passed at 11 to 14 ps (one at 3 ps) missed by up to
+# 4.1 ps at sign-off. Every SI pin whose hold slack at global routing is
+# under XFB_HOLD_SI_PS therefore gets a delay cell beside it, where its setup
+# slack can take the cell, and each pin that XFB_HOLD_PINS names gets one
+# too. A delay cell added on the routed database could not be routed in a
+# new session (DRT-1231 at pins away from the cells), so they go in here,
+# with only the touched nets routed again. The hook stops the run where more
+# than XFB_HOLD_SI_MAX pins qualify, so that a placement with many short
+# links is read before it is routed.
 proc xfb_hold_pins {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -17,11 +23,50 @@ proc xfb_hold_pins {} {
       lappend fixed $inst
     }
   }
+  # Setup slack that a pin must have to take the cell, which adds up to
+  # 90 ps at SS (ps)
+  set keep 110
+  # Pin objects, and their names so that no pin gets two cells
+  set pins {}
+  set names {}
+  if {[env_var_exists_and_non_empty XFB_HOLD_PINS]} {
+    foreach name $::env(XFB_HOLD_PINS) {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { error "hold_pins: $name names [llength $pin] pins, not one" }
+      lappend pins $pin
+      lappend names [get_full_name $pin]
+    }
+  }
+  if {[env_var_exists_and_non_empty XFB_HOLD_SI_PS]} {
+    set limit $::env(XFB_HOLD_SI_PS)
+    set links 0
+    set short {}
+    foreach pin [get_pins -quiet */SI] {
+      incr links
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold >= $limit} continue
+      set setup [get_property $pin slack_max]
+      set full [get_full_name $pin]
+      if {$setup eq "" || $setup < $keep} {
+        puts [format "hold_pins: %s hold %.1f ps, setup %s ps, left" $full $hold $setup]
+        continue
+      }
+      if {[lsearch -exact $names $full] < 0} { lappend short $pin }
+    }
+    if {$links == 0} { error "hold_pins: no SI pin found" }
+    puts "hold_pins: [llength $short] of $links SI pins under $limit ps of hold"
+    if {[llength $short] > $::env(XFB_HOLD_SI_MAX)} {
+      error "hold_pins: [llength $short] SI pins under $limit ps, more than $::env(XFB_HOLD_SI_MAX)"
+    }
+    set pins [concat $pins $short]
+  }
+  if {![llength $pins]} {
+    foreach inst $fixed { $inst setPlacementStatus PLACED }
+    return
+  }
   global_route -start_incremental
   set index 0
-  foreach name $::env(XFB_HOLD_PINS) {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} { error "hold_pins: $name names [llength $pin] pins, not one" }
+  foreach pin $pins {
     set full [get_full_name $pin]
     set before_min [get_property $pin slack_min]
     set before_max [get_property $pin slack_max]
@@ -31,7 +76,7 @@ proc xfb_hold_pins {} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name xfb_hold_pin_$index -net_name xfb_hold_pin_net_$index
     puts [format "hold_pins: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps with %s" $full \
-      $before_min [get_property [get_pins $full] slack_min] $before_max [get_property [get_pins $full] slack_max] $cell]
+      $before_min [get_property $pin slack_min] $before_max [get_property $pin slack_max] $cell]
   }
   detailed_placement
   foreach inst $fixed { $inst setPlacementStatus PLACED }
@@ -39,4 +84,4 @@ proc xfb_hold_pins {} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-if {[env_var_exists_and_non_empty XFB_HOLD_PINS]} { xfb_hold_pins }
+if {[env_var_exists_and_non_empty XFB_HOLD_PINS] || [env_var_exists_and_non_empty XFB_HOLD_SI_PS]} { xfb_hold_pins }

@@ -93,13 +93,13 @@ export XFB_ECO_HOLD = 0
 export XFB_ECO_HOLD_TARGET = 10
 export XFB_ECO_HOLD_MAX = 300
 export XFB_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
-# Delay cells at global routing (flow/scripts/hold_pins.tcl) on the
-# five scan links that F8's sign-off found 4.1 ps short of hold at FF. The
-# flow's own timing read the worst of them 14.2 ps short on F8's route, and
-# one HB1xp67 gained 11.4 ps there (run F8h), so each gets an HB3xp67. Every
-# name must match exactly one pin.
-export XFB_HOLD_PINS = u_vstore/g_row?3?.row?230?*/SI u_vstore/g_row?5?.row?48?*/SI \
-  u_vstore/g_row?5?.row?144?*/SI u_vstore/g_row?0?.row?162?*/SI u_vstore/g_row?4?.row?252?*/SI
+# Delay cells at global routing (flow/scripts/hold_pins.tcl) on every
+# scan link with under 20 ps of hold there. F8's sign-off found five links
+# 4.1 ps short at FF that global routing had passed at 3 to 14 ps; one
+# HB3xp67 took them to 35 to 57 ps at global routing (run F9). Named pins
+# (XFB_HOLD_PINS) can be added to the rule's.
+export XFB_HOLD_SI_PS = 20
+export XFB_HOLD_SI_MAX = 600
 export XFB_HOLD_PIN_CELL = HB3xp67_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/hold_pins.tcl
 
