@@ -1,17 +1,15 @@
 # Delay cells on scan links after global routing
 #
 # The slice's POST_GLOBAL_ROUTE_TCL. A scan link runs from a flop's output
-# straight to the next flop's SI, so its hold rests on the repair's margin
-# alone, and the global routes overrate it at FF: on F8's route five links
-# that global routing had passed at 11 to 14 ps (one at 3 ps) missed by up to
-# 4.1 ps at sign-off. Every SI pin whose hold slack at global routing is
-# under XFB_HOLD_SI_PS therefore gets a delay cell beside it, where its setup
-# slack can take the cell, and each pin that XFB_HOLD_PINS names gets one
-# too. A delay cell added on the routed database could not be routed in a
-# new session (DRT-1231 at pins away from the cells), so they go in here,
-# with only the touched nets routed again. The hook stops the run where more
-# than XFB_HOLD_SI_MAX pins qualify, so that a placement with many short
-# links is read before it is routed.
+# straight to the next flop's SI, so its hold rests on the repair alone, and
+# the global routes overrate some links at FF: on F8's route five links that
+# global routing had passed at 3 to 14 ps missed by up to 4.1 ps at sign-off,
+# the worst of them the one left under the repair's 10 ps margin. Each SI pin
+# under XFB_HOLD_SI_PS here, at most XFB_HOLD_SI_MAX of them worst first, and
+# each pin that XFB_HOLD_PINS names get a delay cell beside them, where their
+# setup slack can take it. A delay cell added on the routed database could
+# not be routed in a new session (DRT-1231 at pins away from the cells), so
+# they go in here, with only the touched nets routed again.
 proc xfb_hold_pins {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -39,26 +37,42 @@ proc xfb_hold_pins {} {
   }
   if {[env_var_exists_and_non_empty XFB_HOLD_SI_PS]} {
     set limit $::env(XFB_HOLD_SI_PS)
-    set links 0
+    set bins {0 5 10 12 14 16 18 20 30}
+    set counts [lrepeat [llength $bins] 0]
     set short {}
+    set links 0
     foreach pin [get_pins -quiet */SI] {
       incr links
       set hold [get_property $pin slack_min]
-      if {$hold eq "" || $hold >= $limit} continue
+      if {$hold eq ""} continue
+      for {set bin 0} {$bin < [llength $bins] && $hold >= [lindex $bins $bin]} {incr bin} {}
+      lset counts [expr {min($bin, [llength $bins] - 1)}] [expr {[lindex $counts [expr {min($bin, [llength $bins] - 1)}]] + 1}]
+      if {$hold >= $limit} continue
       set setup [get_property $pin slack_max]
       set full [get_full_name $pin]
       if {$setup eq "" || $setup < $keep} {
         puts [format "hold_pins: %s hold %.1f ps, setup %s ps, left" $full $hold $setup]
         continue
       }
-      if {[lsearch -exact $names $full] < 0} { lappend short $pin }
+      if {[lsearch -exact $names $full] < 0} { lappend short [list $hold $pin] }
     }
     if {$links == 0} { error "hold_pins: no SI pin found" }
-    puts "hold_pins: [llength $short] of $links SI pins under $limit ps of hold"
-    if {[llength $short] > $::env(XFB_HOLD_SI_MAX)} {
-      error "hold_pins: [llength $short] SI pins under $limit ps, more than $::env(XFB_HOLD_SI_MAX)"
+
+    # Report the links' hold at this stage, in bins below each bound
+    set lower "-inf"
+    foreach bound $bins count $counts {
+      puts [format "hold_pins: SI hold from %s to %s ps: %d" $lower $bound $count]
+      set lower $bound
     }
-    set pins [concat $pins $short]
+    puts "hold_pins: [llength $short] of $links SI pins under $limit ps of hold"
+
+    # Take the worst where too many qualify
+    set short [lsort -real -index 0 $short]
+    if {[llength $short] > $::env(XFB_HOLD_SI_MAX)} {
+      puts "hold_pins: only the worst $::env(XFB_HOLD_SI_MAX) get a cell"
+      set short [lrange $short 0 [expr {$::env(XFB_HOLD_SI_MAX) - 1}]]
+    }
+    foreach item $short { lappend pins [lindex $item 1] }
   }
   if {![llength $pins]} {
     foreach inst $fixed { $inst setPlacementStatus PLACED }
