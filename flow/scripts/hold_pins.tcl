@@ -4,7 +4,7 @@
 # straight to the next flop's SI, so its hold rests on the repair alone, and
 # the global routes overrate some links at FF: on F8's route five links that
 # global routing had passed at 3 to 14 ps missed by up to 4.1 ps at sign-off,
-# the worst of them the one left under the repair's 10 ps margin. Each SI pin
+# the worst of them left under the repair's 10 ps margin. Each SI pin
 # under XFB_HOLD_SI_PS here, at most XFB_HOLD_SI_MAX of them worst first, and
 # each pin that XFB_HOLD_PINS names get a delay cell beside them, where their
 # setup slack can take it. A delay cell added on the routed database could

@@ -94,13 +94,13 @@ export XFB_ECO_HOLD_TARGET = 10
 export XFB_ECO_HOLD_MAX = 300
 export XFB_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 # Delay cells at global routing (flow/scripts/hold_pins.tcl) on the scan
-# links that the repair left under its margin. F8's sign-off found five
-# links 4.1 ps short at FF, the worst of them at 3 ps here; one HB3xp67 took
-# the five to 35 to 57 ps at global routing (run F9). On F10's placement
-# 4,109 of 5,729 links stood under 20 ps here, too many to take a cell each.
-# Named pins (XFB_HOLD_PINS) can be added to the rule's.
-export XFB_HOLD_SI_PS = 10
-export XFB_HOLD_SI_MAX = 200
+# links under 15 ps there. F8's sign-off found five links 4.1 ps short at
+# FF that global routing had passed at 3 to 14 ps; one HB3xp67 took them to
+# 35 to 57 ps at global routing (run F9). F10's placement has no link under
+# 10 ps here, 146 from 10 to 12 ps, 222 from 12 to 14 and 568 from 14 to 16,
+# of 5,729. Named pins (XFB_HOLD_PINS) can be added to the rule's.
+export XFB_HOLD_SI_PS = 15
+export XFB_HOLD_SI_MAX = 700
 export XFB_HOLD_PIN_CELL = HB3xp67_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL = $(XFB_FLOW)/scripts/hold_pins.tcl
 
