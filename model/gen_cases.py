@@ -514,12 +514,12 @@ def sustained(run, views, count, layout=16, buffers=1, tag=TAG_THROUGHPUT, verts
     run.end(memory=memory)
 
 
-def full_rate_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=40, figure=0):
+def full_rate_stream(run, views, buffers, layouts, offsets, verts, vtx16, count=40, figure=0, sizes=None):
     """A stream of count primitives, every one of which meets the full-rate rule."""
     run.begin(tag=TAG_FULL_RATE)
     run.configure(views, buffers, verts=verts, vtx16=vtx16, layouts=layouts, maps=[identity_map()] * 4,
-                  bases=[0x0200000000 + b * 0x40000 for b in range(4)], sizes=[0x40000] * 4, offsets=offsets,
-                  view_offsets=run.view_offsets())
+                  bases=[0x0200000000 + b * 0x40000 for b in range(4)], sizes=sizes or [0x40000] * 4,
+                  offsets=offsets, view_offsets=run.view_offsets())
     run.enable()
     first = len(run.inputs)
     info = run.primitives(count)
@@ -570,17 +570,24 @@ def gen_throughput():
     full_rate_stream(run, 0xB, 0x7, [2, 3, 4, 1], [0, 0, 0, 0], 3, 1)
     full_rate_stream(run, 0xC, 0xF, [3, 16, 12, 1], [0, 0, 0, 0], 3, 1)
 
-    # Buffer 3 behind buffer 0 at dword 3 of its line, with a slice restart one cycle short of N
+    # Buffer 3 behind buffer 0 at dword 3 of its line
     full_rate_stream(run, 0xF, 0x9, [2, 1, 1, 4], [0, 0, 0, 12], 3, 1)
 
-    # Views 0 and 2 into two buffers, where the outer slice's restart takes exactly N cycles
-    full_rate_stream(run, 0x5, 0x3, [16, 16, 1, 1], [4, 4, 0, 0], 1, 1)
+    # Views 0 and 2 into two buffers, where view 2's slice restarts in exactly N cycles
+    full_rate_stream(run, 0x5, 0x3, [8, 16, 1, 1], [4, 4, 0, 0], 1, 1)
 
     # Views 1 and 2 into buffers 0 and 1, and views 0 to 2 into buffers 0 and 3, where S counts more lines
     # than the outer view's replicas cover
     restart_stream(run, 0x6, 0x3, [14, 6, 1, 1], [4, 20, 0, 0], 2, 0)
     restart_stream(run, 0x6, 0x3, [16, 12, 1, 1], [4, 20, 0, 0], 1, 0)
     restart_stream(run, 0x7, 0x9, [4, 1, 1, 3], [28, 0, 0, 28], 3, 0)
+
+    # Two-beat points into views 1 and 3, whose inner slice restarts in N cycles behind view 3's commands
+    full_rate_stream(run, 0xA, 0x7, [4, 16, 4, 1], [148, 264, 20, 0], 1, 1, sizes=[0xFFFFFFFC] * 4)
+
+    # Two-beat points into views 2 and 3 with N equal to M + 5 + G, where each slice restarts from its store
+    full_rate_stream(run, 0xC, 0xB, [4, 16, 1, 1], [24, 20, 0, 0], 1, 1, sizes=[0xFFFFFFFC] * 4)
+    full_rate_stream(run, 0xC, 0x7, [8, 3, 14, 1], [8, 4, 28, 0], 1, 1, sizes=[0xFFFFFFFC] * 4)
     return run
 
 
@@ -615,12 +622,31 @@ def gen_latency():
     one_buffer(run, 0x1, 1, 1, 1, 0, 0, 3)
     one_buffer(run, 0x3, 0, 1, 1, 1, 28, 3)
 
-    # Three primitives from idle with view 3 enabled whose charge is the outer slices' restart, with buffer 0
-    # at dword 4 or 5 of its line, alone and beside another buffer, so that the restart moves a first beat
+    # Three primitives from idle with view 3 enabled whose charge is view 3's restart, with buffer 0 at dword 4
+    # or 5 of its line, alone and beside another buffer, so that the restart moves a first beat
     restart_from_idle(run, 0x9, 0x1, [5, 10, 10, 11], [16, 0, 0, 0], 3, 1)
-    restart_from_idle(run, 0xF, 0x3, [2, 1, 1, 2], [16, 4, 0, 0], 2, 1)
-    restart_from_idle(run, 0xF, 0x3, [1, 3, 15, 11], [20, 16, 0, 0], 1, 1)
-    restart_from_idle(run, 0xF, 0x5, [1, 15, 3, 14], [20, 0, 24, 0], 3, 1)
+    restart_from_idle(run, 0xF, 0x3, [2, 1, 14, 14], [16, 24, 20, 12], 3, 1)
+    restart_from_idle(run, 0xF, 0x3, [1, 1, 4, 12], [20, 24, 4, 20], 3, 1)
+    restart_from_idle(run, 0xF, 0x5, [1, 4, 1, 10], [20, 4, 24, 28], 3, 1)
+
+    # Three primitives from idle whose charge is view 1's restart behind an outer view, in two buffers, in one
+    # buffer and in buffers 2 and 3
+    restart_from_idle(run, 0xB, 0x3, [7, 5, 6, 3], [44, 4, 56, 60], 1, 0)
+    restart_from_idle(run, 0xF, 0x1, [3, 6, 7, 15], [24, 4, 60, 56], 2, 1)
+    restart_from_idle(run, 0xB, 0xC, [13, 11, 2, 5], [0, 44, 44, 44], 3, 1)
+
+    # Eight two-beat points from idle into views 1 and 3, the first W beat of each holding view 1's record
+    run.begin(tag=TAG_LATENCY)
+    run.configure(0xA, 0x7, verts=1, vtx16=1, layouts=[4, 16, 4, 1], maps=[identity_map()] * 4,
+                  bases=[0x0B00000000 + b * 0x100000 for b in range(4)], sizes=[0xFFFFFFFC] * 4,
+                  offsets=[148, 264, 20, 0], view_offsets=run.view_offsets())
+    run.enable()
+    run.primitives(8)
+    run.post()
+    run.poll_idle()
+    run.disable()
+    run.check_registers()
+    run.end()
     return run
 
 
@@ -640,13 +666,13 @@ def one_buffer(run, views, buffer, record, verts, vtx16, offset, count, memory=F
 
 
 def restart_from_idle(run, views, buffers, layouts, offsets, verts, vtx16, count=3):
-    """count primitives from idle whose charge is an outer slice's restart S."""
+    """count primitives from idle whose charge is a slice's restart S."""
     run.begin(tag=TAG_LATENCY)
     run.configure(views, buffers, verts=verts, vtx16=vtx16, layouts=layouts, maps=[identity_map()] * 4,
                   bases=[0x0B00000000 + b * 0x100000 for b in range(4)], sizes=[0x40000] * 4, offsets=offsets,
                   view_offsets=run.view_offsets())
     run.enable()
-    assert run.model.admission_charge()["T"] == run.model.outer_restart()
+    assert run.model.admission_charge()["T"] == run.model.slice_restart()
     run.primitives_from_idle(count)
     run.post()
     run.poll_idle()

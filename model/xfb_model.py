@@ -250,14 +250,17 @@ class Xfb:
                 beats.append((index, (start + replica + 7) // 8))
         return beats, False
 
-    # Term S: the restart of the busiest outer slice between the next primitive and the one after it
-    def outer_restart(self):
+    # Term S: the latest restart of any enabled view's slice between the next primitive and the one after it,
+    # while an outer view is enabled
+    def slice_restart(self):
         views = self.views()
         buffers = self.buffers()
         verts = self.verts()
         beats = 2 if self.vtx16() else 1
         record = self.dwords(buffers[0])
         replica = verts * record
+        if not any(view >= 2 for view in views):
+            return 0
         now, single = self._replica_beats(0)
         then, _ = self._replica_beats(1)
         first = ((self.base[buffers[0]] + self.offset[buffers[0]]) // 4 + len(views) * replica) % 8
@@ -266,16 +269,14 @@ class Xfb:
             return max(beats * min(verts - 1, max(0, 8 * k + 7 - align) // record) - k for k in range(6))
 
         restart = 0
-        for index, view in enumerate(views):
-            if view < 2:
-                continue
+        for index in range(len(views)):
             if single:
                 through = (now[index][1] + 7) // 8
                 ahead = then[index][0] // 8
             else:
                 through = sum(count for position, count in now if position <= index)
                 ahead = sum(count for position, count in then if position < index)
-            restart = max(restart, through - ahead + 4 + beats + wait((first + index * replica) % 8))
+            restart = max(restart, through - ahead + 3 + beats + wait((first + index * replica) % 8))
         return restart
 
     # Terms L, T and X of the next primitive at the present offsets
@@ -313,7 +314,7 @@ class Xfb:
             offsets[buffer] += dwords
 
         # Charge
-        charge = max(w_beats, terms["M"] + 5 + terms["G"], self.outer_restart())
+        charge = max(w_beats, terms["M"] + 5 + terms["G"], self.slice_restart())
 
         # Excess of later vertices
         excess = 0
@@ -324,7 +325,7 @@ class Xfb:
         return {"B": self.beats_per_primitive(), "L": lead, "T": charge, "X": excess}
 
     def full_rate(self, w_beats, restart):
-        """True when a primitive of w_beats W beats whose outer slices restart in restart cycles (term S) meets
+        """True when a primitive of w_beats W beats whose slices restart in restart cycles (term S) meets
         the full-rate rule of the specification."""
         terms = self.admission_terms()
         return w_beats >= 2 * terms["B"] and w_beats >= terms["M"] + 5 + terms["G"] and w_beats >= restart
@@ -517,7 +518,7 @@ class Xfb:
 
         first_w = {}
         w_start = len(self.w)
-        info[0]["restart"] = self.outer_restart()
+        info[0]["restart"] = self.slice_restart()
         if len(buffers) == 1:
             buffer = buffers[0]
             data = []

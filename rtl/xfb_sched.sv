@@ -462,43 +462,44 @@ module xfb_sched (
     prim_lead <= lead_table[prim_keep ? first_align_adv : first_align_now];
   end
 
-  // Tabulate the outer slices' restart
+  // Tabulate the slices' restart
   //
-  // An outer slice takes its commands and returns its status through the
-  // inner slice's feedthrough, so it shows the next primitive's first vertex
-  // loaded 5 cycles and the beats of a vertex after its last command, and
-  // the first beats of its next replica wait for the vertices that they
-  // need. W carries the rest of this primitive and the next primitive's
-  // beats ahead of the view in between, so the view's restart costs this
-  // primitive its W beats through the view's last beat, less the next
-  // primitive's beats ahead of the view's first, plus 4, the vertex beats
-  // and that wait. The next primitive's alignment is this one's plus the
-  // primitive's dwords, so each buffer's part is a table over its own
-  // alignment.
+  // With an outer view enabled, every slice restarts on the long path: an
+  // outer slice through the inner slice's feedthrough, and an inner slice
+  // because its first commands follow an outer view's and are delayed. It
+  // shows the next primitive's first vertex loaded 4 cycles and the beats of
+  // a vertex after its last command, and the first beats of its next replica
+  // wait for the vertices that they need. W carries the rest of this
+  // primitive and the next primitive's beats ahead of the view in between,
+  // so the view's restart costs this primitive its W beats through the
+  // view's last beat, less the next primitive's beats ahead of the view's
+  // first, plus 3, the vertex beats and that wait. The next primitive's
+  // alignment is this one's plus the primitive's dwords, so each buffer's
+  // part is a table over its own alignment.
   //
-  // An inner slice on the delayed path restarts as late but is not charged.
-  // Where its next primitive arrives after the release it loads the rows by
-  // capture a cycle sooner, and a charge for it would take full rate from
-  // such streams.
-  logic [3:2]           outer_on;
-  logic [3:2][1:0]      outer_rank;
-  logic [3:2][7:0][3:0] restart_wait;
-  logic [4:0]           restart_table [2:3][4][8];
+  // The tables are kept by the view's rank among the enabled views. The
+  // lowest view's restart is at most its own beats at the worst alignment
+  // plus 5 and G, which the floor already charges, so rank 0 has no table.
+  // Without an outer view every slice restarts on the direct path, which
+  // the floor covers as well.
+  logic [3:1]           restart_on;
+  logic [3:1][7:0][3:0] restart_wait;
+  logic [4:0]           restart_table [1:3][4][8];
 
   always_ff @(posedge clk) begin
-    outer_on      <= cfg_view_en[3:2];
-    outer_rank[2] <= 2'(cfg_view_en[0]) + 2'(cfg_view_en[1]);
-    outer_rank[3] <= 2'(cfg_view_en[0]) + 2'(cfg_view_en[1]) + 2'(cfg_view_en[2]);
+    for (int r = 1; r < 4; r++) begin
+      restart_on[r] <= outer_any && (view_count > 3'(r));
+    end
   end
 
-  // Rotate the vertex wait of each outer view's next first beat
-  for (genvar v = 2; v < 4; v++) begin : g_restart_wait
+  // Rotate the vertex wait of each rank's next first beat
+  for (genvar r = 1; r < 4; r++) begin : g_restart_wait
     always_ff @(posedge clk) begin
       logic [2:0] wait_shift;
 
-      wait_shift = 3'(prim_dwords[first_buf]) + 3'(outer_rank[v] * replica_dwords[first_buf]);
+      wait_shift = 3'(prim_dwords[first_buf]) + 3'(r * replica_dwords[first_buf]);
       for (int a = 0; a < 8; a++) begin
-        restart_wait[v][a] <= 4'd4 + vertex_beats + 4'(wait_table[3'(a) + wait_shift]);
+        restart_wait[r][a] <= 4'd3 + vertex_beats + 4'(wait_table[3'(a) + wait_shift]);
       end
     end
   end
@@ -512,8 +513,8 @@ module xfb_sched (
   // a line boundary. Only these corrections depend on the alignment, each
   // through a 3-bit compare. With one buffer the view's replicas form one
   // burst and only its last edge counts. A part is 0 to 8 lines, and at most
-  // 21 with the restart and wait of the lowest buffer.
-  for (genvar v = 2; v < 4; v++) begin : g_restart
+  // 20 with the restart and wait of the lowest buffer.
+  for (genvar r = 1; r < 4; r++) begin : g_restart
     for (genvar b = 0; b < 4; b++) begin : g_buf
       logic [2:0]      replica_low;
       logic [2:0]      rank_low;
@@ -522,7 +523,7 @@ module xfb_sched (
       logic [3:1][2:0] edge_step;
 
       assign replica_low = replica_dwords[b][2:0];
-      assign rank_low    = 3'(outer_rank[v] * replica_low);
+      assign rank_low    = 3'(r * replica_low);
       assign through_low = rank_low + replica_low;
       assign lines_base  = 4'(replica_dwords[b][5:3]) + 4'(({1'b0, rank_low} + {1'b0, replica_low}) >> 3);
 
@@ -541,20 +542,20 @@ module xfb_sched (
           added = 4'(4'(a) + 4'(through_low) > 4'd8) + 4'((3'(a) | through_low) != 3'd0);
           taken = 3'(4'(next) + 4'(rank_low) >= 4'd8);
           if (!single_buf) begin
-            for (int i = 1; i < 4; i++) begin
-              added = added + 4'((2'(i) <= outer_rank[v]) && (next + edge_step[i] == 3'd0));
-              taken = taken + 3'((2'(i) <= outer_rank[v]) && (3'(a) + edge_step[i] == 3'd0));
+            for (int i = 1; i <= r; i++) begin
+              added = added + 4'(next + edge_step[i] == 3'd0);
+              taken = taken + 3'(3'(a) + edge_step[i] == 3'd0);
             end
           end
           lines = lines_base + added - 4'(taken);
 
           // Add the restart and the vertex wait in the lowest buffer
-          if (!(outer_on[v] && cfg_buf_en[b])) begin
-            restart_table[v][b][a] <= 5'd0;
+          if (!(restart_on[r] && cfg_buf_en[b])) begin
+            restart_table[r][b][a] <= 5'd0;
           end else if (first_buf == 2'(b)) begin
-            restart_table[v][b][a] <= 5'(lines) + 5'(restart_wait[v][a]);
+            restart_table[r][b][a] <= 5'(lines) + 5'(restart_wait[r][a]);
           end else begin
-            restart_table[v][b][a] <= 5'(lines);
+            restart_table[r][b][a] <= 5'(lines);
           end
         end
       end
@@ -562,44 +563,48 @@ module xfb_sched (
   end
 
   // Look up each buffer at its own alignment and add the parts
-  logic [3:2][5:0] restart_sum_now;
-  logic [3:2][5:0] restart_sum_adv;
-  logic [3:2][7:0] restart_now;
-  logic [3:2][7:0] restart_adv;
+  logic [3:1][5:0] restart_now;
+  logic [3:1][5:0] restart_adv;
 
-  for (genvar v = 2; v < 4; v++) begin : g_lookup
-    assign restart_sum_now[v] = 6'(restart_table[v][0][align_now[0]]) + 6'(restart_table[v][1][align_now[1]])
-                                + 6'(restart_table[v][2][align_now[2]]) + 6'(restart_table[v][3][align_now[3]]);
-    assign restart_sum_adv[v] = 6'(restart_table[v][0][align_adv[0]]) + 6'(restart_table[v][1][align_adv[1]])
-                                + 6'(restart_table[v][2][align_adv[2]]) + 6'(restart_table[v][3][align_adv[3]]);
-    assign restart_now[v]     = 8'(restart_sum_now[v]);
-    assign restart_adv[v]     = 8'(restart_sum_adv[v]);
+  for (genvar r = 1; r < 4; r++) begin : g_lookup
+    assign restart_now[r] = 6'(restart_table[r][0][align_now[0]]) + 6'(restart_table[r][1][align_now[1]])
+                            + 6'(restart_table[r][2][align_now[2]]) + 6'(restart_table[r][3][align_now[3]]);
+    assign restart_adv[r] = 6'(restart_table[r][0][align_adv[0]]) + 6'(restart_table[r][1][align_adv[1]])
+                            + 6'(restart_table[r][2][align_adv[2]]) + 6'(restart_table[r][3][align_adv[3]]);
   end
 
   // Count a primitive as its W beats, as the cycles that its busiest slice
-  // needs for its own beats and the reload after them, or as an outer
-  // slice's restart.
+  // needs for its own beats and the reload after them, or as the latest
+  // slice's restart. Every compare is formed in parallel.
   logic [7:0] cycles_now;
   logic [7:0] cycles_adv;
 
-  function automatic logic [7:0] most_of(input logic [7:0] beats, input logic [7:0] floor, input logic [7:0] restart_two,
-                                         input logic [7:0] restart_three);
+  function automatic logic [7:0] most_of(input logic [7:0] beats, input logic [7:0] floor,
+                                         input logic [3:1][5:0] restart);
     logic beats_top;
     logic floor_top;
+    logic one_top;
+    logic two_top;
 
-    beats_top = (beats >= floor) && (beats >= restart_two) && (beats >= restart_three);
-    floor_top = (floor >= restart_two) && (floor >= restart_three);
+    beats_top = (beats >= floor) && (beats >= 8'(restart[1])) && (beats >= 8'(restart[2]))
+                && (beats >= 8'(restart[3]));
+    floor_top = (floor >= 8'(restart[1])) && (floor >= 8'(restart[2])) && (floor >= 8'(restart[3]));
+    one_top   = (restart[1] >= restart[2]) && (restart[1] >= restart[3]);
+    two_top   = restart[2] >= restart[3];
     if (beats_top) begin
       return beats;
     end
     if (floor_top) begin
       return floor;
     end
-    return (restart_two >= restart_three) ? restart_two : restart_three;
+    if (one_top) begin
+      return 8'(restart[1]);
+    end
+    return two_top ? 8'(restart[2]) : 8'(restart[3]);
   endfunction
 
-  assign cycles_now = most_of(8'(beats_now), prim_floor, restart_now[2], restart_now[3]);
-  assign cycles_adv = most_of(8'(beats_adv), prim_floor, restart_adv[2], restart_adv[3]);
+  assign cycles_now = most_of(8'(beats_now), prim_floor, restart_now);
+  assign cycles_adv = most_of(8'(beats_adv), prim_floor, restart_adv);
 
   always_ff @(posedge clk) begin
     prim_wbeats <= prim_keep ? cycles_adv : cycles_now;
