@@ -315,6 +315,8 @@ class Xfb:
 
         # Charge
         charge = max(w_beats, terms["M"] + 5 + terms["G"], self.slice_restart())
+        if outer and charge > w_beats:
+            lead += 1
 
         # Excess of later vertices
         excess = 0

@@ -458,10 +458,6 @@ module xfb_sched (
   assign first_align_now = align_now[first_buf];
   assign first_align_adv = align_adv[first_buf];
 
-  always_ff @(posedge clk) begin
-    prim_lead <= lead_table[prim_keep ? first_align_adv : first_align_now];
-  end
-
   // Tabulate the slices' restart
   //
   // With an outer view enabled, every slice restarts on the long path: an
@@ -605,6 +601,25 @@ module xfb_sched (
 
   assign cycles_now = most_of(8'(beats_now), prim_floor, restart_now);
   assign cycles_adv = most_of(8'(beats_adv), prim_floor, restart_adv);
+
+  // Lead by one more where a restart or the floor sets the charge
+  //
+  // A slice releases its primitive register 3 cycles after its last
+  // command, and a row that reaches it in that cycle is captured a cycle
+  // later. Where a restart sets the charge, the next primitive can be let in
+  // so that its first row arrives in exactly that cycle, and its start-up
+  // takes a cycle more than the lead allows. Charging the lead one cycle
+  // more there lets it in a cycle later.
+  logic lead_more_now;
+  logic lead_more_adv;
+
+  assign lead_more_now = outer_any && (cycles_now > 8'(beats_now));
+  assign lead_more_adv = outer_any && (cycles_adv > 8'(beats_adv));
+
+  always_ff @(posedge clk) begin
+    prim_lead <= lead_table[prim_keep ? first_align_adv : first_align_now]
+                 + 7'(prim_keep ? lead_more_adv : lead_more_now);
+  end
 
   always_ff @(posedge clk) begin
     prim_wbeats <= prim_keep ? cycles_adv : cycles_now;
