@@ -610,15 +610,36 @@ module xfb_sched (
   // so that its first row arrives in exactly that cycle, and its start-up
   // takes a cycle more than the lead allows. Charging the lead one cycle
   // more there lets it in a cycle later.
-  logic lead_more_now;
-  logic lead_more_adv;
+  //
+  // Register the compare a cycle ahead, to keep it off the lead's path. The
+  // alignments hold for the cycle before every room check, since checks are
+  // two cycles apart at the least and the configuration settles first.
+  function automatic logic beats_most(input logic [7:0] beats, input logic [7:0] floor,
+                                      input logic [3:1][5:0] restart);
+    return (beats >= floor) && (beats >= 8'(restart[1])) && (beats >= 8'(restart[2]))
+           && (beats >= 8'(restart[3]));
+  endfunction
 
-  assign lead_more_now = outer_any && (cycles_now > 8'(beats_now));
-  assign lead_more_adv = outer_any && (cycles_adv > 8'(beats_adv));
+  logic       lead_more_now;
+  logic       lead_more_adv;
+  logic       lead_more_now_q;
+  logic       lead_more_adv_q;
+  logic [6:0] lead_now;
+  logic [6:0] lead_adv;
+  logic [6:0] lead_next;
+  logic [6:0] lead_next_more;
+
+  assign lead_more_now  = outer_any && !beats_most(8'(beats_now), prim_floor, restart_now);
+  assign lead_more_adv  = outer_any && !beats_most(8'(beats_adv), prim_floor, restart_adv);
+  assign lead_now       = lead_table[first_align_now];
+  assign lead_adv       = lead_table[first_align_adv];
+  assign lead_next      = prim_keep ? lead_adv : lead_now;
+  assign lead_next_more = lead_next + 7'd1;
 
   always_ff @(posedge clk) begin
-    prim_lead <= lead_table[prim_keep ? first_align_adv : first_align_now]
-                 + 7'(prim_keep ? lead_more_adv : lead_more_now);
+    lead_more_now_q <= lead_more_now;
+    lead_more_adv_q <= lead_more_adv;
+    prim_lead       <= (prim_keep ? lead_more_adv_q : lead_more_now_q) ? lead_next_more : lead_next;
   end
 
   always_ff @(posedge clk) begin
