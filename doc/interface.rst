@@ -238,12 +238,12 @@ or 2 with ``CONFIG.VTX16``). An outer view is view 2 or 3.
      - The restart of view ``v``'s slice after the primitive: the W beats
        of the primitive up to and including the last one that holds a
        record of view ``v``, less the W beats of the next primitive ahead of
-       the first one that holds a record of view ``v``, plus ``4 + C`` and
+       the first one that holds a record of view ``v``, plus ``3 + C`` and
        plus ``H(a)`` of view ``v``'s replica in the next primitive. The next
        primitive is the one written at the offsets after this one.
    * - ``S``
-     - The largest ``P(v)`` of the enabled outer views, or 0 when no outer
-       view is enabled.
+     - The largest ``P(v)`` of the enabled views when an outer view is
+       enabled, or 0 when none is.
    * - ``X``
      - The largest of 0, ``floor((7 + R) / 8) - C`` if ``V`` is 2 or 3,
        and ``floor((7 + 2R) / 8) - 2C`` if ``V`` is 3.
@@ -252,7 +252,8 @@ or 2 with ``CONFIG.VTX16``). An outer view is view 2 or 3.
        enabled view is outer, or else plus 3 when an outer view is
        enabled. With one buffer enabled, ``L`` is at least ``18 + H(a)`` of
        each outer view whose replica starts in the primitive's first line,
-       and ``17 + H(a)`` of one that starts in its second line.
+       and ``17 + H(a)`` of one that starts in its second line. When an
+       outer view is enabled and ``T`` exceeds ``N``, ``L`` is one more.
    * - ``T``
      - The largest of ``N``, ``M + 5 + G`` and ``S``.
 
@@ -261,19 +262,27 @@ finds the unit idle, whose first W beat then leaves within ``L + 2`` cycles
 of its first beat. ``H`` covers the wait for the vertices that a view's
 first beats need. An outer view's broadcast, commands and status pass one
 register in the inner slice each way, so its slice starts a primitive 4
-cycles later than an inner one. After its last command of a primitive it
-shows the next primitive's first vertex loaded ``5 + C`` cycles later,
-where an inner slice on the direct path takes ``3 + C``. An inner view's
-command that follows an outer one within two cycles takes a path 2 cycles
-longer, and a primitive that starts on the direct path leaves up to 3 W
-cycles empty where it changes to the longer one. ``M + 5 + G`` is the
-cycles that the busiest slice needs for its own beats and to reload its
-primitive register on the direct path. ``P(v)`` is the cycles from view
-``v``'s first beat of the primitive to its first beat of the next one that
-its slice needs, since W carries the beats between its last beat and the
-next first one while the slice reloads, and the first beats of its next
-replica then wait for their vertices. ``X`` is the number of cycles by
-which the record of a later vertex can trail its first input beat.
+cycles later than an inner one. An inner view's command that follows an
+outer one within two cycles takes a path 2 cycles longer, and a primitive
+that starts on the direct path leaves up to 3 W cycles empty where it
+changes to the longer one. While an outer view is enabled, every slice
+therefore restarts on the longer path. After its last command of a
+primitive, a slice shows the next primitive's first vertex loaded
+``4 + C`` cycles later on the longer path, and ``2 + C`` cycles later on
+the direct path, when that primitive is already in its store. A row that
+reaches the slice in the cycle in which it releases its primitive, or
+later, is loaded as it arrives, and one cycle after the release at the
+earliest. ``M + 5 + G`` is the cycles that the busiest slice needs for its
+own beats and to reload its primitive register on the direct path.
+``P(v)`` is the cycles from view ``v``'s first beat of the primitive to
+its first beat of the next one that its slice needs, since W carries the
+beats between its last beat and the next first one while the slice
+reloads, and the first beats of its next replica then wait for their
+vertices. The lowest view's ``P(v)`` never exceeds ``M + 5 + G``. When a
+restart or ``M + 5 + G`` sets ``T``, the next primitive can reach the
+lowest view's slice in the cycle of its release, and the extra cycle of
+``L`` covers the later load. ``X`` is the number of cycles by which the
+record of a later vertex can trail its first input beat.
 
 Throughput
 ~~~~~~~~~~
@@ -282,20 +291,16 @@ The admission rule accepts a primitive at most every ``max(T, 2B)`` cycles,
 and the W channel carries its ``N`` beats in that time. With the input not
 the limit, the W channel carries one beat per cycle when every primitive's
 ``N`` is at least ``2B``, at least ``M + 5 + G`` and at least ``S``, the
-outer slices' restart. For example, views 0 and 2 with points of 16-dword
-vertices into buffers 0 and 1 at dword 1 of a line meet it exactly with
-16-dword records in both buffers (``N = 12``, ``S = 12``), while an 8-dword
-record in buffer 0 (``N = 10``, ``S = 11``) leaves at least one W cycle of
-every 11 empty. Views 1 and 2 with lines of 8-dword vertices into buffers 0
-and 1 at byte offsets 4 and 20, with records of 14 and 6 dwords, give
-``N = 14`` and ``S = 14`` and run at one beat per cycle.
-
-With an outer view enabled, the inner slices take their commands on the
-longer path and restart as late as an outer slice, but ``T`` counts only
-the outer slices. Where an inner view's ``P(v)`` exceeds ``N``, the W
-channel can lose cycles that ``T`` does not count. For triangles of
-16-dword vertices into one buffer with a 16-dword record ``G`` is 0, and
-the rule holds with any two or more views. Such triangles run at:
+slices' restart. For example, views 0 and 2 with points of 16-dword
+vertices into buffers 0 and 1 at dword 1 of a line meet it exactly with an
+8-dword record in buffer 0 and a 16-dword record in buffer 1 (``N = 10``,
+``M + 5 + G = 10``, ``S = 10``), while a 4-dword record in buffer 0
+(``N = 9``, ``M + 5 + G = 10``) leaves at least one W cycle of every 10
+empty. Views 1 and 2 with lines of 8-dword vertices into buffers 0 and 1 at
+byte offsets 4 and 20, with records of 14 and 6 dwords, give ``N = 14``
+and ``S = 11`` and run at one beat per cycle. For triangles of 16-dword
+vertices into one buffer with a 16-dword record ``G`` is 0, and the rule
+holds with any two or more views. Such triangles run at:
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +357,7 @@ buffer 1, which reach 26 cycles there.
    * - 30%
      - 29
    * - 50%
-     - 38
+     - 40
 
 Position transform and viewport index
 -------------------------------------

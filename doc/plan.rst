@@ -282,8 +282,8 @@ primitive accepted now, set to max(``w_busy``, L) + T when a primitive is
 checked, and ``port_busy``, the store cycles still owed, which grows by 2B.
 L is the start-up latency of the primitive (14 cycles for 16-dword vertices
 with a 16-dword record and views 0 and 1 only, 17 with four views) and T its
-W cycles, at least its beats, the reload of its busiest slice and the
-restart of each outer slice.
+W cycles, at least its beats, the reload of its busiest slice and, while
+an outer view is enabled, the restart of each slice.
 A primitive is accepted only while ``w_busy`` is at most 24 less the trail X
 of its later vertices (0 for 16-dword vertices) and ``port_busy`` is at most
 7, both read in the cycle in which its first beat would be accepted.
@@ -439,21 +439,28 @@ The counts hold only if the datapath provides these things:
   bubble on W that ``w_busy`` does not see lets the latency grow from
   primitive to primitive.
 * The primitive register, not the store port, limits a slice's restart.
-  A slice shows the next primitive's first vertex loaded 3 + C cycles
-  after its last command on the direct path, and 5 + C cycles for an outer
-  slice, whose commands and status pass the inner slice's feedthrough (C is
-  the beats of a vertex). T includes the busiest slice's beats and reload
-  on the direct path (M + 5 + G), and for each outer view the W beats that
-  its slice needs from its first beat of the primitive to its first beat of
-  the next: the beats through its last one, less the next primitive's beats
-  ahead of its first one, plus 4 + C and the wait for the vertices that its
-  next first beats need. That window follows the view's own replicas, so a
-  view with fewer lines than another is charged for its own. An inner slice
-  on the delayed path restarts as late as an outer one and is not counted,
-  so such a stream can lose W cycles where an inner view's window exceeds
-  its beats. L includes the input cycles until the vertices that the first
-  beat of each view needs are loaded, which records under 8 dwords need,
-  and the 4 cycles by which an outer slice starts later than an inner one.
+  The store counts a row when its read is issued, so a slice whose next
+  primitive is already stored shows its first vertex loaded 2 + C cycles
+  after its last command on the direct path, and 4 + C cycles on the
+  delayed path or in an outer slice, whose commands and status pass the
+  inner slice's feedthrough (C is the beats of a vertex). A row that
+  arrives in the release cycle waits one cycle and is captured. T includes
+  the busiest slice's beats and reload on the direct path (M + 5 + G), and,
+  while an outer view is enabled, for every view the W beats that its slice
+  needs from its first beat of the primitive to its first beat of the next:
+  the beats through its last one, less the next primitive's beats ahead of
+  its first one, plus 3 + C and the wait for the vertices that its next
+  first beats need. That window follows the view's own replicas, so a view
+  with fewer lines than another is charged for its own. Inner slices are
+  charged too, since their first commands follow an outer view's and take
+  the delayed path. The lowest view's window never exceeds M + 5 + G, so
+  the scheduler keeps the windows of the second to fourth enabled views
+  only. L includes the input cycles until the vertices that the first beat
+  of each view needs are loaded, which records under 8 dwords need, the 4
+  cycles by which an outer slice starts later than an inner one, and one
+  cycle more where a window or M + 5 + G sets T with an outer view
+  enabled, since the next primitive can then reach the lowest view's slice
+  in its release cycle.
 * Where an outer view's record shares a line with the lowest view's, that W
   beat waits for the outer slice. With one buffer, L covers an outer view
   that starts in the first or second line of a primitive, and T covers the

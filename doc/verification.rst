@@ -228,8 +228,8 @@ Runs
    * - ``+test=throughput``
      - 40 triangles of 16-dword vertices into one buffer with a 16-dword
        record, with four, two and one views, input offered in every cycle and
-       AXI always ready. Then nine full-rate streams of 40 primitives (see
-       below), each of which must carry a W beat in every cycle from its
+       AXI always ready. Then thirteen full-rate streams of 40 primitives
+       (see below), each of which must carry a W beat in every cycle from its
        fifth primitive to its fourth from last.
      - DR-3, DR-6, DR-16
    * - ``+test=latency``
@@ -242,11 +242,15 @@ Runs
        with views 0, 2 and 3 at offset 24, views 1 to 3 at offset 24 and all
        four views at offset 20, where the first line holds the records of
        outer views beside the lowest view's. Then three points of a
-       1-dword record from idle into buffer 1 and into buffer 0. Last, four
+       1-dword record from idle into buffer 1 and into buffer 0. Then four
        streams of three primitives from idle with view 3 enabled whose
-       charge is the outer slices' restart ``S``, with buffer 0 at dword 4
-       or 5 of its line, alone or beside buffer 1 or 2. The first beats of the primitives of these nine
-       streams are held to the admission rule.
+       charge is view 3's restart, with buffer 0 at dword 4 or 5 of its
+       line, alone or beside buffer 1 or 2, and three whose charge is view
+       1's restart behind view 3, in two buffers, in one and in buffers 2
+       and 3. The first beats of the primitives of these twelve streams are
+       held to the admission rule. Last, eight two-beat points from idle
+       into views 1 and 3 with records of 4, 16 and 4 dwords in buffers 0
+       to 2, each of whose first W beats holds view 1's record.
      - DR-3, DR-4, DR-6, DR-13 and DR-16
    * - ``+test=buffers +seed=4``
      - Several buffers with 4-, 5-, 12- and 16-dword records, 8-dword
@@ -404,6 +408,12 @@ primitive 4 and that of primitive 36. Offsets are bytes into a 32-byte line.
      - 0, 12
      - triangles of 16-dword vertices
      - 16
+   * - 0x5
+     - 0, 1
+     - 8, 16
+     - 4, 4
+     - points of 16-dword vertices
+     - 10
    * - 0x6
      - 0, 1
      - 14, 6
@@ -422,13 +432,32 @@ primitive 4 and that of primitive 36. Offsets are bytes into a 32-byte line.
      - 28, 28
      - triangles of 8-dword vertices
      - 13 or 14
+   * - 0xA
+     - 0, 1, 2
+     - 4, 16, 4
+     - 148, 264, 20
+     - points of 16-dword vertices
+     - 12
+   * - 0xC
+     - 0, 1, 3
+     - 4, 16, 1
+     - 24, 20, 0
+     - points of 16-dword vertices
+     - 11
+   * - 0xC
+     - 0, 1, 2
+     - 8, 3, 14
+     - 8, 4, 28
+     - points of 16-dword vertices
+     - 12
 
 The sixth stream puts buffer 3 at dword 3 of its line, behind buffer 0. There
-each outer slice's restart ``P(v)`` is 14 cycles, two short of ``N``, while
-a charge that took each buffer's longest replica of any view would be 15,
-so a charge that adds to a later buffer's share shows as idle cycles on W.
+the slices' restart ``S`` is 13 cycles, three short of ``N``, while a charge
+that took each buffer's longest replica of any view would be 15, so a
+charge that adds to a later buffer's share shows as idle cycles on W. In the
+seventh, view 2's slice restarts in exactly ``N`` cycles (``S = 10``).
 
-In the last three streams a charge that added, over the buffers, the most
+In the three streams after it a charge that added, over the buffers, the most
 lines that any view's replica covers would exceed what any outer slice
 needs. In the first, view 2's replica covers 5 lines of buffer 0 and view
 1's covers 3 lines of buffer 1, so that sum is 8, while each view covers 7
@@ -439,6 +468,14 @@ streams the generator asserts that every primitive's ``N`` is at least
 ``2B``, ``M + 5 + G`` and ``S``, so that the full-rate rule holds and a
 summed charge would show as idle cycles on W. Every vertex of these
 streams is also held to the 24-cycle latency.
+
+The last three streams need the restart of every slice at ``3 + C``. With
+views 1 and 3, view 1's commands follow view 3's on the delayed path, and
+its slice restarts in 12 cycles, which equals ``N``. With views 2 and 3,
+``N`` equals ``M + 5 + G`` and ``S`` (11 and 12), and each slice finds its
+next primitive already in its store at its release. A charge of ``4 + C``
+for the outer slices alone would leave the last two streams 32 and 7 W
+cycles short over their 32 measured primitives.
 
 Admission from idle
 ~~~~~~~~~~~~~~~~~~~
@@ -540,8 +577,7 @@ run with it for the seeds in ``IDLE_SEEDS`` (1 to 5 by default) at
 ``IDLE_PERCENT`` (30 by default).
 
 The ``latency`` run with idle cycles inside primitives gave these worst
-vertex latencies for seeds 1 to 8 on the RTL with the outer slices' restart
-charge:
+vertex latencies for seeds 1 to 8 on the RTL of ``287d828``:
 
 .. list-table::
    :header-rows: 1
@@ -550,17 +586,17 @@ charge:
      - Worst latency for each seed (cycles)
      - Worst over the seeds
    * - 10%
-     - 24, 25, 24, 24, 24, 24, 24, 24
+     - 24, 25, 23, 23, 24, 24, 24, 25
      - 25
    * - 20%
-     - 26, 30, 27, 26, 25, 25, 26, 27
+     - 30, 30, 27, 26, 25, 27, 27, 27
      - 30
    * - 30%
      - 27, 29, 28, 28, 29, 28, 28, 29
      - 29
    * - 50%
-     - 38, 34, 37, 32, 34, 35, 36, 34
-     - 38
+     - 38, 34, 37, 32, 34, 39, 34, 40
+     - 40
 
 Every transfer of these runs matched the model (``make sim-latency-idle``
 with ``IDLE_SEEDS="1 2 3 4 5 6 7 8"``). At 10% the ``latency`` run's
@@ -591,12 +627,6 @@ Not checked
   and disable rules and the first primitives from idle of the ``latency``
   run, and the admission counts themselves. Elsewhere they are seen only
   through the latency and rate figures.
-* The latency of streams in which an inner view's restart ``P(v)`` exceeds
-  ``N`` with an outer view enabled. The W cycles that such a slice loses are
-  not in ``T``, and no bench run holds such a stream. Streams of this kind
-  run outside the bench while the charge was changed (22 configurations of
-  26 primitives and 15 of 150, every one with 16-dword vertices) left every
-  vertex within 24 cycles.
 * The slice ports. The slices are tested in place through the top level,
   whose merge masks each read bus with its dword enables and loads it only
   in cycles in which the scheduler expects a beat. A read bus that is not 0
@@ -619,11 +649,13 @@ Not checked
 Mutants that survive
 --------------------
 
-``signoff``'s mutant check, with the default draw, passes at both levels
-on the RTL of this tree (``signoff run ... --only
-lock,design,bench,mutants,coverage`` as CI runs it, into
-``build/signoff/ci.xfb`` and ``build/signoff/ci.xfb_slice``, run ci_dry4 on
-``ce85717``). Six mutants survive:
+``signoff``'s mutant check, with the default draw, passes at both levels.
+The slice's draw is that of ``signoff run ... --only
+lock,design,bench,mutants,coverage`` as CI runs it (into
+``build/signoff/ci.xfb_slice``, run ci_dry4 on ``ce85717``, the slice RTL of
+this tree). The top's is that of ``signoff run signoff/xfb.toml --only
+lock,design,bench,mutants -j 3`` on the RTL of ``287d828`` (run h39_mut).
+Eight mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -647,20 +679,28 @@ lock,design,bench,mutants,coverage`` as CI runs it, into
        removed
      - Changes no read bus output when every reset lasts 2 cycles or
        more, proved (``gather_reset``)
-   * - top 25
+   * - top 26
      - ``rtl/xfb_gather.sv`` line 41 in slice 3, the entry of lane 0 for
        a 1-dword record at alignment 2 in the table of the next beat's
        lane positions never matches
      - Never used, proved (``sched_first``)
-   * - top 92
+   * - top 93
      - ``rtl/xfb_attr_in.sv`` line 142, the room check also writes its
        result into entry 1 of the input FIFO
      - Open, no run reaches it and there is no proof
+   * - top 0
+     - ``rtl/xfb_sched.sv`` line 487, bit 1 of the rank inverted in one
+       rank's enable of the restart table, so that a rank's table is on
+       with fewer views or off with more
+     - Open, no bench run kills it yet
+   * - top 92
+     - ``rtl/xfb_sched.sv`` line 551, the lowest-buffer compare of one
+       restart table entry stuck at 1, so that a later buffer's part also
+       carries the restart and the vertex wait
+     - Open, no bench run kills it yet
 
-The gather width's fixing at 8 moved the gather's lines, so the draw of
-this tree differs from the earlier one in the gather, and the smaller
-restart tables renumbered the top's draw (the gather entry was top 24 in
-run ci_dry2 on ``514a32a``).
+The restart tables by rank renumbered the top's draw (the gather entry was
+top 25 in run ci_dry4 and top 24 in run ci_dry2 on ``514a32a``).
 
 The merge change of design review DR-18 removed the merge's join stage and
 its term of ``STATUS.IDLE``, so the earlier draw's top mutant 11 no longer
@@ -669,10 +709,8 @@ exists, and its undecided proof ``merge_idle`` was removed with its harness.
 The proofs are in ``scripts/prove_unreachable.py`` with their harnesses in
 ``tests/cases/formal/``. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
-a bad input, which must fail. On the scheduler with the smaller restart
-tables the six proofs pass in 977 s together, and each of the six bad
-inputs fails (265 s in all); ``plast_unread``, ``gather_load`` and
-``gather_reset`` ran one commit earlier, on the same function. A counterexample counts
+a bad input, which must fail. On the RTL of ``287d828`` the six proofs pass
+in 1,059 s together, and each of the six bad inputs fails (282 s in all). A counterexample counts
 only when the Yosys simulator, replaying it, reports the assertion that it
 fails.
 

@@ -201,3 +201,152 @@ The ``signoff run`` line is ``signoff run signoff/xfb.toml --only
 lock,design,bench,mutants -j 4``. The top's synthesis, placement and
 timing were not run with this RTL, so whether the top now places is not
 known.
+
+Restart of every slice
+----------------------
+
+Two faults stayed after the restart tables. With views 1 and 3, buffers 0
+to 2 and two-beat points, view 1's commands follow view 3's on the delayed
+path, so its slice restarts as late as an outer one, but the tables charged
+views 2 and 3 alone. On the RTL of ``e68e0ef`` each primitive took 13
+cycles against a charge of 12 and view 1's first W beats left up to 25
+cycles after their first input beat. Views 2 and 3 with ``N`` equal to
+``M + 5 + G`` (11 and 12) lost W cycles because ``P(v)`` charged ``4 + C``,
+the restart of a slice whose next primitive is already stored, one cycle
+more than one that captures it after its release.
+
+The vertex store of ``2d24318`` counts a row when its read is issued. A
+trace of the second stream on that RTL shows the first vertex loaded 6
+cycles after the last command (``4 + C``) where the next primitive was
+stored, and 7 where it was captured, since a row that arrives in the release
+cycle waits one cycle. The scheduler now charges ``3 + C``, and, with an
+outer view enabled, the restart of every enabled view. The tables are kept
+by rank among the enabled views (1 to 3): the lowest view's restart is at
+most its own beats at the worst alignment plus ``3 + C + H``, which
+``M + 5 + G`` already covers, and a constant rank simplifies each entry.
+
+The sweep then found the other side of the capture. With ``3 + C`` a
+primitive could be let in so that its first row reached the lowest view's
+slice in its release cycle, and its start-up took a cycle more than ``L``:
+
+.. code-block:: none
+
+   sweep: 600 configurations, 34 over 24 cycles, worst 25 cycles with views 0x4, buffer 2, 1-dword record, 3 vertices of 16 dwords, offset 24
+
+In views 0x4, buffer 0, 2-dword records at dword 4, the second triangle was
+accepted in cycle 771, its rows were held at the release in 779, and its
+first W beat left in 796. ``L`` is now one cycle more when an outer view is
+enabled and ``T`` exceeds ``N``. One more in every case with an outer view
+also passed the sweep but left the throughput run's views 2 and 3 into four
+buffers 8 W cycles short, since ``L`` sets ``w_busy`` there at every
+primitive. The compare that selects the lead is registered a cycle before
+the room check, since the alignments hold for that cycle.
+
+Streams run outside the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch sampler (not in the tree) drew 4,200 configurations whose every
+primitive meets ``N >= 2B`` and ``N >= M + 5 + G``, 85% with an outer view,
+and ran 26 primitives back to back with AXI always ready through the
+testbench built with each RTL, a monitor printing the charge and the lead at
+every room check. A second one ran 3,000 configurations of any kind, 12
+primitives each with 0 to 24 idle cycles ahead of 60% of the first beats.
+The draw is a new one, since the earlier sampler was not kept.
+
+================================================  ===========  ===========  ===========  ===========
+Streams                                           ``2cea2a7``  ``e68e0ef``  ``2d24318``  ``287d828``
+================================================  ===========  ===========  ===========  ===========
+back to back, at full rate (of 4,200)             3,736        4,146        4,157        4,199
+meeting the earlier rule with ``S``, at full      3,731        4,146        4,157        4,157
+rate (of 4,157)
+meeting the rule now, at full rate (of 4,199)     3,736        4,146        4,157        4,199
+back to back, worst vertex latency (cycles)       27           27           24           24
+with idle cycles, worst vertex latency            not run      not run      24           24
+================================================  ===========  ===========  ===========  ===========
+
+The stream that misses is views 0 to 3 into buffer 0 of a 15-dword record,
+whose ``S`` of 9 exceeds ``N`` of 8 in every second primitive, and it runs
+144 W beats in 153 cycles over 18 primitives, as ``T`` gives. Every stream
+at full rate on an earlier RTL is at full rate now. The charge and the lead
+of the RTL equalled the model's at every room check of both samplers. With
+idle cycles, ``204b204`` (the restart charge without the longer lead) left
+6 streams at 25 cycles.
+
+Bench runs of the faults
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``throughput`` run gains views 1 and 3 (phase 13) and the two streams
+of views 2 and 3 (phases 14 and 15), and its stream of views 0 and 2 takes
+an 8-dword record in buffer 0 (phase 9, ``N = S = 10``). The ``latency``
+run gains the eight points of views 1 and 3 from idle (phase 26). The same
+vectors on the earlier RTL, with the testbench of this tree:
+
+.. code-block:: none
+
+   e68e0ef  MISMATCH phase 13: 384 W beats in 416 cycles, full rate is a beat every cycle
+   e68e0ef  MISMATCH phase 13: vertex latency 25 cycles, limit 24
+   e68e0ef  MISMATCH phase 14: 352 W beats in 384 cycles, full rate is a beat every cycle
+   e68e0ef  MISMATCH phase 15: 384 W beats in 392 cycles, full rate is a beat every cycle
+   e68e0ef  MISMATCH phase 26: vertex latency 25 cycles, limit 24
+   2d24318  MISMATCH phase 9: 320 W beats in 352 cycles, full rate is a beat every cycle
+   2d24318  MISMATCH phase 14: 352 W beats in 384 cycles, full rate is a beat every cycle
+   2d24318  MISMATCH phase 15: 384 W beats in 391 cycles, full rate is a beat every cycle
+   287d828    phase 13: 384 W beats in 384 cycles, worst vertex latency 23
+   287d828    phase 14: 352 W beats in 352 cycles, worst vertex latency 24
+   287d828    phase 15: 384 W beats in 384 cycles, worst vertex latency 24
+   287d828    phase 26: worst vertex latency 23
+
+On ``2d24318`` phases 13 and 26 already pass (latency 23), since the store
+count alone brings view 1's restart to ``N``. The ``latency`` run also
+fails there on the first beats from idle, whose cycles the vectors now
+place by the new terms. The latency run's four streams set by view 3's
+restart were drawn again, since three of them are no longer set by it, and
+three set by view 1's restart were added.
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+The quick synthesis above, on the scheduler alone:
+
+=====================================================  ===========  ===========
+``xfb_sched``, quick synthesis                         ``2d24318``  ``287d828``
+=====================================================  ===========  ===========
+Cell area (um2)                                        1,976.0      2,155.2
+Flops                                                  2,136        2,330
+Longest path into ``prim_wbeats``, unsized (ps)        1,127        1,271
+Longest path into ``prim_lead``, unsized (ps)          996          1,449
+=====================================================  ===========  ===========
+
+The third table adds 160 flops. Both longest paths start at a register
+whose unbuffered fan-out takes 400 to 900 ps in these netlists, so they
+show fan-out more than depth. The top was not synthesized or placed with
+this RTL.
+
+Runs of this change
+~~~~~~~~~~~~~~~~~~~
+
+=====================================================  =====================================================
+Command                                                Result
+=====================================================  =====================================================
+``make model``                                         MODEL PASS
+``make sim THREADS=3``                                 12 of 12 pass, ``tri4_cycles`` 24, ``tri2_cycles``
+                                                       12, ``tri1_cycles`` 12, ``tri2_views23_cycles`` 12,
+                                                       ``latency_cycles`` 23, power window 2,976 W beats
+                                                       in 2,976 cycles
+``make sim-latency-views03``                           24 cycles, BENCH PASS
+``make sim-credit-wait``                               46 AW and 645 W beats checked, BENCH PASS
+``make sim-latency-sweep THREADS=3``                   0 of 6 runs failed, 3,600 configurations, worst 24
+``make check-xprop``                                   XPROP PASS, 7 control outputs known after reset
+``make check-gather-width``                            0 of 4 elaborations failed
+``make prove-unreachable``                             6 of 6 proofs passed, 1,059 s
+``make prove-unreachable-bad``                         6 of 6 bad inputs failed, 282 s
+``make sim-latency-idle``, 8 seeds                     worst 25, 30, 29 and 40 at 10, 20, 30 and 50%
+``signoff run`` of the top, mutants                    mutants PASS (2 of 2 items), 855 s; survivors top
+                                                       0, 26, 92 and 93
+=====================================================  =====================================================
+
+The ``signoff run`` line is ``signoff run signoff/xfb.toml --only
+lock,design,bench,mutants -j 3 --out build/signoff/h39_mut``. Survivors 0
+and 92 are in the new restart logic (a rank's enable and one entry's
+lowest-buffer compare) and have no killing run yet. The slice's draw was
+not run again, since the slice RTL did not change.

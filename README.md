@@ -22,12 +22,14 @@ that fails before the mend and passes after it:
   reset ends. Before, a transfer at the first edge that an AHB-Lite master
   may use after `hresetn` rises was answered OKAY and lost.
 * The admission compares the counts of its own cycle with the limit, and
-  its terms cover the outer slices' start-up and each outer slice's own
-  restart window. Every stream of the bench that meets the full-rate rule
-  carries a W beat in every cycle, and no vertex of the bench's runs and
-  latency sweeps leaves after more than 24 cycles. Of 4,200 sampled streams
-  that met the earlier rule, 8 still lose W cycles that they did not lose
-  before the first admission mend (open item `restart_full_rate`).
+  its terms cover the outer slices' start-up and, while an outer view is
+  enabled, every slice's own restart window. Every stream of the bench that
+  meets the full-rate rule carries a W beat in every cycle, and no vertex
+  of the bench's runs and latency sweeps leaves after more than 24 cycles.
+  Of 4,200 sampled streams, the 4,199 that meet the rule run at one W beat
+  a cycle, with every vertex within 24 cycles (record "Outer slices'
+  restart charge and the gather width of 8", section "Restart of every
+  slice").
 * The slices' gather width is fixed at 8 dwords, and any other
   `GATHER_DWORDS` stops elaboration (`make check-gather-width`). Before, a
   slice built at 4 put zeros on W, and at 4 the requirements' rate and
@@ -45,14 +47,16 @@ The top has run only as trials to global routing. With each staging pin
 channel holding its own copy of the held write data (T33), the overflow
 left the center between the staging SRAMs and moved to the spine under
 the west slices, where the placer draws the register file toward the
-AHB-Lite pins. On the RTL with the outer slices' restart tables no
+AHB-Lite pins. On the RTL with the restart tables no
 placement converged (T34 to T38): at the first routability pass the top's
 own cells take 10,901 um2 against 13,194 um2 of free rows (T37), so the
 top's logic must shrink before it can be laid out in the specification's
-area. The restart tables are now computed from shared terms, with the
-same charge. In the top's synthesis (T39) the scheduler takes 2,237 um2,
-against 3,741 um2 for T36's RTL and 1,796 um2 before the tables; the top
-has not been placed with them.
+area. The restart tables are now computed from shared terms. In the top's
+synthesis (T39) the scheduler takes 2,237 um2, against 3,741 um2 for T36's
+RTL and 1,796 um2 before the tables. The tables now cover every slice's
+restart, which a quick synthesis of the scheduler alone puts at 2,155 um2
+against 1,976 um2 for T39's RTL. The top has not been synthesized or
+placed with this RTL.
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
@@ -69,7 +73,7 @@ describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 | | | slice -4.1 ps at FF (5 scan-link endpoints), +15.5 ps at SS; top -11.8 ps (8 endpoints) | F8 and T22 sign-off (recorded) |
 | Setup, `shift` | closed on the final layout | slice met; top met (+247.3 ps) | P16fx and T27 sign-off |
 | SLVT share of cells | 28% or less at each level | slice 14.2% (of 36,822 cells); top 17.3% (of 36,102 cells) | F8 and T22 `6_final.odb`, `scripts/slvt_share.py` |
-| `latency_cycles` | 24 or less | 24; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep` on the RTL of `f3436be`) | bench of `ce85717` (CI run ci_dry4) |
+| `latency_cycles` | 24 or less | 23; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep`) | bench of the RTL of `287d828` (`make sim THREADS=3`) |
 | `tri4_cycles` | 24 | 24 | bench of `ce85717` (CI run ci_dry4) |
 | `tri2_cycles` | 12 | 12; 12 with views 2 and 3 alone (`tri2_views23_cycles`) | bench of `ce85717` (CI run ci_dry4) |
 | `tri1_cycles` | 12 | 12 | bench of `ce85717` (CI run ci_dry4) |
@@ -91,9 +95,9 @@ skew, clock-pin slew, slew and capacitance at T22 and the top's levels
 check, and the top of this RTL, which is not laid out, so that its RTL
 match, power and drops before and after the power window's change are not
 measured; flat timing across the levels; the slice's placed utilization,
-above the 53% that its outline was derived from; 8 sampled streams that
-the restart charge leaves below full rate; one top mutant (92) without a
-killing run or a proof.
+above the 53% that its outline was derived from; top mutants 0 and 92 in
+the restart tables without a killing run, and top 93 without a killing run
+or a proof.
 
 ## Tools
 
