@@ -176,8 +176,9 @@ picture-slice:
 	cd $(XFB_ROOT) && ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb PNG=$(FLOW_BUILD)/xfb_slice_placed.png PIXELS=1000 \
 	  $(FLOW_OPENROAD) flow/scripts/save_layout.tcl > $(SLICE_WORK)/picture.log 2>&1
 
+TOP_PICTURE ?= $(FLOW_BUILD)/xfb_placed.png
 picture-top:
-	cd $(XFB_ROOT) && ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb PNG=$(FLOW_BUILD)/xfb_placed.png PIXELS=2000 \
+	cd $(XFB_ROOT) && ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb PNG=$(TOP_PICTURE) PIXELS=2000 \
 	  $(FLOW_OPENROAD) flow/scripts/save_layout.tcl > $(TOP_WORK)/picture.log 2>&1
 
 check-floorplan-slice:

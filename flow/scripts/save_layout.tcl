@@ -17,6 +17,13 @@ proc save_view {} {
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  # Show placement density in 5 um bins where HEATMAP is 1
+  if {[info exists ::env(HEATMAP)] && $::env(HEATMAP)} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement GridX 5
+    gui::set_heatmap Placement GridY 5
+    gui::set_heatmap Placement rebuild
+  }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
   set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1500}]
   save_image -resolution [expr {$width / double($pixels)}] $::env(PNG)

@@ -68,6 +68,9 @@ export XFB_ATTR_PIN_TRACKS = 8
 # the worst drop on VDD was 1.27% there, at output1106 (run T25).
 export XFB_AXI_PIN_TRACKS = 4
 export MACRO_PLACEMENT_TCL = $(XFB_FLOW)/xfb/macros.tcl
+# Cell density held under the slices during global placement, in percent
+# (flow/xfb/macros.tcl)
+export XFB_SPINE_DENSITY ?= 5
 export XFB_SRAM_END_STRIP ?= 14
 export XFB_SRAM_CHANNEL ?= 20
 export MACRO_PLACE_HALO = 1 1

@@ -84,12 +84,16 @@ foreach name $srams {
 }
 puts "macros: 1 um placement halo around [llength $srams] SRAMs"
 
-# Hold the spine under the slices to 20% cells during global placement,
-# away from the AHB-Lite and scan pins at its ends. Unheld, the placer drew
-# the register file along the spine toward the AHB-Lite pins, and its wires
-# overflowed the spine's horizontal tracks (run T7).
-set spine_density 20
-set end_zone [expr {int(40.0 * [$block getDefUnits])}]
+# Hold the spine under the slices during global placement, away from the
+# AHB-Lite and scan pins at its ends. The slices block M1 to M6, so every
+# horizontal wire between the die's ends and the center crosses the spine
+# under a slice, about 440 tracks of M2, M4 and M6 after the router's
+# reserves, of which the register bus, resets, scan and slice clocks take
+# about 105. Held to 20%, the spine took 1,042 register file cells under
+# slices 2 and 0, their nets took 555 tracks across x 278 um, and 8,602
+# gcells overflowed there (run T33). The hold is XFB_SPINE_DENSITY percent.
+# The ends and the gaps beside the slices stay unheld: held to 20% and 10%,
+# global placement diverged (GPL-0305) at any spine density (T41 probes).
 set core [$block getCoreArea]
 set slice_boxes {}
 foreach inst [$block getInsts] {
@@ -97,13 +101,12 @@ foreach inst [$block getInsts] {
     lappend slice_boxes [$inst getBBox]
   }
 }
+set slice_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_boxes]
 set spine_top [[lindex $slice_boxes 0] yMin]
-set center_west 0
-set center_east [$core xMax]
-foreach box $slice_boxes {
-  if {[$box xMax] < [$core xMax] / 2 && [$box xMax] > $center_west} { set center_west [$box xMax] }
-  if {[$box xMin] > [$core xMax] / 2 && [$box xMin] < $center_east} { set center_east [$box xMin] }
-}
+set center_west [[lindex $slice_boxes 1] xMax]
+set center_east [[lindex $slice_boxes 2] xMin]
+set end_zone [expr {int(40.0 * [$block getDefUnits])}]
+set spine_density $::env(XFB_SPINE_DENSITY)
 foreach {x1 x2} [list [expr {[$core xMin] + $end_zone}] $center_west $center_east [expr {[$core xMax] - $end_zone}]] {
   set held [odb::dbBlockage_create $block $x1 [$core yMin] $x2 $spine_top]
   $held setMaxDensity $spine_density
