@@ -135,7 +135,7 @@ export XFB_DPL_MAX_DISPLACEMENT = 80 60
 # Placement
 export PLACE_DENSITY = 0.65
 export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
-export POST_GLOBAL_PLACE_TCL = $(XFB_FLOW)/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(XFB_FLOW)/xfb/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
 
