@@ -2,6 +2,44 @@
 
 source $::env(XFB_FLOW_SCRIPTS)/pre_global_route.tcl
 
+# Move repeaters out of the gaps between the slices
+# Repair after the tree puts its repeaters on the straight line between a
+# driver and its loads, often over a slice, and legalization then moves them
+# to the nearest rows, the gaps between the slices. From there a net to the
+# center crosses a slice on no horizontal layer below M8 (net16056 over
+# slice 1, run T43). Every cell above the spine outside the center, except
+# the tie cells and the clock tree, goes to the spine right below it.
+set block [ord::get_db_block]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xfb_slice"} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set slice_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_boxes]
+set spine_top [[lindex $slice_boxes 0] yMin]
+set center_west [[lindex $slice_boxes 1] xMax]
+set center_east [[lindex $slice_boxes 2] xMin]
+set row_height [expr {int(0.27 * [$block getDefUnits])}]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [string match TIE* [$master getName]]} { continue }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] < $spine_top || ($x >= $center_west && $x <= $center_east)} { continue }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+  }
+  if {$clock} { continue }
+  $inst setLocation [$box xMin] [expr {$spine_top - 2 * $row_height}]
+  incr moved
+}
+detailed_placement
+puts "pre_global_route: $moved cells moved from the gaps between the slices to the spine"
+
 # Repair slew after the hold repair on placement parasitics
 # On global-route parasitics the resizer routes each net it changes at
 # once. In T27 that route stopped the stage on GRT-0183 (heap underflow in
