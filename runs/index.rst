@@ -865,6 +865,46 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - DRT-1231 at two pins away from the new cells; 431 markers after the first pass, 381 after the second
      - 5 delay cells
+   * - T41
+     - top
+     - commit 2d24318, on F10's clock-tree views, the spine under the slices at 5%, its ends at 20% and the gaps beside the slices at 10% (not committed), 3 threads
+     - global placement, diverged, stopped at iteration 3,170
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - overflow floor near 0.22 from iteration 1,020; probes place the cause in the held ends
+   * - T42
+     - top
+     - T41 with only the spine held, at 5% (b20a4a9), 3 threads
+     - global route, stopped at its 14th extra iteration
+     - -392.1 (placement), -215.4 (clock-tree repair)
+     - -33,969 (placement)
+     - +25.0 (clock-tree repair)
+     - 7,847 gcells at the 10th extra iteration, 5,027 over slice 0 and 2,425 in the center
+     - not routed
+     - 37 nets from cells in the gap between slices 2 and 0
+   * - T43
+     - top
+     - T42 with the cells left over the slices moved to the center's edges after global placement (5fd31c8), 3 threads
+     - global route, stopped at its 7th extra iteration
+     - -508.0 (placement), -263.9 (clock-tree repair)
+     - -9,115 (placement)
+     - +25.0 (clock-tree repair)
+     - 3,178 gcells at the 5th extra iteration, 2,941 in the center and 237 over slice 1
+     - not routed
+     - net16056 from a repeater in the gap between slices 1 and 3
+   * - T44
+     - top
+     - T43's tree with the repeaters in the gaps moved to the spine before global routing (c2c7328), 3 threads
+     - global route, stopped at its 21st extra iteration
+     - -360.6 (report on T43's tree)
+     - -4,524 (report on T43's tree)
+     - +26.5 / +22.7 (report on T43's tree)
+     - 3,066, 2,317, 1,299 and 2,677 gcells at the 5th, 10th, 15th and 20th extra iterations, all in the center
+     - not routed
+     - 7,647 um2 own cells after the tree; SLVT 14.6%
 
 Records:
 
@@ -898,6 +938,9 @@ Records:
   trial, F7 repeating F3, and the top on the spine.
 * Slice F8 and top T37 to T38: the slice routed again and signed off, the
   hold ECO's stalled route, and two top placements that did not converge.
+* Top T41 to T44: the held ends that stopped global placement, the cells
+  that legalization put between the slices, and the center's crossing
+  traffic.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.
@@ -914,4 +957,6 @@ maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``);
 ``xfb_t25_route.png`` (T25, routed, the same way);
 ``xfb_t27_route.png`` (T27, routed, the same way);
 ``xfb_slice_f3_route.png`` (F3, routed, the final report's routing picture;
-F8's is the same file); ``xfb_t33_density.png`` (T33's placement density).
+F8's is the same file); ``xfb_t33_density.png`` (T33's placement density); ``xfb_t43_density.png``
+(T43 after detailed placement, by ``make -f flow/flow.mk picture-top`` with
+``HEATMAP=1``).
