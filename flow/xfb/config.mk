@@ -68,6 +68,9 @@ export XFB_ATTR_PIN_TRACKS = 8
 # the worst drop on VDD was 1.27% there, at output1106 (run T25).
 export XFB_AXI_PIN_TRACKS = 4
 export MACRO_PLACEMENT_TCL = $(XFB_FLOW)/xfb/macros.tcl
+# Cell density held under the slices during global placement, in percent
+# (flow/xfb/macros.tcl)
+export XFB_SPINE_DENSITY ?= 5
 export XFB_SRAM_END_STRIP ?= 14
 export XFB_SRAM_CHANNEL ?= 20
 export MACRO_PLACE_HALO = 1 1
@@ -132,7 +135,7 @@ export XFB_DPL_MAX_DISPLACEMENT = 80 60
 # Placement
 export PLACE_DENSITY = 0.65
 export XFB_FLOW_SCRIPTS = $(XFB_FLOW)/scripts
-export POST_GLOBAL_PLACE_TCL = $(XFB_FLOW)/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(XFB_FLOW)/xfb/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(XFB_FLOW)/scripts/post_detail_place.tcl
 
