@@ -905,6 +905,36 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 3,066, 2,317, 1,299 and 2,677 gcells at the 5th, 10th, 15th and 20th extra iterations, all in the center
      - not routed
      - 7,647 um2 own cells after the tree; SLVT 14.6%
+   * - F9
+     - slice
+     - F7's clock-tree database on the flow of e68e0ef, hold cells at global routing on the five pins of F8's sign-off, 10 threads
+     - detailed route, stopped by the end of its session
+     - not read
+     - not read
+     - the five links +34.9 to +57 at global routing (from 3.0 to 14)
+     - 0
+     - not finished
+     - 5 delay cells
+   * - F10
+     - slice
+     - 2d24318's RTL from synthesis on the flow of b2ffa10 (F10a and F10b: earlier hook rules on the same clock tree), 10 threads
+     - detailed route, 824 markers after pass 12, stopped for the landing
+     - -5.3 (global routing, report-slice)
+     - -5.3 (global routing)
+     - +40.6 / -0.7 (global routing, report-slice)
+     - 0
+     - not finished; 31,574 markers after the first pass
+     - 36,946 cells, 5,578 um2; 506 delay cells on scan links under 15 ps
+   * - F10d
+     - slice
+     - F10's clock-tree database without the hook's cells (XFB_HOLD_SI_PS empty), 4 threads
+     - detailed route, stopped for the landing
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - no delay cells at global routing
 
 Records:
 
@@ -941,6 +971,8 @@ Records:
 * Top T41 to T44: the held ends that stopped global placement, the cells
   that legalization put between the slices, and the center's crossing
   traffic.
+* Slice F10: the store count and hold cells at global routing, the rules
+  tried, and F10's slow detailed route.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.
@@ -959,4 +991,5 @@ maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``);
 ``xfb_slice_f3_route.png`` (F3, routed, the final report's routing picture;
 F8's is the same file); ``xfb_t33_density.png`` (T33's placement density); ``xfb_t43_density.png``
 (T43 after detailed placement, by ``make -f flow/flow.mk picture-top`` with
-``HEATMAP=1``).
+``HEATMAP=1``); ``xfb_slice_f10_grt.png`` (F10 at global routing, by ``make
+-f flow/flow.mk picture-slice SLICE_STAGE=5_1_grt``).

@@ -1,0 +1,98 @@
+Slice F10: the store count and hold cells at global routing
+===========================================================
+
+F10 is the slice of the RTL that counts a stored row in ``stat_vcount``
+when its read is issued (``2d24318``), taken from synthesis on a clean
+clone with 10 threads. It also tried the hold cells at global routing
+(``flow/scripts/hold_pins.tcl``) as a rule instead of F8's five pin names,
+since a new placement makes different short links. F10 did not finish its
+detailed route before the landing, so it has no routed database and no
+sign-off.
+
+Hold cells at global routing
+----------------------------
+
+F9, F7's clock-tree database on the flow of ``e68e0ef``, put one HB3xp67
+on each of the five links that F8's sign-off named: at global routing
+``u_vstore/g_row[3].row[230]`` SI went from 3.0 to 34.9 ps of hold (setup
+108.4 to 20.2 ps) and the other four from 11 to 14 ps to 48 to 57 ps. Its
+detailed route was stopped by the end of its session. A new placement
+makes different short links, so F10 named none.
+
+The hook reads every SI pin's hold slack after the global-route repair.
+Three rules were run on the same clock-tree database:
+
+=========  ===============================================  ==================================================
+Run        Rule (commit)                                    Result at global routing
+=========  ===============================================  ==================================================
+F10a       every SI pin under 20 ps, at most 600            4,109 of 5,729 pins qualified, the hook stopped the
+           (``2d24318``)                                    run
+F10b       under the repair's 10 ps margin, at most 200     no pin qualified; stopped in detailed routing's
+           (``fa8a16e``)                                    first pass for F10
+F10        under 15 ps, at most 700 (``b2ffa10``)           506 delay cells (HB3xp67), 118 of them on
+                                                            vertex-store row registers
+=========  ===============================================  ==================================================
+
+The links' hold at global routing, from F10b's and F10's hook:
+
+.. code-block:: none
+
+   hold_pins: SI hold from 5 to 10 ps: 0
+   hold_pins: SI hold from 10 to 12 ps: 146
+   hold_pins: SI hold from 12 to 14 ps: 222
+   hold_pins: SI hold from 14 to 16 ps: 568
+   hold_pins: SI hold from 16 to 18 ps: 1973
+   hold_pins: SI hold from 18 to 20 ps: 1200
+   hold_pins: SI hold from 20 to 30 ps: 1620
+
+Each cell added 30 to 46 ps of hold (lowest 41.9 ps after the cell) and
+took up to 104 ps of the link's setup at SS (lowest 27.8 ps after it). The repair
+of the same stage left 40 endpoints under its 10 ps margin without a pin
+that had setup room, the worst at ``u_out/ft_near_out_data[95]`` (-2.6 ps
+in the repair's own table). On the global-route database, ``make
+report-slice SLICE_STAGE=5_1_grt`` reads:
+
+=================================  ============  ============
+F10 at global routing              SS            FF
+=================================  ============  ============
+setup WNS (ps)                     -5.3          +154.9
+hold WNS (ps)                      +40.6         -0.7 (1 endpoint)
+cells, standard-cell area          36,946, 5,578 um2
+SLVT share                         15.6%
+=================================  ============  ============
+
+The global route ended without overflow (511,349 um), after 7 extra
+iterations in its first pass.
+
+.. image:: xfb_slice_f10_grt.png
+
+Detailed routing
+----------------
+
+F10's detailed route converged much more slowly than F3's, pass for pass
+(markers after each pass):
+
+.. code-block:: none
+
+   F3:  30,672 15,530 16,802 5,090 2,458 1,787 1,345 962 712 519 293 153 127
+   F10: 31,574 17,381 18,511 7,209 4,428 3,199 2,747 ... 1,892 1,368 969 824
+
+Its later passes took about 16 minutes each with under two cores busy
+(pass 12: 28 min 45 s of CPU in 16 min 29 s), so the remaining passes
+would have ended hours after the landing. The markers of pass 12 were
+mostly end-of-line keep-outs and shorts on M2 and M4 (162 and 105
+keep-outs, 91 and 24 shorts). The cause is not settled. Of the 506 new
+cells, 17 were placed within two sites of the gather crossbar's padded
+multiplexer cells, in the free sites that the detailed placer had kept
+beside them for pin access, since the hook's legalization does not carry
+that padding. F10d, the same clock-tree database without the hook's cells
+(``XFB_HOLD_SI_PS`` empty), was started to separate the cells' share from
+the placement's.
+
+What failed or was not run
+--------------------------
+
+F10 has no routed database, no views and no sign-off; the slice of this
+RTL therefore has no layout, and the recorded slice is still F8, whose
+RTL lacks the store count change. Whether the 506 cells close hold at FF
+at sign-off is not known.

@@ -4,15 +4,21 @@ Haven-XFB is the multiview stream-out unit of a VR-capable GPU's geometry engine
 
 ![Routed top with its four slices, run T27](runs/xfb_t27_route.png)
 
-The design is not signed off. Neither level says SIGNOFF PASS. The
-recorded slice, F8 in `runs/signoff.csv`, is the slice of this RTL from
-a clean clone, routed to GDS by the flow of this commit. It passes every
-check of its full sign-off but hold at FF, which misses by 4.1 ps on 5
-scan-link endpoints (open item `xfb_slice:slack`); it repeats F3 figure
-for figure. The top of this RTL is not laid out; the recorded top is still
-T22, built from earlier RTL. The records "Design fixes for one layout",
-"Slice F5 to F7 and top T33 to T36" and "Slice F8 and top T37 to T38"
-give what changed and how far the layouts have come.
+The design is not signed off. Neither level says SIGNOFF PASS, and
+neither level of this RTL has a finished layout.
+
+* Slice. The last finished slice is F8 (recorded in `runs/signoff.csv`),
+  of the RTL of `d62f270`. It passes every check of its full sign-off but
+  hold at FF, which misses by 4.1 ps on 5 scan-link endpoints (open item
+  `xfb_slice:slack`). Its RTL lacks the vertex store's count of a stored
+  row at its read (`2d24318`), which the restart mend below needs. F10,
+  the slice of this RTL with delay cells at global routing on its
+  shortest scan links, did not finish its detailed route (record "Slice
+  F10: the store count and hold cells at global routing").
+* Top. The last finished top is T22 (recorded), of the RTL of `c2e82db`.
+  Its RTL lacks every mend below. The top of this RTL has run only as
+  trials to global routing (records "Slice F8 and top T37 to T38" and
+  "Top T41 to T44").
 
 The RTL mends these faults that the ports showed, each with a bench run
 that fails before the mend and passes after it:
@@ -40,8 +46,11 @@ before the filler cells) added 234 delay cells on F8's route, but its
 incremental route stalled at about 600 markers (run F8e). With cells on
 the five endpoints of F8's sign-off alone (F8h) the route again stopped
 on pins away from the new cells and left 431 markers after its first
-pass, so the flow leaves the ECO off (`XFB_ECO_HOLD = 0`) and the script
-stays in the tree.
+pass. The flow leaves the ECO off (`XFB_ECO_HOLD = 0`). The script stays
+in the tree, outside the build and CI, and runs at `0d1bc49` with
+`XFB_ECO_HOLD = 1` on F8's router database. Instead, the slice's
+global-route hook (`flow/scripts/hold_pins.tcl`) puts a delay cell on each
+scan link under 15 ps of hold there, 506 cells on F10's placement.
 
 The top has run only as trials to global routing. With each staging pin
 channel holding its own copy of the held write data (T33), the overflow
@@ -82,15 +91,16 @@ describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 | Utilization of the slice and of the top's own region | 53% | 58.1% (5,581 um2 of cells and 2,809 um2 of SRAMs on 14,589 um2) and 52.1% placed | F8 sign-off, T10 |
 
 Closed at the recorded layouts: the bench, coverage and mutants at both
-levels; at the slice (F8) DRC, LVS, routing, equivalence, the RTL match,
-gate-level simulation, power, structure, IR drop, clocks, electrical,
+levels; at the slice (F8) DRC, LVS, routing, equivalence, the RTL match
+of its own RTL, gate-level simulation, power, structure, IR drop, clocks, electrical,
 crossings, setup and the SDC checks; LVS, routing, DRC, equivalence,
 structure, crossings, gate-level simulation, power, IR drop, the goals and
 the SDC checks at the top (T22); the four-state reset check (`make
 check-xprop`); the latency bound in every configuration that the bench and
 a sweep of 3,600 configurations measured; the proofs of `make
 prove-unreachable`. Open, each in `signoff/pending` with its figure: the
-slice's hold at FF (4.1 ps on 5 scan links); the top's setup and hold, port
+slice's hold at FF (4.1 ps on 5 scan links) and its RTL match, since F8
+predates the vertex store's change; the top's setup and hold, port
 skew, clock-pin slew, slew and capacitance at T22 and the top's levels
 check, and the top of this RTL, which is not laid out, so that its RTL
 match, power and drops before and after the power window's change are not
