@@ -348,5 +348,8 @@ Command                                                Result
 The ``signoff run`` line is ``signoff run signoff/xfb.toml --only
 lock,design,bench,mutants -j 3 --out build/signoff/h39_mut``. Survivors 0
 and 92 are in the new restart logic (a rank's enable and one entry's
-lowest-buffer compare) and have no killing run yet. The slice's draw was
-not run again, since the slice RTL did not change.
+lowest-buffer compare) and have no killing run yet. The slice's draw on
+the RTL with the store count change (CI run ci_dry6 on the merge of
+``287d828``, ``signoff run signoff/xfb_slice.toml --only
+lock,design,bench,mutants,coverage``) passes and leaves slices 3, 32, 96
+and 108, which ``make prove-unreachable`` proves unseen at the ports.
