@@ -647,6 +647,11 @@ def gen_latency():
     run.disable()
     run.check_registers()
     run.end()
+
+    # Three primitives from idle whose charge is the restart of the second of two or three views
+    restart_from_idle(run, 0x6, 0x1, [1, 10, 6, 4], [28, 40, 32, 56], 1, 1)
+    restart_from_idle(run, 0x7, 0x3, [3, 7, 4, 1], [28, 44, 12, 32], 1, 1)
+    restart_from_idle(run, 0x9, 0xA, [9, 5, 6, 10], [0, 44, 52, 56], 3, 1)
     return run
 
 
