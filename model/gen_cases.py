@@ -648,10 +648,12 @@ def gen_latency():
     run.check_registers()
     run.end()
 
-    # Three primitives from idle whose charge is the restart of the second of two or three views
-    restart_from_idle(run, 0x6, 0x1, [1, 10, 6, 4], [28, 40, 32, 56], 1, 1)
-    restart_from_idle(run, 0x7, 0x3, [3, 7, 4, 1], [28, 44, 12, 32], 1, 1)
-    restart_from_idle(run, 0x9, 0xA, [9, 5, 6, 10], [0, 44, 52, 56], 3, 1)
+    # Three primitives from idle with two or three views whose charge is a restart that a table of a rank
+    # beyond the last view would exceed, in one buffer and in two
+    restart_from_idle(run, 0x9, 0x1, [5, 10, 7, 4], [24, 8, 36, 12], 1, 1)
+    restart_from_idle(run, 0x6, 0x5, [9, 3, 15, 11], [12, 52, 16, 28], 1, 1)
+    restart_from_idle(run, 0x6, 0x9, [5, 15, 6, 9], [52, 12, 60, 60], 3, 1)
+    restart_from_idle(run, 0xB, 0xC, [6, 3, 2, 7], [36, 32, 48, 20], 1, 1)
     return run
 
 
