@@ -196,6 +196,14 @@ def prove_sched_first(work, align=2, quiet=8):
                      chparam)
 
 
+def prove_sched_lowest(work, held=True):
+    files = [os.path.join(ROOT, "rtl", "xfb_pkg.sv"), os.path.join(FORMAL, "icg_model.sv"),
+             os.path.join(ROOT, "rtl", "xfb_clock_gate.sv"), os.path.join(ROOT, "rtl", "xfb_sched.sv"),
+             os.path.join(FORMAL, "sched_lowest_env.sv")]
+    return prove_sby(os.path.join(work, "sby"), "sched_lowest", "abc pdr", [], [], "sched_lowest_env", files,
+                     overrides=[f"HELD={int(held)}"])
+
+
 def stage_copies(work, bad):
     """xfb_stage.sv as it is, or with the bad select, and the committed shared-bus unit."""
     os.makedirs(work, exist_ok=True)
@@ -255,6 +263,11 @@ PROOFS = [
      lambda work: prove_sched_first(work),
      "room checks 7 cycles after an offset write, where the settle check must fire",
      lambda work: prove_sched_first(work, quiet=7)),
+    ("sched_lowest", "buffer 0 is the scheduler's first buffer in every cycle in which it is enabled and rank 3's "
+     "restart entries are on",
+     lambda work: prove_sched_lowest(work),
+     "the same claim with buffer enables that change in any cycle",
+     lambda work: prove_sched_lowest(work, held=False)),
     ("stage_write", "every staging SRAM gets the same enable, write flag, address and written data as from the "
      "unit with one shared write bus",
      lambda work: prove_stage_write(work),
