@@ -250,7 +250,11 @@ Runs
        and 3. The first beats of the primitives of these twelve streams are
        held to the admission rule. Last, eight two-beat points from idle
        into views 1 and 3 with records of 4, 16 and 4 dwords in buffers 0
-       to 2, each of whose first W beats holds view 1's record.
+       to 2, each of whose first W beats holds view 1's record. Then four
+       more streams of three primitives from idle with two or three views,
+       in one buffer or two, whose charge is a restart that rank 3's table
+       would exceed if it were on, with their first beats held to the
+       admission rule.
      - DR-3, DR-4, DR-6, DR-13 and DR-16
    * - ``+test=buffers +seed=4``
      - Several buffers with 4-, 5-, 12- and 16-dword records, 8-dword
@@ -654,8 +658,8 @@ The slice's draw is that of ``signoff run ... --only
 lock,design,bench,mutants,coverage`` as CI runs it (into
 ``build/signoff/ci.xfb_slice``, run ci_dry4 on ``ce85717``, the slice RTL of
 this tree). The top's is that of ``signoff run signoff/xfb.toml --only
-lock,design,bench,mutants -j 3`` on the RTL of ``287d828`` (run h39_mut).
-Eight mutants survive:
+lock,design,bench,mutants -j 3`` on this tree (run m52b, the RTL of
+``287d828``). Seven mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -688,19 +692,23 @@ Eight mutants survive:
      - ``rtl/xfb_attr_in.sv`` line 142, the room check also writes its
        result into entry 1 of the input FIFO
      - Open, no run reaches it and there is no proof
-   * - top 0
-     - ``rtl/xfb_sched.sv`` line 487, bit 1 of the rank inverted in one
-       rank's enable of the restart table, so that a rank's table is on
-       with fewer views or off with more
-     - Open, no bench run kills it yet
    * - top 92
-     - ``rtl/xfb_sched.sv`` line 551, the lowest-buffer compare of one
-       restart table entry stuck at 1, so that a later buffer's part also
-       carries the restart and the vertex wait
-     - Open, no bench run kills it yet
+     - ``rtl/xfb_sched.sv`` line 551, the lowest-buffer compare of the
+       restart table entry of rank 3, buffer 0 and alignment 4 stuck at 1
+     - Changes no entry under a held configuration, proved
+       (``sched_lowest``)
 
 The restart tables by rank renumbered the top's draw (the gather entry was
-top 25 in run ci_dry4 and top 24 in run ci_dry2 on ``514a32a``).
+top 25 in run ci_dry4 and top 24 in run ci_dry2 on ``514a32a``, and the
+input FIFO's entry was top 92 in the draws before the tables).
+
+Top 92 can only matter while buffer 0 is enabled and ``first_buf``, which
+is registered from the buffer enables, is not yet 0. That lasts for the one
+cycle after a write that enables buffer 0. Shaping registers take writes
+only while the unit is disabled and idle, and the settle check holds every
+room check 8 cycles or more after a configuration change, so no stream can
+kill it. ``sched_lowest`` proves the entry's condition under a held
+configuration.
 
 The merge change of design review DR-18 removed the merge's join stage and
 its term of ``STATUS.IDLE``, so the earlier draw's top mutant 11 no longer
@@ -709,8 +717,10 @@ exists, and its undecided proof ``merge_idle`` was removed with its harness.
 The proofs are in ``scripts/prove_unreachable.py`` with their harnesses in
 ``tests/cases/formal/``. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
-a bad input, which must fail. On the RTL of ``287d828`` the six proofs pass
-in 1,059 s together, and each of the six bad inputs fails (282 s in all). A counterexample counts
+a bad input, which must fail. On the RTL of ``287d828`` the six proofs
+before ``sched_lowest`` pass in 1,059 s together, and each of their bad
+inputs fails (282 s in all). ``sched_lowest`` passes in 1 s on this tree,
+and its bad input fails in 2 s. A counterexample counts
 only when the Yosys simulator, replaying it, reports the assertion that it
 fails.
 
@@ -751,6 +761,12 @@ fails.
        the last 8 cycles (SBY, abc pdr).
      - Room checks 7 cycles after an offset write, where the check must
        fire
+   * - ``sched_lowest``
+     - In the scheduler under free stimulus without room checks, with the
+       configuration of the first cycle held, buffer 0 is ``first_buf`` in
+       every cycle in which it is enabled and rank 3's restart entries are
+       on (SBY, abc pdr).
+     - Buffer enables that change in any cycle
    * - ``stage_write``
      - The staging store and the same unit with one write select for all
        eight banks, side by side on one free stimulus after a reset, give

@@ -350,3 +350,69 @@ lock,design,bench,mutants -j 3 --out build/signoff/h39_mut``. Survivors 0
 and 92 are in the new restart logic (a rank's enable and one entry's
 lowest-buffer compare) and have no killing run yet. The slice's draw was
 not run again, since the slice RTL did not change.
+
+Mutants of the restart tables
+-----------------------------
+
+The draw of run h39_mut left two survivors in the restart tables:
+
+.. code-block:: none
+
+   survivor 0 (all): rtl/xfb_sched.sv:487: bit 1 of a constant inverted in 'view_count > 3'(r)', in the logic of u_sched.restart_on (Yosys's $gt, pin B, bit 1 of 2)
+   survivor 92 (control): rtl/xfb_sched.sv:551: 'first_buf == 2'(b)' stuck at 1, in the logic of u_sched.restart_table
+
+The mutated netlist of that run shows which copies they hit. Mutant 0
+turns rank 3's constant from 3 into 1, so rank 3's table is on with two or
+three views, where it counts the lines of replicas that are not there. Its
+charge exceeds the real restart in some configurations, but no bench
+stream had one. Mutant 92 is the entry of rank 3, buffer 0 and
+alignment 4.
+
+A scratch copy of the rank table in Python, which matched the model's term
+of every rank in 3,000 drawn configurations of four views, found
+configurations of two or three views where the rank-3 table would raise
+``T`` or ``L`` and move the second primitive from idle. The ``latency``
+run now ends with four of them (phases 27 to 30), three primitives each.
+A first attempt took rank 1's constant for the mutated one, and its three
+streams left mutant 0 alive in the sign-off (run m52). A hand-mutated copy
+of the RTL fails the new streams and the RTL passes them:
+
+.. code-block:: none
+
+   mutant 0:  MISMATCH phase 27: primitive 1 accepted 4 cycles after the first, the admission rule gives 3
+   mutant 0:  MISMATCH phase 28: primitive 1 accepted 7 cycles after the first, the admission rule gives 5
+   mutant 0:  MISMATCH phase 29: primitive 1 accepted 16 cycles after the first, the admission rule gives 15
+   mutant 0:  MISMATCH phase 30: primitive 1 accepted 6 cycles after the first, the admission rule gives 4
+   RTL        phase 27: first beats of primitives at 0, 3, 15 cycles (admission rule 0, 3, 10 or later)
+   RTL        phase 30: first beats of primitives at 0, 4, 16 cycles (admission rule 0, 4, 13 or later)
+
+Mutant 92 cannot be killed by a stream. Its compare matters only while
+buffer 0 is enabled and ``first_buf`` is not 0, and ``first_buf`` is
+registered from the buffer enables, so that state lasts for the one cycle
+after a write that enables buffer 0. Shaping registers take writes only
+while the unit is disabled and idle, and the settle check keeps every room
+check 8 cycles or more after a configuration change. The hand-mutated copy
+of this entry passes the ``latency`` run. The new proof ``sched_lowest``
+shows that the state never occurs while the configuration is held, and
+its bad input, buffer enables that change in any cycle, fails at the
+claim.
+
+=====================================================  =====================================================
+Command                                                Result
+=====================================================  =====================================================
+``make model``                                         MODEL PASS
+``make sim THREADS=3``                                 12 of 12 pass, ``latency_cycles`` 23, the other
+                                                       figures as before
+``signoff run`` of the top, mutants, first streams     mutants PASS, 848 s, survivors top 0, 26, 92 and 93
+(run m52)
+``signoff run`` of the top, mutants (run m52b)         mutants PASS, 794 s, survivors top 26, 92 and 93,
+                                                       96.7% of the draw and 90.0% of the control draw
+                                                       caught (93.3% and 90.0% in run h39_mut)
+``prove_unreachable.py --only sched_lowest``           PASS, abc pdr, 1 s
+the same with ``--self-test``                          bad input fails at the claim, 2 s
+=====================================================  =====================================================
+
+The ``signoff run`` lines are ``signoff run signoff/xfb.toml --only
+lock,design,bench,mutants -j 3 --out build/signoff/m52`` and ``m52b``. The
+tree's RTL is that of ``287d828``, so the draw is the same as in run
+h39_mut, and top 0 is now caught by the ``latency`` run.
