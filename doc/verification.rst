@@ -815,7 +815,7 @@ that every other register and both clock gate latches of the two sets are
 equal. Those claims hold as well and let abc pdr finish in about 12
 minutes, where the bare comparison of the outputs took 31.
 
-Top 24 is the comparison of lane 0's dword after the first eight
+Top 26 is the comparison of lane 0's dword after the first eight
 (8 less the alignment) with 6 for a 1-dword record. Dword 6 has bit 2
 set, so with that bit stuck at 0 the entry never matches, and lane 0 gets
 vertex 0 in place of vertex 3, past the last, for the next beat. Only
@@ -829,7 +829,7 @@ layout registers hold while primitives flow. The configuration is held
 constant in the proof, because the shaping registers change only while the
 unit is disabled and idle, when the scheduler holds no primitive.
 
-Top 92 shows only if, at the room check of a primitive whose first beat is
+Top 93 shows only if, at the room check of a primitive whose first beat is
 in entry 0 of the input FIFO, entry 1 still holds the last beat of the
 primitive before, that beat waits for a slice credit in that cycle, and the
 checked primitive overflows. The mutant then drops that beat. A monitor in a
@@ -840,9 +840,9 @@ cycles after its beat is sent, and the admission counts space the
 primitives so that 8 credits cover them. The ``credit_wait`` run (see Runs
 outside the bench list) leaves the outer slices without a credit.
 
-That run still does not reach top 92, and the mutant passes it (the
+That run still does not reach top 93, and the mutant passes it (the
 sign-off's mutant bench in ``build/signoff/top_mutants_after``, run with
-``+test=credit_wait +signoff_mutant=92``). In 22 scratch runs of 30 random
+``+test=credit_wait +signoff_mutant=92``, its number in that draw). In 22 scratch runs of 30 random
 configurations each (10,560 room checks), with idle patterns of this kind
 and AXI profiles from ready to heavy backpressure, no room check found the
 other FIFO entry holding a beat that waited for a credit. Before the next
@@ -853,7 +853,7 @@ returned. A waiting last beat therefore also needs the previous primitive's
 late beats still in the slices, which only the store port's reads at a
 slice's release can delay, and no run lined these up. A proof would need
 the attribute input, the scheduler's admission counts and every slice's
-input buffer and store port together. Top 92 stays open as a weakness of
+input buffer and store port together. Top 93 stays open as a weakness of
 the bench.
 
 A second search in scratch copies of the testbench counted the credits
