@@ -656,8 +656,8 @@ Mutants that survive
 ``signoff``'s mutant check, with the default draw, passes at both levels.
 The slice's draw is that of ``signoff run ... --only
 lock,design,bench,mutants,coverage`` as CI runs it (into
-``build/signoff/ci.xfb_slice``, run ci_dry4 on ``ce85717``, the slice RTL of
-this tree). The top's is that of ``signoff run signoff/xfb.toml --only
+``build/signoff/ci.xfb_slice``, run ci_dry6 on the merge of ``287d828``,
+the slice RTL of this tree). The top's is that of ``signoff run signoff/xfb.toml --only
 lock,design,bench,mutants -j 3`` on this tree (run m52b, the RTL of
 ``287d828``). Seven mutants survive:
 

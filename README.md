@@ -105,9 +105,8 @@ skew, clock-pin slew, slew and capacitance at T22 and the top's levels
 check, and the top of this RTL, which is not laid out, so that its RTL
 match, power and drops before and after the power window's change are not
 measured; flat timing across the levels; the slice's placed utilization,
-above the 53% that its outline was derived from; top mutants 0 and 92 in
-the restart tables without a killing run, and top 93 without a killing run
-or a proof.
+above the 53% that its outline was derived from; top mutant 93 without a
+killing run or a proof.
 
 ## Tools
 
