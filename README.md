@@ -55,17 +55,22 @@ scan link under 15 ps of hold there, 506 cells on F10's placement.
 The top has run only as trials to global routing. With each staging pin
 channel holding its own copy of the held write data (T33), the overflow
 left the center between the staging SRAMs and moved to the spine under
-the west slices, where the placer draws the register file toward the
-AHB-Lite pins. On the RTL with the restart tables no
-placement converged (T34 to T38): at the first routability pass the top's
-own cells take 10,901 um2 against 13,194 um2 of free rows (T37), so the
-top's logic must shrink before it can be laid out in the specification's
-area. The restart tables are now computed from shared terms. In the top's
-synthesis (T39) the scheduler takes 2,237 um2, against 3,741 um2 for T36's
-RTL and 1,796 um2 before the tables. The tables now cover every slice's
-restart, which a quick synthesis of the scheduler alone puts at 2,155 um2
-against 1,976 um2 for T39's RTL. The top has not been synthesized or
-placed with this RTL.
+the west slices. On the RTL with the restart tables no placement
+converged from T34 to T38. The cause was the density held at the die's
+ends, not the size of the top's logic: with the restart tables from
+shared terms (the scheduler at 2,237 um2 in the top's synthesis) global
+placement starts from 6,269 um2 of cells against 13,247 um2 of free rows
+in the center, and with only the spine held, at 5%, it converges (T42).
+Cells that legalization put between the slices are now moved to the
+center's edges and to the spine (T43, T44), which took the overflow off
+the slices, but the center still overflowed (2,677 gcells at the 20th
+extra iteration of T44), where the scheduler's and register file's nets
+cross the west SRAM column, and setup after the clock tree was -360.6 ps
+on the scheduler's W-beat count. These trials ran on the RTL of
+`2d24318`. The tables now cover every slice's restart, which a quick
+synthesis of the scheduler alone puts at 2,155 um2 against 1,976 um2 for
+that RTL; the top has not been synthesized or placed with it (record
+"Top T41 to T44").
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
