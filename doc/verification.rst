@@ -717,10 +717,9 @@ exists, and its undecided proof ``merge_idle`` was removed with its harness.
 The proofs are in ``scripts/prove_unreachable.py`` with their harnesses in
 ``tests/cases/formal/``. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
-a bad input, which must fail. On the RTL of ``287d828`` the six proofs
-before ``sched_lowest`` pass in 1,059 s together, and each of their bad
-inputs fails (282 s in all). ``sched_lowest`` passes in 1 s on this tree,
-and its bad input fails in 2 s. A counterexample counts
+a bad input, which must fail. On this tree (the RTL of ``287d828``) the
+seven proofs pass in 1,081 s together, and each of the seven bad inputs
+fails (283 s in all). A counterexample counts
 only when the Yosys simulator, replaying it, reports the assertion that it
 fails.
 

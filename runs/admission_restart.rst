@@ -408,8 +408,10 @@ Command                                                Result
 ``signoff run`` of the top, mutants (run m52b)         mutants PASS, 794 s, survivors top 26, 92 and 93,
                                                        96.7% of the draw and 90.0% of the control draw
                                                        caught (93.3% and 90.0% in run h39_mut)
-``prove_unreachable.py --only sched_lowest``           PASS, abc pdr, 1 s
-the same with ``--self-test``                          bad input fails at the claim, 2 s
+``make prove-unreachable``                             7 of 7 proofs passed, 1,081 s (``sched_lowest``
+                                                       1 s)
+``make prove-unreachable-bad``                         7 of 7 bad inputs failed, 283 s (``sched_lowest``
+                                                       at its claim)
 =====================================================  =====================================================
 
 The ``signoff run`` lines are ``signoff run signoff/xfb.toml --only
