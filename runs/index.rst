@@ -918,7 +918,7 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - F10
      - slice
      - 2d24318's RTL from synthesis on the flow of b2ffa10 (F10a and F10b: earlier hook rules on the same clock tree), 10 threads
-     - detailed route, 824 markers after pass 12, stopped for the landing
+     - detailed route, 702 markers after pass 15, stopped for the landing
      - -5.3 (global routing, report-slice)
      - -5.3 (global routing)
      - +40.6 / -0.7 (global routing, report-slice)
@@ -928,12 +928,12 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
    * - F10d
      - slice
      - F10's clock-tree database without the hook's cells (XFB_HOLD_SI_PS empty), 4 threads
-     - detailed route, stopped for the landing
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - detailed route, stopped for the landing in its third pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 30,981 and 16,947 markers after the first two passes (F10: 31,574 and 17,381)
      - no delay cells at global routing
 
 Records:

@@ -74,8 +74,9 @@ F10's detailed route converged much more slowly than F3's, pass for pass
 
 .. code-block:: none
 
-   F3:  30,672 15,530 16,802 5,090 2,458 1,787 1,345 962 712 519 293 153 127
-   F10: 31,574 17,381 18,511 7,209 4,428 3,199 2,747 ... 1,892 1,368 969 824
+   F3:   30,672 15,530 16,802 5,090 2,458 1,787 1,345 962 712 519 293 153 127 75 72 64
+   F10:  31,574 17,381 18,511 7,209 4,428 3,199 2,747 ... 1,892 1,368 969 824 786 721 702
+   F10d: 30,981 16,947
 
 Its later passes took about 16 minutes each with under two cores busy
 (pass 12: 28 min 45 s of CPU in 16 min 29 s), so the remaining passes
@@ -86,8 +87,10 @@ cells, 17 were placed within two sites of the gather crossbar's padded
 multiplexer cells, in the free sites that the detailed placer had kept
 beside them for pin access, since the hook's legalization does not carry
 that padding. F10d, the same clock-tree database without the hook's cells
-(``XFB_HOLD_SI_PS`` empty), was started to separate the cells' share from
-the placement's.
+(``XFB_HOLD_SI_PS`` empty, 4 threads), followed F10 over its first two
+passes (30,981 and 16,947 markers), so the early passes do not separate
+the cells' share from the placement's. Both runs were stopped for the
+landing, F10 after pass 15 (702 markers) and F10d in its third pass.
 
 What failed or was not run
 --------------------------
