@@ -95,16 +95,8 @@ puts "macros: 1 um placement halo around [llength $srams] SRAMs"
 # The ends and the gaps beside the slices stay unheld: held to 20% and 10%,
 # global placement diverged (GPL-0305) at any spine density (T41 probes).
 set core [$block getCoreArea]
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "xfb_slice"} {
-    lappend slice_boxes [$inst getBBox]
-  }
-}
-set slice_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_boxes]
-set spine_top [[lindex $slice_boxes 0] yMin]
-set center_west [[lindex $slice_boxes 1] xMax]
-set center_east [[lindex $slice_boxes 2] xMin]
+source [file join [file dirname [info script]] slice_edges.tcl]
+lassign [xfb_slice_edges $block] spine_top center_west center_east
 set end_zone [expr {int(40.0 * [$block getDefUnits])}]
 set spine_density $::env(XFB_SPINE_DENSITY)
 foreach {x1 x2} [list [expr {[$core xMin] + $end_zone}] $center_west $center_east [expr {[$core xMax] - $end_zone}]] {

@@ -11,16 +11,8 @@
 # stay beside their pins.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "xfb_slice"} {
-    lappend slice_boxes [$inst getBBox]
-  }
-}
-set slice_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_boxes]
-set spine_top [[lindex $slice_boxes 0] yMin]
-set center_west [[lindex $slice_boxes 1] xMax]
-set center_east [[lindex $slice_boxes 2] xMin]
+source [file join [file dirname [info script]] slice_edges.tcl]
+lassign [xfb_slice_edges $block] spine_top center_west center_east
 set inset [expr {int(2.0 * [$block getDefUnits])}]
 set moved 0
 set moved_area 0.0

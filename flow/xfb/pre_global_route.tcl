@@ -10,16 +10,8 @@ source $::env(XFB_FLOW_SCRIPTS)/pre_global_route.tcl
 # slice 1, run T43). Every cell above the spine outside the center, except
 # the tie cells and the clock tree, goes to the spine right below it.
 set block [ord::get_db_block]
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "xfb_slice"} {
-    lappend slice_boxes [$inst getBBox]
-  }
-}
-set slice_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_boxes]
-set spine_top [[lindex $slice_boxes 0] yMin]
-set center_west [[lindex $slice_boxes 1] xMax]
-set center_east [[lindex $slice_boxes 2] xMin]
+source [file join [file dirname [info script]] slice_edges.tcl]
+lassign [xfb_slice_edges $block] spine_top center_west center_east
 set row_height [expr {int(0.27 * [$block getDefUnits])}]
 set moved 0
 foreach inst [$block getInsts] {
