@@ -406,14 +406,14 @@ One view, 16-dword record (6 W beats, 12 store cycles):
      - 7
      - 21
      - 7
-     - 26
-     - 19
+     - 25
+     - 18
    * - 3
      - 19
      - 21
      - 7
-     - 36
-     - 17
+     - 35
+     - 16
    * - 4
      - 31
      - 21
