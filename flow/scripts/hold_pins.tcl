@@ -92,13 +92,12 @@ proc xfb_hold_pins {} {
     puts [format "hold_pins: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps with %s" $full \
       $before_min [get_property $pin slack_min] $before_max [get_property $pin slack_max] $cell]
   }
-  # The gather crossbar's padding (PRE_DETAIL_PLACE_TCL) is set again, so
-  # that no new cell takes the free sites kept beside its multiplexer
-  # cells: this session's legalization does not carry it, and on F10 17 of
-  # the 506 cells stood in those sites.
-  if {[env_var_exists_and_non_empty PRE_DETAIL_PLACE_TCL]} {
-    source $::env(PRE_DETAIL_PLACE_TCL)
-  }
+  # Set the gather crossbar's padding again, so that no new cell takes the
+  # free sites kept beside its multiplexer cells. This session's
+  # legalization does not carry it (on F10 17 of the 506 cells stood in
+  # those sites), and the flow clears PRE_DETAIL_PLACE_TCL outside
+  # placement, so the script is named by its folder.
+  source $::env(XFB_FLOW_SCRIPTS)/pre_detail_place.tcl
   detailed_placement
   foreach inst $fixed { $inst setPlacementStatus PLACED }
   check_placement -verbose
