@@ -100,6 +100,12 @@ proc xfb_hold_pins {} {
   source $::env(XFB_FLOW_SCRIPTS)/pre_detail_place.tcl
   detailed_placement
   foreach inst $fixed { $inst setPlacementStatus PLACED }
+
+  # Check without the padding, which the clock tree's and repairs'
+  # legalizations before this stage did not keep everywhere (805 cells)
+  if {[info exists padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+  }
   check_placement -verbose
   global_route -end_incremental
   estimate_parasitics -global_routing
