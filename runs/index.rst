@@ -905,6 +905,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 3,066, 2,317, 1,299 and 2,677 gcells at the 5th, 10th, 15th and 20th extra iterations, all in the center
      - not routed
      - 7,647 um2 own cells after the tree; SLVT 14.6%
+   * - T45
+     - top
+     - 2524383 on F11's clock-tree views, end strips of 8 um and pin channels of 14 um (middle column 37.7 um), 3 threads
+     - global route, stopped in its 11th extra iteration
+     - -196.9 after the tree (scheduler -69.6)
+     - -5,766 after the tree
+     - +35.8 / -4.5 after the tree
+     - 10,100 and 10,055 gcells at the 5th and 10th extra iterations, mostly over the west pair's inner SRAM column
+     - not routed
+     - 61,743, 8,095 um2 own cells after the tree; SLVT 15.9%
    * - F9
      - slice
      - F7's clock-tree database on the flow of e68e0ef, hold cells at global routing on the five pins of F8's sign-off, 10 threads
@@ -971,6 +981,9 @@ Records:
 * Top T41 to T44: the held ends that stopped global placement, the cells
   that legalization put between the slices, and the center's crossing
   traffic.
+* Top T45: why fences fail beside the partial blockages, the wider middle
+  column for the scheduler, and the staging store's nets that then cross
+  the west pair.
 * Slice F10: the store count and hold cells at global routing, the rules
   tried, and F10's slow detailed route.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
@@ -992,4 +1005,5 @@ maps ``ir_t18d_xfb_*.png`` (T18d, by ``make ir-maps``);
 F8's is the same file); ``xfb_t33_density.png`` (T33's placement density); ``xfb_t43_density.png``
 (T43 after detailed placement, by ``make -f flow/flow.mk picture-top`` with
 ``HEATMAP=1``); ``xfb_slice_f10_grt.png`` (F10 at global routing, by ``make
--f flow/flow.mk picture-slice SLICE_STAGE=5_1_grt``).
+-f flow/flow.mk picture-slice SLICE_STAGE=5_1_grt``); ``xfb_t45_density.png`` (T45 after the tree, by ``make -f flow/flow.mk
+picture-top TOP_STAGE=4_cts`` with ``HEATMAP=1``).

@@ -1,0 +1,201 @@
+Top T45: the scheduler in a wider middle column
+===============================================
+
+T45 takes the top of ``2524383`` from synthesis through placement, the
+clock tree and global routing on the clock-tree views of slice F11, with 3
+threads. Synthesis gives the scheduler 2,550 um2 and the top's own logic
+about 5,600 um2. After the scan swap the scheduler takes 2,700 um2 in 21,589
+cells:
+
+=========================  ======  ========
+Unit                       Cells   um2
+=========================  ======  ========
+scheduler                  21,589  2,700
+staging store               8,398  1,028
+write master                6,536    939
+register file               4,659    721
+attribute input             2,212    431
+merge                       1,670    241
+=========================  ======  ========
+
+Cause
+-----
+
+A plain global placement of the floorplan of T44 (density 0.65, no timing
+or routability mode) followed by a global route with 3 extra iterations
+shows the same picture as T44. Of the 16,980 gcells of overflow, 11,758
+lie over the west pair's inner SRAM column, all horizontal, and the nets
+through them are mostly the scheduler's own (36,278 net entries in the
+overflowed gcells, against 20,458 for the staging store and 16,805 for the
+broadcast). The scheduler spreads from x 286.8 to 400.3 um (10% and 90%),
+across that column, because no logic column of the center can hold it.
+The middle column between the two SRAM pairs is 13.7 um wide and has
+1,133 um2 of rows. A fence at the placement density would need
+2,700 / 0.65 = 4,150 um2, more than the middle column and both strips
+beside it can spare.
+
+Fences
+------
+
+The placer treats every region as a fence. For each fenced group it
+counts every site that a placement blockage takes, wherever it lies in the
+core, against the fence's own free area. A probe with
+the register file fenced in the south strip (1,109 um2 for 721 um2) and the
+scheduler in a 37.7 um middle column (3,456 um2 for 2,700 um2) read:
+
+::
+
+   [INFO GPL-0014] Region name: reg_file.
+   [INFO GPL-0015] Region area:                  1109.374 um^2
+   [INFO GPL-0017] Fixed instances area:         6925.485 um^2
+   [INFO GPL-0019] Utilization:                   -13.186 %
+   [WARNING GPL-0302] Target density 0.6500 is too low for the available free area.
+   Automatically adjusting to uniform density -0.8700.
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...
+
+The 6,925 um2 are the SRAMs' 1 um halo rings (1,283 um2) and the sites
+held by the spine's and the north strip's partial blockages. With the
+partial blockages taken off, each fence still carried the 1,283 um2 of
+halo rings, and the scheduler's fence stopped on GPL-0301 at 139.8%.
+Putting the 8,052 tap cells (234.8 um2) in a group of their own changed
+nothing. A fence smaller than about 7,000 um2 therefore cannot be used in
+this floorplan, which is likely also what stopped the fence of T38
+(GPL-0304). The probes were scratch sessions, and no fence is in the flow.
+
+Fix
+---
+
+The center's end strips are now 8 um and its SRAM pin channels 14 um
+(``XFB_SRAM_END_STRIP`` and ``XFB_SRAM_CHANNEL``), which widens the middle
+column to 37.7 um (3,456 um2 of rows). 14 um is the pin channel that the
+floorplan check requires, and T11 ran 8 um end strips before. The same
+plain probe on the new floorplan:
+
+===================================  =====================  =====================
+Figure (plain placement, 3 passes)   13.7 um middle column  37.7 um middle column
+===================================  =====================  =====================
+gcells over, total overflow          9,191, 16,980          7,998, 12,644
+overflow over the west inner column  11,758                 7,971
+scheduler net entries in them        36,278                 17,408
+scheduler x at 10%, median, 90%      286.8, 341.9, 400.3    291.2, 383.2, 402.4
+===================================  =====================  =====================
+
+A third probe also held the south strip west of the west pin channel to
+20%, to push the register file toward the middle. It raised the overflow to
+19,406 and was dropped.
+
+Placement and tree
+------------------
+
+The flow's global placement converged at iteration 1,114 (overflow 0.0994,
+7 min 28 s). After the tree the units sit as follows (x and y in um, 10%,
+median and 90%):
+
+=================  =====================  ==================
+Unit               x                      y
+=================  =====================  ==================
+register file      282.3, 290.8, 350.5    62.0, 108.9, 117.9
+scheduler          287.9, 379.7, 406.2    3.9, 19.8, 92.7
+staging store      330.5, 396.9, 454.9    33.3, 75.7, 100.6
+merge              282.6, 445.2, 500.5    30.9, 52.8, 72.8
+write master       386.0, 445.1, 495.4    3.1, 11.7, 47.7
+=================  =====================  ==================
+
+.. image:: xfb_t45_density.png
+   :alt: T45 after the clock tree, placement density in 5 um bins
+
+The scheduler's median now lies in the middle column (x 374.0 to
+409.7 um), with its lower half in the south strip. The register file went
+to the north-west corner of the center, not to the south strip.
+``make -f flow/flow.mk report-top TOP_STAGE=4_cts CLOCK_TREE=1``:
+
+::
+
+   report: setup WNS -196.9 ps
+   report: setup TNS -5765.6 ps
+   report: hold WNS 35.8 ps         (SS; FF -4.5 ps, setup at FF +174.8 ps)
+   report: cells 61743 (LVT 15775 RVT 36134 SLVT 9834 other 0), standard cell area 8095 um2
+   u_regs/u_reg_file/ack_rdata[27]$_DFF_P_/D  1679.28  1876.16  -196.88 (VIOLATED)
+   u_sched/prim_wbeats[2]$_DFF_P_/D           1704.49  1774.12   -69.63 (VIOLATED)
+
+The scheduler's worst path now runs from ``u_sched/align_adv[1]`` through
+25 cells to ``u_sched/prim_wbeats[2]``, with slews of 106 ps at most, and
+misses by 69.6 ps (T43: 21 cells, slews to 249 ps, -360.6 ps). The worst
+path of the stage is now the register file's read-back, from
+``u_regs/u_reg_file/address[4]`` to ``ack_rdata[27]``, about 25 cells with
+wire buffers across the north-west corner where the register file
+landed.
+
+Global routing
+--------------
+
+The global route after the tree did not converge, and it was stopped in
+its 11th extra iteration (``congestion-5.rpt`` and ``congestion-10.rpt``
+of the stage):
+
+=========================================  ===================  ===================
+Extra iteration                            5th                  10th
+=========================================  ===================  ===================
+gcells over (total overflow)               10,100 (20,887)      10,055 (21,005)
+over the west pair's inner SRAM column     6,576 (14,509)       6,971 (15,812)
+north strip, south strip                   972, 793             892, 796
+=========================================  ===================  ===================
+
+The overflow is still horizontal over the west pair's inner SRAM column
+(now x 339.7 to 373.0 um), spread over its whole height. Counted by
+distinct nets at the 10th iteration, the staging store has 509 nets there,
+the scheduler 267 and the merge 253. The narrower pin channels pushed the
+staging store's pin logic out of the west channel, so its median moved
+from x 435.2 um (probe of T44's floorplan) to 396.9 um in the middle
+column, and its nets back to the west SRAMs now cross the inner column.
+The register file, in the north-west corner, sends its configuration
+across the same column to the scheduler (10,507 entries of ``u_regs``
+nets in the overflowed gcells).
+
+Results
+-------
+
+=====================================  ==================  ======================
+Figure                                 T44                 T45
+=====================================  ==================  ======================
+middle column, pin channels, ends      13.7, 20, 14 um     37.7, 14, 8 um
+global placement                       T43's, 0.099        converged, 0.0994 at
+                                                           iteration 1,114
+placement WNS / TNS (ps)               -508.0 / -9,115     -412.2 / -13,557
+                                       (T43)
+wire buffers after the tree            2,820 on 2,066      2,868 on 2,125 nets
+                                       nets (T43)
+setup after the tree, SS (ps)          -360.6, TNS -4,524  -196.9, TNS -5,766
+scheduler's worst after the tree (ps)  -360.6              -69.6
+hold after the tree, SS / FF (ps)      +26.5 / +22.7       +35.8 / -4.5
+setup after the tree, FF (ps)          +105.0              +174.8
+cells, own cell area after the tree    57,962, 7,647 um2   61,743, 8,095 um2
+SLVT share after the tree              14.6%               15.9%
+gcells over, 5th / 10th extra          3,066 / 2,317       10,100 / 10,055
+iteration
+=====================================  ==================  ======================
+
+The register file lands in the north-west corner in T45, and its read-back
+makes the stage's worst path. The scheduler's own paths improved by
+291 ps at the tree.
+
+Not checked
+-----------
+
+The global route was stopped, so no ``5_1_grt.odb`` was written, and the
+flow's timing at global routing, the floorplan check and detailed routing
+were not run. The figures after the tree are those of ``report-top`` on
+placement parasitics. The hold miss at FF (-4.5 ps, one endpoint) was not
+traced. The plan's table of the center still gives the 14 um end strips
+and 20 um channels of T44.
+
+Open
+----
+
+* The center's horizontal overflow over the west pair's inner SRAM
+  column, now made by the staging store's nets back to its west channel,
+  the scheduler's and the register file's configuration bus.
+* The register file is not in the south strip. No fence can hold it there
+  beside the flow's partial blockages (section Fences).
+* Setup at the tree: -196.9 ps on the register file's read-back and
+  -69.6 ps on ``u_sched/prim_wbeats``.
