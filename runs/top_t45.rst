@@ -82,7 +82,9 @@ scheduler x at 10%, median, 90%      286.8, 341.9, 400.3    291.2, 383.2, 402.4
 
 A third probe also held the south strip west of the west pin channel to
 20%, to push the register file toward the middle. It raised the overflow to
-19,406 and was dropped.
+19,406 and was dropped. A fourth, after T45, kept the 20 um channels with
+8 um end strips (a 25.7 um middle column): 15,927 of overflow, 11,221 of it
+over the west pair's inner column.
 
 Placement and tree
 ------------------
@@ -179,6 +181,11 @@ The register file lands in the north-west corner in T45, and its read-back
 makes the stage's worst path. The scheduler's own paths improved by
 291 ps at the tree.
 
+The flow is back at the end strips and channels of T44 (14 and 20 um),
+because T45's global route overflowed three times as many gcells at the
+5th extra iteration. T45's figures after the tree show what the scheduler
+gains from a compact placement, about 290 ps on its own paths.
+
 Not checked
 -----------
 
@@ -186,8 +193,8 @@ The global route was stopped, so no ``5_1_grt.odb`` was written, and the
 flow's timing at global routing, the floorplan check and detailed routing
 were not run. The figures after the tree are those of ``report-top`` on
 placement parasitics. The hold miss at FF (-4.5 ps, one endpoint) was not
-traced. The plan's table of the center still gives the 14 um end strips
-and 20 um channels of T44.
+traced. The plan's table of the center gives the 14 um end strips and
+20 um channels, to which the flow has returned.
 
 Open
 ----

@@ -71,15 +71,8 @@ export MACRO_PLACEMENT_TCL = $(XFB_FLOW)/xfb/macros.tcl
 # Cell density held under the slices during global placement, in percent
 # (flow/xfb/macros.tcl)
 export XFB_SPINE_DENSITY ?= 5
-# Widths of the center's end strips and of the SRAM pin channels, in um.
-# The middle column between the two SRAM pairs is what they leave: 37.7 um
-# at 8 and 14, against 13.7 um at 14 and 20. The scheduler takes 2,700 um2
-# after the scan swap, far more than the narrow column's 1,133 um2 of rows,
-# so it spread over the west pair's inner SRAM column, and its own nets
-# crossing that column on M6 made most of the center's overflow (runs T44
-# and T45). 14 um is the pin channel that the floorplan check asks for.
-export XFB_SRAM_END_STRIP ?= 8
-export XFB_SRAM_CHANNEL ?= 14
+export XFB_SRAM_END_STRIP ?= 14
+export XFB_SRAM_CHANNEL ?= 20
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
