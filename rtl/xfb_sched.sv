@@ -489,13 +489,42 @@ module xfb_sched (
   end
 
   // Rotate the vertex wait of each rank's next first beat
+  //
+  // The shift is the first buffer's primitive and r more replicas, in
+  // dwords modulo 8. A primitive holds view_count replicas, so the shift is
+  // formed from view_count and registered beside the wait table, to keep
+  // its multiply off the rotation.
+  logic [3:1][2:0] wait_shift;
+
   for (genvar r = 1; r < 4; r++) begin : g_restart_wait
     always_ff @(posedge clk) begin
-      logic [2:0] wait_shift;
-
-      wait_shift = 3'(prim_dwords[first_buf]) + 3'(r * replica_dwords[first_buf]);
+      wait_shift[r] <= 3'((view_count + 3'(r)) * replica_dwords[first_buf][2:0]);
       for (int a = 0; a < 8; a++) begin
-        restart_wait[r][a] <= 4'd3 + vertex_beats + 4'(wait_table[3'(a) + wait_shift]);
+        restart_wait[r][a] <= 4'd3 + vertex_beats + 4'(wait_table[3'(a) + wait_shift[r]]);
+      end
+    end
+  end
+
+  // Register each buffer's replica steps and line counts a stage ahead of
+  // the entries
+  logic [3:0][4:1][2:0] step_low;
+  logic [3:0][3:1][2:0] next_step;
+  logic [3:1][3:0][3:0] lines_base;
+
+  for (genvar b = 0; b < 4; b++) begin : g_step
+    logic [2:0] replica_low;
+
+    assign replica_low = replica_dwords[b][2:0];
+
+    always_ff @(posedge clk) begin
+      for (int i = 1; i <= 4; i++) begin
+        step_low[b][i] <= 3'(i * replica_low);
+      end
+      for (int i = 1; i < 4; i++) begin
+        next_step[b][i] <= prim_dwords[b][2:0] + 3'(i * replica_low);
+      end
+      for (int r = 1; r < 4; r++) begin
+        lines_base[r][b] <= 4'(replica_dwords[b][5:3]) + 4'((4'(3'(r * replica_low)) + 4'(replica_low)) >> 3);
       end
     end
   end
@@ -512,21 +541,6 @@ module xfb_sched (
   // 20 with the restart and wait of the lowest buffer.
   for (genvar r = 1; r < 4; r++) begin : g_restart
     for (genvar b = 0; b < 4; b++) begin : g_buf
-      logic [2:0]      replica_low;
-      logic [2:0]      rank_low;
-      logic [2:0]      through_low;
-      logic [3:0]      lines_base;
-      logic [3:1][2:0] edge_step;
-
-      assign replica_low = replica_dwords[b][2:0];
-      assign rank_low    = 3'(r * replica_low);
-      assign through_low = rank_low + replica_low;
-      assign lines_base  = 4'(replica_dwords[b][5:3]) + 4'(({1'b0, rank_low} + {1'b0, replica_low}) >> 3);
-
-      for (genvar i = 1; i < 4; i++) begin : g_step
-        assign edge_step[i] = 3'(i * replica_low);
-      end
-
       for (genvar a = 0; a < 8; a++) begin : g_align
         always_ff @(posedge clk) begin
           logic [2:0] next;
@@ -535,15 +549,15 @@ module xfb_sched (
           logic [3:0] lines;
 
           next  = 3'(a) + prim_dwords[b][2:0];
-          added = 4'(4'(a) + 4'(through_low) > 4'd8) + 4'((3'(a) | through_low) != 3'd0);
-          taken = 3'(4'(next) + 4'(rank_low) >= 4'd8);
+          added = 4'(4'(a) + 4'(step_low[b][r+1]) > 4'd8) + 4'((3'(a) | step_low[b][r+1]) != 3'd0);
+          taken = 3'(4'(next) + 4'(step_low[b][r]) >= 4'd8);
           if (!single_buf) begin
             for (int i = 1; i <= r; i++) begin
-              added = added + 4'(next + edge_step[i] == 3'd0);
-              taken = taken + 3'(3'(a) + edge_step[i] == 3'd0);
+              added = added + 4'(3'(a) + next_step[b][i] == 3'd0);
+              taken = taken + 3'(3'(a) + step_low[b][i] == 3'd0);
             end
           end
-          lines = lines_base + added - 4'(taken);
+          lines = lines_base[r][b] + added - 4'(taken);
 
           // Add the restart and the vertex wait in the lowest buffer
           if (!(restart_on[r] && cfg_buf_en[b])) begin
@@ -567,6 +581,26 @@ module xfb_sched (
                             + 6'(restart_table[r][2][align_now[2]]) + 6'(restart_table[r][3][align_now[3]]);
     assign restart_adv[r] = 6'(restart_table[r][0][align_adv[0]]) + 6'(restart_table[r][1][align_adv[1]])
                             + 6'(restart_table[r][2][align_adv[2]]) + 6'(restart_table[r][3][align_adv[3]]);
+  end
+
+  // Register the lookups a cycle ahead of the charge
+  //
+  // The alignments move only at a kept room check, so the lookups of the
+  // cycle before serve. After a kept check the current side is taken from
+  // the advanced one, which the new alignment reads. The advanced side is
+  // read only at a kept check, and room checks are two cycles apart at the
+  // least, so it has held for a cycle there. Offset and configuration writes
+  // come 8 cycles or more ahead of every room check.
+  logic [3:1][5:0] restart_now_q;
+  logic [3:1][5:0] restart_adv_q;
+  logic [6:0]      beats_now_q;
+  logic [6:0]      beats_adv_q;
+
+  always_ff @(posedge clk) begin
+    restart_now_q <= prim_keep ? restart_adv : restart_now;
+    restart_adv_q <= restart_adv;
+    beats_now_q   <= prim_keep ? beats_adv : beats_now;
+    beats_adv_q   <= beats_adv;
   end
 
   // Count a primitive as its W beats, as the cycles that its busiest slice
@@ -599,8 +633,8 @@ module xfb_sched (
     return two_top ? 8'(restart[2]) : 8'(restart[3]);
   endfunction
 
-  assign cycles_now = most_of(8'(beats_now), prim_floor, restart_now);
-  assign cycles_adv = most_of(8'(beats_adv), prim_floor, restart_adv);
+  assign cycles_now = most_of(8'(beats_now_q), prim_floor, restart_now_q);
+  assign cycles_adv = most_of(8'(beats_adv_q), prim_floor, restart_adv_q);
 
   // Lead by one more where a restart or the floor sets the charge
   //
@@ -610,10 +644,6 @@ module xfb_sched (
   // so that its first row arrives in exactly that cycle, and its start-up
   // takes a cycle more than the lead allows. Charging the lead one cycle
   // more there lets it in a cycle later.
-  //
-  // Register the compare a cycle ahead, to keep it off the lead's path. The
-  // alignments hold for the cycle before every room check, since checks are
-  // two cycles apart at the least and the configuration settles first.
   function automatic logic beats_most(input logic [7:0] beats, input logic [7:0] floor,
                                       input logic [3:1][5:0] restart);
     return (beats >= floor) && (beats >= 8'(restart[1])) && (beats >= 8'(restart[2]))
@@ -622,27 +652,20 @@ module xfb_sched (
 
   logic       lead_more_now;
   logic       lead_more_adv;
-  logic       lead_more_now_q;
-  logic       lead_more_adv_q;
   logic [6:0] lead_now;
   logic [6:0] lead_adv;
   logic [6:0] lead_next;
   logic [6:0] lead_next_more;
 
-  assign lead_more_now  = outer_any && !beats_most(8'(beats_now), prim_floor, restart_now);
-  assign lead_more_adv  = outer_any && !beats_most(8'(beats_adv), prim_floor, restart_adv);
+  assign lead_more_now  = outer_any && !beats_most(8'(beats_now_q), prim_floor, restart_now_q);
+  assign lead_more_adv  = outer_any && !beats_most(8'(beats_adv_q), prim_floor, restart_adv_q);
   assign lead_now       = lead_table[first_align_now];
   assign lead_adv       = lead_table[first_align_adv];
   assign lead_next      = prim_keep ? lead_adv : lead_now;
   assign lead_next_more = lead_next + 7'd1;
 
   always_ff @(posedge clk) begin
-    lead_more_now_q <= lead_more_now;
-    lead_more_adv_q <= lead_more_adv;
-    prim_lead       <= (prim_keep ? lead_more_adv_q : lead_more_now_q) ? lead_next_more : lead_next;
-  end
-
-  always_ff @(posedge clk) begin
+    prim_lead   <= (prim_keep ? lead_more_adv : lead_more_now) ? lead_next_more : lead_next;
     prim_wbeats <= prim_keep ? cycles_adv : cycles_now;
   end
 
