@@ -498,7 +498,7 @@ module xfb_sched (
 
   for (genvar r = 1; r < 4; r++) begin : g_restart_wait
     always_ff @(posedge clk) begin
-      wait_shift[r] <= 3'((view_count + 3'(r)) * replica_dwords[first_buf][2:0]);
+      wait_shift[r] <= 3'((view_count + 3'(r)) * 3'(replica_dwords[first_buf]));
       for (int a = 0; a < 8; a++) begin
         restart_wait[r][a] <= 4'd3 + vertex_beats + 4'(wait_table[3'(a) + wait_shift[r]]);
       end
@@ -509,7 +509,7 @@ module xfb_sched (
   // the entries
   logic [3:0][4:1][2:0] step_low;
   logic [3:0][3:1][2:0] next_step;
-  logic [3:1][3:0][3:0] lines_base;
+  logic [3:0][3:1][3:0] lines_base;
 
   for (genvar b = 0; b < 4; b++) begin : g_step
     logic [2:0] replica_low;
@@ -524,7 +524,7 @@ module xfb_sched (
         next_step[b][i] <= prim_dwords[b][2:0] + 3'(i * replica_low);
       end
       for (int r = 1; r < 4; r++) begin
-        lines_base[r][b] <= 4'(replica_dwords[b][5:3]) + 4'((4'(3'(r * replica_low)) + 4'(replica_low)) >> 3);
+        lines_base[b][r] <= 4'(replica_dwords[b][5:3]) + 4'((4'(3'(r * replica_low)) + 4'(replica_low)) >> 3);
       end
     end
   end
@@ -557,7 +557,7 @@ module xfb_sched (
               taken = taken + 3'(3'(a) + step_low[b][i] == 3'd0);
             end
           end
-          lines = lines_base[r][b] + added - 4'(taken);
+          lines = lines_base[b][r] + added - 4'(taken);
 
           // Add the restart and the vertex wait in the lowest buffer
           if (!(restart_on[r] && cfg_buf_en[b])) begin
@@ -1162,6 +1162,44 @@ module xfb_sched (
 
   always_ff @(posedge clk) begin
     assert ((settle_key != SETTLE_KEY) || !prim_check || (config_age == CONFIG_SETTLE));
+  end
+
+  // Check the charge and the lead against the lookups of their own cycle
+  //
+  // The input unit reads prim_wbeats and prim_lead at a kept room check and
+  // in the cycle before it. In both cycles they must equal what the
+  // lookups of the current alignments give without the register ahead.
+  logic [7:0] wbeats_direct;
+  logic [6:0] lead_direct;
+  logic [7:0] wbeats_direct_last;
+  logic [6:0] lead_direct_last;
+  logic [7:0] wbeats_last;
+  logic [6:0] lead_last;
+
+  always_ff @(posedge clk) begin
+    logic [7:0] direct_now;
+    logic [7:0] direct_adv;
+    logic       more_now;
+    logic       more_adv;
+
+    direct_now = most_of(8'(beats_now), prim_floor, restart_now);
+    direct_adv = most_of(8'(beats_adv), prim_floor, restart_adv);
+    more_now   = outer_any && !beats_most(8'(beats_now), prim_floor, restart_now);
+    more_adv   = outer_any && !beats_most(8'(beats_adv), prim_floor, restart_adv);
+
+    wbeats_direct      <= prim_keep ? direct_adv : direct_now;
+    lead_direct        <= (prim_keep ? more_adv : more_now) ? lead_next_more : lead_next;
+    wbeats_direct_last <= wbeats_direct;
+    lead_direct_last   <= lead_direct;
+    wbeats_last        <= prim_wbeats;
+    lead_last          <= prim_lead;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((settle_key == SETTLE_KEY) && rst_n && prim_check && prim_keep && (config_age == CONFIG_SETTLE)) begin
+      assert ((prim_wbeats == wbeats_direct) && (prim_lead == lead_direct)
+              && (wbeats_last == wbeats_direct_last) && (lead_last == lead_direct_last));
+    end
   end
 
 endmodule
