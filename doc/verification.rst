@@ -750,8 +750,10 @@ fails.
      - Resets of one cycle
    * - ``sched_first``
      - In the scheduler under free stimulus and any constant
-       configuration, view 3's next command after a first beat of a
-       1-dword record at alignment 2 is a first beat (SBY, abc pdr).
+       configuration, with room checks two cycles apart at the least and
+       resets of 16 cycles or more, view 3's next command after a first
+       beat of a 1-dword record at alignment 2 is a first beat (SBY, abc
+       pdr).
      - The same claim at alignment 6
    * - ``sched_settle``
      - In the same environment, with every room check 8 cycles or more
