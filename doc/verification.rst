@@ -715,7 +715,13 @@ its term of ``STATUS.IDLE``, so the earlier draw's top mutant 11 no longer
 exists, and its undecided proof ``merge_idle`` was removed with its harness.
 
 The proofs are in ``scripts/prove_unreachable.py`` with their harnesses in
-``tests/cases/formal/``. ``make prove-unreachable`` runs them and fails
+``tests/cases/formal/``. The script reads the RTL with ``FORMAL`` defined,
+which leaves out the scheduler's charge check (the assertion that
+``prim_wbeats`` and ``prim_lead`` equal the unregistered lookups at every
+kept room check and in the cycle before it). abc pdr does not close that
+check within the proofs' limit of 2,400 s, so it is checked in every bench
+run instead, and the ``latency`` run holds a kept check whose next cycle
+reads the charge. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
 a bad input, which must fail. On this tree (the RTL of ``287d828``) the
 seven proofs pass in 1,081 s together, and each of the seven bad inputs
@@ -750,10 +756,8 @@ fails.
      - Resets of one cycle
    * - ``sched_first``
      - In the scheduler under free stimulus and any constant
-       configuration, with room checks two cycles apart at the least and
-       resets of 16 cycles or more, view 3's next command after a first
-       beat of a 1-dword record at alignment 2 is a first beat (SBY, abc
-       pdr).
+       configuration, view 3's next command after a first beat of a
+       1-dword record at alignment 2 is a first beat (SBY, abc pdr).
      - The same claim at alignment 6
    * - ``sched_settle``
      - In the same environment, with every room check 8 cycles or more

@@ -12,7 +12,8 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 FORMAL = os.path.join(ROOT, "tests", "cases", "formal")
-SLANG = "read_slang --single-unit --ignore-timing --unroll-limit 100000"
+# Define FORMAL, as SBY does for its own reads, to leave simulation-only checks out
+SLANG = "read_slang -D FORMAL --single-unit --ignore-timing --unroll-limit 100000"
 
 SRAM_MODELS = ["rtl/models/fakeram_256x64.v", "rtl/models/fakeram7_64x256.v"]
 

@@ -2,10 +2,9 @@
 
 // The configuration is constant, since the shaping registers take writes
 // only while the unit is disabled and idle, and a room check comes 8 cycles
-// or more after an offset write for the same reason. Room checks are two
-// cycles apart at the least, as the input unit makes them. Every other
-// input is free and registered on the clock. The reset is held for 16
-// cycles or more, the specification's minimum.
+// or more after an offset write for the same reason. Every other input is
+// free and registered on the clock. The reset is held for four cycles or
+// more.
 module sched_env #(
   parameter logic [2:0] ALIGN = 3'd2,
   parameter logic [3:0] QUIET = 4'd8
@@ -38,7 +37,7 @@ module sched_env #(
   (* anyconst *) logic [3:0][3:0]  cfg_dwords_m1;
 
   // Register the stimulus
-  logic [4:0]      reset_left = 5'd16;
+  logic [2:0]      reset_left = 3'd4;
   logic [3:0]      offset_we;
   logic [31:0]     offset_wdata;
   logic            prim_check;
@@ -52,9 +51,9 @@ module sched_env #(
 
   always @(posedge clk) begin
     if (reset_request) begin
-      reset_left <= 5'd16;
-    end else if (reset_left != 5'd0) begin
-      reset_left <= reset_left - 5'd1;
+      reset_left <= 3'd4;
+    end else if (reset_left != 3'd0) begin
+      reset_left <= reset_left - 3'd1;
     end
     if (any_offset_we != 4'd0) begin
       offset_age <= 4'd0;
@@ -63,7 +62,7 @@ module sched_env #(
     end
     offset_we    <= any_offset_we;
     offset_wdata <= any_offset_wdata;
-    prim_check   <= any_prim_check && !prim_check && (offset_age == QUIET) && (any_offset_we == 4'd0);
+    prim_check   <= any_prim_check && (offset_age == QUIET) && (any_offset_we == 4'd0);
     stat_seq     <= any_stat_seq;
     stat_vcount  <= any_stat_vcount;
     aw_req_ready <= any_aw_req_ready;
@@ -71,7 +70,7 @@ module sched_env #(
     w_done_buf   <= any_w_done_buf;
   end
 
-  assign rst_n = (reset_left == 5'd0);
+  assign rst_n = (reset_left == 3'd0);
 
   logic [3:0]      cmd_valid;
   logic [3:0]      cmd_first;
