@@ -254,7 +254,13 @@ Runs
        more streams of three primitives from idle with two or three views,
        in one buffer or two, whose charge is a restart that rank 3's table
        would exceed if it were on, with their first beats held to the
-       admission rule.
+       admission rule. Then three two-beat points from idle with views 0
+       and 2 into buffer 1 of a 1-dword record at dword 5, whose second
+       room check reads the charge in the cycle after the first kept
+       check, and two streams of three primitives whose charge is view 1's
+       restart where buffer 0's replica holds two whole lines (a 15-dword
+       record alone, and 4-dword triangles beside buffers 1 and 2), all
+       held to the admission rule.
      - DR-3, DR-4, DR-6, DR-13 and DR-16
    * - ``+test=buffers +seed=4``
      - Several buffers with 4-, 5-, 12- and 16-dword records, 8-dword

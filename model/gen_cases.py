@@ -654,6 +654,15 @@ def gen_latency():
     restart_from_idle(run, 0x6, 0x5, [9, 3, 15, 11], [12, 52, 16, 28], 1, 1)
     restart_from_idle(run, 0x6, 0x9, [5, 15, 6, 9], [52, 12, 60, 60], 3, 1)
     restart_from_idle(run, 0xB, 0xC, [6, 3, 2, 7], [36, 32, 48, 20], 1, 1)
+
+    # Three two-beat points from idle with views 0 and 2 into buffer 1 of a 1-dword record at dword 5, whose
+    # second room check reads the charge in the cycle after the first kept check, at the new alignment
+    one_buffer(run, 0x5, 1, 1, 1, 1, 20, 3)
+
+    # Three primitives from idle whose charge is view 1's restart, where buffer 0's replica holds two whole
+    # lines, alone and beside buffers 1 and 2
+    restart_from_idle(run, 0x7, 0x1, [15, 1, 1, 1], [12, 0, 0, 0], 1, 1)
+    restart_from_idle(run, 0x5, 0x7, [4, 2, 4, 4], [44, 20, 36, 24], 3, 1)
     return run
 
 
