@@ -259,8 +259,8 @@ Runs
        room check reads the charge in the cycle after the first kept
        check, and two streams of three primitives whose charge is view 1's
        restart where buffer 0's replica holds two whole lines (a 15-dword
-       record alone, and 4-dword triangles beside buffers 1 and 2), all
-       held to the admission rule.
+       record alone, and triangles in buffers 0 to 2 with 4-, 2- and
+       4-dword records), all held to the admission rule.
      - DR-3, DR-4, DR-6, DR-13 and DR-16
    * - ``+test=buffers +seed=4``
      - Several buffers with 4-, 5-, 12- and 16-dword records, 8-dword
@@ -664,8 +664,9 @@ The slice's draw is that of ``signoff run ... --only
 lock,design,bench,mutants,coverage`` as CI runs it (into
 ``build/signoff/ci.xfb_slice``, run ci_dry6 on the merge of ``287d828``,
 the slice RTL of this tree). The top's is that of ``signoff run signoff/xfb.toml --only
-lock,design,bench,mutants -j 3`` on this tree (run m52b, the RTL of
-``287d828``). Seven mutants survive:
+lock,design,bench,mutants -j 2`` on this tree (run m_sched45b, the RTL and
+testbench of ``61bc885``), which catches 96.7% of the draw and 90.0% of the
+control draw. Seven mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +690,7 @@ lock,design,bench,mutants -j 3`` on this tree (run m52b, the RTL of
        removed
      - Changes no read bus output when every reset lasts 2 cycles or
        more, proved (``gather_reset``)
-   * - top 26
+   * - top 27
      - ``rtl/xfb_gather.sv`` line 41 in slice 3, the entry of lane 0 for
        a 1-dword record at alignment 2 in the table of the next beat's
        lane positions never matches
@@ -699,14 +700,19 @@ lock,design,bench,mutants -j 3`` on this tree (run m52b, the RTL of
        result into entry 1 of the input FIFO
      - Open, no run reaches it and there is no proof
    * - top 92
-     - ``rtl/xfb_sched.sv`` line 551, the lowest-buffer compare of the
+     - ``rtl/xfb_sched.sv`` line 565, the lowest-buffer compare of the
        restart table entry of rank 3, buffer 0 and alignment 4 stuck at 1
      - Changes no entry under a held configuration, proved
        (``sched_lowest``)
 
 The restart tables by rank renumbered the top's draw (the gather entry was
 top 25 in run ci_dry4 and top 24 in run ci_dry2 on ``514a32a``, and the
-input FIFO's entry was top 92 in the draws before the tables).
+input FIFO's entry was top 92 in the draws before the tables). The
+registered lookups of the W beat count renumbered it again (the gather
+entry was top 26 in run m52b). Their draw also holds top 21, bit 1 of
+``lines_base`` for buffer 0 and rank 1 (``rtl/xfb_sched.sv`` line 519)
+stuck at 0, which survived before the ``latency`` run's phases 32 and 33
+and is caught by them now, at the admission rule.
 
 Top 92 can only matter while buffer 0 is enabled and ``first_buf``, which
 is registered from the buffer enables, is not yet 0. That lasts for the one
@@ -729,9 +735,9 @@ check within the proofs' limit of 2,400 s, so it is checked in every bench
 run instead, and the ``latency`` run holds a kept check whose next cycle
 reads the charge. ``make prove-unreachable`` runs them and fails
 unless every proof passes, and ``make prove-unreachable-bad`` runs each on
-a bad input, which must fail. On this tree (the RTL of ``287d828``) the
-seven proofs pass in 1,081 s together, and each of the seven bad inputs
-fails (283 s in all). A counterexample counts
+a bad input, which must fail. On this tree (the RTL of ``c077afb``) the
+seven proofs pass in 1,545 s together, and each of the seven bad inputs
+fails at its claim (393 s in all). A counterexample counts
 only when the Yosys simulator, replaying it, reports the assertion that it
 fails.
 

@@ -45,7 +45,8 @@ A simulation assertion at the end of ``rtl/xfb_sched.sv`` checks the
 result where the input unit reads it: at every kept room check after the
 settle time, ``prim_wbeats`` and ``prim_lead`` of that cycle and of the
 cycle before must equal what the lookups of the current alignments give
-without the register ahead. It runs in every bench run.
+without the register ahead. It runs in every bench run, and the proofs
+leave it out (section "Proofs and the cycle after a kept check").
 
 Quick synthesis of the scheduler alone
 --------------------------------------
@@ -160,26 +161,105 @@ Command                                                Result
 
 The ``signoff run`` line is ``signoff run signoff/xfb.toml --only
 lock,design,bench,mutants -j 1 --out build/signoff/m_sched45``. The lock
-check had nothing to compare in this clone.
+check had nothing to compare in this clone. With ``c77085b``, whose
+``sched_env`` spaced room checks two cycles apart and held resets for 16
+cycles, ``sched_first`` and ``sched_settle`` also had to prove the charge
+assertion.
 
-The settle check's proofs now hold the new assertion too. Under the earlier
-environment it would fail on room checks in consecutive cycles, which the
-input unit never makes, and in the first cycles after a reset of four
-cycles, before the tables have settled, so ``sched_env`` now spaces room
-checks two cycles apart and holds every reset for 16 cycles.
+Proofs and the cycle after a kept check
+---------------------------------------
+
+abc pdr proved two of the three properties of ``sched_first`` and did not
+close the charge assertion within the script's 2,400 s. The assertion is
+now left out of the proofs. ``scripts/prove_unreachable.py`` reads the RTL
+with ``FORMAL`` defined, as SBY does for its own reads, and the charge
+check is compiled only when ``FORMAL`` is not defined, so the proofs see
+one assertion of the scheduler (the settle check), as on main. ``sched_env`` is back to its
+form on main (resets of four cycles, room checks in any cycle 8 cycles or
+more after an offset write). No proof of main's own properties needs the
+spacing or the longer reset with the new RTL: all seven pass under main's
+environments, ``sched_first`` in 40 s and ``sched_settle`` in 44 s.
+
+The copy that loaded ``restart_now_q`` without the select on ``prim_keep``
+passed all 12 sign-off bench runs. The ``latency`` run, which is one of
+them, now ends with three more phases, each three primitives from idle
+with their first beats held to the admission rule:
+
+* Phase 31: two-beat points of views 0 and 2 into buffer 1 of a 1-dword
+  record at dword 5, the sweep's configuration that caught the copy. The
+  second room check reads the charge in the cycle after the first kept
+  check, at the new alignment, and the charge moves from 6 to 7 cycles
+  there.
+* Phases 32 and 33: streams whose charge is view 1's restart, where buffer
+  0's replica holds two whole lines (``lines_base`` of buffer 0 and rank 1
+  is 2): views 0 to 2 into buffer 0 alone with a 15-dword record at
+  dword 3, and triangles of views 0 and 2 in buffers 0 to 2 with 4-, 2-
+  and 4-dword records. They
+  were chosen with the model's terms so that the restart, less 2 lines,
+  moves the second primitive's first beat.
+
+Top mutant 21 is bit 1 of that ``lines_base`` entry stuck at 0. Scratch
+copies of the RTL with each fault fail the new phases, and the RTL passes
+them:
+
+.. code-block:: none
+
+   restart_now_q without prim_keep
+   [37280000] %Error: xfb_sched.sv:1203: Assertion failed in xfb_tb.dut.u_sched: 'assert' failed.
+   lines_base[0][1] bit 1 stuck at 0
+   [38560000] MISMATCH phase 32: primitive 1 accepted 4 cycles after the first, the admission rule gives 5
+   [39566000] MISMATCH phase 33: primitive 1 accepted 15 cycles after the first, the admission rule gives 16
+   RTL
+     phase 31: first beats of primitives at 0, 3, 16 cycles (admission rule 0, 3, 10 or later)
+     phase 32: first beats of primitives at 0, 5, 16 cycles (admission rule 0, 5, 13 or later)
+     phase 33: first beats of primitives at 0, 16, 32 cycles (admission rule 0, 16, 32 or later)
+
+The first copy stops in phase 31 on the charge check. Its earlier phases
+pass, as before. ``make model`` regenerates every run's vectors, and only
+those of ``latency`` change.
+
+Runs of the final tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and testbench of ``61bc885``. The simulator was built with one
+thread on that RTL and testbench, and ``make sim THREADS=2`` ran that build.
+The sweep ran with one thread beside the proofs.
+
+=====================================================  =====================================================
+Command                                                Result
+=====================================================  =====================================================
+``make model``                                         MODEL PASS
+``make sim THREADS=2``                                 12 of 12 pass, ``tri4_cycles`` 24, ``tri2_cycles``
+                                                       12, ``tri1_cycles`` 12, ``tri2_views23_cycles`` 12,
+                                                       ``latency_cycles`` 23, power window 2,976 W beats
+                                                       in 2,976 cycles
+``make sim-latency-views03``                           24 cycles, BENCH PASS
+``make sim-credit-wait``                               46 AW and 645 W beats checked, BENCH PASS
+``make sim-latency-sweep THREADS=1``                   0 of 6 runs failed, 3,600 configurations, worst 24
+``make check-xprop``                                   XPROP PASS, 7 control outputs known after reset
+``make prove-unreachable``                             7 of 7 proofs passed, 1,545 s: ``plast_unread`` 76 s,
+                                                       ``gather_load`` 229 s, ``gather_reset`` 928 s,
+                                                       ``sched_first`` 40 s, ``sched_settle`` 45 s,
+                                                       ``sched_lowest`` 2 s, ``stage_write`` 225 s
+``make prove-unreachable-bad``                         7 of 7 bad inputs failed at their claims, 393 s
+``signoff run`` of the top, mutants                    design PASS, bench PASS (16 of 16, 123 s), mutants
+                                                       PASS (1,428 s), 96.7% of the draw and 90.0% of the
+                                                       control draw caught, survivors top 27, 92 and 93
+=====================================================  =====================================================
+
+The ``signoff run`` line is ``signoff run signoff/xfb.toml --only
+lock,design,bench,mutants -j 2 --out build/signoff/m_sched45b``. The lock
+check had nothing to compare in this clone.
 
 Open
 ----
 
-* ``sched_first`` and ``sched_settle`` no longer finish. abc pdr proved two
-  of the three properties and ran out of its 2,400 s on the third, so
-  ``make prove-unreachable`` fails on this tree. Either the charge
-  assertion is proved in a proof of its own with a longer limit or it is
-  left to simulation, and ``sched_env`` returns to its earlier form.
-* Top mutant 21 survives: ``lines_base`` of rank 1 and buffer 0 stuck at 0
-  (``rtl/xfb_sched.sv`` line 519). No bench run has a stream whose charge
-  that entry sets. It needs a bench stream, as the restart mutants before
-  it did. Survivors 27, 92 and 93 are those of the earlier draws (27 is
-  the gather entry that ``sched_first`` proves unused).
-* ``make sim THREADS=2`` was not rerun after the last build, which ran with
-  one thread.
+* Survivors 27, 92 and 93 are those of the earlier draws. 27 is the gather
+  entry that ``sched_first`` proves unused, 92 is the entry that
+  ``sched_lowest`` covers, and 93, the room check's write into entry 1 of
+  the input FIFO, is still open with no run that reaches it and no proof.
+  Top 21 is caught by the ``latency`` run (the same two mismatches as the
+  scratch copy above).
+* The charge check is checked only in simulation. No proof holds it.
+* The top has not been synthesized or placed with this RTL, so the gain
+  at the top's worst paths is not yet measured.
