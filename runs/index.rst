@@ -915,6 +915,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 10,100 and 10,055 gcells at the 5th and 10th extra iterations, mostly over the west pair's inner SRAM column
      - not routed
      - 61,743, 8,095 um2 own cells after the tree; SLVT 15.9%
+   * - T46
+     - top
+     - 2524383 on F11's clock-tree views, T44's floorplan (14 um end strips, 20 um channels), plain global placement probes with the scheduler cut at the west inner SRAM column by the partitioner, 3 threads
+     - global route probes of 3 extra iterations (scratch sessions)
+     - not read
+     - not read
+     - not read
+     - 16,707 at best (q6) against 16,980 for T44's floorplan; the overflow moved from the west to the east inner SRAM column
+     - not routed
+     - no flow change kept
    * - F9
      - slice
      - F7's clock-tree database on the flow of e68e0ef, hold cells at global routing on the five pins of F8's sign-off, 10 threads
@@ -983,7 +993,9 @@ Records:
   traffic.
 * Top T45: why fences fail beside the partial blockages, the wider middle
   column for the scheduler, and the staging store's nets that then cross
-  the west pair.
+  the west pair, and T46, the nets
+  that each SRAM column carries and the scheduler cut at the west inner
+  column.
 * Slice F10: the store count and hold cells at global routing, the rules
   tried, and F10's slow detailed route.
 * IR drop under the power virus: the slice (P11) and the top before (T14)

@@ -206,3 +206,103 @@ Open
   beside the flow's partial blockages (section Fences).
 * Setup at the tree: -196.9 ps on the register file's read-back and
   -69.6 ps on ``u_sched/prim_wbeats``.
+
+T46: the scheduler cut at the west inner column
+-----------------------------------------------
+
+T46 keeps the floorplan of T44 (14 um end strips, 20 um pin channels) and
+tries to hold the scheduler's own nets off the west pair's inner SRAM
+column. Every probe is a scratch session on the T44 floorplan's pin
+placement, with a plain global placement (density 0.65, no timing or
+routability mode) and a global route of 3 extra iterations, as in T45.
+Overflow figures are the sums over the congestion report's gcells, as
+before.
+
+Counting the nets that cross a vertical line through each SRAM column,
+with the SRAM pins at their own positions, shows how much each column
+carries in T44's probe:
+
+==============================  ============  ============  ============
+Nets across the column          west outer    west inner    east inner
+                                (x 315 um)    (x 368 um)    (x 415 um)
+==============================  ============  ============  ============
+all nets                        1,541         2,102         1,688
+scheduler's own                 478           817           271
+staging store's own             0             266           270
+broadcast to the slices         261           261           261
+merge's own, beat data          256, 0        256, 256      256, 256
+register file to scheduler      39            40            under 13
+horizontal overflow there       260           11,758        1,118
+==============================  ============  ============  ============
+
+So a column carries about 1,600 nets before it overflows, and without the
+scheduler's own nets the west inner column would carry about 1,290. The
+scheduler sits 770 um2 in the west end strip, 680 um2 in the west channel
+and 510 um2 in the middle column, evenly spread across both west columns.
+The staging store's pin logic does stay in its channels (31 of its SRAM
+nets cross the west inner column), and the east end strip holds only
+131 um2 of cells.
+
+The partitioner (``triton_part_hypergraph``) cuts the whole scheduler at
+the same 64% to 36% split of its area with 256 to 349 nets, against the
+817 that global placement leaves across the column, so the scheduler
+itself can be split there. Its fixed vertices abort this build
+(assertion in ``Coarsener::VertexMatching``), so the nets to outside pins
+were tied to two anchor vertices, each as heavy as the scheduler, which
+no balanced cut can put on one side. A hook after global placement then
+moved every scheduler cell on the wrong side of the column to the mean
+position of its own part's neighbours on its side:
+
+=====  ======================================================  =========  ==========  ==========  ==========
+Probe  After global placement                                  Overflow   West inner  East inner  West outer
+=====  ======================================================  =========  ==========  ==========  ==========
+T44    none (T45's probe of the T44 floorplan)                 16,980     11,758      1,118       260
+q0     T44's probe, legalized                                  17,751     11,862      1,319       303
+q4     cells within 35 um of the column cut, 6,034 moved,      42,632     6,855       3,077       6,149
+       legalized
+q5     as q4, with global placement's positions given to the   32,239     6,518       1,610       6,922
+       partitioner, 6,007 moved
+q6     as q5, then global placement again from those places    16,707     7,859       5,288       168
+       (``-skip_initial_place``)
+=====  ======================================================  =========  ==========  ==========  ==========
+
+In q4 and q5 the moved cells land beside their neighbours in the west
+end strip and the middle column, so the cut leaves the inner column but
+the west part now crosses the outer column, and the cells piled at the
+channel edges add vertical overflow there (3,328 gcells of overflow in
+the west channel in q4). The partition also differs from global
+placement's arrangement in half of the cells near the column, whether or
+not it is given their positions. In q6 the placer spreads the scheduler
+again: its own nets across the west inner column are 736 (817 before) and
+across the east inner column 464 (271 before), with 133 um2 moved from
+the west end strip to the middle column and the east channel. The
+overflow moves with it from the west to the east inner column, and the
+router's total over all layers rose from 21,509 to 23,097. An earlier
+probe moved the staging cells on SRAM nets to their pins in the channels
+without legalization, on a count that had placed the SRAM pins at the
+macro centres. Those cells were already in their channels, and the probe
+read 20,006.
+
+None of the probes cuts T44's figure clearly, so the real flow was not
+run, and no hook of T46 is in the flow. Every column of this floorplan
+has 300 nets or fewer of room once the staging store, the broadcast and
+the merge are routed, while any even spread of the scheduler across a
+column puts 450 to 800 of its own nets on it. An arrangement that holds
+the scheduler's split after global placement needs a region that the
+placer accepts (section Fences), or room in the floorplan for the
+scheduler between two SRAM columns.
+
+=====================================  ===================  ===================  ===================
+Figure (plain placement, 3 passes)     T44 floorplan        T45 floorplan        T46 (q6), T44
+                                                            (37.7 um middle)     floorplan
+=====================================  ===================  ===================  ===================
+gcells over, total overflow            9,191, 16,980        7,998, 12,644        10,178, 16,707
+overflow over the west inner column    11,758               7,971                7,859
+overflow over the east inner column    1,118                not read             5,288
+scheduler x at 10%, median, 90%        286.8, 341.9, 400.3  291.2, 383.2, 402.4  288.4, 346.1, 416.6
+scheduler's own nets across x 368 um   817                  not read             736
+=====================================  ===================  ===================  ===================
+
+Not checked in T46: legalization of q6, timing of any probe, the flow's
+routability and timing modes (which the flow's own global placement
+uses), and the floorplan check, since the floorplan did not change.
