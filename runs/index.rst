@@ -1018,4 +1018,6 @@ F8's is the same file); ``xfb_t33_density.png`` (T33's placement density); ``xfb
 (T43 after detailed placement, by ``make -f flow/flow.mk picture-top`` with
 ``HEATMAP=1``); ``xfb_slice_f10_grt.png`` (F10 at global routing, by ``make
 -f flow/flow.mk picture-slice SLICE_STAGE=5_1_grt``); ``xfb_t45_density.png`` (T45 after the tree, by ``make -f flow/flow.mk
-picture-top TOP_STAGE=4_cts`` with ``HEATMAP=1``).
+picture-top TOP_STAGE=4_cts`` with ``HEATMAP=1``); ``xfb_t46_density.png``
+(T46 probe q6 after global placement, the center only, by
+``flow/scripts/save_layout.tcl`` with ``HEATMAP=1``).

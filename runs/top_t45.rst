@@ -283,6 +283,15 @@ without legalization, on a count that had placed the SRAM pins at the
 macro centres. Those cells were already in their channels, and the probe
 read 20,006.
 
+.. image:: xfb_t46_density.png
+   :alt: T46 probe q6, the center after global placement, placement density in 5 um bins
+
+The picture shows the center after q6's placement (``flow/scripts/save_layout.tcl``
+with ``HEATMAP=1`` on the probe's database, cropped to the center). Every
+logic column but the east end strip is full, and the scheduler fills the
+west end strip, the west channel and the middle column around the west
+pair.
+
 None of the probes cuts T44's figure clearly, so the real flow was not
 run, and no hook of T46 is in the flow. Every column of this floorplan
 has 300 nets or fewer of room once the staging store, the broadcast and
