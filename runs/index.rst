@@ -925,6 +925,16 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 16,707 at best (q6) against 16,980 for T44's floorplan; the overflow moved from the west to the east inner SRAM column
      - not routed
      - no flow change kept
+   * - T47
+     - top
+     - fb34634 (scheduler lookups registered a cycle ahead of the W beat count) on F11's clock-tree views, T44's floorplan, no flow change, 3 threads
+     - placement (3_place); tree and routing not run
+     - -954.4 (report-top at 3_place), 49 endpoints in rank 0 of the restart table over -86; scheduler otherwise -54.6
+     - -24,009 (rank 0 of the restart table -15,579)
+     - +39.8 / -2.8
+     - not routed
+     - not routed
+     - 48,950, 6,584 um2 own cells placed; scheduler 2,791 um2 in 22,072 cells after the scan swap
    * - F9
      - slice
      - F7's clock-tree database on the flow of e68e0ef, hold cells at global routing on the five pins of F8's sign-off, 10 threads
@@ -995,7 +1005,8 @@ Records:
   column for the scheduler, and the staging store's nets that then cross
   the west pair, and T46, the nets
   that each SRAM column carries and the scheduler cut at the west inner
-  column.
+  column, and T47, the registered scheduler lookups placed on T44's
+  floorplan, with rank 0 of the restart table left at the die's west end.
 * Slice F10: the store count and hold cells at global routing, the rules
   tried, and F10's slow detailed route.
 * IR drop under the power virus: the slice (P11) and the top before (T14)

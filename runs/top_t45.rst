@@ -315,3 +315,120 @@ scheduler's own nets across x 368 um   817                  not read            
 Not checked in T46: legalization of q6, timing of any probe, the flow's
 routability and timing modes (which the flow's own global placement
 uses), and the floorplan check, since the floorplan did not change.
+
+T47: the registered scheduler lookups, placed
+---------------------------------------------
+
+T47 takes the top of ``fb34634`` from synthesis through placement on the
+committed floorplan of T44 (14 um end strips, 20 um pin channels) and the
+clock-tree views of slice F11, with 3 threads and no flow change. Its
+scheduler registers the restart and beat lookups a cycle ahead of the W
+beat count (record "Scheduler: the W beat count and the restart tables").
+Synthesis gives the scheduler 2,630.8 um2 in 22,067 cells (T45 2,550.4 um2
+in 21,584), and after the scan swap it takes 2,791.2 um2 in 22,072 cells
+(T45 2,699.7 um2 in 21,589). The other units are as in T45.
+
+Global placement converged at iteration 1,370 (overflow 0.0992, 8 min
+11 s), with a routability inflation of 1,104.7 um2 (+16.5%, T45 +11.3%).
+The hook after it moved 924 cells (114.2 um2) from over the slices to the
+center's edges, against 132 in T45. ``make -f flow/flow.mk report-top
+TOP_STAGE=3_place`` reads:
+
+::
+
+   report: setup WNS -954.4 ps
+   report: setup TNS -24009.4 ps
+   report: hold WNS 39.8 ps         (SS; FF -2.8 ps, TNS -6.8 ps, setup at FF -179.3 ps)
+   report: cells 48950 (LVT 13267 RVT 28496 SLVT 7187 other 0), standard cell area 6584 um2
+   u_sched/restart_table[0][263]$_DFFE_PP_/D  941.06  1895.44  -954.38 (VIOLATED)
+
+The same target on T45's ``3_place.odb`` gives the -412.2 ps and
+-13,557.5 ps of T45's table, so the two runs are read the same way.
+
+Cause
+-----
+
+Every setup miss beyond -86 ps is in rank 0 of the restart table. Its 49
+endpoints carry -15,579 ps of the stage's TNS. Global placement left a
+cluster of rank 0's restart logic in the spine at the west end of the die,
+209 scheduler cells at x under 25 um, and after placement 716 scheduler
+cells (90.2 um2) lie west of x 270 um, against 73 in T45. Of the 270 nets
+of the cluster at the die's end, 189 stay inside it and the other 81 go
+back to the scheduler in the center at x 281 um, so nothing outside the
+scheduler holds it there. The worst path, from ``u_sched/next_step[15]``
+to ``u_sched/restart_table[0][263]``, crosses the 270 um between the
+center and the die's end four times:
+
+=====================================  ===========================  =============================
+Worst placed path                      T45                          T47
+=====================================  ===========================  =============================
+startpoint                             ``u_regs/u_reg_file/``       ``u_sched/next_step[15]``
+                                       ``address[4]``
+endpoint                               ``u_regs/u_reg_file/``       ``u_sched/restart_table``
+                                       ``ack_rdata[20]``            ``[0][263]``
+cells after the launching flop         18, 8 of them buffers        34, 21 of them buffers
+arrival, of it in buffers (ps)         1,329.7, 484.9               1,895.4, 1,002.0
+slack (ps)                             -412.2                       -954.4
+=====================================  ===========================  =============================
+
+=====================================  ===========================  =============================
+Worst placed path into ``u_sched``     T45                          T47
+=====================================  ===========================  =============================
+startpoint                             ``u_sched/g_edge[0].``       ``u_sched/next_step[15]``
+                                       ``replica_low[2]``
+endpoint                               ``u_sched/pending[7]``       ``u_sched/restart_table``
+                                                                    ``[0][263]``
+cells after the launching flop         21, 3 of them buffers        34, 21 of them buffers
+arrival, of it in buffers (ps)         1,042.6, 216.3               1,895.4, 1,002.0
+slack (ps)                             -96.7                        -954.4
+=====================================  ===========================  =============================
+
+Outside that cluster the scheduler is faster than in T45. The W beat count
+(``u_sched/prim_wbeats``) meets setup at placement (T45 -18.4 ps on 6
+endpoints), and the scheduler's worst endpoint outside rank 0 of the
+table is ``u_sched/cur_end`` at -54.6 ps (T45 ``pending[7]`` at
+-96.7 ps). The register file's read-back (``ack_rdata``) meets setup
+(T45 -412.2 ps), and its worst endpoint is ``written[10]`` at -38.4 ps. The write
+master's W data now has 253 endpoints over (worst -39.0 ps, TNS
+-6,486 ps) against 119 (-40.8 ps, -1,327 ps), and the staging SRAMs'
+inputs 13 (worst -86.0 ps on ``u_stage/g_bank[0].u_sram`` ``addr_in[0]``).
+The endpoint counts are those of ``report_checks -slack_max 0`` on the
+same view as ``report-top``.
+
+Results
+-------
+
+=====================================  ======================  ======================
+Figure at placement (``3_place``)      T45                     T47
+=====================================  ======================  ======================
+RTL, floorplan                         ``2524383``, middle     ``fb34634``, T44's
+                                       column 37.7 um          (13.7 um)
+scheduler synthesized (um2, cells)     2,550.4, 21,584         2,630.8, 22,067
+scheduler after the scan swap          2,699.7, 21,589         2,791.2, 22,072
+global placement                       1,114 iterations,       1,370 iterations,
+                                       0.0994                  0.0992
+scheduler cells west of x 270 um       73                      716
+setup WNS / TNS at SS (ps)             -412.2 / -13,557.5      -954.4 / -24,009.4
+setup endpoints over at SS             358                     408
+rank 0 of the restart table (ps)       -39.3, TNS -149         -954.4, TNS -15,579
+scheduler outside that rank (ps)       -96.7 worst             -54.6 worst
+hold SS / FF (ps)                      +39.6 / -1.8            +39.8 / -2.8
+setup at FF (ps)                       +13.4                   -179.3
+cells, own cell area                   48,132, 6,444 um2       48,950, 6,584 um2
+SLVT share                             16.8%                   14.7%
+=====================================  ======================  ======================
+
+The two runs differ in both the RTL and the floorplan, so the table does
+not separate what the registered lookups gained from what the narrower
+middle column cost. T47's worst slack and TNS are worse than T45's
+because of rank 0's cluster at the die's west end. Without rank 0 of the
+table, T47 reads -86.0 ps and -8,431 ps.
+
+Not run or not checked
+----------------------
+
+The clock tree and routing were not run, because T45's tree took 43 min
+and would not have finished inside this session. Hold at FF (-2.8 ps) was
+not traced. Why global placement pushed rank 0's cluster along the spine
+to the die's end, rather than into the center, was not traced beyond its
+nets.
