@@ -965,6 +965,26 @@ with a 10% derate, so every slack that involves an SRAM is an estimate.
      - 0
      - 30,981 and 16,947 markers after the first two passes (F10: 31,574 and 17,381)
      - no delay cells at global routing
+   * - F11
+     - slice
+     - F10 again from synthesis (2d24318's slice RTL) on the flow of 347dca2, the hook's cells kept out of the crossbar's free sites, 10 threads to the tree and 8 after
+     - detailed route, 1,589 markers after its tenth pass, stopped for the landing
+     - -5.3 (global routing, report-slice)
+     - -5.3 (global routing)
+     - +40.6 / -0.7 (global routing, report-slice)
+     - 0
+     - not finished; 2,987 markers after pass 5, in the gather crossbar
+     - 36,946 cells, 5,578 um2; 506 delay cells on scan links under 15 ps
+   * - F11d
+     - slice
+     - F11's clock-tree database without the hook's cells (XFB_HOLD_SI_PS empty), 3 threads
+     - detailed route, stopped in its fourth pass to free its cores
+     - not read
+     - not read
+     - not read
+     - 0
+     - 30,981, 16,947 and 17,963 markers after the first three passes (F11: 30,718, 17,072 and 18,397)
+     - no delay cells at global routing
 
 Records:
 
@@ -1008,7 +1028,8 @@ Records:
   column, and T47, the registered scheduler lookups placed on T44's
   floorplan, with rank 0 of the restart table left at the die's west end.
 * Slice F10: the store count and hold cells at global routing, the rules
-  tried, and F10's slow detailed route.
+  tried, F10's slow detailed route, and F11 with the hook's cells kept out
+  of the crossbar's free sites.
 * IR drop under the power virus: the slice (P11) and the top before (T14)
   and after (T22) the grid's changes, with the maps, the track cost and the
   workload's power.

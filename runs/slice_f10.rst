@@ -99,3 +99,58 @@ F10 has no routed database, no views and no sign-off; the slice of this
 RTL therefore has no layout, and the recorded slice is still F8, whose
 RTL lacks the store count change. Whether the 506 cells close hold at FF
 at sign-off is not known.
+
+F11: the hook's cells kept out of the crossbar's free sites
+-----------------------------------------------------------
+
+F11 is F10 taken again from synthesis on a new machine, on the flow of
+``347dca2``, with 10 threads to the clock tree and 8 from global routing on.
+The hook now sets the gather crossbar's padding again before its
+legalization. The flow clears ``PRE_DETAIL_PLACE_TCL`` outside placement,
+so the first form of the change, which read that variable, skipped the
+padding without a message. The second found 805 cells that already broke
+the padding before the hook, left so by the legalizations of the clock
+tree and its repairs, and stopped on the placement check:
+
+::
+
+   [WARNING DPL-0011] Padding check failed (805).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The hook therefore clears the padding again after its own legalization,
+before the check. Synthesis, placement and the tree repeat F10 exactly
+(global route 511,349 um, the same 506 scan links under 15 ps, and the
+same report at global routing: setup -5.3 ps at SS, hold +40.6 ps at SS
+and -0.7 ps at FF on one endpoint, 36,946 cells, 5,578 um2, SLVT 15.6%).
+The new cells moved 234.7 um in all, 2.8 um at most.
+
+The detailed route still follows F10 rather than F3 (markers after each
+pass):
+
+.. code-block:: none
+
+   F3:   30,672 15,530 16,802 5,090 2,458 1,787 1,345 962 712 519 293 153
+   F10:  31,574 17,381 18,511 7,209 4,428 3,199 2,747 ...
+   F11:  30,718 17,072 18,397 6,954 3,987 2,987 2,656 2,220 1,756 1,589
+   F11d: 30,981 16,947 17,963
+
+F11d is F11's clock-tree database without the hook's cells (3 threads).
+It followed F11 within 2.4% over its first three passes and was stopped
+in its fourth to free its cores.
+
+The report after pass 5 places the markers where F2's and F3's last ones
+stood. Of its 2,987 markers, 3,508 net entries name the gather crossbar's
+nets (``u_gather``), against 286 for the output unit and 99 for the vertex
+store. They lie between x 71 and 114 um and y 29 and 50 um (10% and 90%),
+1,110 of them in one 20 um square at x 60 to 80 um and y 40 to 60 um. By
+kind there are 1,369 end-of-line keep-outs, 714 shorts and 324 spacing
+items, on M2 (1,062), M3 (801) and M4 (652).
+
+So the slow route does not come from the hook's cells. It comes from the
+crossbar's density in this placement, which the two free sites beside
+its multiplexer cells do not relieve as they did on F3. The next attempt
+is to lower the crossbar's local density before detailed placement
+(wider padding or a partial blockage over it), judged at the first five
+passes against F3's counts. F11 was stopped for the landing after its
+tenth pass (1,589 markers, F3 519 there), so the slice of this RTL has no routed database, no views and no
+sign-off.

@@ -11,14 +11,15 @@ neither level of this RTL has a finished layout.
   of the RTL of `d62f270`. It passes every check of its full sign-off but
   hold at FF, which misses by 4.1 ps on 5 scan-link endpoints (open item
   `xfb_slice:slack`). Its RTL lacks the vertex store's count of a stored
-  row at its read (`2d24318`), which the restart mend below needs. F10,
+  row at its read (`2d24318`), which the restart mend below needs. F11,
   the slice of this RTL with delay cells at global routing on its
-  shortest scan links, did not finish its detailed route (record "Slice
-  F10: the store count and hold cells at global routing").
+  shortest scan links, did not finish its detailed route, whose markers
+  stay in the gather crossbar (record "Slice F10: the store count and
+  hold cells at global routing", section F11).
 * Top. The last finished top is T22 (recorded), of the RTL of `c2e82db`.
   Its RTL lacks every mend below. The top of this RTL has run only as
-  trials to global routing (records "Slice F8 and top T37 to T38" and
-  "Top T41 to T44").
+  trials to global routing (records "Top T41 to T44" and "Top T45: the
+  scheduler in a wider middle column").
 
 The RTL mends these faults that the ports showed, each with a bench run
 that fails before the mend and passes after it:
@@ -50,27 +51,34 @@ pass. The flow leaves the ECO off (`XFB_ECO_HOLD = 0`). The script stays
 in the tree, outside the build and CI, and runs at `0d1bc49` with
 `XFB_ECO_HOLD = 1` on F8's router database. Instead, the slice's
 global-route hook (`flow/scripts/hold_pins.tcl`) puts a delay cell on each
-scan link under 15 ps of hold there, 506 cells on F10's placement.
+scan link under 15 ps of hold there, 506 cells on F11's placement, away
+from the free sites kept beside the gather crossbar's multiplexer cells.
 
 The top has run only as trials to global routing. With each staging pin
 channel holding its own copy of the held write data (T33), the overflow
 left the center between the staging SRAMs and moved to the spine under
-the west slices. On the RTL with the restart tables no placement
-converged from T34 to T38. The cause was the density held at the die's
-ends, not the size of the top's logic: with the restart tables from
-shared terms (the scheduler at 2,237 um2 in the top's synthesis) global
-placement starts from 6,269 um2 of cells against 13,247 um2 of free rows
-in the center, and with only the spine held, at 5%, it converges (T42).
-Cells that legalization put between the slices are now moved to the
-center's edges and to the spine (T43, T44), which took the overflow off
-the slices, but the center still overflowed (2,677 gcells at the 20th
-extra iteration of T44), where the scheduler's and register file's nets
-cross the west SRAM column, and setup after the clock tree was -360.6 ps
-on the scheduler's W-beat count. These trials ran on the RTL of
-`2d24318`. The tables now cover every slice's restart, which a quick
-synthesis of the scheduler alone puts at 2,155 um2 against 1,976 um2 for
-that RTL; the top has not been synthesized or placed with it (record
-"Top T41 to T44").
+the west slices. Holding only the spine under the slices, at 5%, lets
+global placement converge (T42), and cells that legalization puts between
+the slices are moved to the center's edges and to the spine (T43, T44).
+The center still overflows where the scheduler's nets cross the west
+pair's inner SRAM column (T44: 2,677 gcells at the 20th extra iteration).
+After the scan swap the scheduler takes 2,700 um2, more than the plan's
+middle column can hold, and a fence cannot hold it or the register file,
+since the placer counts every blocked site of the core against a fence's
+own area. Widening the middle column at the expense of the pin channels
+(T45) made the overflow worse (10,055 gcells at the 10th extra
+iteration), and splitting the scheduler across the column by the
+partitioner moved it to the next column (T46, probes only). T45 took the
+scheduler's worst path after the tree from -360.6 ps to -69.6 ps; setup
+there was -196.9 ps, on the register file's read-back. The scheduler now
+registers its restart and beat lookups a cycle ahead of the W beat count,
+with the same output in every cycle of every bench run, which takes its
+worst path alone from 691.9 ps to 593.4 ps before wire (record "Scheduler: the W beat
+count and the restart tables"). Placed with it on T44's floorplan (T47, to placement
+only), the W beat count and the register file's read-back meet setup,
+but global placement left part of rank 0's restart logic at the die's
+west end, 270 um from the rest of the scheduler, and setup at placement
+is -954.4 ps (-86.0 ps without those endpoints).
 
 The figures below name their run, which the table of runs in `runs/`
 describes. "Recorded" marks the layouts in `runs/signoff.csv`.
@@ -87,7 +95,7 @@ describes. "Recorded" marks the layouts in `runs/signoff.csv`.
 | | | slice -4.1 ps at FF (5 scan-link endpoints), +15.5 ps at SS; top -11.8 ps (8 endpoints) | F8 and T22 sign-off (recorded) |
 | Setup, `shift` | closed on the final layout | slice met; top met (+247.3 ps) | P16fx and T27 sign-off |
 | SLVT share of cells | 28% or less at each level | slice 14.2% (of 36,822 cells); top 17.3% (of 36,102 cells) | F8 and T22 `6_final.odb`, `scripts/slvt_share.py` |
-| `latency_cycles` | 24 or less | 23; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep`) | bench of the RTL of `287d828` (`make sim THREADS=3`) |
+| `latency_cycles` | 24 or less | 23; 24 for views 0 and 3 into one buffer of a 1-dword record (`make sim-latency-views03`); worst 24 over 3,600 configurations (`make sim-latency-sweep`) | bench of the RTL of `61bc885` (`make sim THREADS=2`, `make sim-latency-sweep`) |
 | `tri4_cycles` | 24 | 24 | bench of `ce85717` (CI run ci_dry4) |
 | `tri2_cycles` | 12 | 12; 12 with views 2 and 3 alone (`tri2_views23_cycles`) | bench of `ce85717` (CI run ci_dry4) |
 | `tri1_cycles` | 12 | 12 | bench of `ce85717` (CI run ci_dry4) |
