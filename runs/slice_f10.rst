@@ -152,5 +152,5 @@ its multiplexer cells do not relieve as they did on F3. The next attempt
 is to lower the crossbar's local density before detailed placement
 (wider padding or a partial blockage over it), judged at the first five
 passes against F3's counts. F11 was stopped for the landing after its
-tenth pass (1,589 markers, F3 519 there), so the slice of this RTL has no routed database, no views and no
-sign-off.
+tenth pass (1,589 markers, F3 519 there), so the slice of this RTL has
+no routed database, no views and no sign-off.
